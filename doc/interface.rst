@@ -1,0 +1,299 @@
+Albiorix-AFC interface
+======================
+
+This document gives what is seen at the ports and registers of ``afc_top``,
+fully enough to verify the block from. The function behind it is in
+:doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - north, beside the PLL guard
+     - core clock, 122.88 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register-domain reset, active low
+   * - ``clk_bandb``
+     - in
+     - 1
+     - 
+     - south
+     - band b converter clock, 122.88 MHz nominal
+   * - ``bandb_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - band b reset, active low
+   * - ``bandb_rx_valid``, ``bandb_rx_i``, ``bandb_rx_q``
+     - in
+     - 1, 12, 12
+     - ``clk_bandb``
+     - south
+     - received sample, two's complement, one every 32 cycles or more
+   * - ``bandb_tx_valid``, ``bandb_tx_i``, ``bandb_tx_q``
+     - out
+     - 1, 12, 12
+     - ``clk_bandb``
+     - south
+     - transmitted sample, 6 cycles after its received sample
+   * - ``s_axi_*``
+     - 
+     - 
+     - ``clk_reg``
+     - north
+     - AXI4-Lite slave, 16-bit address, 32-bit data, no ``prot``
+   * - ``reg_phase``
+     - out
+     - 1
+     - ``clk_core``
+     - north
+     - high in the core cycle that ends on a ``clk_reg`` edge
+   * - ``fe_gain0``, ``fe_gain1``
+     - out
+     - 8
+     - ``clk_core``
+     - north
+     - gain code of each band
+   * - ``fe_mute``
+     - out
+     - 2
+     - ``clk_core``
+     - north
+     - bit b mutes band b at the front end
+   * - ``fe_mute_req``
+     - in
+     - 1
+     - async
+     - north
+     - front end's mute request, mutes both bands
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - west
+     - shift enable of the eight chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - ``clk_scan``
+     - west
+     - chain inputs and outputs
+
+Every input is driven by ``sg13g2_buf_4`` and every output loads 10 fF. Input
+and output delays count from the mean clock arrival at the registers.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input min, max (ns)
+     - Output min, max (ns)
+   * - ``bandb_rx_*``
+     - ``clk_bandb``
+     - 0.5, 3.3
+     - 
+   * - ``bandb_tx_*``
+     - ``clk_bandb``
+     - 
+     - 0.0, 3.3
+   * - ``s_axi_*``
+     - ``clk_reg``
+     - 0.0, 7.3
+     - 0.0, 7.3
+   * - ``fe_gain*``, ``fe_mute``, ``reg_phase``
+     - ``clk_core``
+     - 
+     - 0.0, 4.4
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_scan`` (shift)
+     - 0.0, 10.0
+     - 0.0, 10.0
+
+Converter streams
+~~~~~~~~~~~~~~~~~
+
+``bandb_tx_valid`` is high for one cycle for each accepted received sample,
+with the sample on ``bandb_tx_i`` and ``bandb_tx_q``; both data ports are 0
+whenever valid is low. While muted the band transmits zeros with valid high.
+During reset and initialization, and while stopped, ``bandb_tx_valid`` stays
+0 and received samples are dropped.
+
+Register port
+~~~~~~~~~~~~~
+
+The slave serves one write and one read at a time. A write is accepted when
+both ``awvalid`` and ``wvalid`` are high, and ``awready`` and ``wready`` rise
+together for one cycle. ``wstrb`` selects the bytes written; bytes of
+read-only fields are ignored. A read and a write can be served in the same
+register cycle; when both name one register, the read returns the value from
+before the write. ``bresp`` and ``rresp`` are OKAY (00) or SLVERR (10). An
+address that maps to nothing reads 0 and takes writes without effect, with
+OKAY. Every access completes within 32 register cycles of its valid.
+
+An access completes at once with SLVERR and without effect when its target is
+in reset: band b's command register while band b is in reset or lost, core
+status and capture windows during a core reset, and a capture window whose
+capture is not done.
+
+Registers
+---------
+
+Addresses are byte addresses; every register is 32 bits. Band b's registers
+are at ``0x0100 + 0x100*b``.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4146_4301
+     - identification
+   * - 0x0004
+     - ``CORR_CTRL``
+     - RW
+     - 0x0000_0201
+     - [0] run: arm captures in turn; [1] hold: arm no more after the
+       current capture; [11:8] K, the noise-floor factor
+   * - 0x0008
+     - ``MUTE_CTRL``
+     - RW
+     - 0x0000_0000
+     - [1:0] software mute of each band
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - 
+     - [1:0] front-end mute in force; [2] core in reset (reads as an
+       SLVERR access instead while it is)
+
+.. list-table:: Band b registers (offset from 0x0100 + 0x100*b)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``BAND_CMD``
+     - WO, reads 0
+     - 
+     - write 1 to: [0] stop; [1] restart; [2] unmute after a detector trip;
+       [3] arm one capture
+   * - 0x04
+     - ``BAND_STATUS``
+     - RO
+     - 
+     - [2:0] state: 0 reset, 1 initializing, 2 running, 3 stopping,
+       4 stopped, 5 lost; [3] muted by the detector; [4] base bit;
+       [5] last start was cold; [7:6] capture: 0 empty, 1 armed, 2 done;
+       [8] detector tripped since last read of this register (clears on read)
+   * - 0x08
+     - ``DELAY``
+     - RW
+     - 0x0000_0020
+     - [7:0] bulk delay D; a write outside 4 to 192 is clamped to that range
+   * - 0x0C
+     - ``ADAPT``
+     - RW
+     - 0x0000_010A
+     - [3:0] mu, the update shift; [8] adapt enable
+   * - 0x10
+     - ``GAIN_CTRL``
+     - RW
+     - 0x0000_1B80
+     - [7:0] manual gain code; [15:8] margin; [16] automatic mode
+   * - 0x14
+     - ``GAIN_LIMITS``
+     - RW
+     - 0x0002_FF40
+     - [7:0] gain_min; [15:8] gain_max; [23:16] gain_step
+   * - 0x18
+     - ``OSC_THRESH``
+     - RW
+     - 0x0040_0000
+     - [23:0] detector threshold on P
+   * - 0x1C
+     - ``OSC_CTRL``
+     - RW
+     - 0x0000_0008
+     - [3:0] C, checkpoint every 2^C samples (0 off); [8] detector enable;
+       [9] stop_on_osc
+   * - 0x20
+     - ``GAIN``
+     - RO
+     - 
+     - [7:0] gain code in use
+   * - 0x24
+     - ``ESTIMATE``
+     - RO
+     - 
+     - [7:0] delay estimate P; [17:8] isolation estimate; [31] at least one
+       valid estimate since the core reset
+
+The capture of band b is read at ``0x1000 + 0x800*b``, 512 words, word w at
+offset 4w, read only. A read completes with SLVERR while the band's capture
+is empty or armed.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI read and write of one register in one cycle
+     - the read returns the old value, then the write takes effect
+   * - correlator and register read on one capture port
+     - the register read goes first; the correlator waits one read slot
+   * - stop command and a detector stop
+     - one stop; the band reports it once and is stopped
+   * - restart command during a stop in progress
+     - the restart wins: the band is reset and starts warm
+   * - restart command while running
+     - the band is reset and starts warm
+   * - gain transfer and a band reset
+     - the transfer is dropped with the reset and sent again after it
+   * - capture read while armed or filling
+     - SLVERR at once
+   * - arm command while a capture is armed
+     - ignored
+   * - new settings while a transfer is in flight
+     - sent after the acknowledge, newest values only

@@ -1,0 +1,445 @@
+Albiorix-AFC specification
+==========================
+
+Albiorix-AFC cancels the feedback from the transmit to the receive antenna of
+an on-frequency cellular repeater, in two bands that run independently. Each
+band receives one 12-bit complex baseband sample every 32 cycles of its own
+converter clock, subtracts an estimate of the leakage, applies the loop gain
+and transmits the result. A 64-tap complex filter, adapted by sign-error LMS,
+makes the estimate. A shared core on the PLL clock measures each band's bulk
+delay and isolation from captures, sets each band's gain a programmed margin
+below the isolation, drives the front-end gain and mute lines, and serves the
+AXI4-Lite register port.
+
+The block is one flat level, ``afc``, with top module ``afc_top``, built in
+IHP SG13G2 at 122.88 MHz. The ports and registers are specified in
+:doc:`interface`. This document gives the function, the arithmetic that the
+reference model (``model/afc_model.py``) follows bit for bit, the clocking, the
+resets and the floorplan.
+
+Sizing
+------
+
+``LANES`` is the number of multiply-accumulate lanes per band. It is 2, each
+lane serving 32 of the 64 taps. ``LANES = 1`` is kept as a legal value of the
+parameter for a smaller derivative and then serves all 64 taps in 64 cycles,
+which no longer fits the 32-cycle sample period, so only ``LANES = 2`` is
+built and verified.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``clk_core``
+     - port ``clk_core``, from the chip PLL
+     - 8.138 ns
+     - func
+   * - ``clk_reg``
+     - output of the divider's clock gate, edges 1, 2 and 5 of ``clk_core``
+     - 16.276 ns
+     - func
+   * - ``clk_band0``, ``clk_band1``
+     - ports, from the converters' synthesizers
+     - 8.138 ns nominal
+     - func
+   * - ``clk_scan``
+     - ports ``clk_core``, ``clk_band0`` and ``clk_band1`` together
+     - 40 ns
+     - shift
+
+``clk_reg`` is ``clk_core`` passed by a clock gate (``sg13g2_slgcp_1``) whose
+enable register toggles on every core cycle, so every register-clock edge is a
+core-clock edge and paths between the two domains are timed as synchronous.
+The band clocks are asynchronous to each other and to the core, and either can
+stop at any time.
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift``,
+``test_mode`` is 1, ``scan_en`` is free, every clock gate is held open through
+its test enable and every reset synchronizer is bypassed by its port. The
+chip's clock controller drives the test clock on the three clock ports, so the
+block has no clock multiplexers.
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock, and
+timing uses 5% on-chip-variation derates at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners.
+
+Band operation
+--------------
+
+Sample timing
+~~~~~~~~~~~~~
+
+A received sample r[n] is taken on a band-clock edge where ``bandb_rx_valid``
+is 1. Received samples must be at least 32 band cycles apart. The transmitted
+sample x[n] leaves on ``bandb_tx_valid`` exactly 6 band cycles after r[n] was
+taken: input register, subtraction, two gain stages, rounding with saturation
+and mute, output register. Sample n counts from 0 at the first received sample
+that the band accepts after its initialization.
+
+The estimate y[n] is made by filter pass n, which starts when r[n-2] is taken.
+A pass reads one tap per lane per cycle for 32 cycles and leaves the estimate
+ready about 27 cycles before r[n] arrives. The error e[n-2] of the sample that
+started the pass updates every tap during the pass, so each error reaches the
+taps in the pass after next.
+
+Notation
+~~~~~~~~
+
+All values are two's-complement integers. ``sat_N(v)`` clamps v to
+[-2^(N-1), 2^(N-1)-1]. ``>>`` is an arithmetic shift right (rounding toward
+minus infinity). A complex value has components written ``.i`` and ``.q``.
+Settings (D, mu, adapt, G and the detector's) are applied at a sample boundary
+and hold for the whole pass and sample that start there.
+
+Cancel path
+~~~~~~~~~~~
+
+For each received sample:
+
+.. code-block:: text
+
+   e.i  = sat_12(r.i - y.i)                 (same for .q)
+   M    = 16 + G[3:0]
+   E    = G[7:4]
+   u.i  = sat_12((((e.i * M) << E) + 2048) >> 12)
+   x.i  = muted ? 0 : u.i
+
+G is the band's gain code. The gain is M * 2^E / 4096, which is unity at
+G = 128 and spans -48 dB to +47.7 dB in steps of about 1/16 octave. u is the
+unmuted output, which the oscillation detector watches. x is what is
+transmitted and what enters the transmit history.
+
+Filter
+~~~~~~
+
+Pass n uses the coefficient set W(n), 64 complex taps of 16 bits each, and the
+bulk delay D (4 to 192):
+
+.. code-block:: text
+
+   acc  = sum over k = 0..63 of W(n)[k] * x[n-D-k]     (full precision)
+   y.i  = sat_14((acc.i + 2^13) >> 14)                  (same for .q)
+
+where the complex product is (w.i*x.i - w.q*x.q, w.i*x.q + w.q*x.i) and
+x[j] = 0 for j < 0. Lane j (0 or 1) serves taps 32j to 32j+31 and keeps its own
+copy of the transmit history, in which x[n] is written at address n mod 256.
+The first two samples after initialization have y = 0.
+
+Sign-error LMS update
+~~~~~~~~~~~~~~~~~~~~~
+
+Pass n (n >= 2) updates every tap with the error e[n-2]:
+
+.. code-block:: text
+
+   s.i  = (e[n-2].i >= 0) ? +1 : -1         (same for .q)
+   h    = x[n-2-D-k]
+   g.i  = s.i*h.i + s.q*h.q
+   g.q  = s.q*h.i - s.i*h.q
+   d.i  = adapt ? (g.i >> mu) : 0           (same for .q)
+   U[k] = sat_16(W(n)[k] + d)
+
+The update of tap k needs the history word that the pass reads for tap k+2, so
+the lane keeps its last two reads. For its last two taps (local 30 and 31) the
+lane uses two carry registers instead, which hold the word that it read for its
+oldest tap (local 31) in each of the two previous passes. The carry registers
+are cleared at initialization. The reference model keeps the same registers,
+so a change of D is modelled exactly.
+
+Coefficient halves, checkpoint and restore
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's coefficient memory holds two halves of 32 words, H[0] at addresses
+0 to 31 and H[1] at 32 to 63, and the band keeps one base bit b, the live half.
+Each pass is one of three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Read (W(n))
+     - Write (U)
+     - Base after
+   * - normal
+     - H[b]
+     - H[b]
+     - b
+   * - checkpoint
+     - H[b]
+     - H[not b]
+     - not b
+   * - restore
+     - H[not b]
+     - H[b]
+     - b
+
+After a checkpoint the half that was read keeps the set as it was and is the
+last-good set. A restore reads the last-good set, so the filter already uses
+it for that pass, and writes it with the pass's update into the live half.
+Every pass writes exactly one word per tap. A request for a checkpoint or a
+restore is taken by the next pass that starts; a restore wins over a
+checkpoint when both are pending.
+
+Oscillation detector
+~~~~~~~~~~~~~~~~~~~~
+
+For each sample the detector updates a transmit power average from the
+unmuted output:
+
+.. code-block:: text
+
+   p = u.i^2 + u.q^2
+   P = P + ((p - P) >> 4)              (P is 0 at initialization)
+
+When the detector is enabled, the band is not already muted by it, and P
+exceeds the oscillation threshold, the detector trips: it mutes the band,
+requests a restore pass, and requests a graceful stop when ``stop_on_osc`` is
+set. The detector's mute holds until an unmute command or a reset. Every
+2^C samples (C from 4 to 15, 0 disables it), a checkpoint is requested if the
+band is not muted by the detector.
+
+Timing of events
+~~~~~~~~~~~~~~~~
+
+Everything that changes how a band computes takes effect at a sample
+boundary, defined by the received sample at which it is first seen:
+
+* New settings, an unmute command and a mute request that arrive before r[n]
+  is taken apply to sample n and to pass n+2, which starts at r[n]. The bit-exact
+  runs hold them constant.
+* The detector's power average and trip use u[n]. A trip on sample n mutes
+  from x[n+1] on.
+* A checkpoint request is raised at sample n when (n+1) is a multiple of 2^C
+  and the band is not muted by the detector. A restore request is raised by a
+  trip on sample n. Either is taken by pass n+3, which starts at r[n+1].
+
+Capture
+~~~~~~~
+
+When the core arms a capture, the band starts at the next received sample,
+n0. For c = 0 to 383 it writes x[n0+c] into word c, and for c = 256 to 383 it
+also writes r[n0+c] into word 128+c. A word holds
+``{sext16(i), sext16(q)}``. After the last write the band reports the capture
+done. Every lag of the correlator then sums 128 products.
+
+Correlator and gain loop
+------------------------
+
+The correlator processes one done capture at a time. With x_c[j] the
+transmitted word j and r_c[i] the received word 384+i:
+
+.. code-block:: text
+
+   C(l)   = sum over i = 0..127 of r_c[i] * conj(x_c[256+i-l]),  l = 0..255
+   mag(l) = max(|C.i|, |C.q|) + (min(|C.i|, |C.q|) >> 1)
+   P      = the l in 4..255 with the largest mag(l), the smallest l on a tie
+   S      = sum over l = 4..255 of mag(l)
+   Ex     = sum over i = 0..127 of |x_c[256+i-P]|^2
+   valid  = (mag(P) * 64) >= (S * K)
+   iso    = clamp(L(Ex) - L(mag(P)), 0, 1023)
+
+L(v) is a logarithm in steps of 1/16 octave: for v > 0 with leading one at bit
+p, L(v) = 16p + f, where f is the four bits below the leading one (zeros
+filled in below bit 0); L(0) = 0. K is the noise-floor factor.
+
+Lags 0 to 3 are left out of the search because x[n] is made from r[n] itself
+and the nearest lags carry the signal's own correlation. When the estimate is
+valid, the delay estimate becomes P and the isolation estimate iso. When it is
+not, both estimates and the gain are held.
+
+In automatic mode, after each valid estimate of a band the gain loop moves its
+gain code G toward
+
+.. code-block:: text
+
+   T = clamp(128 + iso - margin, gain_min, gain_max)
+
+by at most ``gain_step``, and keeps it within ``gain_min`` and ``gain_max``.
+At G = 128 + iso the loop gain |G h| is 1, so the margin (in 1/16 octave, 27
+for about 10 dB) keeps the band that far below oscillation. In manual mode G
+is the programmed code. The bit-exact benches run in manual mode, so that a
+band's output depends on its own inputs alone.
+
+The correlator arms the running bands in turn while scheduling is enabled, and
+skips a band that is not running. Setting the hold bit lets the capture in
+progress finish and then arms no more, so that software reads a stable
+capture.
+
+The capture's read port runs on ``clk_core``. Its read takes 6.6 ns at the
+slow corner, so the core holds a capture address for two core cycles and loads
+the read register on the second edge. The multicycle path in the constraints
+rests on the assertion in ``sram_2p_512x32`` that the address holds.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Port A
+     - Port B
+   * - History
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2 per band
+     - filter reads
+     - transmit writes and clearing
+   * - Coefficients
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2 per band
+     - coefficient reads
+     - write-back and clearing
+   * - Capture
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1 per band
+     - band writes (band clock)
+     - reads by correlator and register port (core clock)
+
+Every read port feeds a register with no logic in between, and read data is
+used two cycles after its address. In the history a read is 4 to 255 samples
+older than the write, so the two never meet on one address. In the
+coefficients the write-back trails the read by fewer than 32 taps. The band
+writes a capture only while armed and the core reads it only when done.
+
+Reset, stop and restart
+-----------------------
+
+Each domain has its own asynchronous reset port: ``core_rst_n``,
+``reg_rst_n``, ``band0_rst_n`` and ``band1_rst_n``. Each asserts its domain's
+reset at once and is released through a two-flop synchronizer on that
+domain's clock. Datapath registers take no reset. In test mode each
+synchronizer is bypassed by its port.
+
+Band initialization
+~~~~~~~~~~~~~~~~~~~
+
+When its reset ends, a band clears its transmit history (256 words per lane,
+one per cycle) and its carry registers. On a cold start it also clears all 64
+coefficient words of each lane and sets the base bit to 0. On a warm start it
+keeps the coefficients and takes the base bit from the core. Received samples
+are ignored during the 256 clearing cycles, so the first valid transmit sample
+follows within 10 samples of the reset's release (64 are allowed).
+
+A graceful stop and a restart command give a warm start. A port reset, a clock
+loss and the first start after power-up give a cold start. The supervisor
+holds the start type and the base bit as levels that are stable throughout the
+band's reset.
+
+Stopping
+~~~~~~~~
+
+A band stops gracefully, at a sample boundary through its root clock gate, on
+a stop command or on its detector. It stops once its last transmit sample has
+left, no memory access is pending and no request from the core is in its
+synchronizers, and then reports the stop. The supervisor then ends every
+pending transfer and capture of that band, and the correlator moves on to the
+other band. A stopped band stays stopped until a restart command or a port
+reset.
+
+A band stops abruptly when its converter clock stops. The supervisor sees the
+band's heartbeat, a toggle on the ungated twin branch, stand still for 32 core
+cycles. It then asserts the band's soft reset, mutes the band and ends any
+pending transfer or capture. When the heartbeat has run again for 64 core
+cycles it releases the soft reset, unless the band was stopped before the clock
+was lost, in which case the band stays in soft reset until a restart command
+or a port reset. The clock-loss detector, the soft reset, the stopped flag,
+the start type and the saved base bit are reset by the band's port reset alone,
+never by ``core_rst_n``, so a clock loss is handled during a core reset too.
+
+Each band's port reset also enters the core through a synchronizer that
+catches a short pulse and changes its output only on ``clk_core`` edges. While
+it is asserted the supervisor suspends loss detection, holds the core end of
+every crossing of that band in reset, and clears any soft reset. The band's
+heartbeat register is reset by the port reset alone, so it runs during a soft
+reset.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - In reset
+     - Survives
+     - Ports during it
+     - First cycle after it
+   * - ``core_rst_n``
+     - correlator, gain loop, mute control, capture read path, core status
+     - both bands, their supervisors' loss detectors and crossing ends, the
+       register file
+     - ``fe_mute`` = 11, ``fe_gain0`` and ``fe_gain1`` at their minimum
+       codes; register accesses to core status and captures end with SLVERR
+     - gain codes restart from the programmed manual codes or ``gain_min``;
+       captures restart from empty
+   * - ``reg_rst_n``
+     - register file, AXI slave, ``clk_reg`` (stopped)
+     - the core, both bands and the settings in use
+     - the register port accepts nothing (``*ready`` and ``*valid`` low)
+     - registers read their defaults, and the core applies the defaults; an
+       access in that register cycle completes normally
+   * - ``bandb_rst_n``
+     - band b, the core end of its crossings, its capture state
+     - the other band, the core, the register file
+     - ``bandb_tx_valid`` = 0, ``fe_mute[b]`` = 1; band b commands end with
+       SLVERR, its capture reads end with SLVERR
+     - band b clears its memories (cold start), then accepts samples; settings
+       are sent again
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Crossings
+~~~~~~~~~
+
+Every crossing to or from a band ends on the core side on ``clk_core``, in
+that band's supervisor. The core end of each handshake is reset by that band's
+synchronized port reset and by its soft reset, not by ``core_rst_n``, so both
+ends restart together. After a core reset alone the supervisor sends only when
+its request equals the synchronized acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - settings and gain code
+     - core to band
+     - held in the core, request and acknowledge toggles through two-flop
+       synchronizers, applied at a sample boundary
+   * - mute request, stop command, capture arm, unmute
+     - core to band
+     - two-flop synchronizer, level or toggle
+   * - start type, base bit
+     - core to band
+     - static while the band is in reset
+   * - status, heartbeat, capture done, base bit, stopped
+     - band to core
+     - two-flop synchronizer, level or toggle
+   * - capture words
+     - band to core
+     - through the capture memory, qualified by capture done
+   * - resets, ``fe_mute_req``
+     - port to each domain
+     - reset synchronizer, two-flop synchronizer
+
+The register file reaches the core synchronously. The core copies a setting
+only on a write strobe that has passed a three-flop synchronizer, while a
+two-flop, pulse-catching copy of ``reg_rst_n`` shows the register domain out
+of reset, so an asynchronous register reset never tears a setting that the
+core is loading. When the register reset ends, the core loads every setting
+again.
+
+While a band is in reset or lost, its supervisor holds the core end of every
+crossing in reset and drops any status or capture that the band reported
+before, so nothing stale is used. It sends every setting again after the reset
+ends. No core-side action waits for a band, and the register port never waits
+on a band clock.
