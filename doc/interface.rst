@@ -187,7 +187,7 @@ are at ``0x0100 + 0x100*b``.
    * - 0x0004
      - ``CORR_CTRL``
      - RW
-     - 0x0000_0201
+     - 0x0000_0101
      - [0] run: arm captures in turn; [1] hold: arm no more after the
        current capture; [11:8] K, the noise-floor factor
    * - 0x0008

@@ -111,9 +111,11 @@ For each received sample:
    x.i  = muted ? 0 : u.i
 
 G is the band's gain code. The gain is M * 2^E / 4096, which is unity at
-G = 128 and spans -48 dB to +47.7 dB in steps of about 1/16 octave. u is the
+G = 128 and spans -48 dB to +47.9 dB in steps of about 1/16 octave. u is the
 unmuted output, which the oscillation detector watches. x is what is
-transmitted and what enters the transmit history.
+transmitted and what enters the transmit history. The software mute, the
+front end's request and a core reset force x to 0 just as the detector's mute
+does, so the history then takes zeros and checkpoints go on.
 
 Filter
 ~~~~~~
@@ -139,11 +141,17 @@ Pass n (n >= 2) updates every tap with the error e[n-2]:
 .. code-block:: text
 
    s.i  = (e[n-2].i >= 0) ? +1 : -1         (same for .q)
+   rnd  = (mu > 0) ? 2^(mu-1) : 0
    h    = x[n-2-D-k]
    g.i  = s.i*h.i + s.q*h.q
    g.q  = s.q*h.i - s.i*h.q
-   d.i  = adapt ? (g.i >> mu) : 0           (same for .q)
+   d.i  = adapt ? ((g.i + rnd) >> mu) : 0   (same for .q)
    U[k] = sat_16(W(n)[k] + d)
+
+The update is rounded to nearest. A plain shift would add half an LSB
+toward minus infinity to every tap on every update, and at small step sizes
+that bias outweighs the sign-error gradient, so the taps drift instead of
+converging.
 
 The update of tap k needs the history word that the pass reads for tap k+2, so
 the lane keeps its last two reads. For its last two taps (local 30 and 31) the
@@ -198,9 +206,15 @@ unmuted output:
    P = P + ((p - P) >> 4)              (P is 0 at initialization)
 
 When the detector is enabled, the band is not already muted by it, and P
-exceeds the oscillation threshold, the detector trips: it mutes the band,
+exceeds the oscillation threshold (strictly greater), the detector trips: it mutes the band,
 requests a restore pass, and requests a graceful stop when ``stop_on_osc`` is
-set. The detector's mute holds until an unmute command or a reset. Every
+set. The detector's mute holds until an unmute command or a reset. An unmute
+leaves P as it is, so the detector trips again at once if P is still above
+the threshold. P is updated while the detector is disabled too. A trip on
+sample n blocks the checkpoint request of that sample, and a restore drops a
+checkpoint that is pending with it. A stop requested by the detector takes
+effect only after the restore pass has run, so a warm start resumes from the
+restored set. C values of 1 to 3 act as 4. Every
 2^C samples (C from 4 to 15, 0 disables it), a checkpoint is requested if the
 band is not muted by the detector.
 
@@ -241,7 +255,7 @@ transmitted word j and r_c[i] the received word 384+i:
    P      = the l in 4..255 with the largest mag(l), the smallest l on a tie
    S      = sum over l = 4..255 of mag(l)
    Ex     = sum over i = 0..127 of |x_c[256+i-P]|^2
-   valid  = (mag(P) * 64) >= (S * K)
+   valid  = (mag(P) > 0) and ((mag(P) * 64) >= (S * K))
    iso    = clamp(L(Ex) - L(mag(P)), 0, 1023)
 
 L(v) is a logarithm in steps of 1/16 octave: for v > 0 with leading one at bit
@@ -261,7 +275,7 @@ gain code G toward
    T = clamp(128 + iso - margin, gain_min, gain_max)
 
 by at most ``gain_step``, and keeps it within ``gain_min`` and ``gain_max``.
-At G = 128 + iso the loop gain |G h| is 1, so the margin (in 1/16 octave, 27
+At G = 128 + iso the loop gain is 1, so the margin (in 1/16 octave, 27
 for about 10 dB) keeps the band that far below oscillation. In manual mode G
 is the programmed code. The bit-exact benches run in manual mode, so that a
 band's output depends on its own inputs alone.
@@ -443,3 +457,31 @@ crossing in reset and drops any status or capture that the band reported
 before, so nothing stale is used. It sends every setting again after the reset
 ends. No core-side action waits for a band, and the register port never waits
 on a band clock.
+
+Verification
+------------
+
+The reference model, ``model/afc_model.py``, follows the arithmetic and event
+timing of this document bit for bit, and ``model/gen_cases.py`` writes the
+testbench's cases into ``tests/cases/`` from it. Run ``python3
+model/selftest.py`` to check the model against direct computations of the
+same rules. In the bit-exact runs every setting is held constant and the gain
+loop is in manual mode.
+
+Leakage channel
+~~~~~~~~~~~~~~~
+
+The testbench closes each band's loop through a leakage channel, which the
+reference model implements in the same way. For a desired signal s, a channel
+delay d of at least one sample and one to four complex 16-bit taps h[j], the
+received sample is
+
+.. code-block:: text
+
+   acc     = sum over j of h[j] * x[n-d-j]           (full precision)
+   rx[n].i = sat_12(s[n].i + ((acc.i + 2^13) >> 14))  (same for .q)
+
+where x is the stream that the band transmits and x[j] = 0 before the band's
+first sample. A tap of 4096 thus leaks a quarter of the transmitted signal, an
+isolation of about 12 dB. The channel restarts with the band's sample count,
+so after a cold start you replay a case from sample 0.

@@ -1,0 +1,613 @@
+#!/usr/bin/env python3
+# Reference model self-test
+
+import math
+import os
+import sys
+import traceback
+from fractions import Fraction
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import afc_model as m  # noqa: E402
+
+TESTS = []
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def expect(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def random_samples(rng, count, amplitude=2047):
+    values = rng.integers(-amplitude - 1, amplitude + 1, size=(count, 2))
+    return [(int(a), int(b)) for a, b in values]
+
+
+def white(rng, count, rms):
+    values = np.clip(np.rint(rng.normal(0, rms / math.sqrt(2), (count, 2))),
+                     -2048, 2047).astype(int)
+    return [(int(a), int(b)) for a, b in values]
+
+
+def random_halves(rng, limit):
+    halves = m.zero_halves()
+    for lane in range(m.LANES):
+        for half in range(2):
+            values = rng.integers(-limit, limit + 1, size=(m.LANE_TAPS, 2))
+            halves[lane][half] = [(int(a), int(b)) for a, b in values]
+    return halves
+
+
+def as_complex(taps):
+    return np.array([complex(a, b) for a, b in taps])
+
+
+def shift_right(v, bits):
+    return np.floor_divide(np.asarray(v, dtype=np.int64), 1 << bits)
+
+
+def clip(v, bits):
+    return np.clip(v, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
+def history(x, index):
+    return x[index] if index >= 0 else (0, 0)
+
+
+def expected_update(live, e, h, mu):
+    # Apply sign(e) times conj(h), shifted, to every tap
+    live = np.array(live, dtype=np.int64)
+    h = np.array(h, dtype=np.int64)
+    s_i = 1 if e[0] >= 0 else -1
+    s_q = 1 if e[1] >= 0 else -1
+    g_i = s_i * h[:, 0] + s_q * h[:, 1]
+    g_q = s_q * h[:, 0] - s_i * h[:, 1]
+    half = (1 << (mu - 1)) if mu > 0 else 0
+    return np.stack([clip(live[:, 0] + shift_right(g_i + half, mu), 16),
+                     clip(live[:, 1] + shift_right(g_q + half, mu), 16)], axis=1)
+
+
+def estimate(taps, x, n, delay):
+    # Sum the products of one pass directly
+    acc_i = acc_q = 0
+    for k, w in enumerate(taps):
+        v = history(x, n - delay - k)
+        acc_i += w[0] * v[0] - w[1] * v[1]
+        acc_q += w[0] * v[1] + w[1] * v[0]
+    return (int(clip(shift_right(acc_i + 8192, 14), 14)),
+            int(clip(shift_right(acc_q + 8192, 14), 14)))
+
+
+@test
+def saturation_at_extremes():
+    for bits in (12, 14, 16):
+        top = (1 << (bits - 1)) - 1
+        expect(m.sat(top, bits) == top, "sat keeps the maximum")
+        expect(m.sat(top + 1, bits) == top, "sat clamps above")
+        expect(m.sat(-top - 1, bits) == -top - 1, "sat keeps the minimum")
+        expect(m.sat(-top - 2, bits) == -top - 1, "sat clamps below")
+        expect(m.sat(10 ** 12, bits) == top, "sat clamps a large value")
+        expect(m.sat(-10 ** 12, bits) == -top - 1, "sat clamps a large value")
+    e, u, _ = m.cancel((2047, -2048), (-8192, 8191), 255, False)
+    expect(e == (2047, -2048), "error saturates at 12 bits: %s" % (e,))
+    expect(u == (2047, -2048), "output saturates at 12 bits: %s" % (u,))
+    _, u, _ = m.cancel((1, -1), (0, 0), 255, False)
+    expect(u == (248, -248), "the largest gain is 248: %s" % (u,))
+
+
+@test
+def log_matches_definition():
+    values = list(range(1, 1 << 16))
+    rng = np.random.default_rng(1)
+    values += [int(v) for v in rng.integers(1, 1 << 40, 5000)]
+    values += [(1 << 40) - 1, 1 << 39]
+    for v in values:
+        p = v.bit_length() - 1
+        fraction = Fraction(v, 1 << p) - 1
+        expect(m.L(v) == 16 * p + math.floor(16 * fraction),
+               "L(%d) = %d" % (v, m.L(v)))
+    expect(m.L(0) == 0, "L(0) is 0")
+    previous = 0
+    for v in range(1, 1 << 16):
+        expect(m.L(v) >= previous, "L is monotonic at %d" % v)
+        previous = m.L(v)
+
+
+@test
+def log_against_log2():
+    # The linear mantissa and its truncation stay below 0.149 octave
+    worst = 0.0
+    values = np.arange(1, 1 << 18)
+    exact = 16 * np.log2(values.astype(float))
+    for v, ref in zip(values.tolist(), exact.tolist()):
+        error = ref - m.L(v)
+        expect(-1e-9 <= error < 2.38, "L(%d) off log2 by %.3f" % (v, error))
+        worst = max(worst, error)
+    print("    largest error %.3f sixteenths of an octave" % worst)
+
+
+@test
+def unity_gain_passes_samples():
+    rng = np.random.default_rng(2)
+    band = m.BandModel(adapt=False, gain=128, det_enable=False, ckpt_log2=0)
+    samples = [(2047, -2048), (-2048, 2047), (0, 0), (-1, 1)]
+    samples += random_samples(rng, 300)
+    for r in samples:
+        x = band.step(*r)
+        expect(x == r, "x %s differs from r %s at unity gain" % (x, r))
+
+
+@test
+def gain_codes():
+    levels = []
+    for gain in range(256):
+        mantissa = 16 + gain % 16
+        exponent = gain // 16
+        levels.append(Fraction(mantissa * 2 ** exponent, 4096))
+        for e in (1, -1, 7, -300, 1000, -2048, 2047):
+            ref = math.floor(e * levels[-1] + Fraction(1, 2))
+            ref = max(-2048, min(2047, ref))
+            _, u, _ = m.cancel((e, 0), (0, 0), gain, False)
+            expect(u == (ref, 0), "gain %d on %d gives %s" % (gain, e, u))
+    expect(levels[128] == 1, "code 128 is unity")
+    expect(all(b > a for a, b in zip(levels, levels[1:])),
+           "the gain rises with the code")
+    steps = [math.log2(b / a) for a, b in zip(levels, levels[1:])]
+    expect(max(steps) <= math.log2(17 / 16) + 1e-12, "steps of 1/16 octave")
+    low = 20 * math.log10(levels[0])
+    high = 20 * math.log10(levels[-1])
+    print("    gain spans %.2f dB to %.2f dB" % (low, high))
+    expect(abs(low + 48) < 0.3 and abs(high - 47.7) < 0.3,
+           "gain span %.2f to %.2f dB" % (low, high))
+
+
+@test
+def filter_against_convolution():
+    rng = np.random.default_rng(3)
+    halves = random_halves(rng, 20000)
+    delay = 37
+    band = m.BandModel(delay=delay, adapt=False, gain=120, det_enable=False,
+                       ckpt_log2=0, cold=False, halves=halves, base=1)
+    taps = [tap for lane in halves for tap in lane[1]]
+    received = random_samples(rng, 700, 1500)
+    xs, ys = [], []
+    for r in received:
+        xs.append(band.step(*r))
+        ys.append(band.y)
+
+    # Convolve the transmitted stream with the live set
+    x = np.array(xs, dtype=np.int64)
+    w = np.array(taps, dtype=np.int64)
+    acc_i = np.convolve(x[:, 0], w[:, 0]) - np.convolve(x[:, 1], w[:, 1])
+    acc_q = np.convolve(x[:, 1], w[:, 0]) + np.convolve(x[:, 0], w[:, 1])
+    for n, y in enumerate(ys):
+        ref = (0, 0)
+        if n - delay >= 0:
+            ref = (int(clip(shift_right(acc_i[n - delay] + 8192, 14), 14)),
+                   int(clip(shift_right(acc_q[n - delay] + 8192, 14), 14)))
+        expect(y == ref, "y[%d] = %s, convolution gives %s" % (n, y, ref))
+
+    # Rebuild the transmitted stream from r and y
+    r = np.array(received, dtype=np.int64)
+    y = np.array(ys, dtype=np.int64)
+    e = clip(r - y, 12)
+    scaled = e * (16 + 120 % 16) * 2 ** (120 // 16)
+    u = clip(shift_right(scaled + 2048, 12), 12)
+    expect(np.array_equal(u, x), "cancel path differs from its formula")
+    expect(band.halves == halves, "coefficients changed with adapt off")
+
+
+@test
+def update_against_direct_sum():
+    rng = np.random.default_rng(4)
+    delay, mu = 21, 5
+    band = m.BandModel(delay=delay, mu=mu, gain=130, det_enable=False,
+                       ckpt_log2=0, cold=False,
+                       halves=random_halves(rng, 8000), base=0)
+    xs = []
+    for n, r in enumerate(random_samples(rng, 400, 1200)):
+        live = band.coefficients()
+        xs.append(band.step(*r))
+        h = [history(xs, n - delay - k) for k in range(m.TAPS)]
+        ref = expected_update(live, band.e, h, mu)
+        got = np.array(band.coefficients(), dtype=np.int64)
+        expect(np.array_equal(got, ref), "update of pass %d differs" % (n + 2))
+
+
+@test
+def delay_change_uses_carry_registers():
+    rng = np.random.default_rng(5)
+    first, second, change, mu = 30, 45, 300, 4
+    band = m.BandModel(delay=first, mu=mu, gain=130, det_enable=False,
+                       ckpt_log2=0, cold=False,
+                       halves=random_halves(rng, 8000), base=0)
+    pass_delay = {}
+    read_sets = {}
+    xs, ys, es = [], [], []
+    for n, r in enumerate(random_samples(rng, change + 40, 1200)):
+        if n == change:
+            band.set(delay=second)
+        pass_delay[n + 2] = second if n >= change else first
+        read_sets[n + 2] = band.coefficients()
+        xs.append(band.step(*r))
+        ys.append(band.y)
+        es.append(band.e)
+
+    # Check each estimate with the delay of its own pass
+    for n in range(2, len(ys)):
+        ref = estimate(read_sets[n], xs, n, pass_delay[n])
+        expect(ys[n] == ref, "y[%d] = %s, expected %s" % (n, ys[n], ref))
+
+    # Check each update, taking local taps 30 and 31 from earlier passes
+    differs = False
+    for p in range(2, len(xs) + 2):
+        h = []
+        for k in range(m.TAPS):
+            local = k % m.LANE_TAPS
+            oldest = k - local + m.LANE_TAPS - 1
+            if local < m.LANE_TAPS - 2:
+                word = history(xs, p - 2 - pass_delay[p] - k)
+            else:
+                q = p - (1 if local == m.LANE_TAPS - 2 else 2)
+                word = history(xs, q - pass_delay[q] - oldest) if q >= 2 \
+                    else (0, 0)
+            differs |= word != history(xs, p - 2 - pass_delay[p] - k)
+            h.append(word)
+        ref = expected_update(read_sets[p], es[p - 2], h, mu)
+        got = read_sets[p + 1] if p + 1 in read_sets else band.coefficients()
+        expect(np.array_equal(np.array(got), ref),
+               "update of pass %d differs" % p)
+    expect(differs, "the delay change never reached the carry registers")
+
+
+def closed_loop(band, channel, signal, actions=None):
+    xs, rs = [], []
+    for n, s in enumerate(signal):
+        if actions and n in actions:
+            actions[n](band)
+        r = channel.receive(s)
+        x = band.step(*r)
+        channel.transmit(x)
+        xs.append(x)
+        rs.append(r)
+    return rs, xs
+
+
+@test
+def lms_converges_to_leakage():
+    rng = np.random.default_rng(6)
+    taps = [(4000, -1500), (-900, 700)]
+    band = m.BandModel(delay=20, mu=6, gain=140, det_enable=False,
+                       ckpt_log2=0)
+    channel = m.LeakageChannel(20, taps)
+    signal = white(rng, 6000, 300)
+    leak, residual = [], []
+    for n, s in enumerate(signal):
+        r = channel.receive(s)
+        channel.transmit(band.step(*r))
+        d = np.array(r) - np.array(s)
+        leak.append(float(d @ d))
+        left = d - np.array(band.y)
+        residual.append(float(left @ left))
+    got = as_complex(band.coefficients()[:2])
+    want = as_complex(taps)
+    error = abs(got - want) / abs(want)
+    early = 10 * math.log10(sum(leak[20:220]) / sum(residual[20:220]))
+    late = 10 * math.log10(sum(leak[-1500:]) / sum(residual[-1500:]))
+    print("    tap errors %.2f, %.2f; cancellation %.1f dB early, %.1f dB late"
+          % (error[0], error[1], early, late))
+    expect(error[0] < 0.2 and error[1] < 0.5, "taps far from the leakage")
+    expect(late > 1.0 and late > early, "the leakage is not cancelled")
+
+
+@test
+def checkpoint_then_restore():
+    rng = np.random.default_rng(7)
+    trip = 207
+    band = m.BandModel(delay=24, mu=6, gain=140, ckpt_log2=4,
+                       osc_thresh=0xFFFFFF)
+    channel = m.LeakageChannel(24, [(3000, -2000), (-500, 400)])
+    signal = white(rng, 320, 300)
+    snapshots, bases, xs, us, es = {}, [], [], [], []
+    last_good = None
+    for n, s in enumerate(signal):
+        if n == trip:
+            band.set(osc_thresh=0)
+        if n == trip + 1:
+            band.set(osc_thresh=0xFFFFFF)
+            last_good = band.last_good()
+        if n == trip + 60:
+            band.unmute()
+        snapshots[n + 2] = (band.coefficients(), band.last_good())
+        r = channel.receive(s)
+        x = band.step(*r)
+        channel.transmit(x)
+        xs.append(x)
+        us.append(band.u)
+        es.append(band.e)
+        bases.append(band.base)
+
+        # Check each checkpoint pass as it happens
+        if band.checkpoints and band.checkpoints[-1] == n + 2:
+            expect(band.last_good() == snapshots[n + 2][0],
+                   "checkpoint %d kept another set" % (n + 2))
+        if n == trip + 1:
+            h = [history(xs, n - 24 - k) for k in range(m.TAPS)]
+            ref = expected_update(last_good, es[n], h, 6)
+            expect(np.array_equal(np.array(band.coefficients()), ref),
+                   "the restore did not start from the last-good set")
+            expect(band.last_good() == last_good, "the restore lost the set")
+
+    # Checkpoints every 16 samples, none while muted, none at the trip
+    requests = [n for n in range(len(signal) - 1) if (n + 1) % 16 == 0
+                and not trip <= n < trip + 60]
+    expect(band.checkpoints == [n + 3 for n in requests],
+           "checkpoint passes %s" % band.checkpoints)
+    for n in range(1, len(signal)):
+        flipped = bases[n] != bases[n - 1]
+        expect(flipped == (n + 2 in band.checkpoints),
+               "base bit change at sample %d" % n)
+    expect(band.tripped == [trip] and band.restores == [trip + 3],
+           "trip %s, restores %s" % (band.tripped, band.restores))
+    expect(xs[trip] == us[trip] != (0, 0), "the trip sample was muted")
+    expect(all(x == (0, 0) for x in xs[trip + 1:trip + 60]),
+           "the band sent while muted")
+    expect(xs[trip + 60] == us[trip + 60], "the unmute did not apply")
+
+
+@test
+def cold_trip_restores_zeros():
+    rng = np.random.default_rng(8)
+    trip = 100
+    band = m.BandModel(delay=16, mu=6, gain=140, ckpt_log2=8)
+    channel = m.LeakageChannel(16, [(-3300, 1200)])
+    signal = white(rng, 140, 300)
+    xs = []
+    for n, s in enumerate(signal):
+        if n == trip:
+            band.set(osc_thresh=0)
+        r = channel.receive(s)
+        xs.append(band.step(*r))
+        channel.transmit(xs[-1])
+        if n == trip + 1:
+            h = [history(xs, n - 16 - k) for k in range(m.TAPS)]
+            ref = expected_update([(0, 0)] * m.TAPS, band.e, h, 6)
+            expect(np.array_equal(np.array(band.coefficients()), ref),
+                   "the restore did not load the cleared set")
+    expect(band.checkpoints == [] and band.restores == [trip + 3],
+           "passes %s %s" % (band.checkpoints, band.restores))
+    expect(band.last_good() == [(0, 0)] * m.TAPS, "last-good set not clear")
+
+
+@test
+def start_states():
+    rng = np.random.default_rng(9)
+    band = m.BandModel()
+    expect(band.halves == m.zero_halves() and band.base == 0,
+           "a cold start is not all zero")
+    expect(band.P == 0 and not band.det_muted, "detector not at rest")
+    halves = random_halves(rng, 30000)
+    band = m.BandModel(delay=4, cold=False, halves=halves, base=1,
+                       det_enable=False)
+    expect(band.coefficients() == [t for lane in halves for t in lane[1]],
+           "a warm start does not use the given base")
+    expect(band.last_good() == [t for lane in halves for t in lane[0]],
+           "a warm start lost the last-good set")
+    ys = []
+    for r in random_samples(rng, 10):
+        band.step(*r)
+        ys.append(band.y)
+    expect(ys[0] == ys[1] == (0, 0), "the first two estimates are not 0")
+    expect(any(y != (0, 0) for y in ys), "a warm start gives no estimate")
+
+
+@test
+def detector_average_and_threshold():
+    rng = np.random.default_rng(10)
+    band = m.BandModel(gain=150, det_enable=False, adapt=False)
+    reference, powers = 0, []
+    for r in random_samples(rng, 400, 2047):
+        band.step(*r)
+        p = band.u[0] ** 2 + band.u[1] ** 2
+        reference = (p + 15 * reference) // 16
+        expect(band.P == reference, "P %d, expected %d" % (band.P, reference))
+        powers.append(reference)
+
+    # Trip only where P exceeds the threshold, not where it equals it
+    records = [n for n in range(1, len(powers))
+               if powers[n] > max(powers[:n])]
+    threshold = powers[records[-2]]
+    first = records[-1]
+    band = m.BandModel(gain=150, adapt=False, osc_thresh=threshold)
+    rng = np.random.default_rng(10)
+    for r in random_samples(rng, 400, 2047):
+        band.step(*r)
+    expect(band.tripped == [first], "tripped at %s, expected %d"
+           % (band.tripped, first))
+
+
+@test
+def mute_and_gain_settings_apply_at_sample():
+    rng = np.random.default_rng(11)
+    band = m.BandModel(delay=8, gain=128, det_enable=False, ckpt_log2=4)
+    for n, r in enumerate(random_samples(rng, 120, 1000)):
+        if n == 50:
+            band.set(mute=True, gain=144)
+        if n == 80:
+            band.set(mute=False)
+        x = band.step(*r)
+        if 50 <= n < 80:
+            expect(x == (0, 0) and band.u != (0, 0), "mute at %d" % n)
+        else:
+            expect(x == band.u, "unmuted output at %d" % n)
+        if n >= 50:
+            ref = m.cancel(r, band.y, 144, False)[1]
+            expect(band.u == ref, "gain not applied at %d" % n)
+    expect(len(band.checkpoints) == 7, "checkpoints stopped under mute")
+
+
+@test
+def leakage_channel_against_convolution():
+    rng = np.random.default_rng(12)
+    taps = [(12000, -3000), (-5000, 8000), (700, 200), (-32768, 32767)]
+    delay = 5
+    channel = m.LeakageChannel(delay, taps)
+    xs = random_samples(rng, 300)
+    ss = random_samples(rng, 300, 1000)
+    received = []
+    for x, s in zip(xs, ss):
+        received.append(channel.receive(s))
+        channel.transmit(x)
+    x = np.array(xs, dtype=np.int64)
+    w = np.array(taps, dtype=np.int64)
+    acc_i = np.convolve(x[:, 0], w[:, 0]) - np.convolve(x[:, 1], w[:, 1])
+    acc_q = np.convolve(x[:, 1], w[:, 0]) + np.convolve(x[:, 0], w[:, 1])
+    clipped = 0
+    for n, (s, r) in enumerate(zip(ss, received)):
+        leak = (0, 0)
+        if n >= delay:
+            leak = (shift_right(acc_i[n - delay] + 8192, 14),
+                    shift_right(acc_q[n - delay] + 8192, 14))
+        ref = (int(clip(s[0] + leak[0], 12)), int(clip(s[1] + leak[1], 12)))
+        expect(r == ref, "rx[%d] = %s, expected %s" % (n, r, ref))
+        clipped += abs(s[0] + leak[0]) > 2047
+    expect(clipped > 0, "the test never reached saturation")
+
+
+@test
+def capture_layout():
+    count = 500
+    xs = [((n * 7) % 4096 - 2048, 2047 - (n * 13) % 4096)
+          for n in range(count)]
+    rs = [(-(n % 2048), n % 2048) for n in range(count)]
+    n0 = 77
+    words = m.capture(xs, rs, n0)
+    expect(len(words) == 512, "a capture has 512 words")
+    for c in range(384):
+        expect(m.unword(words[c]) == xs[n0 + c], "word %d" % c)
+    for c in range(256, 384):
+        expect(m.unword(words[128 + c]) == rs[n0 + c], "word %d" % (128 + c))
+    expect(m.word(-1, -1) == 0xFFFFFFFF and m.word(-2048, 2047) == 0xF80007FF,
+           "word packing")
+    for v in (-2048, -1, 0, 1, 2047):
+        expect(m.unword(m.word(v, -v - 1)) == (v, -v - 1), "sign extension")
+
+
+def complex_stream(rng, count, sd):
+    v = rng.normal(0, sd, (count, 2))
+    return np.clip(np.rint(v[:, 0]), -2048, 2047) + 1j * np.clip(
+        np.rint(v[:, 1]), -2048, 2047)
+
+
+def to_samples(v):
+    v = np.clip(np.rint(v.real), -2048, 2047) + 1j * np.clip(
+        np.rint(v.imag), -2048, 2047)
+    return [(int(a.real), int(a.imag)) for a in v]
+
+
+def leak_into(x, s, weights):
+    r = s.copy()
+    for lag, weight in weights:
+        r[lag:] += weight * x[:len(x) - lag]
+    return r
+
+
+@test
+def correlator_sums_and_isolation():
+    rng = np.random.default_rng(13)
+    count, delay, n0 = 700, 71, 150
+    leak = 0.25 * complex(math.cos(1.0), math.sin(1.0))
+    x = complex_stream(rng, count, 500)
+    r = leak_into(x, complex_stream(rng, count, 40), [(delay, leak)])
+    xs, rs = to_samples(x), to_samples(r)
+    result = m.correlate(m.capture(xs, rs, n0), K=2)
+
+    # Compare every lag with a direct complex sum
+    received = np.array([complex(*v) for v in rs[n0 + 256:n0 + 384]])
+    for lag in range(256):
+        sent = x[n0 + 256 - lag:n0 + 384 - lag]
+        ref = np.sum(received * np.conj(sent))
+        expect(result.C[lag] == (int(ref.real), int(ref.imag)),
+               "C(%d) differs" % lag)
+    expect(result.P == delay, "P = %d, expected %d" % (result.P, delay))
+    expect(result.S == sum(result.mag[4:]), "S is not the sum of lags 4 on")
+    ex = np.sum(np.abs(x[n0 + 256 - delay:n0 + 384 - delay]) ** 2)
+    expect(result.Ex == int(ex), "Ex differs")
+    expected_iso = -16 * math.log2(abs(leak))
+    print("    iso %d against %.1f" % (result.iso, expected_iso))
+    expect(abs(result.iso - expected_iso) <= 3, "iso %d" % result.iso)
+    expect(result.valid, "a clean leakage is not valid with K = 2")
+
+    # Reject a capture without leakage, and take the first lag on a tie
+    noise = to_samples(complex_stream(rng, count, 300))
+    expect(not m.correlate(m.capture(xs, noise, n0), K=2).valid,
+           "uncorrelated streams gave a valid estimate")
+    quiet = m.correlate([0] * 512, K=2)
+    expect(quiet.P == 4 and quiet.S == 0 and quiet.iso == 0,
+           "an empty capture gives P %d" % quiet.P)
+
+
+@test
+def correlator_skips_lags_0_to_3():
+    rng = np.random.default_rng(15)
+    count, delay, n0 = 700, 43, 200
+    x = complex_stream(rng, count, 500)
+    weights = [(0, 0.6), (1, -0.55j), (2, 0.5), (3, 0.45j), (delay, 0.25)]
+    r = leak_into(x, complex_stream(rng, count, 40), weights)
+    result = m.correlate(m.capture(to_samples(x), to_samples(r), n0), K=0)
+    strongest = max(range(256), key=lambda lag: result.mag[lag])
+    print("    strongest lag %d, P %d" % (strongest, result.P))
+    expect(all(result.mag[lag] > result.mag[delay] for lag in range(4)),
+           "lags 0 to 3 are not stronger than the leakage")
+    expect(result.P == delay, "P = %d, expected %d" % (result.P, delay))
+
+
+@test
+def gain_loop_steps():
+    rng = np.random.default_rng(14)
+    for _ in range(3000):
+        gmin, gmax = sorted(int(v) for v in rng.integers(0, 256, 2))
+        G = int(rng.integers(gmin, gmax + 1))
+        iso = int(rng.integers(0, 1024))
+        margin = int(rng.integers(0, 256))
+        step = int(rng.integers(0, 256))
+        target = min(max(128 + iso - margin, gmin), gmax)
+        after = m.gain_step(G, iso, margin, gmin, gmax, step)
+        expect(gmin <= after <= gmax, "gain left its limits")
+        expect(abs(after - G) <= step, "gain moved by more than the step")
+        expect(abs(after - target) == max(0, abs(G - target) - step),
+               "gain did not move toward %d" % target)
+    G = 64
+    for _ in range(100):
+        G = m.gain_step(G, 32, 27, 64, 255, 2)
+    expect(G == 133, "gain settles at %d, not 133" % G)
+
+
+def main():
+    passed = failed = 0
+    for function in TESTS:
+        name = function.__name__
+        print("running %s" % name, flush=True)
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            detail = str(error) if isinstance(error, AssertionError) \
+                else traceback.format_exc().strip()
+            print("FAIL %s: %s" % (name, detail), flush=True)
+        else:
+            passed += 1
+            print("PASS %s" % name, flush=True)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
