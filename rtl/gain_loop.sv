@@ -27,4 +27,123 @@ module gain_loop (
   output logic [1:0]  fe_mute
 );
 
+  // Clamp to the limits, gain_min winning when they cross
+  function automatic logic [7:0] clamp_code(input logic signed [11:0] value,
+                                            input logic [7:0] low,
+                                            input logic [7:0] high);
+    logic signed [11:0] lowered;
+    lowered = (value > $signed({4'd0, high})) ? $signed({4'd0, high}) : value;
+    return (lowered < $signed({4'd0, low})) ? low : lowered[7:0];
+  endfunction
+
+  // Move toward the target by at most the step
+  function automatic logic [7:0] step_toward(input logic [7:0] code,
+                                             input logic [7:0] target,
+                                             input logic [7:0] step);
+    logic [8:0] up;
+    logic [8:0] down;
+    up   = {1'b0, code} + {1'b0, step};
+    down = {1'b0, code} - {1'b0, step};
+    if (target > code) begin
+      return (up >= {1'b0, target}) ? target : up[7:0];
+    end
+    return (down[8] || down[7:0] <= target) ? target : down[7:0];
+  endfunction
+
+  // Load gain_min into the codes on every edge while in_reset is set,
+  // because a reset value can't follow a register setting
+  logic in_reset;
+  logic in_reset_delayed;
+  logic restart;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset         <= 1'b1;
+      in_reset_delayed <= 1'b1;
+    end else begin
+      in_reset         <= 1'b0;
+      in_reset_delayed <= in_reset;
+    end
+  end
+
+  assign restart = in_reset_delayed && !in_reset;
+
+  for (genvar b = 0; b < 2; b++) begin : g_band
+    logic [7:0]         manual;
+    logic [7:0]         low;
+    logic [7:0]         high;
+    logic [7:0]         step;
+    logic [7:0]         band_margin;
+    logic [9:0]         iso;
+    logic [2:0]         update_delay;
+    logic signed [11:0] raw_target;
+    logic [7:0]         target;
+    logic [7:0]         stepped;
+    logic [7:0]         code;
+    logic signed [11:0] clamp_in;
+    logic [7:0]         code_next;
+
+    assign manual      = manual_gain[8*b +: 8];
+    assign low         = gain_min[8*b +: 8];
+    assign high        = gain_max[8*b +: 8];
+    assign step        = gain_step[8*b +: 8];
+    assign band_margin = margin[8*b +: 8];
+    assign iso         = est_iso[10*b +: 10];
+
+    // Target a margin below the isolation, one stage per operation
+    always_ff @(posedge clk_core) begin
+      raw_target <= 12'sd128 + $signed({2'd0, iso}) - $signed({4'd0, band_margin});
+      target     <= clamp_code(raw_target, low, high);
+      stepped    <= step_toward(code, target, step);
+    end
+
+    // Apply an estimate once its step has passed the stages above
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        update_delay <= '0;
+      end else begin
+        update_delay <= {update_delay[1:0], est_update[b]};
+      end
+    end
+
+    // Select the code: manual, stepped on an estimate, or held
+    always_comb begin
+      if (!auto_mode[b]) begin
+        clamp_in = $signed({4'd0, manual});
+      end else if (update_delay[2]) begin
+        clamp_in = $signed({4'd0, stepped});
+      end else begin
+        clamp_in = $signed({4'd0, code});
+      end
+      code_next = clamp_code(clamp_in, low, high);
+    end
+
+    always_ff @(posedge clk_core) begin
+      code <= in_reset ? low : code_next;
+    end
+
+    // Report a change, and every code once after a core reset
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_update[b] <= 1'b0;
+      end else begin
+        gain_update[b] <= !in_reset && (restart || code_next != code);
+      end
+    end
+
+    assign gain_code[8*b +: 8] = code;
+  end
+
+  assign fe_gain0 = gain_code[7:0];
+  assign fe_gain1 = gain_code[15:8];
+
+  // Mute both bands at the front end while the core is in reset
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_mute <= 2'b11;
+    end else begin
+      fe_mute <= band_mute;
+    end
+  end
+
 endmodule

@@ -15,7 +15,9 @@ module sram_2p_256x32 (
 );
 
   logic [31:0] macro_dout_a;
-  logic [31:0] macro_dout_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] macro_dout_b;  // write-only port
+  /* verilator lint_on UNUSEDSIGNAL */
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk_a),

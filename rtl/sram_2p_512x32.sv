@@ -15,9 +15,12 @@ module sram_2p_512x32 (
   output logic        read_valid
 );
 
-  logic [31:0] macro_dout_a;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] macro_dout_a;  // write-only port
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] macro_dout_b;
   logic        read_pending;
+  logic        read_second;
   logic [8:0]  read_addr_held;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -61,12 +64,13 @@ module sram_2p_512x32 (
   // constraints time this path over two core cycles.
   always_ff @(posedge clk_b) begin
     read_pending   <= read_en;
+    read_second    <= read_pending;
     read_addr_held <= read_addr;
-    read_valid     <= read_pending;
+    read_valid     <= read_second;
   end
 
   always_ff @(posedge clk_b) begin
-    if (read_pending) begin
+    if (read_second) begin
       read_data <= macro_dout_b;
     end
   end

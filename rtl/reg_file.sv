@@ -1,0 +1,832 @@
+// Register file and the core's copies of the settings
+
+module reg_file (
+  // register domain
+  input  logic        clk_reg,
+  input  logic        rst_n,          // synchronized register reset
+  input  logic        write_en,
+  input  logic [15:2] write_addr,
+  input  logic [23:0] write_data,     // no field lies above bit 23
+  input  logic [2:0]  write_strb,
+  output logic        write_error,
+  input  logic        read_en,
+  input  logic [15:2] read_addr,
+  output logic        read_ready,
+  output logic [31:0] read_data,
+  output logic        read_error,
+
+  // core clock and raw resets
+  input  logic        clk_core,
+  input  logic        core_rst_n,     // raw core reset, asynchronous
+  input  logic        reg_rst_n,      // raw register reset, asynchronous
+  input  logic        test_mode,
+  input  logic        reg_phase,      // the next core edge is a clk_reg edge
+
+  // settings in use, core clock, band b in bits [w*b +: w]
+  output logic        corr_run,
+  output logic        corr_hold,
+  output logic [3:0]  noise_k,
+  output logic [1:0]  software_mute,
+  output logic [15:0] cfg_delay,
+  output logic [7:0]  cfg_mu,
+  output logic [1:0]  cfg_adapt,
+  output logic [47:0] cfg_osc_thresh,
+  output logic [7:0]  cfg_ckpt_log2,
+  output logic [1:0]  cfg_det_enable,
+  output logic [1:0]  cfg_stop_on_osc,
+  output logic [1:0]  cfg_update,
+  output logic [1:0]  auto_mode,
+  output logic [15:0] manual_gain,
+  output logic [15:0] margin,
+  output logic [15:0] gain_min,
+  output logic [15:0] gain_max,
+  output logic [15:0] gain_step,
+
+  // band commands, one-cycle pulses on clk_core
+  output logic [1:0]  cmd_stop,
+  output logic [1:0]  cmd_restart,
+  output logic [1:0]  cmd_unmute,
+  output logic [1:0]  cmd_arm,
+
+  // status, core clock
+  input  logic [5:0]  status_state,
+  input  logic [1:0]  status_det_muted,
+  input  logic [1:0]  status_base,
+  input  logic [1:0]  status_cold,
+  input  logic [3:0]  cap_state,
+  input  logic [1:0]  osc_trip_pulse,
+  input  logic [1:0]  band_in_reset,
+  input  logic [1:0]  fe_mute,
+  input  logic [15:0] gain_code,
+  input  logic [15:0] est_delay,
+  input  logic [19:0] est_iso,
+  input  logic [1:0]  est_seen,
+
+  // capture reads through the correlator, core clock
+  output logic        reg_cap_req,
+  output logic        reg_cap_band,
+  output logic [8:0]  reg_cap_word,
+  input  logic        reg_cap_ack,
+  input  logic [31:0] reg_cap_data
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4146_4301;
+
+  // Word offsets in the global page (0x0000) and in a band page (0x0100 + 0x100*b)
+  localparam logic [5:0] GLOBAL_ID          = 6'h00;
+  localparam logic [5:0] GLOBAL_CORR_CTRL   = 6'h01;
+  localparam logic [5:0] GLOBAL_MUTE_CTRL   = 6'h02;
+  localparam logic [5:0] GLOBAL_STATUS      = 6'h03;
+  localparam logic [5:0] BAND_CMD           = 6'h00;
+  localparam logic [5:0] BAND_STATUS        = 6'h01;
+  localparam logic [5:0] BAND_DELAY         = 6'h02;
+  localparam logic [5:0] BAND_ADAPT         = 6'h03;
+  localparam logic [5:0] BAND_GAIN_CTRL     = 6'h04;
+  localparam logic [5:0] BAND_GAIN_LIMITS   = 6'h05;
+  localparam logic [5:0] BAND_OSC_THRESH    = 6'h06;
+  localparam logic [5:0] BAND_OSC_CTRL      = 6'h07;
+  localparam logic [5:0] BAND_GAIN          = 6'h08;
+  localparam logic [5:0] BAND_ESTIMATE      = 6'h09;
+
+  // Read-write registers, as carried to the core
+  localparam logic [2:0] KIND_DELAY       = 3'd0;
+  localparam logic [2:0] KIND_ADAPT       = 3'd1;
+  localparam logic [2:0] KIND_GAIN_CTRL   = 3'd2;
+  localparam logic [2:0] KIND_GAIN_LIMITS = 3'd3;
+  localparam logic [2:0] KIND_OSC_THRESH  = 3'd4;
+  localparam logic [2:0] KIND_OSC_CTRL    = 3'd5;
+  localparam logic [2:0] KIND_CORR_CTRL   = 3'd6;
+  localparam logic [2:0] KIND_MUTE_CTRL   = 3'd7;
+
+  // Reset values
+  localparam logic [7:0]  DEFAULT_DELAY       = 8'h20;
+  localparam logic [3:0]  DEFAULT_MU          = 4'hA;
+  localparam logic        DEFAULT_ADAPT       = 1'b1;
+  localparam logic [7:0]  DEFAULT_MANUAL_GAIN = 8'h80;
+  localparam logic [7:0]  DEFAULT_MARGIN      = 8'h1B;
+  localparam logic        DEFAULT_AUTO        = 1'b0;
+  localparam logic [7:0]  DEFAULT_GAIN_MIN    = 8'h40;
+  localparam logic [7:0]  DEFAULT_GAIN_MAX    = 8'hFF;
+  localparam logic [7:0]  DEFAULT_GAIN_STEP   = 8'h02;
+  localparam logic [23:0] DEFAULT_OSC_THRESH  = 24'h40_0000;
+  localparam logic [3:0]  DEFAULT_CKPT_LOG2   = 4'h8;
+  localparam logic        DEFAULT_DET_ENABLE  = 1'b0;
+  localparam logic        DEFAULT_STOP_ON_OSC = 1'b0;
+  localparam logic        DEFAULT_RUN         = 1'b1;
+  localparam logic        DEFAULT_HOLD        = 1'b0;
+  localparam logic [3:0]  DEFAULT_NOISE_K     = 4'h2;
+  localparam logic [1:0]  DEFAULT_MUTE        = 2'b00;
+
+  localparam logic [7:0] DELAY_MIN = 8'd4;
+  localparam logic [7:0] DELAY_MAX = 8'd192;
+
+  localparam logic [1:0] CAPTURE_DONE = 2'd2;
+
+  // Capture read steps on the core side
+  localparam logic [1:0] FETCH_IDLE = 2'd0;
+  localparam logic [1:0] FETCH_WAIT = 2'd1;
+  localparam logic [1:0] FETCH_DONE = 2'd2;
+
+  typedef struct packed {
+    logic       setting;
+    logic [2:0] kind;
+    logic       band;
+    logic       command;
+    logic       core_status;
+    logic       capture;
+  } target_t;
+
+  // Register domain
+  logic [1:0][7:0]  shadow_delay;
+  logic [1:0][3:0]  shadow_mu;
+  logic [1:0]       shadow_adapt;
+  logic [1:0][7:0]  shadow_manual_gain;
+  logic [1:0][7:0]  shadow_margin;
+  logic [1:0]       shadow_auto;
+  logic [1:0][7:0]  shadow_gain_min;
+  logic [1:0][7:0]  shadow_gain_max;
+  logic [1:0][7:0]  shadow_gain_step;
+  logic [1:0][23:0] shadow_osc_thresh;
+  logic [1:0][3:0]  shadow_ckpt_log2;
+  logic [1:0]       shadow_det_enable;
+  logic [1:0]       shadow_stop_on_osc;
+  logic             shadow_run;
+  logic             shadow_hold;
+  logic [3:0]       shadow_noise_k;
+  logic [1:0]       shadow_mute;
+  logic [1:0]       trip_sticky;
+
+  target_t          write_target;
+  target_t          read_target;
+  logic             write_setting;
+  logic             write_command;
+  logic [23:0]      write_bytes;
+  logic             read_error_now;
+  logic [31:0]      read_value;
+  logic             capture_start;
+  logic             read_band_status;
+  logic [1:0]       status_read;
+
+  logic             settings_strobe;
+  logic [1:0][3:0]  command_pulse;
+  logic [23:0]      write_value;
+  logic [2:0]       write_lanes;
+  logic [2:0]       write_kind;
+  logic             write_band;
+  logic             capture_wait;
+  logic             capture_request;
+  logic             capture_band;
+  logic [8:0]       capture_word;
+  logic             capture_finish;
+
+  // Core side
+  logic             reg_in_reset;
+  logic             core_in_reset;
+  logic             core_side_rst_n;
+  logic             settings_sync;
+  logic [1:0][3:0]  command_sync;
+  logic             settings_seen;
+  logic [1:0][3:0]  command_seen;
+  logic [1:0][3:0]  command_rise;
+  logic             settings_rise;
+  logic [2:0]       stage_age;
+  logic [23:0]      stage_value;
+  logic [2:0]       stage_lanes;
+  logic [2:0]       stage_kind;
+  logic             stage_band;
+  logic             reg_was_in_reset;
+  logic             reload;
+  logic             commit;
+  logic [1:0]       trip_pending;
+  logic             capture_request_sync;
+  logic [1:0]       fetch_step;
+  logic             fetch_error;
+  logic [31:0]      fetch_data;
+
+  logic [1:0][7:0]  delay_copy;
+  logic [1:0][3:0]  mu_copy;
+  logic [1:0]       adapt_copy;
+  logic [1:0][7:0]  manual_gain_copy;
+  logic [1:0][7:0]  margin_copy;
+  logic [1:0]       auto_copy;
+  logic [1:0][7:0]  gain_min_copy;
+  logic [1:0][7:0]  gain_max_copy;
+  logic [1:0][7:0]  gain_step_copy;
+  logic [1:0][23:0] osc_thresh_copy;
+  logic [1:0][3:0]  ckpt_log2_copy;
+  logic [1:0]       det_enable_copy;
+  logic [1:0]       stop_on_osc_copy;
+  logic             run_copy;
+  logic             hold_copy;
+  logic [3:0]       noise_k_copy;
+  logic [1:0]       mute_copy;
+
+  logic [1:0][7:0]  delay_next;
+  logic [1:0][3:0]  mu_next;
+  logic [1:0]       adapt_next;
+  logic [1:0][7:0]  manual_gain_next;
+  logic [1:0][7:0]  margin_next;
+  logic [1:0]       auto_next;
+  logic [1:0][7:0]  gain_min_next;
+  logic [1:0][7:0]  gain_max_next;
+  logic [1:0][7:0]  gain_step_next;
+  logic [1:0][23:0] osc_thresh_next;
+  logic [1:0][3:0]  ckpt_log2_next;
+  logic [1:0]       det_enable_next;
+  logic [1:0]       stop_on_osc_next;
+  logic             run_next;
+  logic             hold_next;
+  logic [3:0]       noise_k_next;
+  logic [1:0]       mute_next;
+  logic [1:0]       band_changed;
+
+  // Decode a word address
+  function automatic target_t decode(input logic [15:2] address);
+    target_t target;
+    target = '0;
+    if (address[15:12] == 4'h1) begin
+      target.capture = 1'b1;
+      target.band    = address[11];
+    end else if (address[15:8] == 8'h00) begin
+      case (address[7:2])
+        GLOBAL_CORR_CTRL: begin
+          target.setting = 1'b1;
+          target.kind    = KIND_CORR_CTRL;
+        end
+        GLOBAL_MUTE_CTRL: begin
+          target.setting = 1'b1;
+          target.kind    = KIND_MUTE_CTRL;
+        end
+        GLOBAL_STATUS: begin
+          target.core_status = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end else if (address[15:8] == 8'h01 || address[15:8] == 8'h02) begin
+      target.band = address[9];
+      case (address[7:2])
+        BAND_CMD: begin
+          target.command = 1'b1;
+        end
+        BAND_DELAY, BAND_ADAPT, BAND_GAIN_CTRL, BAND_GAIN_LIMITS, BAND_OSC_THRESH, BAND_OSC_CTRL: begin
+          target.setting = 1'b1;
+          target.kind    = 3'(address[7:2] - BAND_DELAY);
+        end
+        BAND_GAIN, BAND_ESTIMATE: begin
+          target.core_status = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+    return target;
+  endfunction
+
+  // Read back a setting
+  function automatic logic [23:0] setting_value(input logic [2:0] kind, input logic band);
+    case (kind)
+      KIND_DELAY:       return {16'h0, shadow_delay[band]};
+      KIND_ADAPT:       return {15'h0, shadow_adapt[band], 4'h0, shadow_mu[band]};
+      KIND_GAIN_CTRL:   return {7'h0, shadow_auto[band], shadow_margin[band], shadow_manual_gain[band]};
+      KIND_GAIN_LIMITS: return {shadow_gain_step[band], shadow_gain_max[band], shadow_gain_min[band]};
+      KIND_OSC_THRESH:  return shadow_osc_thresh[band];
+      KIND_OSC_CTRL:    return {14'h0, shadow_stop_on_osc[band], shadow_det_enable[band], 4'h0, shadow_ckpt_log2[band]};
+      KIND_CORR_CTRL:   return {12'h0, shadow_noise_k, 6'h0, shadow_hold, shadow_run};
+      default:          return {22'h0, shadow_mute};
+    endcase
+  endfunction
+
+  // Flag a target in reset, whose access ends with SLVERR and no effect
+  function automatic logic target_error(input logic command, input logic core_status, input logic capture, input logic band);
+    return (command && band_in_reset[band])
+        || (core_status && core_in_reset)
+        || (capture && (core_in_reset || cap_state[2*band +: 2] != CAPTURE_DONE));
+  endfunction
+
+  assign write_target  = decode(write_addr);
+  assign write_error   = target_error(write_target.command, write_target.core_status, write_target.capture, write_target.band);
+  assign write_setting = write_en && write_target.setting;
+  assign write_command = write_en && write_target.command && !write_error;
+
+  // Clamp the bulk delay as written
+  always_comb begin
+    write_bytes = write_data;
+    if (write_target.kind == KIND_DELAY && write_data[7:0] < DELAY_MIN) begin
+      write_bytes[7:0] = DELAY_MIN;
+    end
+    if (write_target.kind == KIND_DELAY && write_data[7:0] > DELAY_MAX) begin
+      write_bytes[7:0] = DELAY_MAX;
+    end
+  end
+
+  // Write the shadow registers
+  always_ff @(posedge clk_reg or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_delay       <= {2{DEFAULT_DELAY}};
+      shadow_mu          <= {2{DEFAULT_MU}};
+      shadow_adapt       <= {2{DEFAULT_ADAPT}};
+      shadow_manual_gain <= {2{DEFAULT_MANUAL_GAIN}};
+      shadow_margin      <= {2{DEFAULT_MARGIN}};
+      shadow_auto        <= {2{DEFAULT_AUTO}};
+      shadow_gain_min    <= {2{DEFAULT_GAIN_MIN}};
+      shadow_gain_max    <= {2{DEFAULT_GAIN_MAX}};
+      shadow_gain_step   <= {2{DEFAULT_GAIN_STEP}};
+      shadow_osc_thresh  <= {2{DEFAULT_OSC_THRESH}};
+      shadow_ckpt_log2   <= {2{DEFAULT_CKPT_LOG2}};
+      shadow_det_enable  <= {2{DEFAULT_DET_ENABLE}};
+      shadow_stop_on_osc <= {2{DEFAULT_STOP_ON_OSC}};
+      shadow_run         <= DEFAULT_RUN;
+      shadow_hold        <= DEFAULT_HOLD;
+      shadow_noise_k     <= DEFAULT_NOISE_K;
+      shadow_mute        <= DEFAULT_MUTE;
+    end else if (write_setting) begin
+      case (write_target.kind)
+        KIND_DELAY: begin
+          if (write_strb[0]) begin
+            shadow_delay[write_target.band] <= write_bytes[7:0];
+          end
+        end
+        KIND_ADAPT: begin
+          if (write_strb[0]) begin
+            shadow_mu[write_target.band] <= write_bytes[3:0];
+          end
+          if (write_strb[1]) begin
+            shadow_adapt[write_target.band] <= write_bytes[8];
+          end
+        end
+        KIND_GAIN_CTRL: begin
+          if (write_strb[0]) begin
+            shadow_manual_gain[write_target.band] <= write_bytes[7:0];
+          end
+          if (write_strb[1]) begin
+            shadow_margin[write_target.band] <= write_bytes[15:8];
+          end
+          if (write_strb[2]) begin
+            shadow_auto[write_target.band] <= write_bytes[16];
+          end
+        end
+        KIND_GAIN_LIMITS: begin
+          if (write_strb[0]) begin
+            shadow_gain_min[write_target.band] <= write_bytes[7:0];
+          end
+          if (write_strb[1]) begin
+            shadow_gain_max[write_target.band] <= write_bytes[15:8];
+          end
+          if (write_strb[2]) begin
+            shadow_gain_step[write_target.band] <= write_bytes[23:16];
+          end
+        end
+        KIND_OSC_THRESH: begin
+          if (write_strb[0]) begin
+            shadow_osc_thresh[write_target.band][7:0] <= write_bytes[7:0];
+          end
+          if (write_strb[1]) begin
+            shadow_osc_thresh[write_target.band][15:8] <= write_bytes[15:8];
+          end
+          if (write_strb[2]) begin
+            shadow_osc_thresh[write_target.band][23:16] <= write_bytes[23:16];
+          end
+        end
+        KIND_OSC_CTRL: begin
+          if (write_strb[0]) begin
+            shadow_ckpt_log2[write_target.band] <= write_bytes[3:0];
+          end
+          if (write_strb[1]) begin
+            shadow_det_enable[write_target.band] <= write_bytes[8];
+          end
+          if (write_strb[1]) begin
+            shadow_stop_on_osc[write_target.band] <= write_bytes[9];
+          end
+        end
+        KIND_CORR_CTRL: begin
+          if (write_strb[0]) begin
+            shadow_run <= write_bytes[0];
+          end
+          if (write_strb[0]) begin
+            shadow_hold <= write_bytes[1];
+          end
+          if (write_strb[1]) begin
+            shadow_noise_k <= write_bytes[11:8];
+          end
+        end
+        default: begin
+          if (write_strb[0]) begin
+            shadow_mute <= write_bytes[1:0];
+          end
+        end
+      endcase
+    end
+  end
+
+  // Pulse strobes and commands toward the core
+  always_ff @(posedge clk_reg or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_strobe <= 1'b0;
+      command_pulse   <= '0;
+    end else begin
+      settings_strobe <= write_setting;
+      command_pulse   <= '0;
+      if (write_command && write_strb[0]) begin
+        command_pulse[write_target.band] <= write_data[3:0];
+      end
+    end
+  end
+
+  // Hold the written bytes until the core has staged them
+  always_ff @(posedge clk_reg) begin
+    if (write_setting) begin
+      write_value <= write_bytes;
+      write_lanes <= write_strb[2:0];
+      write_kind  <= write_target.kind;
+      write_band  <= write_target.band;
+    end
+  end
+
+  // Select read data
+  assign read_target    = decode(read_addr);
+  assign read_error_now = target_error(read_target.command, read_target.core_status, read_target.capture, read_target.band);
+  assign capture_start  = read_en && read_target.capture && !read_error_now;
+
+  assign read_band_status = (read_addr[15:8] == 8'h01 || read_addr[15:8] == 8'h02) && read_addr[7:2] == BAND_STATUS;
+
+  always_comb begin
+    read_value = '0;
+    if (read_target.setting) begin
+      read_value = {8'h0, setting_value(read_target.kind, read_target.band)};
+    end else if (read_addr[15:8] == 8'h00) begin
+      case (read_addr[7:2])
+        GLOBAL_ID:     read_value = ID_VALUE;
+        GLOBAL_STATUS: read_value = {29'h0, core_in_reset, fe_mute};
+        default:       read_value = '0;
+      endcase
+    end else if (read_band_status) begin
+      read_value = {23'h0,
+                    trip_sticky[read_target.band],
+                    cap_state[2*read_target.band +: 2],
+                    status_cold[read_target.band],
+                    status_base[read_target.band],
+                    status_det_muted[read_target.band],
+                    status_state[3*read_target.band +: 3]};
+    end else if (read_target.core_status && read_addr[7:2] == BAND_GAIN) begin
+      read_value = {24'h0, gain_code[8*read_target.band +: 8]};
+    end else if (read_target.core_status) begin
+      read_value = {est_seen[read_target.band],
+                    13'h0,
+                    est_iso[10*read_target.band +: 10],
+                    est_delay[8*read_target.band +: 8]};
+    end
+  end
+
+  assign capture_finish = capture_request && fetch_step == FETCH_DONE;
+  assign read_ready     = (read_en && !capture_start) || capture_finish;
+  assign read_data      = capture_finish ? fetch_data : read_value;
+  assign read_error     = capture_finish ? fetch_error : read_error_now;
+
+  // Request a capture word and hold the request until answered
+  always_ff @(posedge clk_reg or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_wait    <= 1'b0;
+      capture_request <= 1'b0;
+    end else begin
+      if (capture_start) begin
+        capture_wait <= 1'b1;
+      end else if (capture_finish) begin
+        capture_wait <= 1'b0;
+      end
+      if (capture_finish) begin
+        capture_request <= 1'b0;
+      end else if (capture_wait && fetch_step == FETCH_IDLE) begin
+        capture_request <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (capture_start) begin
+      capture_band <= read_target.band;
+      capture_word <= read_addr[10:2];
+    end
+  end
+
+  // Keep detector trips until BAND_STATUS is read
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      status_read[b] = read_en && read_band_status && read_target.band == 1'(b);
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge rst_n) begin
+    if (!rst_n) begin
+      trip_sticky <= '0;
+    end else begin
+      trip_sticky <= (trip_sticky & ~status_read) | trip_pending;
+    end
+  end
+
+  // Catch the register and core resets on clk_core
+  reset_catch u_reg_reset (
+    .clk       (clk_core),
+    .arst_n    (reg_rst_n),
+    .test_mode (test_mode),
+    .in_reset  (reg_in_reset)
+  );
+
+  reset_catch u_core_reset (
+    .clk       (clk_core),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .in_reset  (core_in_reset)
+  );
+
+  assign core_side_rst_n = !reg_in_reset;
+
+  // Synchronize strobes into the core
+  sync_3ff #(
+    .WIDTH (9)
+  ) u_write_sync (
+    .clk      (clk_core),
+    .rst_n    (core_side_rst_n),
+    .async_in ({command_pulse, settings_strobe}),
+    .sync_out ({command_sync, settings_sync})
+  );
+
+  sync_3ff u_capture_sync (
+    .clk      (clk_core),
+    .rst_n    (core_side_rst_n),
+    .async_in (capture_request),
+    .sync_out (capture_request_sync)
+  );
+
+  assign settings_rise = settings_sync && !settings_seen;
+
+  // A staged value is committed three cycles later unless a register reset
+  // was caught meanwhile, because the reset may have torn it while staged.
+  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      settings_seen    <= 1'b0;
+      command_seen     <= '0;
+      command_rise     <= '0;
+      stage_age        <= '0;
+      reg_was_in_reset <= 1'b1;
+    end else begin
+      settings_seen    <= settings_sync;
+      command_seen     <= command_sync;
+      command_rise     <= command_sync & ~command_seen;
+      stage_age        <= {stage_age[1:0], settings_rise};
+      reg_was_in_reset <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (settings_rise) begin
+      stage_value <= write_value;
+      stage_lanes <= write_lanes;
+      stage_kind  <= write_kind;
+      stage_band  <= write_band;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      cmd_stop[b]    = command_rise[b][0];
+      cmd_restart[b] = command_rise[b][1];
+      cmd_unmute[b]  = command_rise[b][2];
+      cmd_arm[b]     = command_rise[b][3];
+    end
+  end
+
+  // Load the defaults when the register reset ends, and also while the core
+  // and register resets are both asserted, so the copies are set at power-up
+  assign reload = (reg_was_in_reset && !reg_in_reset) || (reg_in_reset && core_in_reset);
+  assign commit = stage_age[2];
+
+  always_comb begin
+    delay_next       = delay_copy;
+    mu_next          = mu_copy;
+    adapt_next       = adapt_copy;
+    manual_gain_next = manual_gain_copy;
+    margin_next      = margin_copy;
+    auto_next        = auto_copy;
+    gain_min_next    = gain_min_copy;
+    gain_max_next    = gain_max_copy;
+    gain_step_next   = gain_step_copy;
+    osc_thresh_next  = osc_thresh_copy;
+    ckpt_log2_next   = ckpt_log2_copy;
+    det_enable_next  = det_enable_copy;
+    stop_on_osc_next = stop_on_osc_copy;
+    run_next         = run_copy;
+    hold_next        = hold_copy;
+    noise_k_next     = noise_k_copy;
+    mute_next        = mute_copy;
+
+    if (reload) begin
+      delay_next       = {2{DEFAULT_DELAY}};
+      mu_next          = {2{DEFAULT_MU}};
+      adapt_next       = {2{DEFAULT_ADAPT}};
+      manual_gain_next = {2{DEFAULT_MANUAL_GAIN}};
+      margin_next      = {2{DEFAULT_MARGIN}};
+      auto_next        = {2{DEFAULT_AUTO}};
+      gain_min_next    = {2{DEFAULT_GAIN_MIN}};
+      gain_max_next    = {2{DEFAULT_GAIN_MAX}};
+      gain_step_next   = {2{DEFAULT_GAIN_STEP}};
+      osc_thresh_next  = {2{DEFAULT_OSC_THRESH}};
+      ckpt_log2_next   = {2{DEFAULT_CKPT_LOG2}};
+      det_enable_next  = {2{DEFAULT_DET_ENABLE}};
+      stop_on_osc_next = {2{DEFAULT_STOP_ON_OSC}};
+      run_next         = DEFAULT_RUN;
+      hold_next        = DEFAULT_HOLD;
+      noise_k_next     = DEFAULT_NOISE_K;
+      mute_next        = DEFAULT_MUTE;
+    end else if (commit) begin
+      case (stage_kind)
+        KIND_DELAY: begin
+          if (stage_lanes[0]) begin
+            delay_next[stage_band] = stage_value[7:0];
+          end
+        end
+        KIND_ADAPT: begin
+          if (stage_lanes[0]) begin
+            mu_next[stage_band] = stage_value[3:0];
+          end
+          if (stage_lanes[1]) begin
+            adapt_next[stage_band] = stage_value[8];
+          end
+        end
+        KIND_GAIN_CTRL: begin
+          if (stage_lanes[0]) begin
+            manual_gain_next[stage_band] = stage_value[7:0];
+          end
+          if (stage_lanes[1]) begin
+            margin_next[stage_band] = stage_value[15:8];
+          end
+          if (stage_lanes[2]) begin
+            auto_next[stage_band] = stage_value[16];
+          end
+        end
+        KIND_GAIN_LIMITS: begin
+          if (stage_lanes[0]) begin
+            gain_min_next[stage_band] = stage_value[7:0];
+          end
+          if (stage_lanes[1]) begin
+            gain_max_next[stage_band] = stage_value[15:8];
+          end
+          if (stage_lanes[2]) begin
+            gain_step_next[stage_band] = stage_value[23:16];
+          end
+        end
+        KIND_OSC_THRESH: begin
+          if (stage_lanes[0]) begin
+            osc_thresh_next[stage_band][7:0] = stage_value[7:0];
+          end
+          if (stage_lanes[1]) begin
+            osc_thresh_next[stage_band][15:8] = stage_value[15:8];
+          end
+          if (stage_lanes[2]) begin
+            osc_thresh_next[stage_band][23:16] = stage_value[23:16];
+          end
+        end
+        KIND_OSC_CTRL: begin
+          if (stage_lanes[0]) begin
+            ckpt_log2_next[stage_band] = stage_value[3:0];
+          end
+          if (stage_lanes[1]) begin
+            det_enable_next[stage_band] = stage_value[8];
+          end
+          if (stage_lanes[1]) begin
+            stop_on_osc_next[stage_band] = stage_value[9];
+          end
+        end
+        KIND_CORR_CTRL: begin
+          if (stage_lanes[0]) begin
+            run_next = stage_value[0];
+          end
+          if (stage_lanes[0]) begin
+            hold_next = stage_value[1];
+          end
+          if (stage_lanes[1]) begin
+            noise_k_next = stage_value[11:8];
+          end
+        end
+        default: begin
+          if (stage_lanes[0]) begin
+            mute_next = stage_value[1:0];
+          end
+        end
+      endcase
+    end
+  end
+
+  // Keep the copies through core and register resets
+  always_ff @(posedge clk_core) begin
+    delay_copy       <= delay_next;
+    mu_copy          <= mu_next;
+    adapt_copy       <= adapt_next;
+    manual_gain_copy <= manual_gain_next;
+    margin_copy      <= margin_next;
+    auto_copy        <= auto_next;
+    gain_min_copy    <= gain_min_next;
+    gain_max_copy    <= gain_max_next;
+    gain_step_copy   <= gain_step_next;
+    osc_thresh_copy  <= osc_thresh_next;
+    ckpt_log2_copy   <= ckpt_log2_next;
+    det_enable_copy  <= det_enable_next;
+    stop_on_osc_copy <= stop_on_osc_next;
+    run_copy         <= run_next;
+    hold_copy        <= hold_next;
+    noise_k_copy     <= noise_k_next;
+    mute_copy        <= mute_next;
+  end
+
+  // Tell a supervisor when its band's settings change
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      band_changed[b] = {delay_next[b], mu_next[b], adapt_next[b], osc_thresh_next[b],
+                         ckpt_log2_next[b], det_enable_next[b], stop_on_osc_next[b]}
+                     != {delay_copy[b], mu_copy[b], adapt_copy[b], osc_thresh_copy[b],
+                         ckpt_log2_copy[b], det_enable_copy[b], stop_on_osc_copy[b]};
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      cfg_update <= '0;
+    end else begin
+      cfg_update <= band_changed;
+    end
+  end
+
+  assign corr_run        = run_copy;
+  assign corr_hold       = hold_copy;
+  assign noise_k         = noise_k_copy;
+  assign software_mute   = mute_copy;
+  assign cfg_delay       = delay_copy;
+  assign cfg_mu          = mu_copy;
+  assign cfg_adapt       = adapt_copy;
+  assign cfg_osc_thresh  = osc_thresh_copy;
+  assign cfg_ckpt_log2   = ckpt_log2_copy;
+  assign cfg_det_enable  = det_enable_copy;
+  assign cfg_stop_on_osc = stop_on_osc_copy;
+  assign auto_mode       = auto_copy;
+  assign manual_gain     = manual_gain_copy;
+  assign margin          = margin_copy;
+  assign gain_min        = gain_min_copy;
+  assign gain_max        = gain_max_copy;
+  assign gain_step       = gain_step_copy;
+
+  // Hold each trip until the next register-clock edge takes it
+  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      trip_pending <= '0;
+    end else begin
+      trip_pending <= osc_trip_pulse | (trip_pending & {2{!reg_phase}});
+    end
+  end
+
+  // Fetch a capture word; a core reset answers with SLVERR
+  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      fetch_step  <= FETCH_IDLE;
+      fetch_error <= 1'b0;
+      reg_cap_req <= 1'b0;
+    end else begin
+      reg_cap_req <= 1'b0;
+      case (fetch_step)
+        FETCH_IDLE: begin
+          if (capture_request_sync && core_in_reset) begin
+            fetch_step  <= FETCH_DONE;
+            fetch_error <= 1'b1;
+          end else if (capture_request_sync) begin
+            fetch_step  <= FETCH_WAIT;
+            fetch_error <= 1'b0;
+            reg_cap_req <= 1'b1;
+          end
+        end
+        FETCH_WAIT: begin
+          if (reg_cap_ack) begin
+            fetch_step <= FETCH_DONE;
+          end else if (core_in_reset) begin
+            fetch_step  <= FETCH_DONE;
+            fetch_error <= 1'b1;
+          end
+        end
+        default: begin
+          if (!capture_request_sync) begin
+            fetch_step <= FETCH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (fetch_step == FETCH_IDLE && capture_request_sync) begin
+      reg_cap_band <= capture_band;
+      reg_cap_word <= capture_word;
+    end
+    if (fetch_step == FETCH_WAIT && reg_cap_ack) begin
+      fetch_data <= reg_cap_data;
+    end
+  end
+
+endmodule
