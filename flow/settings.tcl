@@ -1,0 +1,60 @@
+# Flow settings by stage
+
+# Every stage
+set thread_count $::env(THREADS)
+set site CoreSite
+set signal_layers Metal1-Metal5
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_antennanp}
+
+# Floorplan outline, sized by the cell area of the first synthesis of the
+# full RTL, so that later changes of the RTL leave it where it is
+set utilization 0.52
+set aspect_ratio 1.6
+set first_cell_area 609591.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# PLL keep-out at the northeast corner of the die, with its guard on the
+# west and south sides
+set keepout_width 400.0
+set keepout_height 350.0
+set keepout_guard 20.0
+
+# Macro columns
+set lane_channel 200.0
+set coefficient_gap 7.56
+set capture_gap 20.16
+set macro_halo 5.0
+set narrowest_row 25.0
+
+# Routing tracks on the cells' own grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Pins
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+set converter_span 300.0
+set pin_clearance 20.0
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.2
+set metal5_pitch 40.0
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+
+# Scan
+set scan_flop sg13g2_sdfrbp_1
+set scan_strip_width 30.24
+set scan_groups {
+    core {clock clk_core chains 2}
+    band0 {clock clk_band0 chains 3}
+    band1 {clock clk_band1 chains 3}
+}
+
+# Placement
+set placement_density 0.60
+set tie_loads 8
+set tie_reach 25.0
+set tie_strip 15.12

@@ -1,0 +1,109 @@
+# Albiorix-AFC sign-off
+
+include = "signoff/afc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/afc/synth/afc_top.v"
+def = "build/afc/final/afc_top.def"
+gds = "build/afc/final/afc_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets where the limits give none
+# In shift mode the tester drives and strobes every port against clk_scan, so
+# the functional ports take the scan ports' budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# In functional mode each chain port is timed against its chain's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+[power]
+workload = "test=workload"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "band0_rst_n", "band1_rst_n"]
+modes = ["func"]
+reason = "each port reset asserts at once and is released by reset_sync or reset_catch on the clock of every domain that it enters"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_supervisor0.soft_rst", "u_supervisor1.soft_rst"]
+modes = ["func"]
+reason = "the supervisor's soft reset joins the band's port reset ahead of the band's reset synchronizers, which release it on the band clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n", "band0_rst_n", "band1_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchronizer, so that the tester drives each register's reset from its port while the scan clock is stopped"
+
+# Front-end mute request
+[[crossing]]
+scheme = "synchroniser"
+from = ["fe_mute_req"]
+reason = "the front end's mute request is asynchronous and enters a two-flop synchronizer on clk_core"
+
+# Core to band
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_supervisor0.set_req", "u_supervisor0.mute_req", "u_supervisor0.stop_cmd", "u_supervisor0.unmute_cmd", "u_supervisor0.cap_arm",
+        "u_supervisor1.set_req", "u_supervisor1.mute_req", "u_supervisor1.stop_cmd", "u_supervisor1.unmute_cmd", "u_supervisor1.cap_arm"]
+reason = "the settings request, the stop, unmute and arm toggles and the mute level each pass a two-flop synchronizer on the band clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_supervisor0.set_delay", "u_supervisor0.set_mu", "u_supervisor0.set_adapt", "u_supervisor0.set_gain",
+        "u_supervisor0.set_osc_thresh", "u_supervisor0.set_ckpt_log2", "u_supervisor0.set_det_enable", "u_supervisor0.set_stop_on_osc",
+        "u_supervisor1.set_delay", "u_supervisor1.set_mu", "u_supervisor1.set_adapt", "u_supervisor1.set_gain",
+        "u_supervisor1.set_osc_thresh", "u_supervisor1.set_ckpt_log2", "u_supervisor1.set_det_enable", "u_supervisor1.set_stop_on_osc"]
+reason = "the settings are held in the core from their request toggle until the acknowledge returns, and the band loads them only when the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_supervisor0.start_cold", "u_supervisor0.start_base", "u_supervisor1.start_cold", "u_supervisor1.start_base"]
+reason = "the supervisor changes the start type only as it asserts the band's reset and the base bit only after the band has left initialization, so both are steady when the band takes them in its first cycle after the reset ends"
+
+# Band to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_band0.u_clkctl.heartbeat", "u_band0.u_clkctl.state", "u_band0.u_seq.set_ack", "u_band0.u_seq.base",
+        "u_band0.u_detector.det_muted", "u_band0.u_detector.osc_trip", "u_band0.u_capture.cap_done",
+        "u_band1.u_clkctl.heartbeat", "u_band1.u_clkctl.state", "u_band1.u_seq.set_ack", "u_band1.u_seq.base",
+        "u_band1.u_detector.det_muted", "u_band1.u_detector.osc_trip", "u_band1.u_capture.cap_done"]
+reason = "the heartbeat, acknowledge, trip and capture-done toggles, the Gray-coded state and the status levels each pass a two-flop synchronizer on clk_core"
