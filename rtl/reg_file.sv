@@ -114,7 +114,7 @@ module reg_file (
   localparam logic        DEFAULT_STOP_ON_OSC = 1'b0;
   localparam logic        DEFAULT_RUN         = 1'b1;
   localparam logic        DEFAULT_HOLD        = 1'b0;
-  localparam logic [3:0]  DEFAULT_NOISE_K     = 4'h2;
+  localparam logic [3:0]  DEFAULT_NOISE_K     = 4'h1;
   localparam logic [1:0]  DEFAULT_MUTE        = 2'b00;
 
   localparam logic [7:0] DELAY_MIN = 8'd4;

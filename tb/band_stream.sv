@@ -1,0 +1,328 @@
+// Converter stream of one band
+module band_stream #(
+  parameter int BAND = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        rx_valid,
+  output logic [11:0] rx_i,
+  output logic [11:0] rx_q,
+  input  logic        tx_valid,
+  input  logic [11:0] tx_i,
+  input  logic [11:0] tx_q,
+  input  int          pass_gain,
+  input  int          pass_alt[2],
+  input  bit          mute_allowed,
+  input  bit          mute_required
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import afc_tb_pkg::*;
+
+  localparam int MAX_SAMPLES = 2048;
+  localparam int LOG_SIZE = 4096;
+  localparam int LATENCY = 6;
+
+  // Case vectors
+  logic [31:0] params[PARAM_WORDS];
+  logic [24:0] signal_mem[MAX_SAMPLES];
+  logic [24:0] expect_mem[MAX_SAMPLES];
+  string case_name = "";
+  int nsamples = 0;
+  int chan_delay = 1;
+  longint tap_i[4];
+  longint tap_q[4];
+
+  // Samples since the last start, indexed by sample number
+  logic [23:0] tx_log[LOG_SIZE];
+  logic [23:0] rx_log[LOG_SIZE];
+  int count = 0;
+
+  // Checking of transmitted samples
+  int mode = CHECK_NONE;
+  int exact_limit = 0;
+  int exact_total = 0;
+  int pass_total = 0;
+
+  // Driver and pairing of received and transmitted samples
+  int cycle = 0;
+  int spacing_min = 32;
+  int spacing_max = 32;
+  int next_offer = 8;
+  bit offer_pending = 0;
+  int offer_edge = 0;
+  logic [23:0] offer_word = '0;
+  int offers_since_start = 0;
+  int start_edge = 0;
+
+  // Draw spacing and idle data from an own generator, so that the stimulus does not depend
+  // on the order in which a simulator runs processes
+  int unsigned noise_state = 32'h2545_F491 + BAND;
+
+  function automatic int unsigned noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
+  // Run state
+  bit armed = 0;
+  bit starting = 0;
+  bit running = 0;
+  bit tx_forbidden = 0;
+  int last_tx_edge = 0;
+  int max_latency = 0;
+  int max_interval = 0;
+  int max_restart = 0;
+
+  // Read one case from tests/cases or the folder that +cases= gives
+  task automatic load_case(string name);
+    string folder;
+    string path;
+    int handle;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    foreach (params[i])
+      params[i] = '0;
+
+    // Mark every word unread, as bit 24, to find a short file
+    foreach (signal_mem[i])
+      signal_mem[i] = 25'h100_0000;
+    foreach (expect_mem[i])
+      expect_mem[i] = 25'h100_0000;
+    case_name = name;
+    path = {folder, "/", name, "_p.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("band %0d: case file %s is missing", BAND, path));
+      nsamples = 0;
+      return;
+    end
+    $fclose(handle);
+    $readmemh(path, params);
+    $readmemh({folder, "/", name, "_s.hex"}, signal_mem);
+    $readmemh({folder, "/", name, "_x.hex"}, expect_mem);
+    nsamples = int'(params[P_NSAMPLES]);
+    if (nsamples < 1 || nsamples > MAX_SAMPLES) begin
+      fail($sformatf("band %0d: case %s has %0d samples", BAND, name, nsamples));
+      nsamples = 0;
+    end else if (signal_mem[nsamples - 1][24] !== 1'b0 || expect_mem[nsamples - 1][24] !== 1'b0)
+      fail($sformatf("band %0d: case %s is shorter than its %0d samples", BAND, name, nsamples));
+    chan_delay = int'(params[P_CHAN_DELAY]);
+    for (int j = 0; j < 4; j++) begin
+      tap_i[j] = sext16(params[P_CHAN_TAPS + j][31:16]);
+      tap_q[j] = sext16(params[P_CHAN_TAPS + j][15:0]);
+    end
+    $display("%0.1f ns: band %0d loads case %s, %0d samples", $realtime, BAND, name, nsamples);
+  endtask
+
+  // Load cases on request
+  string load_name = "";
+  bit load_request = 0;
+
+  initial
+    forever begin
+      wait (load_request);
+      load_case(load_name);
+      load_request = 0;
+    end
+
+  // Begin a new run of the case at a reset release, clock return or restart
+  task automatic start(int new_mode, int limit);
+    count = 0;
+    start_edge = cycle + 1;
+    offers_since_start = 0;
+    starting = 1;
+    running = 0;
+    tx_forbidden = 0;
+    armed = 1;
+    mode = new_mode;
+    exact_limit = limit;
+  endtask
+
+  // Allow dropped samples from now on, as a stop or reset follows
+  task automatic expect_stop();
+    running = 0;
+    starting = 0;
+  endtask
+
+  // No transmitted sample may appear until the next start
+  task automatic forbid_tx();
+    running = 0;
+    starting = 0;
+    tx_forbidden = 1;
+  endtask
+
+  function automatic logic [23:0] received_word(int index);
+    logic [23:0] desired;
+    longint acc_i = 0;
+    longint acc_q = 0;
+    longint r_i;
+    longint r_q;
+    desired = (nsamples > 0) ? signal_mem[index % nsamples][23:0] : '0;
+
+    // Add the leakage of earlier transmitted samples
+    for (int j = 0; j < 4; j++) begin
+      int k = index - chan_delay - j;
+      if (k >= 0) begin
+        longint x_i = sext12(tx_log[k % LOG_SIZE][23:12]);
+        longint x_q = sext12(tx_log[k % LOG_SIZE][11:0]);
+        acc_i += tap_i[j] * x_i - tap_q[j] * x_q;
+        acc_q += tap_i[j] * x_q + tap_q[j] * x_i;
+      end
+    end
+    r_i = saturate(sext12(desired[23:12]) + ((acc_i + 8192) >>> 14), 12);
+    r_q = saturate(sext12(desired[11:0]) + ((acc_q + 8192) >>> 14), 12);
+    return {12'(r_i), 12'(r_q)};
+  endfunction
+
+  initial begin
+    rx_valid = 0;
+    rx_i = '0;
+    rx_q = '0;
+  end
+
+  // Drive received samples 1.5 ns after the band edge
+  always @(posedge clk) begin
+    cycle++;
+    #1.5;
+    if (cycle >= next_offer) begin
+      offer_word = received_word(count);
+      rx_valid = 1;
+      rx_i = offer_word[23:12];
+      rx_q = offer_word[11:0];
+      offer_pending = 1;
+      offer_edge = cycle + 1;
+      offers_since_start++;
+      next_offer = cycle + spacing_min + int'(noise() % (spacing_max - spacing_min + 1));
+      if (starting && offers_since_start > 64) begin
+        fail($sformatf("band %0d: no transmitted sample within 64 samples of its start", BAND));
+        starting = 0;
+      end
+    end else begin
+      rx_valid = 0;
+      rx_i = 12'(noise());
+      rx_q = 12'(noise());
+    end
+  end
+
+  // Take transmitted samples at the falling edge
+  always @(negedge clk) begin
+    int edge_now;
+    edge_now = cycle + 1;
+    if (armed) begin
+      if ($isunknown(tx_valid))
+        fail($sformatf("band %0d: tx_valid is unknown", BAND));
+      else if (tx_valid)
+        take_sample(edge_now);
+      else begin
+        if (tx_i !== '0 || tx_q !== '0)
+          fail($sformatf("band %0d: tx data %h %h while tx_valid is low", BAND, tx_i, tx_q));
+        if (offer_pending && edge_now - offer_edge > LATENCY + 2) begin
+          offer_pending = 0;
+          if (running)
+            fail($sformatf("band %0d: received sample %0d of %s was dropped", BAND, count,
+                           case_name));
+        end
+      end
+    end
+  end
+
+  task automatic take_sample(int edge_now);
+    logic [23:0] word;
+    logic [23:0] expected;
+    int latency;
+    bit matched;
+    word = {tx_i, tx_q};
+    if (rst_n !== 1'b1)
+      fail($sformatf("band %0d: tx_valid high during the port reset", BAND));
+    if (tx_forbidden)
+      fail($sformatf("band %0d: transmitted while stopped", BAND));
+    if (!offer_pending) begin
+      fail($sformatf("band %0d: transmitted sample with no received sample", BAND));
+      return;
+    end
+
+    // Let a sample taken before a restart command leave unchecked
+    if (offer_edge <= start_edge && !tx_forbidden) begin
+      offer_pending = 0;
+      return;
+    end
+    latency = edge_now - offer_edge;
+    if (latency > max_latency)
+      max_latency = latency;
+    if (latency != LATENCY)
+      fail($sformatf("band %0d: receive to transmit latency %0d cycles, not %0d", BAND,
+                     latency, LATENCY));
+    offer_pending = 0;
+    if ($isunknown(word))
+      fail($sformatf("band %0d: sample %0d is unknown", BAND, count));
+
+    // Compare with the case or with the loop gain alone
+    if (mode == CHECK_EXACT && count < exact_limit && count < nsamples) begin
+      expected = expect_mem[count][23:0];
+      exact_total++;
+      if (word !== expected) begin
+        fail($sformatf("band %0d: case %s sample %0d is %h, the model gives %h", BAND,
+                       case_name, count, word, expected));
+        mode = CHECK_NONE;
+      end
+    end else if (mode == CHECK_PASS) begin
+      expected = {apply_gain(offer_word[23:12], pass_gain),
+                  apply_gain(offer_word[11:0], pass_gain)};
+      matched = !mute_required && word === expected;
+      for (int a = 0; a < 2; a++)
+        if (!matched && !mute_required && pass_alt[a] >= 0)
+          matched = word === {apply_gain(offer_word[23:12], pass_alt[a]),
+                              apply_gain(offer_word[11:0], pass_alt[a])};
+      if (!matched && (mute_allowed || mute_required))
+        matched = word === '0;
+      pass_total++;
+      if (!matched)
+        fail($sformatf("band %0d: sample %0d is %h, gain %0d gives %h%s", BAND, count, word,
+                       pass_gain, expected, mute_required ? " and a mute 0" : ""));
+    end
+
+    tx_log[count % LOG_SIZE] = word;
+    rx_log[count % LOG_SIZE] = offer_word;
+
+    // Count the start-up and the sample period
+    if (starting) begin
+      starting = 0;
+      running = 1;
+      if (offers_since_start > max_restart)
+        max_restart = offers_since_start;
+      $display("%0.1f ns: band %0d transmits, %0d samples after its start", $realtime, BAND,
+               offers_since_start);
+    end else if (running && count > 0) begin
+      if (edge_now - last_tx_edge > max_interval)
+        max_interval = edge_now - last_tx_edge;
+    end
+    last_tx_edge = edge_now;
+    count++;
+  endtask
+
+  // Find the start of a capture in the samples since the last start
+  function automatic int find_capture(logic [31:0] words[512], int first);
+    for (int n0 = (first < 0 ? 0 : first); n0 + 384 <= count; n0++) begin
+      bit same = 1;
+      if (count - n0 > LOG_SIZE)
+        continue;
+      for (int c = 0; c < 384 && same; c++) begin
+        logic [23:0] x = tx_log[(n0 + c) % LOG_SIZE];
+        if (words[c] !== {16'(sext12(x[23:12])), 16'(sext12(x[11:0]))})
+          same = 0;
+      end
+      for (int c = 256; c < 384 && same; c++) begin
+        logic [23:0] r = rx_log[(n0 + c) % LOG_SIZE];
+        if (words[128 + c] !== {16'(sext12(r[23:12])), 16'(sext12(r[11:0]))})
+          same = 0;
+      end
+      if (same)
+        return n0;
+    end
+    return -1;
+  endfunction
+
+endmodule
