@@ -151,7 +151,9 @@ During reset and initialization, and while stopped, ``bandb_tx_valid`` stays
 Register port
 ~~~~~~~~~~~~~
 
-The slave serves one write and one read at a time. A write is accepted when
+The slave serves one write and one read at a time. Its ready signals are
+registered, so an access takes at least two register cycles, and a new write
+is accepted only after the previous write response has been taken. A write is accepted when
 both ``awvalid`` and ``wvalid`` are high, and ``awready`` and ``wready`` rise
 together for one cycle. ``wstrb`` selects the bytes written; bytes of
 read-only fields are ignored. A read and a write can be served in the same
@@ -161,9 +163,16 @@ address that maps to nothing reads 0 and takes writes without effect, with
 OKAY. Every access completes within 32 register cycles of its valid.
 
 An access completes at once with SLVERR and without effect when its target is
-in reset: band b's command register while band b is in reset or lost, core
-status and capture windows during a core reset, and a capture window whose
-capture is not done.
+in reset: band b's command register while band b is in reset, lost or in a
+restart, ``STATUS``, ``GAIN`` and ``ESTIMATE`` during a core reset, and a
+capture window during a core reset or while its capture is not done. Such a
+read returns 0. ``BAND_STATUS`` stays readable during a core reset, with the
+capture state reading empty.
+
+``fe_mute[b]`` is 1 while band b's software mute is set, the front end
+requests a mute, the core is in reset, or band b is neither running nor
+stopping. The detector's mute acts on the band's transmit samples, which are
+then zero, and shows in ``BAND_STATUS``.
 
 Registers
 ---------

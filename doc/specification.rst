@@ -281,7 +281,15 @@ is the programmed code. The bit-exact benches run in manual mode, so that a
 band's output depends on its own inputs alone.
 
 The correlator arms the running bands in turn while scheduling is enabled, and
-skips a band that is not running. Setting the hold bit lets the capture in
+skips a band that is not running or whose capture does not show armed within
+15 core cycles of the request. It reads the low 12 bits of each 16-bit half,
+and computes no lag below 4. A capture that is armed again, ended or reset
+while it is processed is abandoned without an estimate. K is taken when the
+capture completes. Clearing the run bit acts as the hold bit. A capture takes
+about 137,000 core cycles (1.1 ms) to process. After a valid estimate the new
+gain code is in use three core cycles later. After a core reset each gain
+code restarts from the manual code or ``gain_min`` and is sent to its band
+again. When ``gain_min`` exceeds ``gain_max``, ``gain_min`` wins. Setting the hold bit lets the capture in
 progress finish and then arms no more, so that software reads a stable
 capture.
 
@@ -358,6 +366,17 @@ pending transfer and capture of that band, and the correlator moves on to the
 other band. A stopped band stays stopped until a restart command or a port
 reset.
 
+The stop waits for the detector's check of the current sample. When a
+restore is pending, the band takes one more sample so that its pass runs the
+restore, and then stops. A capture in progress, a pending checkpoint and a
+settings transfer not yet applied are dropped at the stop, and the supervisor
+ends them when it sees the stop report. The root gate closes about 50 cycles
+after the last sample. A stop command during initialization takes effect when
+initialization ends. Note that a request reaching the band in the last two or
+three cycles before the gate closes is never seen by it, because the band
+reads requests only after their synchronizers; the stop report then ends it
+in the core.
+
 A band stops abruptly when its converter clock stops. The supervisor sees the
 band's heartbeat, a toggle on the ungated twin branch, stand still for 32 core
 cycles. It then asserts the band's soft reset, mutes the band and ends any
@@ -373,7 +392,28 @@ catches a short pulse and changes its output only on ``clk_core`` edges. While
 it is asserted the supervisor suspends loss detection, holds the core end of
 every crossing of that band in reset, and clears any soft reset. The band's
 heartbeat register is reset by the port reset alone, so it runs during a soft
-reset.
+reset. It toggles every fourth cycle of the twin branch. The supervisor
+declares the band lost after 32 core cycles without a heartbeat change, and
+takes the clock as running again after 64 core cycles with a change in every
+window of 8.
+
+The supervisor passes a stop command on only while the band is initializing
+or running, and a capture arm only while it is running and not armed. A
+restart command gives a soft reset of 15 core cycles. The start after it is
+warm if the band has reached running since its last cold start, so a restart
+during a cold initialization stays cold. A clock loss of a band that had
+stopped cleanly keeps its coefficients, so the restart command that ends it
+gives a warm start.
+
+The band samples ``start_cold`` and ``start_base`` in its first cycle after
+the reset's release. It reports a new base bit only after the pass that flips
+it has written its last tap. A settings transfer is acknowledged when it is
+applied at a sample boundary. Until the first transfer after a reset the band
+runs on the register defaults with the detector off. A cold start clears the
+coefficients during cycles 128 to 191 of the history clear. The transmit
+data register is reset, unlike other datapath registers, so that the pins
+read 0 during reset. In test mode the band ignores the soft reset, so that
+scan shifting in the core never resets a band.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
