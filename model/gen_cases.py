@@ -133,6 +133,12 @@ CASES = [
     dict(name="corr", seed=909, nsamples=640, signal="white",
          delay=40, mu=6, gain=146, chan_delay=40,
          chan_taps=[(2896, 2896)], corr_k=1),
+    dict(name="corr_b1", seed=919, nsamples=640, signal="white",
+         delay=72, mu=6, gain=140, chan_delay=72,
+         chan_taps=[(-3800, 1200)], corr_k=1),
+    dict(name="tap_saturation", seed=1313, nsamples=360, signal="white",
+         delay=16, mu=0, gain=118, chan_delay=50,
+         chan_taps=[(-16000, 32767)]),
 ]
 
 DEFAULTS = dict(adapt=1, osc_thresh=0x400000, ckpt_log2=8, det_enable=1,
@@ -241,7 +247,7 @@ def write_all(folder):
                 out.write(HEADER + "\n")
                 out.write("\n".join(lines) + "\n")
             names.append(name)
-        print("%-13s %5d samples, %s" % (case["name"], case["nsamples"],
+        print("%-15s %5d samples, %s" % (case["name"], case["nsamples"],
                                          summary), flush=True)
     return names
 

@@ -120,6 +120,7 @@ module afc_tb;
   string test_name = "workload";
   real period_ns = 8.138;
   real band_period_ns[2];
+  real nominal_band_period[2];
   bit band_clock_on[2] = '{1'b1, 1'b1};
   real watchdog_ns = 2.0e6;
   int core_cycle = 0;
@@ -153,6 +154,7 @@ module afc_tb;
     clk_band0 = 0;
     #0.001;
     band_period_ns[0] = period_ns * 1.0013;
+    nominal_band_period[0] = band_period_ns[0];
     #1.3;
     forever begin
       #(band_period_ns[0] / 2.0);
@@ -165,6 +167,7 @@ module afc_tb;
     clk_band1 = 0;
     #0.001;
     band_period_ns[1] = period_ns * 0.9981;
+    nominal_band_period[1] = band_period_ns[1];
     #2.9;
     forever begin
       #(band_period_ns[1] / 2.0);
@@ -175,6 +178,15 @@ module afc_tb;
 
   always @(posedge clk_core)
     core_cycle++;
+
+  // Time of each band's last clock edge
+  real last_band_edge[2] = '{0.0, 0.0};
+
+  always @(posedge clk_band0)
+    last_band_edge[0] = $realtime;
+
+  always @(posedge clk_band1)
+    last_band_edge[1] = $realtime;
 
   // Watchdog for every run
   initial begin
@@ -319,6 +331,23 @@ module afc_tb;
     mute_allowed[b] = allowed;
     mute_required[b] = required;
   endtask
+
+  task automatic stream_spacing(int b, int low, int high);
+    if (b == 0) begin
+      stream0.spacing_min = low;
+      stream0.spacing_max = high;
+    end else begin
+      stream1.spacing_min = low;
+      stream1.spacing_max = high;
+    end
+  endtask
+
+  // Received (0) or transmitted (1) word of a sample since the stream's start
+  function automatic logic [23:0] log_word(int b, bit transmitted, int n);
+    if (b == 0)
+      return transmitted ? stream0.tx_log[n % 4096] : stream0.rx_log[n % 4096];
+    return transmitted ? stream1.tx_log[n % 4096] : stream1.rx_log[n % 4096];
+  endfunction
 
   function automatic int stream_count(int b);
     return (b == 0) ? stream0.count : stream1.count;
@@ -491,6 +520,28 @@ module afc_tb;
       captures_checked++;
       $display("%0.1f ns: band %0d capture starts at sample %0d and matches", $realtime, b, n0);
     end
+  endtask
+
+  // Read the first words of a done capture and check where it starts
+  task automatic check_capture_start(int b, int first, int last, string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int n0;
+    for (int w = 0; w < 16; w++) begin
+      reg_read_resp(capture_addr(b, w), data, resp, last_cut);
+      if (resp !== RESP_OKAY) begin
+        fail($sformatf("band %0d %s: capture read ended with %b", b, what, resp));
+        return;
+      end
+      capture_words[w] = data;
+    end
+    n0 = (b == 0) ? stream0.find_capture_start(capture_words, 16, first, last) :
+                    stream1.find_capture_start(capture_words, 16, first, last);
+    if (n0 < 0)
+      fail($sformatf("band %0d %s: capture does not start at samples %0d to %0d", b, what,
+                     first, last));
+    else
+      $display("%0.1f ns: band %0d capture starts at sample %0d", $realtime, b, n0);
   endtask
 
   // Check that a band runs its whole case bit for bit
@@ -700,7 +751,17 @@ module afc_tb;
       fail($sformatf("band %0d state %0d with its clock stopped, not lost", b, status[2:0]));
     reg_write(band_reg(b, BAND_CMD), CMD_UNMUTE, RESP_SLVERR);
     wait_core(cycles - 56 - 12);
+
+    // Return the clock at a third of its rate first. Its heartbeat then changes only every
+    // 12 core cycles, so the band must stay lost.
+    band_period_ns[b] = 3.0 * nominal_band_period[b];
     band_clock_on[b] = 1;
+    wait_core(240);
+    read_status(b, status);
+    if (status[2:0] !== 3'(STATE_LOST))
+      fail($sformatf("band %0d state %0d with its clock back at a third of its rate, not lost",
+                     b, status[2:0]));
+    band_period_ns[b] = nominal_band_period[b];
     stream_start(b, CHECK_EXACT, stream_nsamples(b));
     wait_running(b);
     check_start(b, 1, 0, "after a clock loss");
@@ -1032,8 +1093,74 @@ module afc_tb;
     stream_pass(0, manual_gain[0], -1, -1, 0, 0);
     stream_pass(1, manual_gain[1], -1, -1, 0, 0);
     wait_samples(8);
+    detector_behind_transfer(0);
     if (stream0.pass_total < 100 || stream1.pass_total < 100)
       fail("too few samples checked through the loop gain");
+  endtask
+
+  // Enable the detector, with a threshold it exceeds, while a gain transfer is in flight.
+  // The enable may only follow in the next transfer, which leaves once the first has been
+  // applied at its sample n. The detector then trips at sample n + 1 at the earliest and
+  // mutes from n + 2, three samples after the last one with the old gain. Samples are spaced
+  // 96 cycles apart to keep the first transfer in flight while the enable is written.
+  task automatic detector_behind_transfer(int b);
+    int old_gain = manual_gain[b];
+    int start;
+    int last_old = -1;
+    int first_muted = -1;
+    logic [23:0] rx;
+    logic [23:0] tx;
+    logic [23:0] with_old;
+    logic [23:0] with_new;
+    reg_write(band_reg(b, BAND_OSC_THRESH), 32'h100);
+    stream_spacing(b, 96, 96);
+    wait_count(b, stream_count(b) + 4, 16);
+
+    // Change the gain just after a received sample, then enable the detector once the new
+    // code shows at the front end
+    if (b == 0)
+      @(posedge band0_rx_valid);
+    else
+      @(posedge band1_rx_valid);
+    start = stream_count(b);
+    manual_gain[b] = old_gain + 3;
+    stream_pass(b, manual_gain[b], old_gain, -1, 1, 0);
+    reg_write(band_reg(b, BAND_GAIN_CTRL), manual_gain[b] | (32'd27 << 8));
+    settle_fe_gain(b, manual_gain[b], 64, "gain written ahead of the detector enable");
+    reg_write(band_reg(b, BAND_OSC_CTRL), 32'h108);
+    wait_count(b, start + 6, 24);
+
+    // Find the last sample with the old gain and the first one muted
+    for (int n = start; n < stream_count(b) && first_muted < 0; n++) begin
+      rx = log_word(b, 0, n);
+      tx = log_word(b, 1, n);
+      with_old = {apply_gain(rx[23:12], old_gain), apply_gain(rx[11:0], old_gain)};
+      with_new = {apply_gain(rx[23:12], manual_gain[b]), apply_gain(rx[11:0], manual_gain[b])};
+      if (tx === with_old && tx !== with_new)
+        last_old = n;
+      if (tx === '0 && with_old !== '0 && with_new !== '0)
+        first_muted = n;
+    end
+    if (last_old < 0 || first_muted < 0)
+      fail($sformatf("band %0d: last sample with the old gain %0d, first muted %0d", b, last_old,
+                     first_muted));
+    else if (first_muted - last_old < 3)
+      fail($sformatf("band %0d muted at sample %0d, %0d after its last with the old gain: %s", b,
+                     first_muted, first_muted - last_old,
+                     "the detector enable came with the gain transfer"));
+    else
+      $display("%0.1f ns: band %0d last sample with the old gain %0d, first muted %0d",
+               $realtime, b, last_old, first_muted);
+
+    // Disable the detector, unmute and return to the usual spacing
+    reg_write(band_reg(b, BAND_OSC_CTRL), 32'h008);
+    reg_write(band_reg(b, BAND_OSC_THRESH), stream_param(b, P_OSC_THRESH));
+    wait_count(b, stream_count(b) + 2, 8);
+    reg_write(band_reg(b, BAND_CMD), CMD_UNMUTE);
+    stream_spacing(b, 32, 32);
+    wait_samples(4);
+    stream_pass(b, manual_gain[b], -1, -1, 0, 0);
+    wait_samples(4);
   endtask
 
   // Register reset alone, with the accesses that meet it
@@ -1182,8 +1309,54 @@ module afc_tb;
     // Pulse the register reset for under a core cycle
     register_reset_in_traffic(0);
     wait_samples(6);
+
+    // Reset the register domain 0 to 9 core cycles after a gain write has completed, while
+    // the write is still on its way to the core. Each time the core must load the default
+    // gain code and keep it. The core sees the reset only after its catch synchronizer, so
+    // the written code may show for a few core cycles around the reset.
+    for (int delay = 0; delay < 10; delay++) begin
+      fe_gain_expect[0] = -1;
+      reg_write(band_reg(0, BAND_GAIN_CTRL), 32'h0000_1B90);
+      wait_core(delay);
+      random_phase();
+      reg_rst_n = 0;
+      wait_core(random_range(1, 6));
+      random_phase();
+      reg_rst_n = 1;
+      wait_core(16);
+      settle_fe_gain(0, GAIN_CTRL_RESET[7:0], 1, "default gain after a write cut by the reset");
+      wait_core(64);
+      reg_expect(band_reg(0, BAND_GAIN_CTRL), 32'h1FFFF, GAIN_CTRL_RESET,
+                 "after a write cut by the register reset");
+    end
+    $display("%0.1f ns: ten register resets behind a gain write gave the default gain",
+             $realtime);
     require_exact(0, 20, "before the register reset");
     require_exact(1, 20, "before the register reset");
+  endtask
+
+  // Pulse a band's port reset for 0.5 ns just after a core edge, ending 0.3 to 5.3 ns before
+  // a band edge. The band then leaves reset before the core has cleared its end of the
+  // crossings, which is the tightest case for a command toggle that the reset must drop.
+  task automatic pulse_band_reset(int b);
+    real gap;
+    int tries = 0;
+    stream_expect_stop(b);
+    fe_mute_expect[b] = -1;
+    do begin
+      @(posedge clk_core);
+      gap = last_band_edge[b] + band_period_ns[b] - $realtime;
+      tries++;
+    end while ((gap < 1.0 || gap > 6.0) && tries < 2000);
+    if (tries >= 2000)
+      fail($sformatf("no core edge found 1 to 6 ns before a band %0d edge", b));
+    #0.2;
+    set_band_reset(b, 1'b0);
+    #0.5;
+    set_band_reset(b, 1'b1);
+    stream_start(b, CHECK_EXACT, stream_nsamples(b));
+    $display("%0.1f ns: band %0d port reset pulsed %0.2f ns before its clock edge", $realtime, b,
+             gap - 0.7);
   endtask
 
   // Port reset of band b alone, long once and then at random phases and widths
@@ -1192,7 +1365,9 @@ module afc_tb;
     int first_okay;
     int release_edge;
     int widths[5] = '{0, 1, 3, 20, 70};
+    int arm_count;
     logic [1:0] resp;
+    logic [31:0] status;
     watchdog_ns = 3.0e6;
     stream_load(b, b == 0 ? "long_b0" : "long_b1");
     stream_load(other, other == 0 ? "long_b0" : "long_b1");
@@ -1282,6 +1457,26 @@ module afc_tb;
     check_capture(other, 0, -1, "after the other band's resets");
     require_exact(other, 300, "beside the resets");
     require_exact(b, 20, "after its resets");
+
+    // Reset the band with an odd number of arms sent, while armed and then while done, and
+    // check that each capture after the reset starts at its own arm
+    reg_write(band_reg(b, BAND_CMD), CMD_ARM);
+    wait_samples(random_range(2, 20));
+    for (int trial = 0; trial < 2; trial++) begin
+      pulse_band_reset(b);
+      wait_running(b);
+      wait_samples(random_range(2, 6));
+      read_status(b, status);
+      if (status[7:6] !== 2'(CAPTURE_EMPTY))
+        fail($sformatf("band %0d capture state %0d after a short reset, not empty", b,
+                       status[7:6]));
+      expect_slverr(capture_addr(b, random_range(0, 511)), "capture read after a short reset");
+      reg_write(band_reg(b, BAND_CMD), CMD_ARM);
+      arm_count = stream_count(b);
+      wait_capture(b, CAPTURE_DONE, 420 * 34, "arm after a short reset");
+      check_capture_start(b, arm_count, arm_count + 2, "arm after a short reset");
+    end
+    require_exact(b, 40, "after its short resets");
   endtask
 
   // Bulk delay at both ends of its range
@@ -1306,6 +1501,21 @@ module afc_tb;
     wait_count(1, stream1.nsamples, stream1.nsamples + 80);
     require_exact(0, stream0.nsamples, "delay 4");
     require_exact(1, stream1.nsamples, "delay 192");
+
+    // Restart band 0 cold on a leakage that drives its taps into saturation
+    stream_expect_stop(0);
+    fe_mute_expect[0] = -1;
+    random_phase();
+    set_band_reset(0, 1'b0);
+    wait_core(24);
+    check_band_in_reset(0);
+    stream_load(0, "tap_saturation");
+    configure_band(0, 0);
+    release_band(0, CHECK_EXACT, stream0.nsamples);
+    wait_running(0);
+    check_start(0, 1, 0, "before the saturation case");
+    wait_count(0, stream0.nsamples, stream0.nsamples + 80);
+    require_exact(0, stream0.nsamples, "tap saturation");
   endtask
 
   // Follow a case's trip and unmute
@@ -1402,6 +1612,23 @@ module afc_tb;
     follow_trip(0);
     wait_count(0, stream0.nsamples, stream0.nsamples + 80);
     require_exact(0, stream0.nsamples, "trip after a cold start over old coefficients");
+
+    // Run the checkpoint case on band 1 too, from a port reset
+    stream_expect_stop(1);
+    fe_mute_expect[1] = -1;
+    random_phase();
+    set_band_reset(1, 1'b0);
+    wait_core(24);
+    check_band_in_reset(1);
+    stream_load(1, "ckpt_restore");
+    configure_band(1, 0);
+    release_band(1, CHECK_EXACT, stream1.nsamples);
+    wait_running(1);
+    check_start(1, 1, 0, "before the checkpoint case");
+    follow_trip(1);
+    wait_count(1, stream1.nsamples, stream1.nsamples + 80);
+    require_exact(1, stream1.nsamples, "checkpoint and restore");
+    check_end_state(1);
   endtask
 
   // Captures: a detector stop while armed, then reads while armed, filling and done
@@ -1492,77 +1719,160 @@ module afc_tb;
     require_exact(1, 300, "beside the captures");
   endtask
 
-  // Correlator against a known leakage, then one step of the automatic gain loop
-  task automatic test_corr();
-    logic [31:0] estimate;
-    int peak;
-    int iso;
-    bit valid;
-    int k;
-    int margin;
-    int gain_before;
-    int expected_gain;
-    int start;
-    int compared;
+  // Read a band's done capture, find it in the band's samples and correlate it as the core
+  // does. The case's expected delay and isolation apply when the capture lies inside the case.
+  task automatic correlate_capture(int b, int k, output int peak, output int iso);
     bit ok;
-    watchdog_ns = 2.5e6;
-    stream_load(0, "corr");
-    configure_band(0, 0);
-    k = int'(stream_param(0, P_CORR_K));
-    reg_write(REG_CORR_CTRL, 32'h1 | (k << 8));
-    release_band(0, CHECK_EXACT, stream0.nsamples);
-    wait_running(0);
-
-    // Hold after the first capture, so it stays readable
-    wait_capture(0, CAPTURE_ARMED, 100 * 34, "correlator run");
-    reg_write(REG_CORR_CTRL, 32'h3 | (k << 8));
-    wait_capture(0, CAPTURE_DONE, 420 * 34, "correlator run");
-    read_capture(0, ok);
+    bit valid;
+    int n0;
+    read_capture(b, ok);
     if (!ok)
-      fail("capture read ended with SLVERR while done");
-    if (stream_find_capture(0, 0) < 0)
-      fail("capture matches none of band 0's samples");
+      fail($sformatf("band %0d capture read ended with SLVERR while done", b));
+    n0 = stream_find_capture(b, 0);
+    if (n0 < 0)
+      fail($sformatf("capture matches none of band %0d's samples", b));
     correlate(capture_words, k, peak, iso, valid);
-    $display("%0.1f ns: capture gives P %0d, iso %0d, valid %0d", $realtime, peak, iso, valid);
+    $display("%0.1f ns: band %0d capture from sample %0d gives P %0d, iso %0d, valid %0d",
+             $realtime, b, n0, peak, iso, valid);
     if (!valid)
-      fail("the corr case's capture is not a valid estimate");
-    if (peak != int'(stream_param(0, P_CORR_DELAY)))
-      fail($sformatf("capture peak at lag %0d, leakage delay %0d", peak,
-                     stream_param(0, P_CORR_DELAY)));
-    if (iso < int'(stream_param(0, P_ISO_MIN)) || iso > int'(stream_param(0, P_ISO_MAX)))
-      fail($sformatf("capture isolation %0d outside the model's %0d to %0d", iso,
-                     stream_param(0, P_ISO_MIN), stream_param(0, P_ISO_MAX)));
+      fail($sformatf("band %0d capture is not a valid estimate", b));
+    if (n0 >= 0 && n0 + 384 <= stream_nsamples(b)) begin
+      if (peak != int'(stream_param(b, P_CORR_DELAY)))
+        fail($sformatf("band %0d capture peak at lag %0d, leakage delay %0d", b, peak,
+                       stream_param(b, P_CORR_DELAY)));
+      if (iso < int'(stream_param(b, P_ISO_MIN)) || iso > int'(stream_param(b, P_ISO_MAX)))
+        fail($sformatf("band %0d capture isolation %0d outside the model's %0d to %0d", b, iso,
+                       stream_param(b, P_ISO_MIN), stream_param(b, P_ISO_MAX)));
+    end
+  endtask
 
-    // Switch to automatic mode, with a target 10 codes below the manual code
-    gain_before = manual_gain[0];
-    margin = 128 + iso - (gain_before - 10);
-    expected_gain = gain_next(gain_before, iso, margin, 'h40, 'hFF, 2);
-    compared = (stream0.count < stream0.nsamples) ? stream0.count : stream0.nsamples;
-    stream_limit(0, compared);
-    reg_write(band_reg(0, BAND_GAIN_CTRL), 32'h10000 | (margin << 8) | gain_before);
+  // Put a band in automatic mode once its case has been compared, and return the gain code
+  // that its next valid estimate must give
+  task automatic automatic_gain(int b, int iso, int margin, int limits, output int expected);
+    int gain = manual_gain[b];
+    expected = gain_next(gain, iso, margin, limits & 'hFF, (limits >> 8) & 'hFF,
+                         (limits >> 16) & 'hFF);
+    wait_count(b, stream_nsamples(b), stream_nsamples(b) + 80);
+    require_exact(b, stream_nsamples(b), "correlator case");
+    reg_write(band_reg(b, BAND_GAIN_LIMITS), limits);
+    reg_write(band_reg(b, BAND_GAIN_CTRL), 32'h10000 | (margin << 8) | gain);
+    $display("%0.1f ns: band %0d automatic, gain %0d, target %0d, next code %0d", $realtime, b,
+             gain, 128 + iso - margin, expected);
+  endtask
 
-    // Wait for the estimate register
-    start = core_cycle;
+  // Wait for a band's first valid estimate and check it and the gain step it gives
+  task automatic check_estimate(int b, int peak, int iso, int expected_gain);
+    logic [31:0] estimate;
+    int start = core_cycle;
     do begin
       wait_core(32);
-      reg_read(band_reg(0, BAND_ESTIMATE), estimate);
+      reg_read(band_reg(b, BAND_ESTIMATE), estimate);
     end while (estimate[31] !== 1'b1 && core_cycle - start < CORRELATION_CYCLES + 20000);
-    $display("%0.1f ns: ESTIMATE %h after %0d core cycles", $realtime, estimate,
+    $display("%0.1f ns: band %0d ESTIMATE %h after %0d core cycles", $realtime, b, estimate,
              core_cycle - start);
     if (estimate[31] !== 1'b1)
-      fail("no valid estimate from the corr case");
+      fail($sformatf("no valid estimate from band %0d's capture", b));
     else if (estimate[7:0] !== 8'(peak) || estimate[17:8] !== 10'(iso))
-      fail($sformatf("ESTIMATE gives P %0d, iso %0d; the capture gives %0d, %0d", estimate[7:0],
-                     estimate[17:8], peak, iso));
-    require_exact(0, compared, "corr case up to automatic mode");
-
-    // Check one gain step toward the target
+      fail($sformatf("band %0d ESTIMATE gives P %0d, iso %0d; the capture gives %0d, %0d", b,
+                     estimate[7:0], estimate[17:8], peak, iso));
     wait_core(8);
-    $display("%0.1f ns: automatic gain %0d to %0d, target %0d", $realtime, gain_before, fe_gain0,
-             128 + iso - margin);
-    if (fe_gain0 !== 8'(expected_gain))
-      fail($sformatf("automatic gain is %0d, expected %0d", fe_gain0, expected_gain));
-    reg_expect(band_reg(0, BAND_GAIN), 32'hFF, expected_gain, "gain in use");
+    if (fe_gain(b) !== 8'(expected_gain))
+      fail($sformatf("band %0d automatic gain is %0d, expected %0d", b, fe_gain(b),
+                     expected_gain));
+    reg_expect(band_reg(b, BAND_GAIN), 32'hFF, expected_gain, "gain in use");
+  endtask
+
+  // Correlator on both bands, with a capture abandoned by a band reset, then an estimate of
+  // each band and one step of its automatic gain loop
+  task automatic test_corr();
+    logic [31:0] held[2];
+    logic [31:0] data;
+    int peak[2];
+    int iso[2];
+    int expected_gain[2];
+    int margin;
+    int k;
+    watchdog_ns = 4.0e6;
+    stream_load(0, "corr");
+    stream_load(1, "corr_b1");
+    configure_band(0, 0);
+    configure_band(1, 0);
+    k = int'(stream_param(0, P_CORR_K));
+    if (stream_param(1, P_CORR_K) != k)
+      fail("the two correlator cases differ in K");
+    reg_write(REG_CORR_CTRL, 32'h1 | (k << 8));
+    for (int b = 0; b < 2; b++) begin
+      reg_read(band_reg(b, BAND_ESTIMATE), held[b]);
+      if (held[b][31] !== 1'b0)
+        fail($sformatf("band %0d ESTIMATE %h shows an estimate before any capture", b, held[b]));
+    end
+
+    // Start band 1 alone, so the correlator arms it first, and read its capture back
+    release_band(1, CHECK_EXACT, stream1.nsamples);
+    wait_running(1);
+    wait_capture(1, CAPTURE_ARMED, 100 * 34, "first arm");
+    wait_capture(1, CAPTURE_DONE, 420 * 34, "first capture");
+    check_capture(1, 0, -1, "first capture");
+
+    // Start band 0, then reset band 1 while its capture is processed
+    release_band(0, CHECK_EXACT, stream0.nsamples);
+    wait_running(0);
+    reg_read(band_reg(1, BAND_ESTIMATE), data);
+    if (data !== held[1])
+      fail($sformatf("band 1 ESTIMATE %h before its capture was processed", data));
+    stream_expect_stop(1);
+    fe_mute_expect[1] = -1;
+    random_phase();
+    set_band_reset(1, 1'b0);
+    $display("%0.1f ns: band 1 port reset while the correlator processes its capture",
+             $realtime);
+    wait_core(24);
+    check_band_in_reset(1);
+    wait_core(random_range(40, 100));
+    release_band(1, CHECK_EXACT, stream1.nsamples);
+    wait_running(1);
+
+    // Hold the schedule once band 0 is armed, and check its estimate with a gain target
+    // below zero, which the loop must clamp to gain_min
+    wait_capture(0, CAPTURE_ARMED, CORRELATION_CYCLES + 500 * 34, "after the abandoned capture");
+    reg_write(REG_CORR_CTRL, 32'h3 | (k << 8));
+    wait_capture(0, CAPTURE_DONE, 420 * 34, "band 0 capture");
+    correlate_capture(0, k, peak[0], iso[0]);
+    margin = 128 + iso[0] + 20;
+    if (margin > 255)
+      fail($sformatf("band 0 isolation %0d leaves no margin for a target below zero", iso[0]));
+    automatic_gain(0, iso[0], margin, 32'h0008_F050, expected_gain[0]);
+    check_estimate(0, peak[0], iso[0], expected_gain[0]);
+    reg_read(band_reg(1, BAND_ESTIMATE), data);
+    if (data !== held[1])
+      fail($sformatf("band 1 ESTIMATE %h after band 0's estimate, %h before", data, held[1]));
+    reg_read(band_reg(0, BAND_ESTIMATE), held[0]);
+    read_status(1, data);
+    if (data[7:6] !== 2'(CAPTURE_EMPTY))
+      fail($sformatf("band 1 capture state %0d while the schedule is held", data[7:6]));
+
+    // Restart band 1 so that its next capture lies inside its case, then release the hold
+    stream_expect_stop(1);
+    fe_mute_expect[1] = -1;
+    random_phase();
+    set_band_reset(1, 1'b0);
+    wait_core(random_range(30, 60));
+    release_band(1, CHECK_EXACT, stream1.nsamples);
+    wait_running(1);
+    reg_write(REG_CORR_CTRL, 32'h1 | (k << 8));
+    wait_capture(1, CAPTURE_ARMED, 200 * 34, "after the hold");
+    wait_capture(1, CAPTURE_DONE, 420 * 34, "band 1 capture");
+    correlate_capture(1, k, peak[1], iso[1]);
+
+    // Aim band 1's gain 5 codes above its manual code, within one step
+    margin = 128 + iso[1] - (manual_gain[1] + 5);
+    if (margin < 0)
+      fail($sformatf("band 1 isolation %0d is too low for a target above the gain", iso[1]));
+    automatic_gain(1, iso[1], margin, 32'h0008_F050, expected_gain[1]);
+    check_estimate(1, peak[1], iso[1], expected_gain[1]);
+    reg_read(band_reg(0, BAND_ESTIMATE), data);
+    if (data !== held[0])
+      fail($sformatf("band 0 ESTIMATE %h after band 1's estimate, %h before", data, held[0]));
   endtask
 
   // Figures and verdict

@@ -173,25 +173,25 @@ package afc_tb_pkg;
     return 16 * p + int'(fraction);
   endfunction
 
-  // Gain code after one valid estimate in automatic mode
+  // Gain code after one valid estimate in automatic mode, gain_min winning over gain_max
   function automatic int gain_next(int gain, int iso, int margin, int gain_min, int gain_max,
                                    int step);
     int target = 128 + iso - margin;
     int change;
-    if (target < gain_min)
-      target = gain_min;
     if (target > gain_max)
       target = gain_max;
+    if (target < gain_min)
+      target = gain_min;
     change = target - gain;
     if (change > step)
       change = step;
     if (change < -step)
       change = -step;
     gain += change;
-    if (gain < gain_min)
-      gain = gain_min;
     if (gain > gain_max)
       gain = gain_max;
+    if (gain < gain_min)
+      gain = gain_min;
     return gain;
   endfunction
 

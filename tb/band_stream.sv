@@ -303,6 +303,22 @@ module band_stream #(
     count++;
   endtask
 
+  // Find the sample from first to last at which the first words of a capture start
+  function automatic int find_capture_start(logic [31:0] words[512], int length, int first,
+                                            int last);
+    for (int n0 = first; n0 <= last && n0 + length <= count; n0++) begin
+      bit same = 1;
+      for (int c = 0; c < length && same; c++) begin
+        logic [23:0] x = tx_log[(n0 + c) % LOG_SIZE];
+        if (words[c] !== {16'(sext12(x[23:12])), 16'(sext12(x[11:0]))})
+          same = 0;
+      end
+      if (same)
+        return n0;
+    end
+    return -1;
+  endfunction
+
   // Find the start of a capture in the samples since the last start
   function automatic int find_capture(logic [31:0] words[512], int first);
     for (int n0 = (first < 0 ? 0 : first); n0 + 384 <= count; n0++) begin
