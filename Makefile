@@ -11,6 +11,7 @@ MODEL := $(shell $(JSON_FIELD) model)
 
 include flow/config.mk
 include tools/tools.mk
+include tools/checks.mk
 
 export THREADS
 export SDC_FILES = $(SDC)
@@ -18,7 +19,22 @@ export SDC_FILES = $(SDC)
 SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+ECO_DIR = $(BUILD)/eco
+FINAL_DIR = $(BUILD)/final
+FINAL_V = $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 COMMON = flow/config.mk tools/tools.mk flow/settings.tcl flow/libraries.tcl flow/constraints.tcl
+TIMED = flow/config.mk tools/tools.mk flow/settings.tcl flow/corners.tcl flow/constraints.tcl flow/shift.tcl \
+    flow/reports.tcl $(SHIFT_SDC)
+
+# Leave scan_en free in the functional constraints from the clock tree on,
+# so that the shift paths get hold repair, and time the shift mode beside
+# the functional one
+SCAN_FREE = 1
+export SHIFT_SDC = constraints/shift.sdc
 
 all: place check-floorplan
 
@@ -70,6 +86,97 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(D
 
 place: $(PLACE_DIR)/$(DESIGN_NAME).def
 
+# Clock trees and timing repair
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/cts.tcl FORCE
+	$(stamp)
+
+$(CTS_DIR)/$(DESIGN_NAME).odb $(CTS_DIR)/$(DESIGN_NAME).def &: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,cts,SCAN_FREE=$(SCAN_FREE) PLACE_DB=$(PLACE_DIR)/$(DESIGN_NAME).odb STAGE_DIR=$(@D) \
+	    $(PNR_RUN) flow/cts.tcl)
+	@grep -E "^cts:" $(@D)/cts.log
+
+cts: $(CTS_DIR)/$(DESIGN_NAME).odb
+
+# Global and detailed routing, antenna repair
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/parasitics.tcl flow/route.tcl FORCE
+	$(stamp)
+
+$(ROUTE_DIR)/$(DESIGN_NAME).odb $(ROUTE_DIR)/$(DESIGN_NAME).def &: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,route,SCAN_FREE=$(SCAN_FREE) CTS_DB=$(CTS_DIR)/$(DESIGN_NAME).odb STAGE_DIR=$(@D) \
+	    $(PNR_RUN) flow/route.tcl)
+	@grep -E "^(global_route|route):" $(@D)/route.log
+
+route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+
+# Repair of the last violations on the routed design
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/parasitics.tcl flow/eco.tcl FORCE
+	$(stamp)
+
+$(ECO_DIR)/$(DESIGN_NAME).odb $(ECO_DIR)/$(DESIGN_NAME).def &: $(ECO_DIR)/inputs.sha256
+	$(call run_stage,eco,SCAN_FREE=$(SCAN_FREE) ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_NAME).odb STAGE_DIR=$(@D) \
+	    $(PNR_RUN) flow/eco.tcl)
+	@grep -E "^eco" $(@D)/eco.log
+
+eco: $(ECO_DIR)/$(DESIGN_NAME).odb
+
+# Fill, final netlist, layout and parasitics of each corner
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/parasitics.tcl flow/final.tcl FORCE
+	$(stamp)
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb $(FINAL_DEF) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef &: \
+        $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,final,SCAN_FREE=$(SCAN_FREE) ECO_DB=$(ECO_DIR)/$(DESIGN_NAME).odb STAGE_DIR=$(@D) \
+	    $(PNR_RUN) flow/final.tcl)
+	@grep -E "^final" $(@D)/final.log
+
+final: $(FINAL_DEF)
+
+# GDS of the final layout, merged with the kit's cell and SRAM layouts
+KLAYOUT = klayout
+
+$(FINAL_DIR)/gds.sha256: $(FINAL_DEF) flow/gds.py flow/config.mk FORCE
+	$(stamp)
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+	@echo "gds: $(DESIGN_NAME)"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(FINAL_DEF) -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd layer_map=$(LAYER_MAP) -rd "cell_gds=$(SC_GDS) $(MACRO_GDS)" -rd output=$@ \
+	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_GDS)
+
+# Sign-off, then the project's own checks of the final layout. Every check
+# runs, and the target fails if any of them does. The sign-off run stands on
+# a line of its own, so that make -n only prints it.
+PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart
+
+signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+	signoff run signoff/afc.toml; echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
+	@exit $$(cat $(BUILD)/signoff.status)
+
+check-utilization: $(FINAL_DEF)
+	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(FINAL_DEF)
+
+check-scan: $(FINAL_V)
+	scripts/scan_shift.sh $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
+
+check-xcheck: $(FINAL_V)
+	scripts/xcheck.sh rtl
+	scripts/xcheck.sh $(FINAL_V)
+
+check-clocks: $(FINAL_DEF) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+	@status=0; \
+	for corner in slow fast; do \
+	    LAYOUT=$(FINAL_DEF) SDC=constraints/func.sdc SPEF=$(FINAL_DIR)/$$corner.spef CORNER=$$corner \
+	        REPORT=$(FINAL_DIR)/clock_tree_$$corner.rpt $(TIMER) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-stop-restart: $(FINAL_V)
+	scripts/stop_restart_netlist $(FINAL_V)
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
 	scripts/check_floorplan $(PLACE_DIR)/$(DESIGN_NAME).def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -94,4 +201,4 @@ ci: place check-floorplan equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan picture model ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci FORCE

@@ -31,13 +31,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-puts [format "floorplan: cell area %.0f um2 (first synthesis %.0f um2), macro area %.0f um2" \
-    $cell_area $first_cell_area $macro_area]
+puts [format "floorplan: cell area %.0f um2 before the scan swap, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core for the starting utilization, with the keep-out and its
-# guard on top, and the die at the aspect ratio
-set keepout_area [expr {($keepout_width + $keepout_guard) * ($keepout_height + $keepout_guard)}]
-set core_area [expr {($first_cell_area + $macro_area) / $utilization + $keepout_area}]
+# Size the core for the starting utilization, with the part of the keep-out
+# and its guard that lies inside the core on top, and the die at the aspect
+# ratio
+set keepout_area [expr {($keepout_width + $keepout_guard - $core_margin_x) \
+    * ($keepout_height + $keepout_guard - $core_margin_y)}]
+set core_area [expr {($frozen_cell_area + $macro_area) / $utilization + $keepout_area}]
 set margin_x [expr {2.0 * $core_margin_x}]
 set margin_y [expr {2.0 * $core_margin_y}]
 set a $aspect_ratio
@@ -56,8 +57,6 @@ set core_height [expr {ceil(($die_height - $margin_y) / $row_height) * $row_heig
 set die_width [expr {$core_width + $margin_x}]
 set die_height [expr {$core_height + $margin_y}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-puts [format "floorplan: utilization of the core less the keep-out %.3f" \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -84,6 +83,17 @@ source flow/keepout.tcl
 source flow/pins.tcl
 source flow/grid.tcl
 source flow/scan_swap.tcl
+
+# Report the starting utilization with the scan flops in place
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+puts [format "floorplan: starting utilization %.3f of the core less the keep-out, cell area %.0f um2 (frozen %.0f um2)" \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}] $cell_area $frozen_cell_area]
 
 # Save the floorplan
 write_db $out_dir/$::env(DESIGN_NAME).odb

@@ -17,8 +17,10 @@ global_placement -timing_driven -routability_driven -density $placement_density
 
 source flow/scan_stitch.tcl
 
-# Buffer high fanout nets, scan_en among them, although case analysis holds
-# it in the functional constraints
+# Put a buffer on every port that switches, then buffer high fanout nets,
+# scan_en among them, although case analysis holds it in the functional
+# constraints
+buffer_ports
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_OPTIONS)
 source flow/ties.tcl

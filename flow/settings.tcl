@@ -6,11 +6,12 @@ set site CoreSite
 set signal_layers Metal1-Metal5
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_antennanp}
 
-# Floorplan outline, sized by the cell area of the first synthesis of the
-# full RTL, so that later changes of the RTL leave it where it is
+# Floorplan outline, sized by the cell area of the full netlist after the
+# scan swap and frozen there, so that later changes of the RTL leave it
+# where it is
 set utilization 0.52
 set aspect_ratio 1.6
-set first_cell_area 609591.0
+set frozen_cell_area 703042.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 
@@ -58,3 +59,39 @@ set placement_density 0.60
 set tie_loads 8
 set tie_reach 25.0
 set tie_strip 15.12
+
+# Clock trees
+# Liberty's fanout limit of 8 holds on clock nets too, so no leaf drives
+# more than 8 pins. The trunks run on Metal4 and Metal5, which cross the
+# macros' Metal1 to Metal4 blockage.
+set clock_leaf_fanout 8
+set clock_buffer_distance 150.0
+set clock_trunk_layers Metal4-Metal5
+
+# Timing repair after the tree
+set hold_margin 0.1
+
+# Global routing
+# Take capacity off the lower layers, which the cells' pins crowd, so that
+# the global routes leave the detailed router room on Metal2 and Metal3.
+# Metal1 carries the rails and is kept for ways into pins. Metal2 keeps half
+# its tracks, because the vertical wires between the lane channels crowd
+# along the west edge of band 1's column, where a cut of 0.65 left a gcell
+# over capacity.
+set route_adjustments {Metal1 0.8 Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Antennas and detailed routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_iterations 64
+
+# Fill, without decap cells, whose Metal1 breaks the kit's rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# The kit's extraction rules are nominal. Its other rule sets spread the
+# capacitance by 12% either way, which the slow and fast SPEF take on.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# ECO on the routed design
+set eco_hold_margin 0.05

@@ -110,10 +110,11 @@ foreach line [lrange [split $summary "\n"] 1 end] {
 }
 puts "clock_report: $count drivers without parasitics, none allowed on a tree"
 
-# Note every register, and the pins where generated clocks start
+# Note every register under its database name, which keeps the escapes
+# that the timer's names drop, and the pins where generated clocks start
 set register_cells [dict create]
 foreach cell [all_registers -cells] {
-  dict set register_cells [get_full_name $cell] 1
+  dict set register_cells [[sta::sta_to_db_inst $cell] getName] 1
 }
 set clock_sources [dict create]
 foreach clock [all_clocks] {
