@@ -615,6 +615,12 @@ module afc_tb;
 
   // Power up with every reset asserted
   task automatic bring_up();
+    // Give every reset a falling edge, so that it acts from any start state
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    band0_rst_n = 1;
+    band1_rst_n = 1;
+    #1;
     core_rst_n = 0;
     reg_rst_n = 0;
     band0_rst_n = 0;
