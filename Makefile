@@ -182,11 +182,29 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
 	scripts/check_floorplan $(PLACE_DIR)/$(DESIGN_NAME).def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # Layout picture for the documents
-doc/layout.png: $(PLACE_DIR)/$(DESIGN_NAME).def scripts/layout_picture.tcl
+doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl \
-	    > $(PLACE_DIR)/picture.log 2>&1
+	    > $(FINAL_DIR)/picture.log 2>&1
 
 picture: doc/layout.png
+
+# Hand-off views: layout, abstract, timing views and parasitics of both
+# corners, netlist, constraints and the clock tree reports
+HANDOFF_DIR = $(BUILD)/handoff
+
+handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef check-clocks
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow fast; do \
+	    echo "handoff: $$corner"; \
+	    CORNER=$$corner FINAL_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(FINAL_DIR) STAGE_DIR=$(HANDOFF_DIR) \
+	        $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	    cp $(FINAL_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; \
+	    cp $(FINAL_DIR)/clock_tree_$$corner.rpt $(HANDOFF_DIR)/clock_tree_$$corner.rpt; \
+	done
+	@cp $(FINAL_GDS) $(FINAL_V) $(HANDOFF_DIR)/
+	@cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # Reference model self-test and the bench vectors
 model:
@@ -195,10 +213,12 @@ model:
 
 # Checks of every landing
 ci: place check-floorplan equivalence
-	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def
-	signoff run signoff/afc.toml --only lock,design,bench
+	python3 $(dir $(MODEL))selftest.py
+	python3 $(dir $(MODEL))gen_cases.py --check
+	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
+	signoff run signoff/afc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci FORCE
+.PHONY: all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff FORCE

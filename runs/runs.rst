@@ -28,3 +28,30 @@ the file named in the first column.
      - not routed
      - not routed
      - 595,214 at synthesis
+   * - :doc:`r02_first_route`
+     - d19d226
+     - GDS
+     - +1.373 (flow), shift hold -0.026 (sign-off)
+     - 0 setup
+     - +0.062
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`r02_first_route` (B)
+     - d19d226
+     - GDS
+     - +1.144 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`r02_first_route` (C to E)
+     - 7c2aa97
+     - GDS
+     - +1.427 (sign-off, run E)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 1,828,659 design area (with macros)

@@ -37,6 +37,15 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
 
+# Register port bits that carry no field
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[3]"]
+reason = "every register is 32 bits wide and word aligned, so address bits 1:0 select nothing, and no register has a field in byte 3"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
