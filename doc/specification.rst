@@ -438,8 +438,9 @@ What each reset does
      - register file, AXI slave, ``clk_reg`` (stopped)
      - the core, both bands and the settings in use
      - the register port accepts nothing (``*ready`` and ``*valid`` low)
-     - registers read their defaults, and the core applies the defaults; an
-       access in that register cycle completes normally
+     - registers read their defaults, and an access in that register cycle
+       completes normally; the core applies the defaults 3 to 4 core cycles
+       later, because it sees the register reset through a synchronizer
    * - ``bandb_rst_n``
      - band b, the core end of its crossings, its capture state
      - the other band, the core, the register file
@@ -490,13 +491,59 @@ only on a write strobe that has passed a three-flop synchronizer, while a
 two-flop, pulse-catching copy of ``reg_rst_n`` shows the register domain out
 of reset, so an asynchronous register reset never tears a setting that the
 core is loading. When the register reset ends, the core loads every setting
-again.
+again. A write that completed in the last core cycles before a short register
+reset can still reach the core's copies before the synchronized reset does,
+and is then replaced by the defaults when the reset ends.
 
 While a band is in reset or lost, its supervisor holds the core end of every
 crossing in reset and drops any status or capture that the band reported
 before, so nothing stale is used. It sends every setting again after the reset
 ends. No core-side action waits for a band, and the register port never waits
 on a band clock.
+
+Floorplan
+---------
+
+The die is 2414.88 x 1512.00 um (aspect ratio 1.6, long side east-west) and
+the core is 2394.72 x 1489.32 um. The PLL keep-out of 400 x 350 um sits at the
+northeast corner, with a 20 um guard on its west and south sides, and nothing
+is placed, routed or drawn there on any layer.
+
+Each band has a column of its four 256x32 macros at its own die edge, band 0
+west and band 1 east, from north to south: history of lane 1 (R0),
+coefficients of lane 1 (MX), coefficients of lane 0 (R0) and history of lane 0
+(MX). The pins of each pair face a lane channel of 200 um, whose open end faces
+the band's control logic in the middle of the die. Band 1's column ends below
+the keep-out's guard. The two 512x32 capture macros sit along the north edge in
+the west with their pins down, over the correlator.
+
+The converter ports of each band lie on the south edge beside its column. The
+register port and front-end ports lie on the north edge west of the guard,
+with ``clk_core`` just west of the guard, so the core clock tree starts in that
+corner and runs west along the north strip. The test ports lie on the west
+edge. Signals use Metal1 to Metal5.
+
+The power grid has Metal1 rails, Metal5 stripes running east-west at most 40
+um apart over every macro, and TopMetal1 stripes of 2.2 um at a 75.6 um pitch
+running north-south, which carry the block's supply pins. The macros' supply
+pins lie on Metal4 next to their pin edge, so the Metal5 stripes over them
+reach every one.
+
+Sizes and margins
+-----------------
+
+The outline follows from the area after the scan swap. The standard cells
+take 0.703 mm2 and the ten macros 1.071 mm2. At the required 52% starting
+utilization the core less the keep-out and guard needs 3.41 mm2, and adding
+the keep-out's share of the core at 1.6:1 gives the die above. The layout
+reads 51.9% at the start and 53.5% after clock trees, repair and routing.
+
+A 256x32 read takes 5.5 ns from the clock at the slow corner. With the read
+register at the macro pins, 5% derates, 0.25 ns of uncertainty and a 0.3 ns
+setup, about 1.8 ns of the 8.138 ns period remain for clock skew. A 512x32
+read takes 6.6 ns, which would leave about 0.6 ns, so capture reads take two
+cycles. The AXI budgets of 7.3 ns in and out leave 8.9 ns of the 16.276 ns
+register period to the block's own logic.
 
 Verification
 ------------

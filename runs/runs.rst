@@ -55,3 +55,12 @@ the file named in the first column.
      - 0
      - 0
      - 1,828,659 design area (with macros)
+   * - :doc:`r03_first_signoff`
+     - 4301811
+     - whole sign-off
+     - +1.427
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 757,225 (standard cells)
