@@ -64,3 +64,12 @@ the file named in the first column.
      - 0
      - 0
      - 757,225 (standard cells)
+   * - :doc:`r04_signoff`
+     - 51097d4
+     - whole sign-off, PASS
+     - +1.427
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 757,225 (standard cells)
