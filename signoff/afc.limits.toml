@@ -134,3 +134,8 @@ max = 64
 [[goal]]
 figure = "bench_max_register_wait_cycles"
 max = 32
+
+# Outline at 52% starting utilization, fixed at RTL freeze: 2414.88 x 1512.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 3652000
