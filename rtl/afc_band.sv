@@ -52,10 +52,11 @@ module afc_band #(
   output logic [31:0] cap_wdata
 );
 
-  localparam int TAPS     = 64 / LANES;
-  localparam int TAP_BITS = $clog2(TAPS);
+  // Taps of each lane, so the filter has 32 * LANES
+  localparam int TAPS      = 32;
+  localparam int TAP_BITS  = $clog2(TAPS);
   localparam int COEF_BITS = TAP_BITS + 1;
-  localparam int ACC_BITS = 29 + TAP_BITS;
+  localparam int ACC_BITS  = 29 + TAP_BITS;
 
   logic                          clk;
   logic                          rst_n;
