@@ -89,4 +89,26 @@ equivalence: $(BUILD)/place/$(DESIGN_NAME).v
 	    if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
 	@echo "equivalence: PASS"
 
-.PHONY: bench equivalence
+# Cells by unit at LANES = 2 and 1, for the table in the specification.
+# Each lane count is synthesized flat, as the build does, and again with
+# every instance kept, so that each cell carries the path of its unit.
+UNITS_DIR = $(BUILD)/units
+UNIT_TABLE = doc/unit_cells.inc
+
+units: $(DESIGN) $(RTL) tools/synth.tcl tools/synth_units.tcl scripts/unit_cells.py
+	@for lanes in 2 1; do \
+	    for kept in 0 1; do \
+	        dir=$(UNITS_DIR)/lanes$$lanes-kept$$kept; \
+	        rm -rf $$dir && mkdir -p $$dir; \
+	        echo "units: LANES = $$lanes, hierarchy kept $$kept"; \
+	        $(SYNTH) tools/synth_units.tcl $(DESIGN) $$dir $(THREADS) $$lanes $$kept > $$dir/synth.log 2>&1 \
+	            || { tail -20 $$dir/synth.log; exit 1; }; \
+	        grep -E "^(cells|registers)" $$dir/results.txt; \
+	    done; \
+	done
+	@scripts/unit_cells.py --design $(DESIGN) --cells $(SLOW_LIB) --macros $(MACRO_SLOW_LIBS) \
+	    --units $(UNITS_DIR)/lanes2-kept1/units.v --flat $(UNITS_DIR)/lanes2-kept0/units.v \
+	    --units-one $(UNITS_DIR)/lanes1-kept1/units.v --flat-one $(UNITS_DIR)/lanes1-kept0/units.v \
+	    --output $(UNIT_TABLE)
+
+.PHONY: bench equivalence units
