@@ -20,11 +20,37 @@ resets and the floorplan.
 Sizing
 ------
 
-``LANES`` is the number of multiply-accumulate lanes per band. It is 2, each
-lane serving 32 of the 64 taps. ``LANES = 1`` is kept as a legal value of the
-parameter for a smaller derivative and then serves all 64 taps in 64 cycles,
-which no longer fits the 32-cycle sample period, so only ``LANES = 2`` is
-built and verified.
+``LANES`` is the number of multiply-accumulate lanes per band. Each lane
+serves 32 taps, so the filter has 32 x ``LANES`` taps. The design is built and
+verified at ``LANES = 2``, which gives the 64-tap filter of this document.
+``LANES = 1`` is a legal value of the parameter and gives a 32-tap filter,
+which covers leakage delays of D to D+31 samples instead of D to D+63 and no
+longer matches the reference model, so it is synthesized only to compare
+sizes.
+
+The estimate made before the first synthesis put the units at about 32,200
+cells, in line with the requirements' figure of about 32,000 placed
+instances. The synthesized design holds 40,338 cells, placement brings it to
+about 43,600 instances with tie cells and buffers, and clock trees and
+repair bring the routed block to 46,142. The planned size is therefore the
+measured one, about 46,000 placed instances. Most of the excess lies in the
+filter lanes and their LMS updates, which take about 6,900 cells more than
+estimated, and the estimate left out the SRAM wrappers' read registers and
+tie cells, about 800 more.
+
+At ``LANES = 1`` the design synthesizes to 27,739 cells, 12,599 fewer. That
+would bring the block near the requirements' figure, but only by halving the
+filter that the requirements ask for, so ``LANES = 2`` stays and the count is
+taken as it is.
+
+The table gives the cells of each unit beside its estimate. Each unit is
+counted in a synthesis that keeps every instance apart, which comes to about
+1% more cells than the flat synthesis of the build, with the same registers.
+Band units are counted over both bands. To make the table again after a
+change of the RTL, run ``make units``, which synthesizes the design at both
+lane counts and writes ``doc/unit_cells.inc``.
+
+.. include:: unit_cells.inc
 
 Clocks and modes
 ----------------
