@@ -164,7 +164,7 @@ OKAY. Every access completes within 32 register cycles of its valid.
 
 An access completes at once with SLVERR and without effect when its target is
 in reset: band b's command register while band b is in reset, lost or in a
-restart, ``STATUS``, ``GAIN`` and ``ESTIMATE`` during a core reset, and a
+restart, ``STATUS``, ``GAIN``, ``ESTIMATE`` and ``CORR_STATUS`` during a core reset, and a
 capture window during a core reset or while its capture is not done. Such a
 read returns 0. ``BAND_STATUS`` stays readable during a core reset, with the
 capture state reading empty.
@@ -198,7 +198,7 @@ are at ``0x0100 + 0x100*b``.
      - RW
      - 0x0000_0101
      - [0] run: arm captures in turn; [1] hold: arm no more after the
-       current capture; [11:8] K, the noise-floor factor
+       current capture has been added; [11:8] K, the noise-floor factor
    * - 0x0008
      - ``MUTE_CTRL``
      - RW
@@ -275,6 +275,20 @@ are at ``0x0100 + 0x100*b``.
      - 
      - [7:0] delay estimate P; [17:8] isolation estimate; [31] at least one
        valid estimate since the core reset
+   * - 0x28
+     - ``CORR_AVG``
+     - RW
+     - 0x0000_0000
+     - [2:0] A_s, a search window sums 2^A_s captures; [6:4] A_t, a
+       tracking window sums 2^A_t captures
+   * - 0x2C
+     - ``CORR_STATUS``
+     - RO
+     - 
+     - [0] tracking; [15:8] first lag of the window in progress, or of the
+       band's next window; [23:16] captures added to the window in progress
+       (0 while the correlator serves the other band); [26:24] invalid
+       tracking windows in a row
 
 The capture of band b is read at ``0x1000 + 0x800*b``, 512 words, word w at
 offset 4w, read only. A read completes with SLVERR while the band's capture

@@ -266,33 +266,89 @@ When the core arms a capture, the band starts at the next received sample,
 n0. For c = 0 to 383 it writes x[n0+c] into word c, and for c = 256 to 383 it
 also writes r[n0+c] into word 128+c. A word holds
 ``{sext16(i), sext16(q)}``. After the last write the band reports the capture
-done. Every lag of the correlator then sums 128 products.
+done. Every lag of the correlator then sums 128 products of each capture.
 
 Correlator and gain loop
 ------------------------
 
-The correlator processes one done capture at a time. With x_c[j] the
-transmitted word j and r_c[i] the received word 384+i:
+The correlator measures each band's bulk delay and isolation by correlating
+the received samples of a capture with its transmitted samples. At a margin
+of more than a few dB the leakage lies below the noise of one 128-sample
+correlation, so the correlator sums each lag's complex correlation coherently
+over 2^A captures. There is room for such sums at 16 lags, not at all 252, so
+the correlator works on a window of 16 consecutive lags at a time. A search
+sweeps the window over every lag, and once it has found the delay, tracking
+keeps one window centred on it.
+
+Window sums
+~~~~~~~~~~~
+
+With x_c[j] the transmitted word j of capture c and r_c[i] its received word
+384+i, a window whose first lag is l0 sums, over the N = 2^A captures of one
+average:
 
 .. code-block:: text
 
-   C(l)   = sum over i = 0..127 of r_c[i] * conj(x_c[256+i-l]),  l = 0..255
+   C(l)   = sum over c, and over i = 0..127, of r_c[i] * conj(x_c[256+i-l]),  l = l0..l0+15
+   E      = sum over c, and over i = 0..127, of |x_c[256+i-m]|^2,  m = l0 + 8
    mag(l) = max(|C.i|, |C.q|) + (min(|C.i|, |C.q|) >> 1)
-   P      = the l in 4..255 with the largest mag(l), the smallest l on a tie
-   S      = sum over l = 4..255 of mag(l)
-   Ex     = sum over i = 0..127 of |x_c[256+i-P]|^2
-   valid  = (mag(P) > 0) and ((mag(P) * 64) >= (S * K))
-   iso    = clamp(L(Ex) - L(mag(P)), 0, 1023)
+
+The sums are exact: C needs 39 bits a component and E 38 bits at N = 128.
+The energy E is taken at the window's centre lag m rather than at each lag,
+so that a window keeps one energy sum. For a steady transmit signal the two
+differ by the energy of at most 8 of the 128 samples at either end, which
+carries no bias.
 
 L(v) is a logarithm in steps of 1/16 octave: for v > 0 with leading one at bit
 p, L(v) = 16p + f, where f is the four bits below the leading one (zeros
 filled in below bit 0); L(0) = 0. K is the noise-floor factor.
 
-Lags 0 to 3 are left out of the search because x[n] is made from r[n] itself
-and the nearest lags carry the signal's own correlation. When the estimate is
-valid, the delay estimate becomes P and the isolation estimate iso. When it is
-not, both estimates and the gain are held.
+Search
+~~~~~~
 
+A search sweeps 16 windows with first lags l0 = 4 + 16w (w = 0 to 15), each
+summed over N_s = 2^A_s captures. The last window's lags above 255 are
+ignored. After the last window:
+
+.. code-block:: text
+
+   P      = the l in 4..255 with the largest mag(l), the smallest l on a tie
+   S      = sum over l = 4..255 of mag(l)
+   valid  = (mag(P) > 0) and ((mag(P) * 64) >= (S * K))
+   iso    = clamp(L(E_P) - L(mag(P)), 0, 1023)
+
+E_P is the energy sum of the window that holds P. Lags 0 to 3 are left out
+because x[n] is made from r[n] itself and the nearest lags carry the signal's
+own correlation. A valid search sets the band's estimates and starts tracking.
+An invalid search holds the estimates and the gain and starts the next sweep.
+A_s is taken at the start of each sweep.
+
+Tracking
+~~~~~~~~
+
+A tracking band sums one window with l0 = clamp(D_e - 8, 4, 240), where D_e
+is its delay estimate, over N_t = 2^A_t captures, and then:
+
+.. code-block:: text
+
+   P      = the l in l0..l0+15 with the largest mag(l), the smallest l on a tie
+   F      = (sum over l = l0..l0+15 of mag(l)) - mag(P)
+   valid  = (mag(P) > 0) and ((mag(P) * 4) >= (F * K))
+   iso    = clamp(L(E) - L(mag(P)), 0, 1023)
+
+A valid window sets the estimates, so the next window is centred on the new
+delay. After four invalid windows in a row the band returns to search, at the
+first window of a new sweep. A_t is taken at the start of each window.
+
+Both tests put the threshold near 3.5 K times the mean magnitude of a noise
+lag: S holds 252 noise lags against the factor 64, and F holds 15 against the
+factor 4. So one K serves both.
+
+Estimates and the gain loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When an estimate is valid, the band's delay estimate becomes P and its
+isolation estimate iso. When it is not, both estimates and the gain are held.
 In automatic mode, after each valid estimate of a band the gain loop moves its
 gain code G toward
 
@@ -302,22 +358,170 @@ gain code G toward
 
 by at most ``gain_step``, and keeps it within ``gain_min`` and ``gain_max``.
 At G = 128 + iso the loop gain is 1, so the margin (in 1/16 octave, 27
-for about 10 dB) keeps the band that far below oscillation. In manual mode G
-is the programmed code. The bit-exact benches run in manual mode, so that a
-band's output depends on its own inputs alone.
+for about 10 dB, 53 for 20 dB) keeps the band that far below oscillation. In
+manual mode G is the programmed code. The bit-exact benches of the band run in
+manual mode, so that a band's output depends on its own inputs alone. After a
+valid estimate the new gain code is in use three core cycles later. After a
+core reset each gain code restarts from the manual code or ``gain_min`` and is
+sent to its band again. When ``gain_min`` exceeds ``gain_max``, ``gain_min``
+wins.
 
-The correlator arms the running bands in turn while scheduling is enabled, and
-skips a band that is not running or whose capture does not show armed within
-15 core cycles of the request. It reads the low 12 bits of each 16-bit half,
-and computes no lag below 4. A capture that is armed again, ended or reset
-while it is processed is abandoned without an estimate. K is taken when the
-capture completes. Clearing the run bit acts as the hold bit. A capture takes
-about 137,000 core cycles (1.1 ms) to process. After a valid estimate the new
-gain code is in use three core cycles later. After a core reset each gain
-code restarts from the manual code or ``gain_min`` and is sent to its band
-again. When ``gain_min`` exceeds ``gain_max``, ``gain_min`` wins. Setting the hold bit lets the capture in
-progress finish and then arms no more, so that software reads a stable
-capture.
+Margin held by each averaging setting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the leakage h and the gain G, the transmitted signal is G times the
+wanted one once the filter cancels the leakage. At the true delay C then holds
+h times the transmitted energy, and every lag holds the wanted signal's chance
+correlation with the transmitted one as noise. The peak stands
+sqrt(128 N) * |G h| noise deviations above zero, and |G h| is 10^(-M/20) at a
+margin of M dB. Each doubling of N so adds 3 dB to the margin that the
+correlator sees.
+
+The table gives, for K = 1 and K = 2, the largest margin at which at least 99%
+of estimates are valid and at the true delay. It is generated by
+``model/margin_table.py`` (200 trials a point, 0.5 dB steps, seed 1), which
+models 12-bit signals, the magnitude approximation and both tests. The search
+column is the margin at which the loop acquires a band from a search, and the
+track column the margin that it then holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - A
+     - Captures
+     - Search, K = 1 (dB)
+     - Track, K = 1 (dB)
+     - Search, K = 2 (dB)
+     - Track, K = 2 (dB)
+   * - 0
+     - 1
+     - 6.0
+     - 5.0
+     - 1.5
+     - 1.5
+   * - 1
+     - 2
+     - 9.5
+     - 9.0
+     - 4.5
+     - 4.5
+   * - 2
+     - 4
+     - 12.5
+     - 12.0
+     - 7.5
+     - 7.5
+   * - 3
+     - 8
+     - 15.5
+     - 15.5
+     - 10.5
+     - 10.5
+   * - 4
+     - 16
+     - 18.0
+     - 18.0
+     - 13.5
+     - 13.5
+   * - 5
+     - 32
+     - 21.0
+     - 21.0
+     - 16.5
+     - 16.5
+   * - 6
+     - 64
+     - 24.5
+     - 24.5
+     - 19.5
+     - 19.5
+   * - 7
+     - 128
+     - 28.0
+     - 27.0
+     - 22.5
+     - 22.5
+
+With no leakage, 0.08% of searches and 0.26% of tracking windows pass the
+test by chance at K = 1, and none of 5,000 of either at K = 2
+(``model/margin_table.py --false``). A false estimate moves the gain by one
+step at most, and tracking a wrong lag returns to search after four windows.
+At the reset values (A_s = A_t = 0, K = 1) the loop holds about 5 dB. A
+20 dB margin needs A_t = 5 at K = 1, and acquiring a band at 20 dB from a
+search needs A_s = 5 as well. From a smaller margin, such as 12 dB with
+A_s = 2, the search finds the delay quickly and tracking then holds the band
+as the gain loop walks down to the programmed margin.
+
+Scheduling
+~~~~~~~~~~
+
+The correlator serves one band for one window at a time. It arms the band,
+adds the done capture into the window sums, and repeats until N captures are
+summed. It then makes the window's result and turns to the other band if that
+band is running, else it goes on with the same band. It skips a band that is
+not running or whose capture does not show armed within 15 core cycles of the
+request. It reads the low 12 bits of each 16-bit half. A capture takes 384
+samples (100 us at 3.84 Msps) to fill and about 2,300 core cycles (19 us) to
+process, so one window takes about N times 120 us. With one band running, a
+search estimate takes 16 windows (about 1.9 ms at A_s = 0 and 61 ms at
+A_s = 5) and a tracking estimate one window (3.8 ms at A_t = 5). With both
+bands running each takes twice as long.
+
+Scheduling is enabled by the run bit. Setting the hold bit, or clearing the
+run bit, lets the capture in progress be processed and added, and then arms no
+more: the sums wait, and software can read a stable capture. When scheduling
+resumes, the correlator goes on with the same band's window.
+
+What ends a sum
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Window in progress
+     - Band's search or tracking
+     - Estimates and gain
+   * - The band stops (command, detector or clock loss), restarts or has a
+       port reset
+     - abandoned if it is this band's; the correlator turns to the other band
+     - kept; the window is summed again at the band's next turn
+     - held
+   * - A capture of the window is armed again, ended or reset while it is
+       processed, or is not armed within 15 core cycles
+     - abandoned
+     - kept, as above
+     - held
+   * - Core reset
+     - cleared
+     - every band returns to the first window of a search
+     - cleared, and the gain restarts as above
+   * - Write of ``CORR_AVG``
+     - completes with the count it started with
+     - A_s applies from the next sweep, A_t from the next window
+     - unchanged
+   * - Write of the margin, gain limits or mode
+     - continues
+     - kept
+     - the next valid estimate moves the gain with the new values
+   * - Write of K
+     - continues
+     - kept
+     - K is read when the window's last capture has been added
+   * - Hold bit set or run bit cleared
+     - the capture in progress is added; then it waits
+     - kept
+     - held
+
+An abandoned window leaves no partial sum: the sums are cleared before the
+window's first capture is added. A band's search progress and tracking state
+survive its stops and resets, because the delay belongs to the antennas and
+not to the band. If the delay has moved, four invalid windows return tracking
+to search. A change of the gain within a window does not upset the sum, since
+C and E both scale with the square of the gain.
+
+Capture reads
+~~~~~~~~~~~~~
 
 The capture's read port runs on ``clk_core``. Its read takes 6.6 ns at the
 slow corner, so the core holds a capture address for two core cycles and loads
