@@ -101,8 +101,13 @@ or run that covers it. No requirement was eased.
      - The cell count was misadded and left out ties, hold cells and trees.
      - low
      - The outline is sized from the first synthesis's count, and the macros'
-       constant pins share tie cells of at most eight loads.
-     - cell count at synthesis and placement in ``runs/``
+       constant pins share tie cells of at most eight loads. ``LANES`` now
+       means lanes of 32 taps, as the specification has it, so one lane gives
+       a 32-tap filter (27,739 cells) and ``LANES = 2`` stays. The Sizing
+       section compares each unit's cells with the plan's estimate, and the
+       measured size, about 46,000 placed instances, is the planned one.
+     - ``make units`` and ``runs/r06_sizing.rst``; cell counts at placement
+       and routing in ``runs/``
    * - R13
      - The scan chains were unbalanced between the core and the bands.
      - low
