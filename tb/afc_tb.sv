@@ -289,11 +289,18 @@ module afc_tb;
     end
   endtask
 
-  task automatic stream_start(int b, int mode, int limit);
+  task automatic stream_start(int b, int mode, bit cold);
     if (b == 0)
-      stream0.start(mode, limit);
+      stream0.start(mode, cold);
     else
-      stream1.start(mode, limit);
+      stream1.start(mode, cold);
+  endtask
+
+  task automatic stream_unmute_at(int b, int n);
+    if (b == 0)
+      stream0.unmute_at(n);
+    else
+      stream1.unmute_at(n);
   endtask
 
   task automatic stream_expect_stop(int b);
@@ -315,13 +322,6 @@ module afc_tb;
       stream0.mode = mode;
     else
       stream1.mode = mode;
-  endtask
-
-  task automatic stream_limit(int b, int limit);
-    if (b == 0)
-      stream0.exact_limit = limit;
-    else
-      stream1.exact_limit = limit;
   endtask
 
   // Gain expected through the loop, up to two others allowed, and the mute
@@ -359,6 +359,10 @@ module afc_tb;
 
   function automatic int stream_exact(int b);
     return (b == 0) ? stream0.exact_total : stream1.exact_total;
+  endfunction
+
+  function automatic bit stream_known(int b);
+    return (b == 0) ? stream0.reference_known : stream1.reference_known;
   endfunction
 
   function automatic int stream_nsamples(int b);
@@ -451,13 +455,13 @@ module afc_tb;
     stream_pass(b, manual_gain[b], -1, -1, 0, 0);
   endtask
 
-  // Release a band's port reset at a random phase and start its stream
-  task automatic release_band(int b, int mode, int limit);
+  // Release a band's port reset at a random phase and start its stream cold
+  task automatic release_band(int b, int mode);
     fe_mute_expect[b] = -1;
     fe_gain_expect[b] = -1;
     random_phase();
     set_band_reset(b, 1'b1);
-    stream_start(b, mode, limit);
+    stream_start(b, mode, 1);
   endtask
 
   // Check what a band's port reset shows at the ports and registers
@@ -647,10 +651,10 @@ module afc_tb;
   // Start band 1 a little after band 0
   task automatic start_bands(int mode0, int mode1);
     fork
-      release_band(0, mode0, mode0 == CHECK_EXACT ? stream0.nsamples : 0);
+      release_band(0, mode0);
       begin
         wait_core(random_range(20, 200));
-        release_band(1, mode1, mode1 == CHECK_EXACT ? stream1.nsamples : 0);
+        release_band(1, mode1);
       end
     join
     wait_running(0);
@@ -695,9 +699,10 @@ module afc_tb;
       fail("a band needed more than 32 cycles per sample");
   endtask
 
-  // Stop a band by command
+  // Stop a band by command, and check that it stops with the reference's base bit
   task automatic graceful_stop(int b, output int base);
     logic [31:0] status;
+    int expected;
     stream_expect_stop(b);
     fe_mute_expect[b] = -1;
     fe_gain_expect[b] = -1;
@@ -706,24 +711,29 @@ module afc_tb;
     stream_forbid(b);
     read_status(b, status);
     base = status[4];
-    $display("%0.1f ns: band %0d stopped by command, base bit %0d", $realtime, b, base);
+    expected = (b == 0) ? stream0.reference.base : stream1.reference.base;
+    if (stream_known(b) && base != expected)
+      fail($sformatf("band %0d stopped with base bit %0d, the reference with %0d", b, base,
+                     expected));
+    $display("%0.1f ns: band %0d stopped by command after sample %0d, base bit %0d", $realtime,
+             b, stream_count(b) - 1, base);
   endtask
 
-  // Restart a band by command; cold is -1 where either start type is accepted
+  // Restart a band by command; cold is -1 where either start type is accepted, which the
+  // reference cannot follow
   task automatic restart_command(int b, int mode, int cold, int base);
     logic [31:0] status;
-    int limit = (cold == 1) ? stream_nsamples(b) : 2;
+    if (cold < 0 && mode == CHECK_EXACT)
+      fail("an exact check needs the start type");
     reg_write(band_reg(b, BAND_CMD), CMD_RESTART);
-    stream_start(b, mode, limit);
+    stream_start(b, mode, cold == 1);
     wait_running(b);
     read_status(b, status);
     if (cold < 0) begin
       $display("%0.1f ns: band %0d restarted %s by command", $realtime, b,
                status[5] ? "cold" : "warm");
-      if (status[5] === 1'b1) begin
-        stream_limit(b, stream_nsamples(b));
+      if (status[5] === 1'b1)
         base = 0;
-      end
     end else
       $display("%0.1f ns: band %0d restarted by command", $realtime, b);
     check_start(b, cold, (cold == 1) ? 0 : base, "after a restart command");
@@ -739,7 +749,7 @@ module afc_tb;
     wait_core(24);
     check_band_in_reset(b);
     wait_core(cycles - 24);
-    release_band(b, CHECK_EXACT, stream_nsamples(b));
+    release_band(b, CHECK_EXACT);
     wait_running(b);
     check_start(b, 1, 0, "after a port reset");
   endtask
@@ -768,16 +778,17 @@ module afc_tb;
       fail($sformatf("band %0d state %0d with its clock back at a third of its rate, not lost",
                      b, status[2:0]));
     band_period_ns[b] = nominal_band_period[b];
-    stream_start(b, CHECK_EXACT, stream_nsamples(b));
+    stream_start(b, CHECK_EXACT, 1);
     wait_running(b);
     check_start(b, 1, 0, "after a clock loss");
   endtask
 
   // Wait for the next checkpoint pass of a running band
   task automatic wait_checkpoint(int b);
-    int period = 1 << stream_param(b, P_CKPT_LOG2);
+    int log2 = (b == 0) ? stream0.reference.ckpt_log2 : stream1.reference.ckpt_log2;
+    int period = 1 << log2;
     int target = ((stream_count(b) - 1) / period + 1) * period + 1;
-    if (stream_param(b, P_CKPT_LOG2) == 0) begin
+    if (log2 == 0) begin
       fail($sformatf("band %0d case has no checkpoints", b));
       return;
     end
@@ -792,6 +803,29 @@ module afc_tb;
       repeat (cycles) @(posedge clk_band1);
   endtask
 
+  // Stop-restart records. A stop runs from its first action to the restarted band's first
+  // exact sample, and the other band's samples compared in that time show it kept running.
+  int stop_count[2] = '{0, 0};
+  int abrupt_count[2] = '{0, 0};
+  int stop_begin_cycle = 0;
+  int stop_begin_other = 0;
+
+  task automatic stop_begins(int b);
+    stop_begin_cycle = core_cycle;
+    stop_begin_other = stream_exact(1 - b);
+  endtask
+
+  task automatic stop_ends(int b, string kind, string restart);
+    bit cold = (b == 0) ? stream0.last_start_cold : stream1.last_start_cold;
+    int samples = (b == 0) ? stream0.last_restart : stream1.last_restart;
+    stop_count[b]++;
+    if (kind == "abrupt")
+      abrupt_count[b]++;
+    $display("STOP band=%0d number=%0d kind=%s restart=%s start=%s restart_samples=%0d cycles=%0d other_exact=%0d",
+             b, stop_count[b], kind, restart, cold ? "cold" : "warm", samples,
+             core_cycle - stop_begin_cycle, stream_exact(1 - b) - stop_begin_other);
+  endtask
+
   // One stop of band b. Slots 0 and 3 stop by command, restart warm and then lose the clock,
   // slots 1 and 4 stop by command and restart by a port reset, and slots 2 and 5 lose the
   // clock with a port reset over its return or ending before it.
@@ -799,7 +833,12 @@ module afc_tb;
     int base;
     logic [31:0] status;
 
+    // Let the taps adapt well away from zero before a stop that restarts warm
+    if (slot == 0 || slot == 3)
+      wait_count(b, 128, 136);
+
     // Stop by command
+    stop_begins(b);
     if (slot != 2 && slot != 5) begin
       graceful_stop(b, base);
       wait_samples(random_range(1, 3));
@@ -817,24 +856,30 @@ module afc_tb;
         fail($sformatf("band %0d runs after a clock loss while stopped", b));
     end
 
-    // Restart warm, then lose the clock mid-pass or mid-capture
+    // Restart warm, then lose the clock mid-pass or mid-capture. The history starts from zeros,
+    // so the kept taps show in the output only from sample D on, and the band runs past it.
     if (slot == 0 || slot == 3) begin
       restart_command(b, CHECK_EXACT, 0, base);
+      stop_ends(b, "graceful", "command");
       if (slot == 3) begin
         reg_write(band_reg(b, BAND_CMD), CMD_ARM);
-        wait_samples(random_range(3, 12));
+        wait_samples(random_range(70, 100));
         read_status(b, status);
         if (status[7:6] !== 2'(CAPTURE_ARMED))
           fail($sformatf("band %0d capture state %0d after an arm command", b, status[7:6]));
       end else
-        wait_samples(random_range(1, 4));
+        wait_samples(random_range(70, 100));
       wait_band_cycles(b, random_range(0, 31));
+      stop_begins(b);
       clock_loss(b, random_range(90, 300));
+      stop_ends(b, "abrupt", "clock_return");
     end
 
     // Restart by a port reset
-    if (slot == 1 || slot == 4)
+    if (slot == 1 || slot == 4) begin
       port_reset(b, random_range(100, 300));
+      stop_ends(b, "graceful", "port_reset");
+    end
 
     // Lose the clock mid-transfer or mid-checkpoint
     if (slot == 2 || slot == 5) begin
@@ -848,6 +893,7 @@ module afc_tb;
       stream_expect_stop(b);
       fe_mute_expect[b] = -1;
       fe_gain_expect[b] = -1;
+      stop_begins(b);
       band_clock_on[b] = 0;
       $display("%0.1f ns: band %0d clock stopped %s", $realtime, b,
                slot == 2 ? "after a settings write" : "in a checkpoint pass");
@@ -870,8 +916,9 @@ module afc_tb;
         wait_core(random_range(60, 120));
         band_clock_on[b] = 1;
       end
-      stream_start(b, CHECK_EXACT, stream_nsamples(b));
+      stream_start(b, CHECK_EXACT, 1);
       wait_running(b);
+      stop_ends(b, "abrupt", "port_reset");
       check_start(b, 1, 0, "after a port reset over a clock loss");
     end
   endtask
@@ -884,6 +931,17 @@ module afc_tb;
     stream_load(1, "long_b1");
     configure_band(0, 0);
     configure_band(1, 0);
+
+    // Checkpoint every 32 samples, so that graceful stops leave either base bit and two
+    // different halves for the warm starts
+    for (int b = 0; b < 2; b++) begin
+      reg_write(band_reg(b, BAND_OSC_CTRL), 32'd5 | (case_params[b][P_DET_ENABLE] << 8) |
+                                            (case_params[b][P_STOP_ON_OSC] << 9));
+      if (b == 0)
+        stream0.ckpt_log2_override = 5;
+      else
+        stream1.ckpt_log2_override = 5;
+    end
     start = core_cycle;
     start_bands(CHECK_EXACT, CHECK_EXACT);
     for (int slot = 0; slot < 6; slot++) begin
@@ -897,9 +955,14 @@ module afc_tb;
     require_exact(0, 20, "stop-restart");
     require_exact(1, 20, "stop-restart");
     $display("%0.1f ns: stop-restart run took %0d core cycles", $realtime, core_cycle - start);
+    $display("RUN cycles=%0d", core_cycle - start);
     if (core_cycle - start >= 50000)
       fail($sformatf("stop-restart run took %0d core cycles, not under 50,000",
                      core_cycle - start));
+    for (int b = 0; b < 2; b++)
+      if (stop_count[b] != 8 || abrupt_count[b] != 4)
+        fail($sformatf("band %0d made %0d stops, %0d of them abrupt, not 8 and 4", b,
+                       stop_count[b], abrupt_count[b]));
   endtask
 
   // Core reset alone, both bands in pass-through
@@ -1086,7 +1149,7 @@ module afc_tb;
     band_clock_on[1] = 0;
     wait_core(random_range(100, 200));
     band_clock_on[1] = 1;
-    stream_start(1, CHECK_PASS, 0);
+    stream_start(1, CHECK_PASS, 1);
     wait_running(1);
     wait_samples(8);
     stream_pass(0, manual_gain[0], gain_min_code[0], -1, 1, 0);
@@ -1360,7 +1423,7 @@ module afc_tb;
     set_band_reset(b, 1'b0);
     #0.5;
     set_band_reset(b, 1'b1);
-    stream_start(b, CHECK_EXACT, stream_nsamples(b));
+    stream_start(b, CHECK_EXACT, 1);
     $display("%0.1f ns: band %0d port reset pulsed %0.2f ns before its clock edge", $realtime, b,
              gap - 0.7);
   endtask
@@ -1406,7 +1469,7 @@ module afc_tb;
         random_phase();
         set_band_reset(b, 1'b1);
         release_edge = axi.reg_cycle;
-        stream_start(b, CHECK_EXACT, stream_nsamples(b));
+        stream_start(b, CHECK_EXACT, 1);
       end
       begin
         for (int i = 0; i < 24; i++) begin
@@ -1447,7 +1510,7 @@ module afc_tb;
         wait_core(widths[i]);
       random_phase();
       set_band_reset(b, 1'b1);
-      stream_start(b, CHECK_EXACT, stream_nsamples(b));
+      stream_start(b, CHECK_EXACT, 1);
       if (i % 2 == 1)
         wait_running(b);
     end
@@ -1517,7 +1580,7 @@ module afc_tb;
     check_band_in_reset(0);
     stream_load(0, "tap_saturation");
     configure_band(0, 0);
-    release_band(0, CHECK_EXACT, stream0.nsamples);
+    release_band(0, CHECK_EXACT);
     wait_running(0);
     check_start(0, 1, 0, "before the saturation case");
     wait_count(0, stream0.nsamples, stream0.nsamples + 80);
@@ -1544,6 +1607,7 @@ module afc_tb;
 
     // Unmute so that the command applies to sample unmute
     wait_count(b, unmute, unmute - trip + 80);
+    stream_unmute_at(b, unmute);
     reg_write(band_reg(b, BAND_CMD), CMD_UNMUTE);
     wait_samples(2);
     read_status(b, status);
@@ -1612,7 +1676,7 @@ module afc_tb;
     configure_band(0, 0);
     wait_core(40);
     band_clock_on[0] = 1;
-    stream_start(0, CHECK_EXACT, stream0.nsamples);
+    stream_start(0, CHECK_EXACT, 1);
     wait_running(0);
     check_start(0, 1, 0, "after a clock loss");
     follow_trip(0);
@@ -1628,7 +1692,7 @@ module afc_tb;
     check_band_in_reset(1);
     stream_load(1, "ckpt_restore");
     configure_band(1, 0);
-    release_band(1, CHECK_EXACT, stream1.nsamples);
+    release_band(1, CHECK_EXACT);
     wait_running(1);
     check_start(1, 1, 0, "before the checkpoint case");
     follow_trip(1);
@@ -1650,10 +1714,10 @@ module afc_tb;
     configure_band(1, 0);
 
     // Start band 0 first, so the correlator arms it first
-    release_band(0, CHECK_PASS, 0);
+    release_band(0, CHECK_PASS);
     wait_running(0);
     wait_samples(4);
-    release_band(1, CHECK_EXACT, stream1.nsamples);
+    release_band(1, CHECK_EXACT);
     wait_capture(0, CAPTURE_ARMED, 600 * 34, "first arm");
     wait_samples(random_range(2, 30));
 
@@ -1760,6 +1824,9 @@ module afc_tb;
                          (limits >> 16) & 'hFF);
     wait_count(b, stream_nsamples(b), stream_nsamples(b) + 80);
     require_exact(b, stream_nsamples(b), "correlator case");
+
+    // The estimate changes the gain at a sample that the reference cannot know
+    stream_mode(b, CHECK_NONE);
     reg_write(band_reg(b, BAND_GAIN_LIMITS), limits);
     reg_write(band_reg(b, BAND_GAIN_CTRL), 32'h10000 | (margin << 8) | gain);
     $display("%0.1f ns: band %0d automatic, gain %0d, target %0d, next code %0d", $realtime, b,
@@ -1814,14 +1881,14 @@ module afc_tb;
     end
 
     // Start band 1 alone, so the correlator arms it first, and read its capture back
-    release_band(1, CHECK_EXACT, stream1.nsamples);
+    release_band(1, CHECK_EXACT);
     wait_running(1);
     wait_capture(1, CAPTURE_ARMED, 100 * 34, "first arm");
     wait_capture(1, CAPTURE_DONE, 420 * 34, "first capture");
     check_capture(1, 0, -1, "first capture");
 
     // Start band 0, then reset band 1 while its capture is processed
-    release_band(0, CHECK_EXACT, stream0.nsamples);
+    release_band(0, CHECK_EXACT);
     wait_running(0);
     reg_read(band_reg(1, BAND_ESTIMATE), data);
     if (data !== held[1])
@@ -1835,7 +1902,7 @@ module afc_tb;
     wait_core(24);
     check_band_in_reset(1);
     wait_core(random_range(40, 100));
-    release_band(1, CHECK_EXACT, stream1.nsamples);
+    release_band(1, CHECK_EXACT);
     wait_running(1);
 
     // Hold the schedule once band 0 is armed, and check its estimate with a gain target
@@ -1863,7 +1930,7 @@ module afc_tb;
     random_phase();
     set_band_reset(1, 1'b0);
     wait_core(random_range(30, 60));
-    release_band(1, CHECK_EXACT, stream1.nsamples);
+    release_band(1, CHECK_EXACT);
     wait_running(1);
     reg_write(REG_CORR_CTRL, 32'h1 | (k << 8));
     wait_capture(1, CAPTURE_ARMED, 200 * 34, "after the hold");
@@ -1894,6 +1961,12 @@ module afc_tb;
     if (restart > 0)
       $display("FIGURE restart_samples %0d", restart);
     $display("FIGURE register_wait_cycles %0d", axi.max_wait);
+    $display("CHECKED band=0 reference=%0d gain=%0d loose=%0d unchecked=%0d mismatches=%0d",
+             stream0.exact_total, stream0.pass_total - stream0.loose_total, stream0.loose_total,
+             stream0.unchecked_total, stream0.mismatches);
+    $display("CHECKED band=1 reference=%0d gain=%0d loose=%0d unchecked=%0d mismatches=%0d",
+             stream1.exact_total, stream1.pass_total - stream1.loose_total, stream1.loose_total,
+             stream1.unchecked_total, stream1.mismatches);
     if (axi.accesses == 0)
       fail("no register access was made");
     if (errors == 0)

@@ -149,6 +149,260 @@ package afc_tb_pkg;
     return longint'(signed'(value));
   endfunction
 
+  // Bit-exact band reference, a port of the band part of the reference model. It steps once
+  // for every sample the band transmits, so it follows warm starts and the rest of a run,
+  // which the case files cannot.
+  class band_reference;
+    localparam int LANES = 2;
+    localparam int LANE_TAPS = 32;
+
+    // Settings in force
+    int delay = 32;
+    int mu = 10;
+    bit adapt = 1;
+    int gain = 128;
+    longint osc_thresh = 'h40_0000;
+    int ckpt_log2 = 8;
+    bit det_enable = 1;
+    bit stop_on_osc = 0;
+
+    // Coefficient halves by lane, half and tap, and the base bit
+    int coef_i[LANES][2][LANE_TAPS];
+    int coef_q[LANES][2][LANE_TAPS];
+    int base = 0;
+
+    // Registers that every start clears
+    int hist_i[256];
+    int hist_q[256];
+    int carry_i[LANES][2];
+    int carry_q[LANES][2];
+    int next_i = 0;
+    int next_q = 0;
+    int after_i = 0;
+    int after_q = 0;
+    int n = 0;
+    longint power = 0;
+    bit det_muted = 0;
+    bit pending_checkpoint = 0;
+    bit pending_restore = 0;
+    int unmute_at = -1;
+
+    // Events since the last start
+    int trips = 0;
+    int checkpoints = 0;
+    int restores = 0;
+    int stop_at = -1;
+
+    // Take the settings that a case programs
+    function void configure(logic [31:0] params[PARAM_WORDS]);
+      delay = int'(params[P_DELAY]);
+      mu = int'(params[P_MU]);
+      adapt = params[P_ADAPT][0];
+      gain = int'(params[P_GAIN]);
+      osc_thresh = longint'(params[P_OSC_THRESH]);
+      ckpt_log2 = int'(params[P_CKPT_LOG2]);
+      det_enable = params[P_DET_ENABLE][0];
+      stop_on_osc = params[P_STOP_ON_OSC][0];
+    endfunction
+
+    // Initialize as the band does after a reset; a warm start keeps both halves and the base
+    function void start(bit cold);
+      if (cold) begin
+        for (int lane = 0; lane < LANES; lane++)
+          for (int half = 0; half < 2; half++)
+            for (int tap = 0; tap < LANE_TAPS; tap++) begin
+              coef_i[lane][half][tap] = 0;
+              coef_q[lane][half][tap] = 0;
+            end
+        base = 0;
+      end
+      foreach (hist_i[k]) begin
+        hist_i[k] = 0;
+        hist_q[k] = 0;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        for (int j = 0; j < 2; j++) begin
+          carry_i[lane][j] = 0;
+          carry_q[lane][j] = 0;
+        end
+      next_i = 0;
+      next_q = 0;
+      after_i = 0;
+      after_q = 0;
+      n = 0;
+      power = 0;
+      det_muted = 0;
+      pending_checkpoint = 0;
+      pending_restore = 0;
+      unmute_at = -1;
+      trips = 0;
+      checkpoints = 0;
+      restores = 0;
+      stop_at = -1;
+    endfunction
+
+    static function int sat(longint value, int bits);
+      return int'(saturate(value, bits));
+    endfunction
+
+    // One received sample; returns the transmitted one as {i, q}
+    function logic [23:0] step(logic [23:0] received);
+      longint r_i;
+      longint r_q;
+      longint mantissa;
+      int exponent;
+      int y_i;
+      int y_q;
+      int e_i;
+      int e_q;
+      int u_i;
+      int u_q;
+      int x_i;
+      int x_q;
+      int checkpoint_log2;
+      bit trip;
+      r_i = sext12(received[23:12]);
+      r_q = sext12(received[11:0]);
+      mantissa = 16 + (gain & 15);
+      exponent = (gain >> 4) & 15;
+
+      // Take an unmute given for this sample
+      if (unmute_at == n)
+        det_muted = 0;
+
+      // Cancel path, with the estimate of pass n, or 0 before the first one
+      y_i = next_i;
+      y_q = next_q;
+      next_i = after_i;
+      next_q = after_q;
+      e_i = sat(r_i - y_i, 12);
+      e_q = sat(r_q - y_q, 12);
+      u_i = sat((((longint'(e_i) * mantissa) <<< exponent) + 2048) >>> 12, 12);
+      u_q = sat((((longint'(e_q) * mantissa) <<< exponent) + 2048) >>> 12, 12);
+      x_i = det_muted ? 0 : u_i;
+      x_q = det_muted ? 0 : u_q;
+      hist_i[n & 255] = x_i;
+      hist_q[n & 255] = x_q;
+
+      // Detector power average and trip
+      power += (longint'(u_i) * u_i + longint'(u_q) * u_q - power) >>> 4;
+      trip = det_enable && !det_muted && power > osc_thresh;
+
+      // Pass n+2 starts at this sample
+      run_pass(n + 2, e_i >= 0, e_q >= 0);
+
+      // Requests raised by this sample
+      if (trip) begin
+        det_muted = 1;
+        trips++;
+        pending_restore = 1;
+        if (stop_on_osc && stop_at < 0)
+          stop_at = n;
+      end
+      checkpoint_log2 = (ckpt_log2 > 0 && ckpt_log2 < 4) ? 4 : ckpt_log2;
+      if (checkpoint_log2 > 0 && ((n + 1) % (1 << checkpoint_log2)) == 0 && !det_muted)
+        pending_checkpoint = 1;
+      n++;
+      return {12'(x_i), 12'(x_q)};
+    endfunction
+
+    function void run_pass(int m, bit positive_i, bit positive_q);
+      int read_half;
+      int write_half;
+      int sign_i;
+      int sign_q;
+      int rounding;
+      bit checkpoint;
+      longint sum_i;
+      longint sum_q;
+      int address;
+      int w_i;
+      int w_q;
+      int h_i;
+      int h_q;
+      int g_i;
+      int g_q;
+      int d_i;
+      int d_q;
+      int read_i[LANE_TAPS];
+      int read_q[LANE_TAPS];
+      int new_i[LANE_TAPS];
+      int new_q[LANE_TAPS];
+      read_half = base;
+      write_half = base;
+      sign_i = positive_i ? 1 : -1;
+      sign_q = positive_q ? 1 : -1;
+      rounding = (mu > 0) ? (1 << (mu - 1)) : 0;
+      sum_i = 0;
+      sum_q = 0;
+      checkpoint = 0;
+
+      // Choose the pass kind; a restore drops a checkpoint pending with it
+      if (pending_restore) begin
+        read_half = base ^ 1;
+        restores++;
+      end else if (pending_checkpoint) begin
+        write_half = base ^ 1;
+        checkpoint = 1;
+        checkpoints++;
+      end
+      pending_restore = 0;
+      pending_checkpoint = 0;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int t = 0; t < LANE_TAPS; t++) begin
+          address = (m - delay - (LANE_TAPS * lane + t)) & 255;
+          read_i[t] = hist_i[address];
+          read_q[t] = hist_q[address];
+        end
+        for (int t = 0; t < LANE_TAPS; t++) begin
+          w_i = coef_i[lane][read_half][t];
+          w_q = coef_q[lane][read_half][t];
+          sum_i += longint'(w_i) * read_i[t] - longint'(w_q) * read_q[t];
+          sum_q += longint'(w_i) * read_q[t] + longint'(w_q) * read_i[t];
+
+          // Take h from two taps on, or from the carry registers
+          if (t < LANE_TAPS - 2) begin
+            h_i = read_i[t + 2];
+            h_q = read_q[t + 2];
+          end else begin
+            h_i = carry_i[lane][t - (LANE_TAPS - 2)];
+            h_q = carry_q[lane][t - (LANE_TAPS - 2)];
+          end
+          g_i = sign_i * h_i + sign_q * h_q;
+          g_q = sign_q * h_i - sign_i * h_q;
+          d_i = 0;
+          d_q = 0;
+          if (adapt) begin
+            d_i = (g_i + rounding) >>> mu;
+            d_q = (g_q + rounding) >>> mu;
+          end
+          new_i[t] = sat(longint'(w_i) + d_i, 16);
+          new_q[t] = sat(longint'(w_q) + d_q, 16);
+        end
+        for (int t = 0; t < LANE_TAPS; t++) begin
+          coef_i[lane][write_half][t] = new_i[t];
+          coef_q[lane][write_half][t] = new_q[t];
+        end
+        carry_i[lane][1] = carry_i[lane][0];
+        carry_q[lane][1] = carry_q[lane][0];
+        carry_i[lane][0] = read_i[LANE_TAPS - 1];
+        carry_q[lane][0] = read_q[LANE_TAPS - 1];
+
+        // Round the estimate inside the loop. Verilator took the sum for its initial 0 when
+        // this followed the loop.
+        if (lane == LANES - 1) begin
+          after_i = sat((sum_i + 8192) >>> 14, 14);
+          after_q = sat((sum_q + 8192) >>> 14, 14);
+        end
+      end
+
+      if (checkpoint)
+        base ^= 1;
+    endfunction
+
+  endclass
+
   // Loop gain of the cancel path on one component
   function automatic logic [11:0] apply_gain(logic [11:0] error, int code);
     longint mantissa = 16 + (code & 15);

@@ -38,11 +38,21 @@ module band_stream #(
   logic [23:0] rx_log[LOG_SIZE];
   int count = 0;
 
-  // Checking of transmitted samples
+  // Checking of transmitted samples. The reference steps with every sample the band sends and
+  // is known while every sample since a cold start was checked exactly.
   int mode = CHECK_NONE;
-  int exact_limit = 0;
+  band_reference reference = new();
+  bit reference_known = 0;
+  bit vector_check = 0;
   int exact_total = 0;
   int pass_total = 0;
+  int loose_total = 0;
+  int unchecked_total = 0;
+  int mismatches = 0;
+
+  // Checkpoint interval that a run programs instead of its case's, -1 for the case's. The case
+  // file then no longer applies and the reference alone is compared.
+  int ckpt_log2_override = -1;
 
   // Driver and pairing of received and transmitted samples
   int cycle = 0;
@@ -75,6 +85,8 @@ module band_stream #(
   int max_latency = 0;
   int max_interval = 0;
   int max_restart = 0;
+  int last_restart = 0;
+  bit last_start_cold = 0;
 
   // Read one case from tests/cases or the folder that +cases= gives
   task automatic load_case(string name);
@@ -128,8 +140,10 @@ module band_stream #(
       load_request = 0;
     end
 
-  // Begin a new run of the case at a reset release, clock return or restart
-  task automatic start(int new_mode, int limit);
+  // Begin a new run of the case at a reset release, clock return or restart. A cold start
+  // replays the case from sample 0, so its file is compared too; a warm start goes on from the
+  // coefficients and base bit that the band held when it stopped.
+  task automatic start(int new_mode, bit cold);
     count = 0;
     start_edge = cycle + 1;
     offers_since_start = 0;
@@ -138,7 +152,22 @@ module band_stream #(
     tx_forbidden = 0;
     armed = 1;
     mode = new_mode;
-    exact_limit = limit;
+    last_start_cold = cold;
+    if (mode == CHECK_EXACT && !cold && !reference_known)
+      fail($sformatf("band %0d: warm start with coefficients that the reference does not know",
+                     BAND));
+    reference.configure(params);
+    if (ckpt_log2_override >= 0)
+      reference.ckpt_log2 = ckpt_log2_override;
+    reference.start(cold);
+    if (cold)
+      reference_known = 1;
+    vector_check = cold && ckpt_log2_override < 0;
+  endtask
+
+  // Apply an unmute command to sample n since the start
+  task automatic unmute_at(int n);
+    reference.unmute_at = n;
   endtask
 
   // Allow dropped samples from now on, as a stop or reset follows
@@ -234,6 +263,7 @@ module band_stream #(
     logic [23:0] expected;
     int latency;
     bit matched;
+    bit checked;
     word = {tx_i, tx_q};
     if (rst_n !== 1'b1)
       fail($sformatf("band %0d: tx_valid high during the port reset", BAND));
@@ -259,16 +289,26 @@ module band_stream #(
     if ($isunknown(word))
       fail($sformatf("band %0d: sample %0d is unknown", BAND, count));
 
-    // Compare with the case or with the loop gain alone
-    if (mode == CHECK_EXACT && count < exact_limit && count < nsamples) begin
-      expected = expect_mem[count][23:0];
+    // Compare with the reference, with the case file from a cold start, or with the loop gain
+    expected = reference.step(offer_word);
+    matched = 0;
+    checked = mode != CHECK_NONE;
+    if (mode == CHECK_EXACT) begin
+      if (vector_check && count < nsamples && expect_mem[count][23:0] !== expected)
+        fail($sformatf("band %0d: bench reference gives %h for case %s sample %0d, the file %h",
+                       BAND, expected, case_name, count, expect_mem[count][23:0]));
       exact_total++;
-      if (word !== expected) begin
-        fail($sformatf("band %0d: case %s sample %0d is %h, the model gives %h", BAND,
-                       case_name, count, word, expected));
+      matched = word === expected;
+      if (!matched) begin
+        mismatches++;
+        fail($sformatf("band %0d: case %s sample %0d after a %s start is %h, the model gives %h",
+                       BAND, case_name, count, last_start_cold ? "cold" : "warm", word,
+                       expected));
         mode = CHECK_NONE;
+        reference_known = 0;
       end
     end else if (mode == CHECK_PASS) begin
+      reference_known = 0;
       expected = {apply_gain(offer_word[23:12], pass_gain),
                   apply_gain(offer_word[11:0], pass_gain)};
       matched = !mute_required && word === expected;
@@ -279,22 +319,28 @@ module band_stream #(
       if (!matched && (mute_allowed || mute_required))
         matched = word === '0;
       pass_total++;
+      if (mute_allowed || pass_alt[0] >= 0 || pass_alt[1] >= 0)
+        loose_total++;
       if (!matched)
         fail($sformatf("band %0d: sample %0d is %h, gain %0d gives %h%s", BAND, count, word,
                        pass_gain, expected, mute_required ? " and a mute 0" : ""));
+    end else begin
+      reference_known = 0;
+      unchecked_total++;
     end
 
     tx_log[count % LOG_SIZE] = word;
     rx_log[count % LOG_SIZE] = offer_word;
 
-    // Count the start-up and the sample period
-    if (starting) begin
+    // Count the start-up to the first sample that is valid and, where checked, exact
+    if (starting && (matched || !checked)) begin
       starting = 0;
       running = 1;
+      last_restart = offers_since_start;
       if (offers_since_start > max_restart)
         max_restart = offers_since_start;
-      $display("%0.1f ns: band %0d transmits, %0d samples after its start", $realtime, BAND,
-               offers_since_start);
+      $display("%0.1f ns: band %0d transmits, %0d samples after its %s start", $realtime, BAND,
+               offers_since_start, last_start_cold ? "cold" : "warm");
     end else if (running && count > 0) begin
       if (edge_now - last_tx_edge > max_interval)
         max_interval = edge_now - last_tx_edge;
