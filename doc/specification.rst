@@ -645,6 +645,21 @@ data register is reset, unlike other datapath registers, so that the pins
 read 0 during reset. In test mode the band ignores the soft reset, so that
 scan shifting in the core never resets a band.
 
+A graceful stop lets the last sample's pass write all its taps, so a reference
+model that has taken every sample the band sent holds the band's halves and
+base bit, and the testbench compares a warm start with it for the rest of the
+run. A cold start clears whatever an abrupt stop left. A restart command while
+the band runs or is stopping is different: its soft reset cuts the pass in flight,
+and which of the 32 write-backs of each lane have landed depends on the band
+cycle at which the reset arrives, so no reference can know the live half.
+The testbench therefore gives that command only with adaptation off, where a
+write-back leaves its tap unchanged. The sample at which a new gain code, the
+core's mute or the register defaults reach a band is known only to within a
+synchronizer's delay, so those samples are checked against each possible
+gain or a mute, or not at all. At its end every run prints, for each band, how
+many samples it compared with the reference, with the loop gain alone,
+against several outcomes and not at all.
+
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
 
