@@ -189,22 +189,35 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 picture: doc/layout.png
 
 # Hand-off views: layout, abstract, timing views and parasitics of both
-# corners, netlist, constraints and the clock tree reports
+# corners, netlist, constraints of both modes and the clock tree reports.
+# The timing views are written one corner a session, from the written
+# constraints.
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_RUN = FINAL_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(FINAL_DIR) STAGE_DIR=$(HANDOFF_DIR) $(PNR_RUN) \
+    flow/handoff.tcl
 
 handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef check-clocks
-	@mkdir -p $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for view in constraints slow fast; do \
+	    echo "handoff: $$view"; \
+	    VIEW=$$view $(HANDOFF_RUN) > $(HANDOFF_DIR)/handoff_$$view.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/handoff_$$view.log; exit 1; }; \
+	    grep "^handoff:" $(HANDOFF_DIR)/handoff_$$view.log; \
+	done
 	@for corner in slow fast; do \
-	    echo "handoff: $$corner"; \
-	    CORNER=$$corner FINAL_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(FINAL_DIR) STAGE_DIR=$(HANDOFF_DIR) \
-	        $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	    cp $(FINAL_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; \
 	    cp $(FINAL_DIR)/clock_tree_$$corner.rpt $(HANDOFF_DIR)/clock_tree_$$corner.rpt; \
 	done
 	@cp $(FINAL_GDS) $(FINAL_V) $(HANDOFF_DIR)/
-	@cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	@rm $(HANDOFF_DIR)/func_view.sdc
 	@ls $(HANDOFF_DIR)
+
+# Read the abstract and timing views back as the chip does, time the ports
+# against their budgets from them, and compare with the flat timing of the
+# final layout
+check-handoff: handoff
+	scripts/check_handoff.py --views $(HANDOFF_DIR) --limits signoff/afc.limits.toml --final $(FINAL_DIR) \
+	    --report $(HANDOFF_DIR)/check_handoff.rpt
 
 # Reference model self-test and the bench vectors
 model:
@@ -221,4 +234,4 @@ ci: place check-floorplan equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff FORCE
+.PHONY: all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
