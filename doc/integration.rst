@@ -1,15 +1,23 @@
 Integration notes
 =================
 
-This document is for the chip team that places ``afc_top`` in the repeater
-chip. The function is in :doc:`specification` and the ports and registers in
-:doc:`interface`.
+``afc_top`` is the two-band adaptive feedback canceller of the repeater
+chip, hardened as one flat block in IHP SG13G2. This guide tells you how to
+place it in the chip, feed its supplies and clocks, sequence its resets and
+time it. The function is in :doc:`specification`, and the ports and
+registers in :doc:`interface`.
+
+Every figure below names the run that measured it: r04 is the sign-off run
+(``runs/r04_signoff.rst``, with its figures from r03) and r07 the hand-off
+build (``runs/r07_handoff.rst``). When the layout changes, these are the
+figures to update.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from a clean checkout into
-``build/afc/handoff``:
+``build/afc/handoff``, and ``make check-handoff`` then reads them back as
+described under `Timing at the chip`_.
 
 .. list-table::
    :header-rows: 1
@@ -20,63 +28,390 @@ Hand-off views
      - ``afc_top.gds``
    * - Abstract
      - ``afc_top.lef``
-   * - Timing, slow and fast corners
+   * - Timing, slow and fast corners, mode ``func``
      - ``afc_top_slow.lib``, ``afc_top_fast.lib``
    * - Netlist
      - ``afc_top.v``
    * - Parasitics, slow and fast corners
      - ``afc_top_slow.spef``, ``afc_top_fast.spef``
-   * - Constraints by mode
-     - ``func.sdc``, ``shift.sdc`` (the same files as ``constraints/``)
+   * - Constraints of modes ``func`` and ``shift``
+     - ``func.sdc``, ``shift.sdc``
    * - Clock and reset tree reports
      - ``clock_tree_slow.rpt``, ``clock_tree_fast.rpt``
+   * - Read-back of the abstract and timing views
+     - ``check_handoff.rpt``
 
-The timing views are written one corner per session from the constraints of
-mode ``func``. They count the specified port driver (``sg13g2_buf_4``) into
-the input arcs, and leave out exceptions with ``-through`` or ``-to``, so time
-the crossings and asynchronous inputs from the constraints themselves.
+The constraints are plain SDC, written from the layout after the flow has
+timed it. Each port delay names, as its reference pin, the register whose
+clock arrives nearest the mean arrival of its domain at both corners, so
+that the port budgets hold as signed off. Use them to time the block alone
+from its netlist and parasitics.
 
-Placement in the chip
----------------------
+Each timing view is written in a session that holds only its own corner,
+from ``func.sdc`` without the port drivers, so that your own drivers are
+timed against the view's input pins.
 
-The block is a rectangle with its long side east-west. The PLL sits in the
-400 x 350 um cut-out at the block's northeast corner, and the block keeps
-that area and a 20 um guard on its west and south sides empty on every
-layer. ``clk_core`` enters on the north edge just west of the guard, so the
-PLL output reaches it over a short wire. The converter ports of each band lie
-on the south edge beside that band's memory column (band 0 west, band 1
-east), the register port and the front-end lines on the north edge, and the
-test ports on the west edge.
+Placing the block
+-----------------
 
-Signals use Metal1 to Metal5. The supply pins ``VDD`` and ``VSS`` are
-TopMetal1 stripes running north to south across the block. Connect the chip's
-grid to them from TopMetal2. The block's static drop is within the limit that
-it was given, and the chip's own drop adds to it.
+The die is 2414.88 x 1512.00 um, with its long side east-west (r04). The
+PLL sits in a cut-out at the northeast corner: 400 x 350 um of keep-out and
+a 20 um guard on its west and south sides, which together span x 1994.88 to
+2414.88 um and y 1142.00 to 1512.00 um (r07). The block draws nothing there
+on any layer. In the abstract the layer ``OVERLAP`` and every blocked layer
+cover the die less that corner, so your placer can put the PLL in it.
+
+The abstract blocks Metal1 to TopMetal1 over the rest of the die and leaves
+TopMetal2 to you. Route nothing of the chip across the block below
+TopMetal2.
+
+.. list-table:: Pins, in um from the block's southwest corner (r07)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``band0_*``, ``clk_band0``, ``band0_rst_n``
+     - south
+     - Metal2
+     - x 787 to 1033
+   * - ``band1_*``, ``clk_band1``, ``band1_rst_n``
+     - south
+     - Metal2
+     - x 1381 to 1497
+   * - ``s_axi_*``, ``reg_phase``, ``reg_rst_n``, ``fe_*``, ``core_rst_n``
+     - north
+     - Metal2
+     - x 1421 to 1955
+   * - ``clk_core``
+     - north
+     - Metal2
+     - x 1974.7, 20 um west of the guard
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - Metal3
+     - y 987 to 1258
+
+The exact pin shapes are in the abstract. Drive every input with a cell no
+weaker than ``sg13g2_buf_4`` and load every output with at most 10 fF plus
+the wire, because the port budgets were met with that driver and load.
+
+Supplies
+--------
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes: 2.2 um
+wide, running north-south from y 11 um to y 1501 um (to y 1140 um below the
+keep-out), alternating ``VSS`` and ``VDD`` every 37.8 um, so each net repeats
+at a 75.6 um pitch (r07). There are 31 ``VDD`` and 32 ``VSS`` stripes. Run your
+TopMetal2 straps east-west across the block and drop TopVia2 onto every
+stripe that they cross. Below the stripes the block has Metal5 straps at
+most 40 um apart over every macro and Metal1 rails, so you need no other
+connection.
+
+The requirements allow a static IR drop of 3% of the supply on each rail,
+and the drops of the block and the chip add. The block's own drop, fed over
+its TopMetal1 pins, is at most 0.093% of the supply at 103.9 mW (r04). It takes about 3% of the budget, so your grid, package and bumps may
+drop 2.9% of the supply on each rail up to the block's pins.
 
 Clocks
 ------
 
-``clk_core`` must come from the PLL at 122.88 MHz. ``clk_band0`` and
-``clk_band1`` come from the converters and may stop at any time without
-harm. The register clock is made inside the block from ``clk_core``, so the
-AXI master must launch and sample on the core edges where ``reg_phase`` is
-high in the preceding cycle. In shift mode the chip's clock controller drives
-the 25 MHz test clock on all three clock ports together.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Frequency
+     - What it may do
+   * - ``clk_core``
+     - chip PLL
+     - 122.88 MHz
+     - must run, glitch-free, whenever ``core_rst_n`` or ``reg_rst_n`` is
+       released. Stop or relock it only with both held low.
+   * - ``clk_band0``, ``clk_band1``
+     - each band's converter synthesizer
+     - 122.88 MHz nominal
+     - may stop at any time, at any point of a cycle, and restart at any
+       time, independently of each other and of the core
+   * - all three together (``clk_scan``)
+     - chip clock controller
+     - 25 MHz
+     - shift mode only, with ``test_mode`` at 1
+
+The 0.25 ns of setup uncertainty includes the synthesizers' cycle-to-cycle
+jitter, so a band clock must keep within it while it runs. A band recovers
+by itself from a clean stop: its supervisor in the core sees the heartbeat
+stand still for 32 core cycles, holds the band in a soft reset, and releases
+it once the clock has run again for 64 core cycles. If a synthesizer can
+send short pulses while it relocks, gate its clock during the relock or hold
+the band's reset low across it, because runt pulses are neither a clean stop
+nor a valid clock.
+
+The block has no clock multiplexers. Its insertion delays from each clock
+port to the registers are in the clock tree reports, and the views carry
+their range.
+
+.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r07)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk_core``
+     - 0.970 to 1.211
+     - 0.431 to 0.527
+   * - ``clk_reg``
+     - 1.167 to 1.202
+     - 0.526 to 0.539
+   * - ``clk_band0``
+     - 1.335 to 1.632
+     - 0.555 to 0.676
+   * - ``clk_band1``
+     - 1.364 to 1.649
+     - 0.596 to 0.709
+
+Register port and ``reg_phase``
+-------------------------------
+
+The register clock ``clk_reg`` is made inside the block: a clock gate passes
+every second rising edge of ``clk_core``. Each ``clk_reg`` edge is therefore
+a ``clk_core`` edge, and its registers are clocked within the arrival range
+of the core's own registers (table above). ``reg_phase`` is 1 in the core
+cycle that ends on a ``clk_reg`` edge, and it is a core-clock output with a
+4.4 ns budget.
+
+Run the AXI master on ``clk_core`` and use ``reg_phase`` as the enable of
+every register that drives or samples the ``s_axi_*`` ports: the master
+launches a new value, and takes the block's outputs, only at a core edge
+that ends a cycle in which ``reg_phase`` was 1. The paths between your
+master and the block then span two core cycles (16.276 ns), which the
+7.3 ns budgets on the block's side assume. Declare them at the chip as a
+multicycle path of 2 for setup and 1 for hold, counted in the launching
+clock's cycles into the block and in the capturing clock's cycles out of it.
+Your enables are the proof of that exception, as ``tb/axi_master.sv`` does
+it in the testbench.
+
+While ``reg_rst_n`` is low ``reg_phase`` stays 0 and ``clk_reg`` stops. When
+the reset ends, ``clk_reg`` restarts with a full period, and an access in the
+first register cycle after the register domain leaves reset completes
+normally.
 
 Resets
 ------
 
-The four resets are asynchronous and active low. Each may be asserted and
-released at any time, alone or together, and each is synchronized inside.
-Hold a reset low for at least two cycles of its domain's clock, with that
-clock running, for the reset to be seen by the logic that runs on the
-domain's clock. A band reset is also seen when its clock is stopped.
+The four resets ``core_rst_n``, ``reg_rst_n``, ``band0_rst_n`` and
+``band1_rst_n`` are asynchronous and active low. Each takes effect at once
+and is released inside through a synchronizer on its own domain's clock, so
+you need not align any edge to a clock. Hold a reset low for at least two
+cycles of its domain's clock, with that clock running, to be sure that every
+register of the domain has seen it. A band reset is also taken while the
+band's clock is stopped, and is released once the clock runs.
+
+At power-up, hold all four low until ``clk_core`` is locked. Release them in
+any order, and later assert and release each alone or with others at any
+time. What each reset does alone is in :doc:`specification`. The core sees
+the end of a register reset 3 to 4 core cycles late. A released band gives
+its first valid transmit sample within 10 samples (the requirements allow
+64).
+
+``fe_mute_req`` is asynchronous and passes a two-flop synchronizer on
+``clk_core``.
+
+Timing at the chip
+------------------
+
+Read ``afc_top.lef`` and the timing view of each corner, and time the block
+as a cell. Apply your 5% early and late derates to the block's instance as
+to any other cell: the views give clock-to-output and clock tree delays
+without them, and their setup and hold values already hold the block's own
+derates. The asynchronous inputs (the four resets and ``fe_mute_req``) carry
+only setup arcs against the clocks that they reach. Constrain them at the
+chip as inside the block, with a maximum delay of 8.138 ns from their source
+and no hold check. The views cover mode ``func``. For mode ``shift``, time
+the block from its netlist, parasitics and ``shift.sdc``.
+
+The views leave out exceptions that use ``-through`` or ``-to``. Inside the
+block these are the crossings between the core and the bands and the
+capture read multicycle path (table below), none of which reaches a port,
+so the views lose nothing at the ports.
+
+``make check-handoff`` reads the abstract and both timing views into a top
+that only wires them out, times every budgeted port from them, and compares
+each slack with the flat timing of the final layout at the same insertion
+delays. The two agreed within 0.005 ns on every port at both corners, and
+every port met its budget (r07).
+
+Timing, reset and clock exceptions
+----------------------------------
+
+Every exception of the constraints and of the sign-off configuration, with
+what it covers and why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - Exception
+     - Covers
+     - Reason
+     - Proof or check
+   * - ``set_case_analysis 0 test_mode`` (func)
+     - every clock gate's test enable and reset synchronizer bypass
+     - the gates and synchronizers work from their functional inputs
+     - ``test_mode`` is 0 in functional use
+   * - ``set_case_analysis 0 scan_en`` (func, sign-off only)
+     - every scan flop's select
+     - the chains carry no data in mode ``func``; the flow leaves it free so
+       that shift paths get hold repair
+     - sign-off ``[[inserted]]`` holds it at 0 and checks the netlist
+   * - ``set_case_analysis 1 test_mode`` (shift)
+     - clock gates held open, reset synchronizers bypassed
+     - shift and capture with every register on the scan clock
+     - scan shift simulation of every chain
+   * - ``create_generated_clock clk_reg``, edges 1, 2 and 5 of ``clk_core``
+     - registers of the register domain
+     - the divider's clock gate passes every second core edge, so both
+       domains are timed as synchronous
+     - ``reg_phase`` check in ``tb/axi_master.sv``
+   * - ``create_clock clk_scan`` on the three clock ports (shift)
+     - every register in shift mode
+     - the chip's clock controller drives the test clock on all three ports
+     - sign-off timing of mode ``shift``
+   * - ``set_max_delay -ignore_clock_latency 8.138`` from the four resets and
+       ``fe_mute_req`` (both modes)
+     - paths from these ports to their synchronizers and reset pins
+     - the ports have no clock, and each must reach its synchronizer within
+       one capture cycle
+     - sign-off crossings check
+   * - ``set_false_path -hold`` from the four resets and ``fe_mute_req``
+       (both modes)
+     - hold and removal from these ports
+     - the synchronizers decide when the change is taken; in shift mode the
+       tester changes them only while the scan clock is stopped
+     - sign-off crossings check
+   * - ``set_max_delay -ignore_clock_latency 8.138``, ``clk_core`` to each
+       band clock and back (4)
+     - held settings, request and acknowledge toggles, commands, soft reset,
+       status, heartbeat, capture done
+     - asynchronous clocks, each crossing taken through a two-flop or reset
+       synchronizer within one capture cycle
+     - sign-off crossings check
+   * - ``set_false_path -hold``, ``clk_core`` to each band clock and back (4)
+     - the same paths
+     - a hold check between asynchronous clocks means nothing
+     - sign-off crossings check
+   * - ``set_multicycle_path -setup 2`` and ``-hold 1`` from the capture
+       macros' ``B_CLK``
+     - capture read data into its read register, inside ``clk_core``
+     - the 512x32 macro takes 6.6 ns from clock to read data at the slow
+       corner; the core holds the address for two cycles and loads the
+       register on the second edge
+     - assertion in ``rtl/sram_2p_512x32.sv`` ("capture read: address not
+       held for two cycles"), in every testbench run
+   * - Chip: multicycle path of 2 (setup) and 1 (hold) on the ``s_axi_*``
+       ports, against ``clk_core``
+     - paths between the AXI master and the register port
+     - the master launches and samples only on register edges
+     - the master's ``reg_phase`` enables
+   * - ``[[crossing]]`` reset, four port resets (func)
+     - reset entry into every domain
+     - each asserts at once and is released by ``reset_sync`` or
+       ``reset_catch`` on the clock of every domain that it enters
+     - sign-off crossings check, reset runs of the testbench
+   * - ``[[crossing]]`` reset, supervisors' ``soft_rst``
+     - the soft reset of each band
+     - it joins the band's port reset ahead of the band's synchronizers
+     - sign-off crossings check, stop-restart run
+   * - ``[[crossing]]`` other, four port resets (shift)
+     - reset ports in test mode
+     - ``test_mode`` bypasses the synchronizers, so the tester drives every
+       reset from its port while the scan clock is stopped
+     - scan shift simulation
+   * - ``[[crossing]]`` synchroniser, ``fe_mute_req``
+     - the front end's mute request
+     - asynchronous, two-flop synchronizer on ``clk_core``
+     - sign-off crossings check
+   * - ``[[crossing]]`` synchroniser, core to band (10 signals)
+     - settings request, stop, unmute and arm toggles, mute level
+     - each passes a two-flop synchronizer on the band clock
+     - sign-off crossings check
+   * - ``[[crossing]]`` qualified, held settings (16 signals)
+     - delay, step size, gain and detector settings
+     - held in the core from the request toggle until the acknowledge
+       returns, loaded only when the synchronized request differs from the
+       acknowledge
+     - sign-off crossings check, settings runs of the testbench
+   * - ``[[crossing]]`` static, ``start_cold`` and ``start_base``
+     - start type and base bit
+     - changed only as the band enters reset or after it has left
+       initialization, so steady when the band takes them
+     - stop-restart run
+   * - ``[[crossing]]`` synchroniser, band to core (14 signals)
+     - heartbeat, state, acknowledge, base, mute, trip, capture done
+     - toggles, Gray-coded state and levels through two-flop synchronizers
+       on ``clk_core``
+     - sign-off crossings check
+   * - ``[[allow]]`` unread inputs (13 bits)
+     - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:24]``,
+       ``s_axi_wstrb[3]``
+     - registers are 32 bits, word aligned, with no field in byte 3
+     - sign-off structure check
+   * - ``[[inserted]]`` scan ports, ``scan_en`` held at 0
+     - ``scan_in``, ``scan_out``
+     - the chains are inserted after the floorplan, so the RTL checks see no
+       scan
+     - scan shift simulation
+   * - ``[decks] extra_rules = false``
+     - the kit's extra DRC rules
+     - they take about an hour on one core; they passed on this layout's
+       first sign-off
+     - r03
 
 Test
 ----
 
-``test_mode`` must be held at 0 in functional operation. With ``test_mode``
-at 1 every clock gate is open, every reset synchronizer is bypassed by its
-port, and the eight scan chains shift while ``scan_en`` is 1. The chain
-lengths are in ``build/afc/place/scan_chains.txt``. The memories have no BIST
-access at the block's ports.
+Hold ``test_mode`` at 0 in functional operation. With ``test_mode`` at 1
+every clock gate is open, every reset synchronizer is bypassed by its port,
+and the eight chains shift while ``scan_en`` is 1, on the 25 MHz scan clock
+with 10 ns budgets on the scan ports. Hold the four resets high while you
+shift, because they reach every register's reset pin directly in test mode.
+No chain crosses a clock domain.
+
+.. list-table:: Scan chains (r07)
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0, 1
+     - core and register
+     - 727, 726
+   * - 2, 3, 4
+     - band 0
+     - 664, 665, 664
+   * - 5, 6, 7
+     - band 1
+     - 664, 665, 664
+
+The ten SRAM macros have no test access at the block's ports. Their BIST
+inputs are tied inside the memory wrappers, as below, and the scan chains do
+not reach their arrays.
+
+.. list-table:: Memory pins tied in ``sram_2p_256x32`` and ``sram_2p_512x32``
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+   * - ``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, and the same on port B
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``, and the same on port B
+     - all zeros
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_BM``, ``B_BM``
+     - all ones
+   * - ``A_WEN`` (256x32), ``B_REN`` (256x32), ``A_REN`` (512x32),
+       ``B_WEN`` (512x32), ``B_DIN`` (512x32)
+     - 0, because each port only reads or only writes
