@@ -87,7 +87,8 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(D
 place: $(PLACE_DIR)/$(DESIGN_NAME).def
 
 # Clock trees and timing repair
-$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/cts.tcl FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/cts.tcl flow/balanced_tree.tcl \
+        flow/reset_trees.tcl flow/clock_trees.tcl FORCE
 	$(stamp)
 
 $(CTS_DIR)/$(DESIGN_NAME).odb $(CTS_DIR)/$(DESIGN_NAME).def &: $(CTS_DIR)/inputs.sha256

@@ -12,12 +12,18 @@ source flow/constraints.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
-# Build the trees of the core, register and band clocks. Each tree starts
-# at its clock port, and the register and band trees pass their clock gates,
-# so the gated and free branches of a domain are balanced together.
+# Build the band reset and clock trees from the floorplan
+source flow/reset_trees.tcl
+source flow/clock_trees.tcl
+
+# Build the core tree, which passes the divider's gate, so the core and
+# register branches are balanced together. The band trees are dont_touch
+# here and free again for the repairs.
 estimate_parasitics -placement
+suppress_message CTS 9354
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout \
     -distance_between_buffers $clock_buffer_distance {*}$::env(CTS_OPTIONS)
+unset_dont_touch $band_clock_nets
 report_cts -out_file $out_dir/cts.txt
 
 # Read the constraints again, since the port budgets count from the mean
@@ -31,7 +37,12 @@ source flow/shift.tcl
 # easy match. The hold margin covers the SRAM inputs, whose hold the flow
 # otherwise reads too short.
 estimate_parasitics -placement
+
+# Keep the reset trees out of the design repair, which buffers nets into
+# reset pins against crosstalk on its own and would chain them again
+set_dont_touch $reset_tree_nets
 repair_design
+unset_dont_touch $reset_tree_nets
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

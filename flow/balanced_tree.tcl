@@ -1,0 +1,190 @@
+# Balanced buffer trees
+
+# Wire of a group of pins, as a share of the half perimeter of their box,
+# and its capacitance in pF per micron
+set tree_wire_length_ratio 1.5
+set tree_wire_capacitance 0.0002
+
+# Find the free places for tree cells: the core less the macros and their
+# halo, and less the placement blockages
+proc tree_obstacles {halo} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+                [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend boxes [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+            [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+    }
+    set core [$block getCoreArea]
+    set ::tree_core [list [expr {[$core xMin] / double($dbu) + $halo}] [expr {[$core yMin] / double($dbu) + $halo}] \
+        [expr {[$core xMax] / double($dbu) - $halo}] [expr {[$core yMax] / double($dbu) - $halo}]]
+    set ::tree_obstacles $boxes
+}
+
+# Move a point out of any obstacle to its nearest free edge, and into the core
+proc free_location {x y} {
+    lassign $::tree_core left bottom right top
+    set x [expr {min(max($x, $left), $right)}]
+    set y [expr {min(max($y, $bottom), $top)}]
+    foreach box $::tree_obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list [format %.2f $x] [format %.2f $y]]
+}
+
+# Place of a pin in microns
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Load pins of a net with their places, as {pin x y}
+proc net_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend loads [list $pin {*}[pin_location $pin]]
+    }
+    return $loads
+}
+
+proc middle {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+# Split points into count groups of nearly equal size, cutting each time
+# across the longer side of the group
+proc split_points {points count} {
+    if {$count <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $points] * double($first) / $count))}]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_points [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Split points into groups of at most fanout. Pins of macros form groups of
+# their own, of at most macro_fanout, because a macro's clock pin loads as
+# much as several registers and lies apart from them.
+proc load_groups {points fanout macro_fanout} {
+    set macro_points {}
+    set other_points {}
+    foreach point $points {
+        set master [[[sta::sta_to_db_pin [lindex $point 0]] getInst] getMaster]
+        if {[$master isBlock]} {
+            lappend macro_points $point
+        } else {
+            lappend other_points $point
+        }
+    }
+    set groups {}
+    foreach {group_points size} [list $macro_points $macro_fanout $other_points $fanout] {
+        if {[llength $group_points] > 0} {
+            lappend groups {*}[split_points $group_points [expr {int(ceil([llength $group_points] / double($size)))}]]
+        }
+    }
+    return $groups
+}
+
+# Smallest cell of sizes, given as cell and the most load it drives in pF,
+# that drives a group's pins and the wire that joins them
+proc size_cell {sizes group} {
+    set load 0.0
+    foreach point $group {
+        set pin [lindex $point 0]
+        set name [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+        if {![info exists ::pin_capacitance($name)]} {
+            set ::pin_capacitance($name) [get_property [lindex [get_lib_pins */$name] 0] capacitance]
+        }
+        set load [expr {$load + $::pin_capacitance($name)}]
+    }
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]}]
+    set load [expr {$load + $span * $::tree_wire_length_ratio * $::tree_wire_capacitance}]
+    foreach {cell limit} $sizes {
+        if {$load <= $limit} {
+            return $cell
+        }
+    }
+    return $cell
+}
+
+# Buffer the loads of a net level by level, each buffer at the middle of at
+# most fanout loads, until fanout or fewer remain on the net and at least
+# depth levels stand. Returns the remaining loads and the number of levels.
+proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2}} {
+    set points [net_loads $net]
+    set level 0
+    while {[llength $points] > $fanout || $level < $depth} {
+        set next {}
+        foreach group [load_groups $points $fanout $macro_fanout] {
+            set cell [size_cell $sizes $group]
+            lassign [free_location {*}[middle $group]] x y
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap point $group {lindex $point 0}] \
+                -location [list $x $y] -buffer_name ${prefix}_$level -net_name ${prefix}_$level]
+            lappend next [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
+        }
+        set points $next
+        incr level
+    }
+    return [list $points $level]
+}
+
+# Drive the given loads from a hub at their middle, and the hub by a chain
+# that starts at the net's driver and runs first along y and then along x,
+# with at most spacing between cells and no fewer than minimum cells in all.
+# Returns the number of cells.
+proc build_trunk {loads start cell spacing prefix {minimum 1}} {
+    lassign [middle $loads] x y
+    lassign [free_location $x $y] x y
+    set pins [lmap load $loads {lindex $load 0}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_hub -net_name ${prefix}_hub]
+    lassign $start x0 y0
+    set rise [expr {abs($y - $y0)}]
+    set run [expr {abs($x - $x0)}]
+    set cells [expr {max($minimum, int(ceil(($rise + $run) / $spacing)) + 1)}]
+    for {set index [expr {$cells - 2}]} {$index >= 0} {incr index -1} {
+        set along [expr {($rise + $run) * $index / ($cells - 1)}]
+        if {$along <= $rise} {
+            set point [list $x0 [expr {$y0 + ($y > $y0 ? $along : -$along)}]]
+        } else {
+            set point [list [expr {$x0 + ($x > $x0 ? 1 : -1) * ($along - $rise)}] $y]
+        }
+        set input [get_pins -of_objects $buffer -filter "direction == input"]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $input -location [free_location {*}$point] \
+            -buffer_name ${prefix}_trunk -net_name ${prefix}_trunk]
+    }
+    return $cells
+}
