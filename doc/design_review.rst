@@ -129,9 +129,10 @@ or run that covers it. No requirement was eased.
        down to its minimum.
      - medium
      - The estimate is taken only when the peak clears the noise floor
-       (factor K); otherwise gain and delay are held. Averaging over several
-       captures is not built.
-     - bench run ``corr``; open item, see the README
+       (factor K); otherwise gain and delay are held. The correlator sums
+       each lag coherently over 2^A captures, 16 lags at a time, with a
+       search over all lags and tracking around the delay (cases A1 to A9).
+     - bench run ``margin20``; ``model/margin_table.py``
    * - S3
      - A band stopped by command or by its detector restarted by itself after
        its clock was interrupted.
@@ -146,3 +147,90 @@ or run that covers it. No requirement was eased.
      - The loss detector, soft reset, stopped flag, start type and saved base
        bit are reset by the band's port reset alone.
      - bench run ``reset_core``
+
+The averaging of the correlator was reviewed in the same way before its RTL,
+against the requirements and the changed specification alone. These cases
+held against the first text of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A carrier of 1.08 MHz at a 20 dB margin correlates with itself at lag
+       5 more strongly than the leakage at lag 40, and averaging keeps that
+       term, so every search returned lag 5 and the gain drifted to a limit.
+     - high
+     - A lowest lag F_l for search and tracking, with the rule for setting
+       it from the carrier's autocorrelation. The margin table is stated for
+       a white signal.
+     - ``model/selftest.py``; bench run ``corr`` (F_l)
+   * - A2
+     - After a core reset in automatic mode the gain started at
+       ``gain_min``, a 36 dB margin at the reset values, where no search can
+       see the leakage, so the loop never acquired.
+     - high
+     - The gain restarts from the manual code in either mode, and a switch
+       to automatic mode keeps the code in use, so the manual code is the
+       acquisition start.
+     - bench runs ``margin20`` and ``reset_core``
+   * - A3
+     - With no visible leakage each chance estimate has an iso about 24 codes
+       above the gain, so the gain climbed from 128 to 255 in 120 s at an
+       8-code margin.
+     - high
+     - The gain moves only on a confirmed estimate, two valid results in a
+       row at the same lag.
+     - ``model/selftest.py``; bench run ``corr``
+   * - A4
+     - Captures taken while the band was muted counted as invalid windows
+       and dropped tracking, and a mute inside a capture made iso 6 dB too
+       high. A running band that sent no samples stalled the correlator for
+       both bands.
+     - high
+     - A muted band is not served, a capture with a mute or a gain change is
+       dropped, and a capture not done within 32,768 core cycles is given up.
+     - bench run ``corr``
+   * - A5
+     - Estimates could not be checked bit for bit, because each capture was
+       overwritten before software could read it.
+     - high
+     - ``STATUS`` shows when the correlator is held and which band's capture
+       it added last, so a bench paces it with the hold bit and reads each
+       capture.
+     - bench run ``corr``, bit for bit
+   * - A6
+     - The latency with unequal settings, the reset values (whose 10 dB
+       margin A = 0 could not hold), the thresholds, K = 0, the widths, the
+       order after a core reset, the capture state watched for the arm
+       timeout, and register writes in the cycle they are taken were wrong
+       or unstated.
+     - medium
+     - Stated; the reset values are A_s = A_t = 2.
+     - ``model/selftest.py``; bench run ``corr``
+   * - A7
+     - A sweep mixed windows from before and after a stop or reset.
+     - medium
+     - A search starts again after an abandoned window; tracking keeps the
+       delay estimate.
+     - bench run ``corr``
+   * - A8
+     - The margin held had no error budget: a programmed 3 dB holds 1.8 to
+       4.8 dB, several leakage taps cut it, leakage at delays 1 to 3 is not
+       seen, and the detector's trip leaves the gain as it is.
+     - medium
+     - The specification gives the budget, a 6 dB minimum, the multi-tap
+       loss and the 4-sample minimum delay, and keeps the gain on a trip.
+     - specification only; no test
+   * - A9
+     - The requirements' 256-lag correlator became 16 lags at a time without
+       saying so, and the interface had no rows for an arm command, a
+       setting taken in the cycle of its write or the hold against a stop.
+     - medium
+     - The specification states the reading and the interface the outcomes.
+     - bench run ``corr``

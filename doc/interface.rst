@@ -197,8 +197,9 @@ are at ``0x0100 + 0x100*b``.
      - ``CORR_CTRL``
      - RW
      - 0x0000_0101
-     - [0] run: arm captures in turn; [1] hold: arm no more after the
-       current capture has been added; [11:8] K, the noise-floor factor
+     - [0] run: enable the correlator's scheduling; [1] hold: arm no more
+       once the capture in progress has been added; [11:8] K, the
+       noise-floor factor
    * - 0x0008
      - ``MUTE_CTRL``
      - RW
@@ -209,7 +210,9 @@ are at ``0x0100 + 0x100*b``.
      - RO
      - 
      - [1:0] front-end mute in force; [2] core in reset (reads as an
-       SLVERR access instead while it is)
+       SLVERR access instead while it is); [3] correlator held: hold set or
+       run clear, and no capture armed or in process; [4] band of the
+       capture that the correlator added last
 
 .. list-table:: Band b registers (offset from 0x0100 + 0x100*b)
    :header-rows: 1
@@ -278,17 +281,20 @@ are at ``0x0100 + 0x100*b``.
    * - 0x28
      - ``CORR_AVG``
      - RW
-     - 0x0000_0000
+     - 0x0000_0422
      - [2:0] A_s, a search window sums 2^A_s captures; [6:4] A_t, a
-       tracking window sums 2^A_t captures
+       tracking window sums 2^A_t captures; [15:8] F_l, the lowest lag that
+       search and tracking take (below 4 acts as 4, above 240 as 240)
    * - 0x2C
      - ``CORR_STATUS``
      - RO
-     - 
-     - [0] tracking; [15:8] first lag of the window in progress, or of the
-       band's next window; [23:16] captures added to the window in progress
-       (0 while the correlator serves the other band); [26:24] invalid
-       tracking windows in a row
+     - 0x0000_0400 after a core reset
+     - [0] tracking; [1] the band's last window or search was valid;
+       [15:8] first lag of the window in progress, or of the band's next
+       window (in a search, 4 + 16w for window w); [23:16] captures added to
+       the window in progress (0 while the correlator serves the other band
+       or none is in progress); [26:24] invalid tracking windows in a row
+       (0 on the return to search)
 
 The capture of band b is read at ``0x1000 + 0x800*b``, 512 words, word w at
 offset 4w, read only. A read completes with SLVERR while the band's capture
@@ -306,6 +312,16 @@ Where requests meet
      - the read returns the old value, then the write takes effect
    * - correlator and register read on one capture port
      - the register read goes first; the correlator waits one read slot
+   * - ``BAND_CMD`` arm and the correlator's window on that band
+     - the capture is armed again, so the correlator abandons the window
+   * - ``CORR_AVG`` or K written in the core cycle in which the correlator
+       takes it
+     - the correlator takes the old value; the new one applies from the
+       next sweep, window or result
+   * - hold set in the cycle in which a band stops
+     - the stop abandons the band's window; the correlator then stays held
+   * - hold cleared while no band can be served
+     - nothing is armed until a band can be served
    * - stop command and a detector stop
      - one stop; the band reports it once and is stopped
    * - restart command during a stop in progress

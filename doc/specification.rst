@@ -91,6 +91,17 @@ its test enable and every reset synchronizer is bypassed by its port. The
 chip's clock controller drives the test clock on the three clock ports, so the
 block has no clock multiplexers.
 
+Each band clock tree is built from the floorplan. A root buffer, the root gate
+and its twin sit at the band's converter pins on the south edge. Each gate
+drives a trunk of strong buffers at most 500 um apart up the band to the middle
+of its registers, and three balanced levels of at most eight loads fan out
+from there, with each macro's clock pins on a leaf of their own. The twin's
+few registers get as many trunk cells and levels, so both branches arrive
+within the skew target. Each band reset is rebuilt the same way, as a trunk
+from its synchronizer and balanced levels of at most eight reset pins. The
+core and register trees are left to the tree builder, which balances them
+together through the divider's gate.
+
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock, and
 timing uses 5% on-chip-variation derates at the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) corners.
@@ -275,10 +286,14 @@ The correlator measures each band's bulk delay and isolation by correlating
 the received samples of a capture with its transmitted samples. At a margin
 of more than a few dB the leakage lies below the noise of one 128-sample
 correlation, so the correlator sums each lag's complex correlation coherently
-over 2^A captures. There is room for such sums at 16 lags, not at all 252, so
-the correlator works on a window of 16 consecutive lags at a time. A search
-sweeps the window over every lag, and once it has found the delay, tracking
-keeps one window centred on it.
+over 2^A captures. There is room for such sums at 16 lags, not at all 256
+(about 1,300 flops for the sums of 16 lags), so the correlator works on a
+window of 16 consecutive lags at a time. A search sweeps the window over
+every lag, and once it has found the delay, tracking keeps one window centred
+on it. The 256 lags of the requirements are the lags 0 to 255 that a capture
+holds. Lags 0 to 3 are never searched, because x[n] is made from r[n] itself
+and the nearest lags carry the signal's own correlation, and the bulk delay D
+is at least 4, so the block measures leakage delays of 4 samples or more.
 
 Window sums
 ~~~~~~~~~~~
@@ -293,40 +308,44 @@ average:
    E      = sum over c, and over i = 0..127, of |x_c[256+i-m]|^2,  m = l0 + 8
    mag(l) = max(|C.i|, |C.q|) + (min(|C.i|, |C.q|) >> 1)
 
-The sums are exact: C needs 39 bits a component and E 38 bits at N = 128.
-The energy E is taken at the window's centre lag m rather than at each lag,
-so that a window keeps one energy sum. For a steady transmit signal the two
-differ by the energy of at most 8 of the 128 samples at either end, which
-carries no bias.
+Every term is exact, with no rounding or saturation. At N = 128 a component of
+C needs 39 bits, E 38 bits, mag 39 bits, S 47 bits and F 43 bits, and the
+products of the tests below 45 and 51 bits. Only the 12 low bits of each
+16-bit half of a capture word are read. The energy E is taken at the
+window's centre lag m rather than at each lag, so that a window keeps one
+energy sum. For a steady transmit signal the two differ by the energy of at
+most 8 of the 128 samples at either end, which carries no bias.
 
 L(v) is a logarithm in steps of 1/16 octave: for v > 0 with leading one at bit
 p, L(v) = 16p + f, where f is the four bits below the leading one (zeros
-filled in below bit 0); L(0) = 0. K is the noise-floor factor.
+filled in below bit 0); L(0) = 0. K is the noise-floor factor, and at K = 0
+every window with mag(P) > 0 is valid. The lowest lag F_l is a setting of 4 to
+240 (values below 4 act as 4 and above 240 as 240).
 
 Search
 ~~~~~~
 
 A search sweeps 16 windows with first lags l0 = 4 + 16w (w = 0 to 15), each
-summed over N_s = 2^A_s captures. The last window's lags above 255 are
-ignored. After the last window:
+summed over N_s = 2^A_s captures. Lags 256 to 259 of the last window are
+neither read nor computed, and lags below F_l are computed but take no part.
+After the last window:
 
 .. code-block:: text
 
-   P      = the l in 4..255 with the largest mag(l), the smallest l on a tie
-   S      = sum over l = 4..255 of mag(l)
+   P      = the l in F_l..255 with the largest mag(l), the smallest l on a tie
+   S      = sum over l = F_l..255 of mag(l)
    valid  = (mag(P) > 0) and ((mag(P) * 64) >= (S * K))
    iso    = clamp(L(E_P) - L(mag(P)), 0, 1023)
 
-E_P is the energy sum of the window that holds P. Lags 0 to 3 are left out
-because x[n] is made from r[n] itself and the nearest lags carry the signal's
-own correlation. A valid search sets the band's estimates and starts tracking.
-An invalid search holds the estimates and the gain and starts the next sweep.
-A_s is taken at the start of each sweep.
+E_P is the energy sum of the window that holds P. A valid search sets the
+band's estimates and starts tracking. An invalid search holds the estimates
+and the gain and starts the next sweep. A_s and F_l are taken at the start of
+each sweep, and K when the last window's last capture has been added.
 
 Tracking
 ~~~~~~~~
 
-A tracking band sums one window with l0 = clamp(D_e - 8, 4, 240), where D_e
+A tracking band sums one window with l0 = clamp(D_e - 8, F_l, 240), where D_e
 is its delay estimate, over N_t = 2^A_t captures, and then:
 
 .. code-block:: text
@@ -338,33 +357,50 @@ is its delay estimate, over N_t = 2^A_t captures, and then:
 
 A valid window sets the estimates, so the next window is centred on the new
 delay. After four invalid windows in a row the band returns to search, at the
-first window of a new sweep. A_t is taken at the start of each window.
+first window of a new sweep. A_t and F_l are taken at the start of each
+window, and K when its last capture has been added.
 
-Both tests put the threshold near 3.5 K times the mean magnitude of a noise
-lag: S holds 252 noise lags against the factor 64, and F holds 15 against the
-factor 4. So one K serves both.
+For white noise the tracking test sets the threshold at 15K/4 = 3.75 K times
+the mean magnitude of a noise lag. The search test counts the peak in S, so
+its threshold is 251K/(64 - K) times that mean, 3.98 at K = 1 and 4.2 at
+K = 2. One K therefore serves both.
 
 Estimates and the gain loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When an estimate is valid, the band's delay estimate becomes P and its
-isolation estimate iso. When it is not, both estimates and the gain are held.
-In automatic mode, after each valid estimate of a band the gain loop moves its
-gain code G toward
+When a window or a search is valid, the band's delay estimate becomes P and
+its isolation estimate iso. When it is not, both estimates and the gain are
+held. An estimate is confirmed when the window before it, of the same band,
+was also valid at the same P, with no window abandoned between. A search and
+the first tracking window after it form such a pair. In automatic mode, after
+each confirmed estimate of a band the gain loop moves its gain code G toward
 
 .. code-block:: text
 
    T = clamp(128 + iso - margin, gain_min, gain_max)
 
-by at most ``gain_step``, and keeps it within ``gain_min`` and ``gain_max``.
+by at most ``gain_step``. Confirmation keeps a chance peak from moving the
+gain: a false estimate pushes G the same way each time, since its iso follows
+G (about 24 codes above the gain at N = 1), and two in a row at one lag are
+rare enough to leave the gain in place.
+
 At G = 128 + iso the loop gain is 1, so the margin (in 1/16 octave, 27
 for about 10 dB, 53 for 20 dB) keeps the band that far below oscillation. In
-manual mode G is the programmed code. The bit-exact benches of the band run in
-manual mode, so that a band's output depends on its own inputs alone. After a
-valid estimate the new gain code is in use three core cycles later. After a
-core reset each gain code restarts from the manual code or ``gain_min`` and is
-sent to its band again. When ``gain_min`` exceeds ``gain_max``, ``gain_min``
-wins.
+manual mode G is the programmed code. G always lies within ``gain_min`` and
+``gain_max``, which clamp it as soon as they are written, and when
+``gain_min`` exceeds ``gain_max``, ``gain_min`` wins. After a core reset each
+gain code restarts from the manual code, clamped to the limits, in either
+mode, and is sent to its band again. A switch to automatic mode keeps the code
+in use, so that the manual code is where the loop starts. To acquire a band,
+you program a manual code whose margin the search can see at its A_s (see the
+table below), and then set automatic mode. The new code is on ``fe_gain``
+three core cycles after the estimate, and the band applies it at a sample
+boundary once its settings transfer has crossed.
+
+The loop holds the gain when the detector trips. The detector's mute and
+restore protect the band, and the trip may come from the filter rather than
+from the gain, so you decide on the gain from ``BAND_STATUS`` and the trip
+flag.
 
 Margin held by each averaging setting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,11 +414,13 @@ margin of M dB. Each doubling of N so adds 3 dB to the margin that the
 correlator sees.
 
 The table gives, for K = 1 and K = 2, the largest margin at which at least 99%
-of estimates are valid and at the true delay. It is generated by
-``model/margin_table.py`` (200 trials a point, 0.5 dB steps, seed 1), which
+of estimates are valid and at the true delay, for a white wanted signal. It is
+generated by ``model/margin_table.py`` (0.5 dB steps, seed 1, 200 trials a
+point, so a figure is good to about 1 dB, and 1,000 trials at A = 5), which
 models 12-bit signals, the magnitude approximation and both tests. The search
 column is the margin at which the loop acquires a band from a search, and the
-track column the margin that it then holds.
+track column the margin that it then holds. You keep the programmed margin
+within the track column of the A_t in use.
 
 .. list-table::
    :header-rows: 1
@@ -442,35 +480,70 @@ track column the margin that it then holds.
      - 22.5
      - 22.5
 
-With no leakage, 0.08% of searches and 0.26% of tracking windows pass the
-test by chance at K = 1, and none of 5,000 of either at K = 2
-(``model/margin_table.py --false``). A false estimate moves the gain by one
-step at most, and tracking a wrong lag returns to search after four windows.
-At the reset values (A_s = A_t = 0, K = 1) the loop holds about 5 dB. A
-20 dB margin needs A_t = 5 at K = 1, and acquiring a band at 20 dB from a
-search needs A_s = 5 as well. From a smaller margin, such as 12 dB with
-A_s = 2, the search finds the delay quickly and tracking then holds the band
-as the gain loop walks down to the programmed margin.
+With no leakage, 0.10% of searches and 0.34% of tracking windows pass the
+test by chance at K = 1, and none of 20,000 of either at K = 2
+(``model/margin_table.py --false --trials 20000``). The reset values
+(A_s = A_t = 2, K = 1) hold the reset margin of 27 codes (10 dB). A 20 dB
+margin needs A_t = 5 at K = 1, and acquiring a band at 20 dB from a search
+needs A_s = 5 as well. From a smaller margin, such as 12 dB with A_s = 2, the
+search finds the delay quickly and tracking then holds the band as the gain
+loop walks down to the programmed margin.
+
+A carrier narrower than the sample rate correlates with itself beyond lag 4.
+At lag l its own correlation adds a term of rho(l) / |G h| times the peak,
+where rho is the carrier's normalized autocorrelation, and averaging does not
+remove it, because it is as coherent as the leakage. Set the lowest lag F_l
+past the lags where |rho| exceeds about a third of 10^(-M/20) (0.03 at
+20 dB), and program D and the leakage path so that the delay lies above F_l.
+The table holds only where that is so.
+
+The isolation estimate carries these errors without noise: L truncates and
+the gain code's mantissa is linear, which puts the gain at 128 + iso between
+0.5 dB below and 1.4 dB above unity loop gain, and mag reads up to 0.97 dB
+above |C|, which lowers iso and so errs on the safe side. A programmed margin
+of 8 codes (3 dB) thus holds between 1.8 and 4.8 dB. Below 16 codes (6 dB) the
+band relies on the canceller and the detector. iso measures the strongest
+leakage tap, so a leakage spread over several taps can leave up to
+20 log10(taps) dB less margin than programmed (12 dB for four equal taps).
 
 Scheduling
 ~~~~~~~~~~
 
 The correlator serves one band for one window at a time. It arms the band,
 adds the done capture into the window sums, and repeats until N captures are
-summed. It then makes the window's result and turns to the other band if that
-band is running, else it goes on with the same band. It skips a band that is
-not running or whose capture does not show armed within 15 core cycles of the
-request. It reads the low 12 bits of each 16-bit half. A capture takes 384
-samples (100 us at 3.84 Msps) to fill and about 2,300 core cycles (19 us) to
-process, so one window takes about N times 120 us. With one band running, a
-search estimate takes 16 windows (about 1.9 ms at A_s = 0 and 61 ms at
-A_s = 5) and a tracking estimate one window (3.8 ms at A_t = 5). With both
-bands running each takes twice as long.
+summed. It then makes the window's result and turns to the other band if
+that band can be served, else it goes on with the same band. After a core
+reset, and after a spell with no band to serve, it starts with band 0 if band
+0 can be served. A band can be served while it is running and neither muted
+(``fe_mute``) nor muted by its detector. The capture state that the
+correlator watches is the one in ``BAND_STATUS`` [7:6]. It skips a band whose
+capture does not show armed within 15 core cycles of the arm request, and
+gives up a capture that is not done within 32,768 core cycles of the request
+(2.7 times the nominal fill).
+
+A capture is dropped, not added, when the band's gain code changes or the
+band is muted between the arm request and the done report. The window then
+goes on with the next capture. The band applies a new gain code within two
+samples of the change, so a code that changes just before an arm reaches at
+most the first two transmitted words, which only lags 254 and 255 use.
+
+A capture takes 384 samples (100 us at 3.84 Msps) to fill and about 2,300
+core cycles (19 us) to process, so one window takes about N times 120 us.
+With one band served, a search estimate takes 16 windows (about 7.7 ms at
+A_s = 2 and 61 ms at A_s = 5) and a tracking estimate one window (0.5 ms at
+A_t = 2 and 3.8 ms at A_t = 5). With both bands served, each of a band's
+windows also waits for one window of the other band, so a band's estimate
+takes its own windows plus as many of the other band's. At A_t = 7 on band 1,
+for example, a search of band 0 at A_s = 0 takes 16 times 15.5 ms.
 
 Scheduling is enabled by the run bit. Setting the hold bit, or clearing the
-run bit, lets the capture in progress be processed and added, and then arms no
-more: the sums wait, and software can read a stable capture. When scheduling
-resumes, the correlator goes on with the same band's window.
+run bit, lets the capture in progress (from its arm request on) be processed
+and added, and then arms no more. The sums wait, and the last capture stays
+readable. ``STATUS`` shows when the correlator is held and which band's
+capture it added last. When scheduling resumes, the correlator goes on with
+the same band's window. Clearing and setting the hold bit again therefore
+adds exactly one capture, since the register write takes longer than the
+correlator takes to arm.
 
 What ends a sum
 ~~~~~~~~~~~~~~~
@@ -482,28 +555,35 @@ What ends a sum
      - Window in progress
      - Band's search or tracking
      - Estimates and gain
-   * - The band stops (command, detector or clock loss), restarts or has a
-       port reset
+   * - The band stops (command, detector or clock loss), restarts, has a port
+       reset or is muted
      - abandoned if it is this band's; the correlator turns to the other band
-     - kept; the window is summed again at the band's next turn
+     - a search starts its sweep again; tracking keeps D_e and its count of
+       invalid windows
      - held
-   * - A capture of the window is armed again, ended or reset while it is
-       processed, or is not armed within 15 core cycles
+   * - A capture of the window is armed again (also by ``BAND_CMD``), ended
+       or reset while it is processed, is not armed within 15 core cycles or
+       not done within 32,768
      - abandoned
-     - kept, as above
+     - as above
+     - held
+   * - The band's gain code changes, or a mute starts, during a capture
+     - the capture is dropped; the window goes on
+     - kept
      - held
    * - Core reset
      - cleared
      - every band returns to the first window of a search
-     - cleared, and the gain restarts as above
+     - cleared; the gain restarts from the manual code
    * - Write of ``CORR_AVG``
-     - completes with the count it started with
-     - A_s applies from the next sweep, A_t from the next window
+     - completes with the values it started with
+     - A_s and F_l apply from the next sweep, A_t and F_l from the next
+       tracking window
      - unchanged
-   * - Write of the margin, gain limits or mode
+   * - Write of the margin, gain limits, manual code or mode
      - continues
      - kept
-     - the next valid estimate moves the gain with the new values
+     - limits clamp at once; the next confirmed estimate uses the new values
    * - Write of K
      - continues
      - kept
@@ -514,11 +594,18 @@ What ends a sum
      - held
 
 An abandoned window leaves no partial sum: the sums are cleared before the
-window's first capture is added. A band's search progress and tracking state
-survive its stops and resets, because the delay belongs to the antennas and
-not to the band. If the delay has moved, four invalid windows return tracking
-to search. A change of the gain within a window does not upset the sum, since
-C and E both scale with the square of the gain.
+window's first capture is added. A search starts again after an abandoned
+window, so that one sweep never mixes windows from before and after a stop.
+Tracking keeps the delay estimate, because the delay belongs to the antennas
+and not to the band, and four invalid windows return it to search if the
+delay has moved. A change of the gain between captures does not upset the
+sum, since C and E both scale with the square of the gain. The windows of one
+sweep are compared by their sums, so a transmit level that changes during a
+sweep favours the louder windows. The confirmation step guards against the
+false peak that this can cause.
+
+A capture that the band began before a core reset may be the first one that
+the correlator processes after it. Its contents are valid samples.
 
 Capture reads
 ~~~~~~~~~~~~~
@@ -799,6 +886,14 @@ testbench's cases into ``tests/cases/`` from it. Run ``python3
 model/selftest.py`` to check the model against direct computations of the
 same rules. In the bit-exact runs every setting is held constant and the gain
 loop is in manual mode.
+
+The correlator's estimates are checked bit for bit by pacing it with the hold
+bit: with hold set, the testbench clears and sets the bit again, waits for
+``STATUS`` to show the correlator held, reads the capture that it added, and
+computes the window sums and results from the captures it has read. The gain
+loop in automatic mode is checked against the isolation of the leakage
+channel, within the loop's step, since its input depends on where each
+capture starts.
 
 Leakage channel
 ~~~~~~~~~~~~~~~
