@@ -25,15 +25,17 @@ proc write_text {path text} {
 # Constraints of both modes, as the flow times them at both corners. The
 # constraints find the registers nearest the mean clock arrival at both
 # corners, and the written copies name those registers as reference pins,
-# so that the chip team needs none of the helpers that find them.
+# so that the chip team needs none of the helpers that find them. The
+# parasitics are read first, so that the mean arrival is that of the
+# extracted wires.
 if {$view eq "constraints"} {
     source flow/corners.tcl
-    set ::clock_tree_built 1
-    source flow/constraints.tcl
-    set_propagated_clock [all_clocks]
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(FINAL_DIR)/$corner.spef
     }
+    set ::clock_tree_built 1
+    source flow/constraints.tcl
+    set_propagated_clock [all_clocks]
     source flow/shift.tcl
     foreach corner {slow fast} {
         read_spef -corner shift_$corner $::env(FINAL_DIR)/$corner.spef
