@@ -216,10 +216,39 @@ proc walk_tree {root reset_tree} {
     set front $next
   }
   set counts [dict create buffer 0 inverter 0 other 0]
+  set gates {}
   dict for {name kind} $cells {
     dict incr counts $kind
+    if {$kind eq "other"} {
+      lappend gates $name
+    }
   }
-  return [list $counts $sinks $levels $fanout]
+  return [dict create counts $counts sinks $sinks levels $levels fanout $fanout cells [dict keys $cells] gates $gates]
+}
+
+# Total power of a list of cells in mW, switching of their output nets included
+proc cells_power {names} {
+  if {[llength $names] == 0} {
+    return 0.0
+  }
+  set cells [get_cells -quiet $names]
+  if {[llength $cells] != [llength $names]} {
+    fail "the timer finds [llength $cells] of the [llength $names] tree cells"
+  }
+  sta::with_output_to_variable table {report_power -instances $cells -digits 6}
+  set total 0.0
+  set rows 0
+  foreach line [split $table "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s*$} $line -> internal switching leakage power]
+        && [string is double -strict $power]} {
+      set total [expr {$total + $power}]
+      incr rows
+    }
+  }
+  if {$rows != [llength $names]} {
+    fail "the power report lists $rows of the [llength $names] tree cells"
+  }
+  return [expr {$total * 1e3}]
 }
 
 # Sort the register and macro clock pins into domains
@@ -247,8 +276,11 @@ lappend lines ""
 lappend lines "Layout: $layout"
 lappend lines "Parasitics: $spef"
 lappend lines ""
-lappend lines [format "%-10s %6s %10s %9s %6s %6s %6s %6s %7s %7s" \
-  Clock Sinks Insertion Earliest Skew Bufs Invs Gates Levels Fanout]
+lappend lines "Clock trees"
+lappend lines ""
+lappend lines [format "%-10s %-12s %6s %6s %6s %6s %7s %9s %9s %6s %9s" \
+  Clock Root Sinks Bufs Invs Gates Levels "Min (ns)" "Max (ns)" Skew "Power mW"]
+set gate_lines {}
 set failures {}
 
 # Measure each domain
@@ -300,26 +332,87 @@ foreach domain $domains {
   if {$root eq "NULL"} {
     fail "$domain source $source_name drives no net"
   }
-  lassign [walk_tree $root 0] counts sinks levels fanout
-  puts [format "clock_report: %s: tree of %d buffers, %d inverters and %d gates, %d levels, fanout %d" \
-    $domain [dict get $counts buffer] [dict get $counts inverter] [dict get $counts other] $levels $fanout]
-  lappend lines [format "%-10s %6d %10.3f %9.3f %6.3f %6d %6d %6d %7d %7d" \
-    $domain [llength $pins] $latest $earliest $skew \
-    [dict get $counts buffer] [dict get $counts inverter] [dict get $counts other] $levels $fanout]
+  set tree [walk_tree $root 0]
+  set counts [dict get $tree counts]
+  set power [cells_power [dict get $tree cells]]
+  puts [format "clock_report: %s: tree of %d buffers, %d inverters and %d gates, %d levels, fanout %d, %.3f mW" \
+    $domain [dict get $counts buffer] [dict get $counts inverter] [dict get $counts other] \
+    [dict get $tree levels] [dict get $tree fanout] $power]
+  lappend lines [format "%-10s %-12s %6d %6d %6d %6d %7d %9.3f %9.3f %6.3f %9.3f" \
+    $domain $source_name [llength $pins] [dict get $counts buffer] [dict get $counts inverter] \
+    [dict get $counts other] [dict get $tree levels] $earliest $latest $skew $power]
+  foreach gate [lsort [dict get $tree gates]] {
+    lappend gate_lines [format "%-10s %s" $domain $gate]
+  }
 }
 lappend lines ""
-lappend lines "Insertion and earliest are rising-edge arrivals at register and macro clock pins,"
-lappend lines "counted from the clock's source port, in ns. Gates are clock gates and other cells."
-
-# Trace each band's timed reset pins back through buffers and inverters
+lappend lines "Min and max are the earliest and latest rising-edge arrivals at register and macro"
+lappend lines "clock pins, counted from the clock's source, and the skew is their difference. Levels"
+lappend lines "count the cells from the source to the deepest register. Power is that of the tree's"
+lappend lines "cells, with the switching of their nets and of the register clock pins."
 lappend lines ""
-lappend lines [format "%-10s %-40s %6s %6s %7s %7s %9s %9s" \
-  Clock "Reset tree root" Sinks Cells Levels Fanout Recovery Removal]
-foreach domain $band_domains {
-  set roots [dict create]
-  set recovery 1e30
-  set removal 1e30
-  set timed 0
+lappend lines "Clock gates and other cells in the trees"
+lappend lines ""
+lappend lines {*}$gate_lines
+
+# Trace every timed reset pin back through buffers and inverters to the
+# net that drives its tree
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm $driver]} {
+      return $net
+    }
+    set cell [$driver getInst]
+    if {[dict get $::cell_kinds [[$cell getMaster] getName]] eq "other"} {
+      return $net
+    }
+    set input ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# Name the register that releases a tree: the root's driver, or a register
+# that drives one of the driver's inputs, as behind a test bypass
+proc synchronizer_of {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return "none"
+  }
+  if {[string match *dbBTerm $driver]} {
+    return "port [$driver getName]"
+  }
+  set cell [$driver getInst]
+  if {[dict exists $::register_cells [$cell getName]]} {
+    return [$cell getName]
+  }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [driver_of [$iterm getNet]]
+      if {$source ne "" && ![string match *dbBTerm $source]
+          && [dict exists $::register_cells [[$source getInst] getName]]} {
+        return [[$source getInst] getName]
+      }
+    }
+  }
+  return [$cell getName]
+}
+
+lappend lines ""
+lappend lines "Reset trees"
+lappend lines ""
+lappend lines [format "%-10s %-48s %6s %6s %7s %7s %9s %9s" \
+  Clock Synchronizer Sinks Bufs Levels Fanout Recovery Removal]
+foreach domain $domains {
+  set trees [dict create]
   foreach pin [all_registers -clock $domain -async_pins] {
     set recovery_slack [get_property $pin slack_max]
     set removal_slack [get_property $pin slack_min]
@@ -327,54 +420,42 @@ foreach domain $band_domains {
         || !(abs($recovery_slack) < 1e29 && abs($removal_slack) < 1e29)} {
       continue
     }
-    incr timed
-    set recovery [expr {min($recovery, $recovery_slack)}]
-    set removal [expr {min($removal, $removal_slack)}]
-
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {1} {
-      set driver [driver_of $net]
-      if {$driver eq "" || [string match *dbBTerm $driver]} {
-        break
-      }
-      set cell [$driver getInst]
-      if {[dict get $cell_kinds [[$cell getMaster] getName]] eq "other"} {
-        break
-      }
-      set input ""
-      foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} {
-          set input $iterm
-        }
-      }
-      if {$input eq "" || [$input getNet] eq "NULL"} {
-        break
-      }
-      set net [$input getNet]
+    set root [tree_root [[sta::sta_to_db_pin $pin] getNet]]
+    set name [$root getName]
+    if {![dict exists $trees $name]} {
+      dict set trees $name [dict create net $root pins 0 recovery 1e30 removal 1e30]
     }
-    dict set roots [$net getName] $net
+    dict with trees $name {
+      incr pins
+      set recovery [expr {min($recovery, $recovery_slack)}]
+      set removal [expr {min($removal, $removal_slack)}]
+    }
   }
-  if {$timed == 0} {
+  if {[dict size $trees] == 0 && $domain in $band_domains} {
     fail "$domain has no timed reset pin"
   }
-  puts [format "clock_report: %s: %d timed reset pins, recovery slack %.3f ns, removal slack %.3f ns" \
-    $domain $timed $recovery $removal]
-  if {$recovery < 0 || $removal < 0} {
-    lappend failures [format "%s reset tree: recovery slack %.3f ns, removal slack %.3f ns" \
-      $domain $recovery $removal]
-  }
-  dict for {name net} $roots {
-    lassign [walk_tree $net 1] counts sinks levels fanout
+  dict for {name tree} $trees {
+    set walk [walk_tree [dict get $tree net] 1]
+    set counts [dict get $walk counts]
     set cells [expr {[dict get $counts buffer] + [dict get $counts inverter]}]
-    puts [format "clock_report: %s: reset tree from net %s: %d sinks, %d cells, %d levels, fanout %d" \
-      $domain $name $sinks $cells $levels $fanout]
-    lappend lines [format "%-10s %-40s %6d %6d %7d %7d %9.3f %9.3f" \
-      $domain $name $sinks $cells $levels $fanout $recovery $removal]
+    set synchronizer [synchronizer_of [dict get $tree net]]
+    set recovery [dict get $tree recovery]
+    set removal [dict get $tree removal]
+    puts [format "clock_report: %s: reset from %s: %d sinks, %d timed, %d cells, %d levels, fanout %d, recovery %.3f ns, removal %.3f ns" \
+      $domain $synchronizer [dict get $walk sinks] [dict get $tree pins] $cells [dict get $walk levels] \
+      [dict get $walk fanout] $recovery $removal]
+    lappend lines [format "%-10s %-48s %6d %6d %7d %7d %9.3f %9.3f" \
+      $domain $synchronizer [dict get $walk sinks] $cells [dict get $walk levels] [dict get $walk fanout] \
+      $recovery $removal]
+    if {$recovery < 0 || $removal < 0} {
+      lappend failures [format "%s reset from %s: recovery slack %.3f ns, removal slack %.3f ns" \
+        $domain $synchronizer $recovery $removal]
+    }
   }
 }
 lappend lines ""
-lappend lines "A reset tree is named by its root net. Its sinks are every load that is not a buffer"
-lappend lines "or inverter, and the slacks, in ns, are the worst over the band's timed reset pins."
+lappend lines "A reset tree is named by the register that releases it. Its sinks are every load that"
+lappend lines "is not a buffer or inverter, and the slacks, in ns, are the worst over its timed pins."
 
 # Write the hand-off report
 file mkdir [file dirname $report_path]
