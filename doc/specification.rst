@@ -463,8 +463,8 @@ within the track column of the A_t in use.
      - 13.5
    * - 5
      - 32
-     - 21.0
-     - 21.0
+     - 21.5
+     - 21.5
      - 16.5
      - 16.5
    * - 6
