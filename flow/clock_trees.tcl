@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Each band clock enters at its converter pins on the south edge. A root
-# buffer and both gates sit at the pin, the trunk runs north on Metal4 and
-# Metal5 to the middle of the band's registers, and balanced levels of at
-# most clock_leaf_fanout loads fan out from there.
+# buffer and both gates sit at the pin, a trunk runs north to the middle of
+# the band's registers, and balanced levels of at most clock_leaf_fanout
+# loads fan out from there.
 set clock_gate_cell sg13g2_slgcp_1
 set clock_sizes {sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg13g2_buf_16 0.24}
 set clock_trunk_cell sg13g2_buf_16
