@@ -73,3 +73,30 @@ the file named in the first column.
      - 0
      - 0
      - 757,225 (standard cells)
+   * - :doc:`r05_trees`
+     - d8401ad
+     - GDS, partial sign-off
+     - +1.137 (sign-off)
+     - 0
+     - +0.026
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`r06_sizing`
+     - 7423fa2
+     - synthesis, ``LANES`` 2 and 1
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 40,338 and 27,739 cells
+   * - :doc:`r07_handoff`
+     - 3659147
+     - hand-off views and read-back
+     - r04 layout
+     - 0
+     - +0.077 (AXI input, fast, from the views)
+     - r04 layout
+     - r04 layout
+     - r04 layout
