@@ -294,41 +294,196 @@ def capture(x, r, n0):
     return words
 
 
-Estimate = namedtuple("Estimate", "C mag P S Ex valid iso")
+WINDOW = 16
+SEARCH_WINDOWS = 16
+FIRST_LAG = 4
+LAST_LAG = 255
+TRACK_LAST_START = 240
+MISS_LIMIT = 4
+
+Window = namedtuple("Window", "l0 captures C E mag")
+Result = namedtuple("Result", "tracking l0 P total valid iso confirmed")
 
 
-def correlate(words, K=1):
+def low12(v):
+    return sext(v, 12)
+
+
+def capture_samples(words):
+    """Return the x and r samples of a capture, low 12 bits of each half."""
     if len(words) != CAPTURE_WORDS:
         raise ValueError("a capture has 512 words")
-    x = [unword(w) for w in words[:384]]
-    r = [unword(w) for w in words[384:]]
+    samples = [(low12(w >> 16), low12(w)) for w in words]
+    return samples[:384], samples[384:]
 
-    # Correlate every lag
+
+def window_sums(words, l0):
+    """Return C for lags l0 to min(l0+15, 255) and E at lag l0+8, one capture."""
+    x, r = capture_samples(words)
     r_i = [v[0] for v in r]
     r_q = [v[1] for v in r]
     C = []
-    mag = []
-    for lag in range(256):
+    for lag in range(l0, min(l0 + WINDOW, LAST_LAG + 1)):
         x_i = [v[0] for v in x[256 - lag:384 - lag]]
         x_q = [v[1] for v in x[256 - lag:384 - lag]]
-        c_i = dot(r_i, x_i) + dot(r_q, x_q)
-        c_q = dot(r_q, x_i) - dot(r_i, x_q)
-        C.append((c_i, c_q))
-        big = max(abs(c_i), abs(c_q))
-        small = min(abs(c_i), abs(c_q))
-        mag.append(big + (small >> 1))
+        C.append((dot(r_i, x_i) + dot(r_q, x_q),
+                  dot(r_q, x_i) - dot(r_i, x_q)))
+    centre = l0 + WINDOW // 2
+    E = sum(v[0] ** 2 + v[1] ** 2 for v in x[256 - centre:384 - centre])
+    return C, E
 
-    # Search the peak from lag 4 on
-    P = 4
-    for lag in range(5, 256):
-        if mag[lag] > mag[P]:
-            P = lag
-    S = sum(mag[4:])
-    Ex = sum(x[256 + i - P][0] ** 2 + x[256 + i - P][1] ** 2
-             for i in range(128))
-    valid = mag[P] > 0 and mag[P] * 64 >= S * K
-    iso = max(0, min(1023, L(Ex) - L(mag[P])))
-    return Estimate(C, mag, P, S, Ex, valid, iso)
+
+def magnitude(c):
+    big = max(abs(c[0]), abs(c[1]))
+    small = min(abs(c[0]), abs(c[1]))
+    return big + (small >> 1)
+
+
+def lowest_lag(setting):
+    return max(FIRST_LAG, min(TRACK_LAST_START, setting))
+
+
+def peak(mags, first):
+    """Return the lag of the largest magnitude, the smallest lag on a tie."""
+    best = max(mags.values())
+    return min(lag for lag in mags if lag >= first and mags[lag] == best)
+
+
+def isolation(energy, mag):
+    return max(0, min(1023, L(energy) - L(mag)))
+
+
+class CorrelatorBand:
+    """Search and tracking of one band, fed the captures of its windows."""
+
+    def __init__(self):
+        self.tracking = False
+        self.sweep_window = 0
+        self.delay = 0
+        self.iso = 0
+        self.seen = False
+        self.misses = 0
+        self.last_valid = False
+        self.chain = False
+        self.window = None
+        self.sweep = []
+        self.sweep_lowest = FIRST_LAG
+        self.sweep_captures = 1
+
+    def next_l0(self, lowest):
+        """First lag of the next window, with the lowest-lag setting given."""
+        if self.tracking:
+            return max(lowest_lag(lowest), min(TRACK_LAST_START,
+                                               self.delay - WINDOW // 2))
+        return FIRST_LAG + WINDOW * self.sweep_window
+
+    def status(self, lowest=FIRST_LAG):
+        """Return CORR_STATUS with the band's window in progress, if any."""
+        l0 = self.window["l0"] if self.window else self.next_l0(lowest)
+        added = self.window["added"] if self.window else 0
+        return (int(self.tracking) | int(self.last_valid) << 1 | l0 << 8
+                | added << 16 | self.misses << 24)
+
+    def abandon(self):
+        """Drop the window in progress; a search starts its sweep again."""
+        self.window = None
+        self.chain = False
+        if not self.tracking:
+            self.sweep_window = 0
+            self.sweep = []
+
+    def _open(self, a_search, a_track, lowest):
+        # Take A_s and F_l at a sweep's start, A_t and F_l at a tracking window's
+        if self.tracking:
+            self.window_lowest = lowest_lag(lowest)
+            captures = 1 << a_track
+        else:
+            if self.sweep_window == 0:
+                self.sweep = []
+                self.sweep_lowest = lowest_lag(lowest)
+                self.sweep_captures = 1 << a_search
+            self.window_lowest = self.sweep_lowest
+            captures = self.sweep_captures
+        self.window = dict(l0=self.next_l0(lowest), captures=captures,
+                           added=0, C=None, E=0)
+
+    def add(self, words, k=1, a_search=2, a_track=2, lowest=FIRST_LAG):
+        """Add one capture; return (Window, Result or None) at a window's end."""
+        if self.window is None:
+            self._open(a_search, a_track, lowest)
+        window = self.window
+        C, E = window_sums(words, window["l0"])
+        if window["C"] is None:
+            window["C"] = C
+        else:
+            window["C"] = [(a[0] + b[0], a[1] + b[1])
+                           for a, b in zip(window["C"], C)]
+        window["E"] += E
+        window["added"] += 1
+        if window["added"] < window["captures"]:
+            return None
+
+        # Close the window; K is read now
+        self.window = None
+        l0 = window["l0"]
+        mags = {l0 + j: magnitude(c) for j, c in enumerate(window["C"])}
+        done = Window(l0, window["captures"], window["C"], window["E"], mags)
+        if self.tracking:
+            return done, self._track(done, k)
+        self.sweep.append(done)
+        self.sweep_window += 1
+        if self.sweep_window < SEARCH_WINDOWS:
+            return done, None
+        return done, self._search(k)
+
+    def _search(self, k):
+        first = self.sweep_lowest
+        mags = {lag: mag for w in self.sweep for lag, mag in w.mag.items()
+                if lag >= first}
+        P = peak(mags, first)
+        S = sum(mags.values())
+        E_P = next(w.E for w in self.sweep if P in w.mag)
+        valid = mags[P] > 0 and mags[P] * 64 >= S * k
+        result = self._finish(False, self.sweep[0].l0, P, S, valid,
+                              isolation(E_P, mags[P]))
+        self.sweep_window = 0
+        self.sweep = []
+        if valid:
+            self.tracking = True
+            self.misses = 0
+        return result
+
+    def _track(self, window, k):
+        P = peak(window.mag, window.l0)
+        F = sum(window.mag.values()) - window.mag[P]
+        valid = window.mag[P] > 0 and window.mag[P] * 4 >= F * k
+        result = self._finish(True, window.l0, P, F, valid,
+                              isolation(window.E, window.mag[P]))
+        if valid:
+            self.misses = 0
+        else:
+            self.misses += 1
+            if self.misses == MISS_LIMIT:
+                self.tracking = False
+                self.misses = 0
+                self.sweep_window = 0
+        return result
+
+    def _finish(self, tracking, l0, P, total, valid, iso):
+        # Confirm when the previous result was valid at the same delay
+        confirmed = valid and self.chain and P == self.delay
+        if valid:
+            self.delay = P
+            self.iso = iso
+            self.seen = True
+        self.last_valid = valid
+        self.chain = valid
+        return Result(tracking, l0, P, total, valid, iso, confirmed)
+
+
+def gain_restart(manual, gmin, gmax):
+    """Return the gain code after a core reset, in either mode."""
+    return max(gmin, min(gmax, manual))
 
 
 def gain_step(G, iso, margin, gmin, gmax, step):

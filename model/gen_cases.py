@@ -33,8 +33,10 @@ Every case <case> has three files, each starting with the generator line:
     19    base_end      base bit after the last pass
     20    muted_end     detector mute after the last sample
     21    corr_delay    expected delay estimate P, 0 when not checked
-    22    iso_min       lowest isolation estimate over every capture start
-    23    iso_max       highest isolation estimate over every capture start
+    22    iso_min       lowest isolation estimate over every capture start,
+                        from a search at A_s = 0 that takes that capture in
+                        each of its 16 windows
+    23    iso_max       highest isolation estimate, likewise
     24    corr_k        noise-floor factor K for the correlator
     ====  ============  ===================================================
 
@@ -178,8 +180,10 @@ def correlator_range(case, received, transmitted):
     delays = set()
     isos = []
     for n0 in range(case["nsamples"] - 383):
-        estimate = model.correlate(
-            model.capture(transmitted, received, n0), case["corr_k"])
+        words = model.capture(transmitted, received, n0)
+        band = model.CorrelatorBand()
+        for _ in range(model.SEARCH_WINDOWS):
+            _, estimate = band.add(words, case["corr_k"], a_search=0)
         if not estimate.valid:
             raise SystemExit("%s: capture at %d is not valid"
                              % (case["name"], n0))

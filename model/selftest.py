@@ -519,39 +519,302 @@ def leak_into(x, s, weights):
     return r
 
 
+def leaky_capture(rng, delay, leak, n0=150, count=700, sd=500, noise=40):
+    x = complex_stream(rng, count, sd)
+    r = leak_into(x, complex_stream(rng, count, noise), [(delay, leak)])
+    return m.capture(to_samples(x), to_samples(r), n0)
+
+
+def direct_sums(captures, l0):
+    # Sum each lag and the centre energy over the captures with numpy
+    C = np.zeros(16, dtype=complex)
+    E = 0
+    for words in captures:
+        x = np.array([complex(*m.unword(w)) for w in words[:384]])
+        r = np.array([complex(*m.unword(w)) for w in words[384:]])
+        for j in range(16):
+            lag = l0 + j
+            if lag <= 255:
+                C[j] += np.sum(r * np.conj(x[256 - lag:384 - lag]))
+        centre = l0 + 8
+        E += int(np.sum(np.abs(x[256 - centre:384 - centre]) ** 2))
+    return C, E
+
+
+def run_search(band, captures, **settings):
+    # Feed one capture per window of a sweep at A_s = 0
+    out = None
+    for words in captures:
+        out = band.add(words, a_search=0, **settings)
+    return out
+
+
 @test
-def correlator_sums_and_isolation():
+def window_sums_over_captures():
     rng = np.random.default_rng(13)
-    count, delay, n0 = 700, 71, 150
+    captures = [leaky_capture(rng, 71, 0.25 * complex(math.cos(1.0), math.sin(1.0)))
+                for _ in range(4)]
+    for l0 in (4, 68, 200, 240):
+        C, E = direct_sums(captures, l0)
+        band = m.CorrelatorBand()
+        band.tracking = True
+        band.delay = l0 + 8
+        out = None
+        for words in captures:
+            out = band.add(words, a_track=2)
+        window, result = out
+        lags = min(16, 256 - l0)
+        expect(len(window.C) == lags, "l0 %d has %d lags" % (l0, len(window.C)))
+        for j in range(lags):
+            expect(window.C[j] == (int(C[j].real), int(C[j].imag)),
+                   "C(%d) differs at l0 %d" % (l0 + j, l0))
+        expect(window.E == E, "E differs at l0 %d" % l0)
+        expect(result is not None and result.tracking, "no tracking result")
+    big = (1 << 38) - 1
+    expect(m.magnitude((-big, 3)) == big + 1 and m.magnitude((4, -9)) == 11,
+           "magnitude approximation")
+
+
+@test
+def search_finds_delay_and_isolation():
+    rng = np.random.default_rng(21)
+    delay = 71
     leak = 0.25 * complex(math.cos(1.0), math.sin(1.0))
-    x = complex_stream(rng, count, 500)
-    r = leak_into(x, complex_stream(rng, count, 40), [(delay, leak)])
-    xs, rs = to_samples(x), to_samples(r)
-    result = m.correlate(m.capture(xs, rs, n0), K=2)
+    words = leaky_capture(rng, delay, leak)
+    band = m.CorrelatorBand()
+    results = [band.add(words, k=2, a_search=0) for _ in range(16)]
+    expect(all(r[1] is None for r in results[:15]), "a result before window 15")
+    window, result = results[15]
+    expect(window.l0 == 244 and len(window.C) == 12, "last window l0 %d" % window.l0)
+    expect(result.P == delay and result.valid, "P %d valid %s" % (result.P, result.valid))
+    x = [m.unword(w) for w in words[:384]]
+    centre = 68 + 8
+    E_P = sum(v[0] ** 2 + v[1] ** 2 for v in x[256 - centre:384 - centre])
+    mags = {}
+    for w in results:
+        mags.update(w[0].mag)
+    expect(result.total == sum(mags.values()), "S is not the sum of lags 4 to 255")
+    expect(result.iso == m.L(E_P) - m.L(mags[delay]), "iso uses the window's energy")
+    print("    iso %d against %.1f" % (result.iso, -16 * math.log2(abs(leak))))
+    expect(abs(result.iso + 16 * math.log2(abs(leak))) <= 3, "iso %d" % result.iso)
+    expect(band.tracking and band.delay == delay and band.iso == result.iso,
+           "a valid search starts tracking")
+    expect(band.status() & 0xFF01 == ((delay - 8) << 8) | 1, "CORR_STATUS after the search")
 
-    # Compare every lag with a direct complex sum
-    received = np.array([complex(*v) for v in rs[n0 + 256:n0 + 384]])
-    for lag in range(256):
-        sent = x[n0 + 256 - lag:n0 + 384 - lag]
-        ref = np.sum(received * np.conj(sent))
-        expect(result.C[lag] == (int(ref.real), int(ref.imag)),
-               "C(%d) differs" % lag)
-    expect(result.P == delay, "P = %d, expected %d" % (result.P, delay))
-    expect(result.S == sum(result.mag[4:]), "S is not the sum of lags 4 on")
-    ex = np.sum(np.abs(x[n0 + 256 - delay:n0 + 384 - delay]) ** 2)
-    expect(result.Ex == int(ex), "Ex differs")
-    expected_iso = -16 * math.log2(abs(leak))
-    print("    iso %d against %.1f" % (result.iso, expected_iso))
-    expect(abs(result.iso - expected_iso) <= 3, "iso %d" % result.iso)
-    expect(result.valid, "a clean leakage is not valid with K = 2")
 
-    # Reject a capture without leakage, and take the first lag on a tie
-    noise = to_samples(complex_stream(rng, count, 300))
-    expect(not m.correlate(m.capture(xs, noise, n0), K=2).valid,
-           "uncorrelated streams gave a valid estimate")
-    quiet = m.correlate([0] * 512, K=2)
-    expect(quiet.P == 4 and quiet.S == 0 and quiet.iso == 0,
-           "an empty capture gives P %d" % quiet.P)
+@test
+def last_window_ignores_lags_above_255():
+    rng = np.random.default_rng(22)
+    words = leaky_capture(rng, 100, 0.3)
+    changed = list(words)
+    changed[0] = m.word(2047, -2048)
+    a = run_search(m.CorrelatorBand(), [words] * 16)
+    b = run_search(m.CorrelatorBand(), [changed] * 16)
+    expect(a[0].C == b[0].C and a[1] == b[1],
+           "x word 0, which only lag 256 uses, changed the search")
+    expect(max(a[0].mag) == 255, "the last window reaches lag %d" % max(a[0].mag))
+
+
+@test
+def ties_take_the_smallest_lag():
+    quiet = [0] * 512
+    for lowest, first in ((0, 4), (4, 4), (37, 37), (250, 240)):
+        band = m.CorrelatorBand()
+        _, result = run_search(band, [quiet] * 16, lowest=lowest)
+        expect(result.P == first and not result.valid and result.iso == 0,
+               "an empty sweep at F_l %d gives P %d" % (lowest, result.P))
+        expect(not band.tracking and band.sweep_window == 0, "an invalid search restarts")
+
+    # Two equal lags in different windows and in one window
+    x = [(0, 0)] * 384
+    x[256 - 30] = (100, 0)
+    x[256 - 90] = (100, 0)
+    x[256 - 91] = (100, 0)
+    r = [(0, 0)] * 128
+    r[0] = (50, 0)
+    words = [m.word(*v) for v in x] + [m.word(*v) for v in r]
+    _, result = run_search(m.CorrelatorBand(), [words] * 16, k=0)
+    expect(result.P == 30 and result.valid, "search tie gives P %d" % result.P)
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 98
+    _, result = band.add(words, k=0, a_track=0)
+    expect(result.P == 90, "tracking tie gives P %d" % result.P)
+
+
+@test
+def lowest_lag_limits_the_search():
+    # A strong self-correlation at lag 5 hides the leakage unless F_l skips it
+    rng = np.random.default_rng(23)
+    x = complex_stream(rng, 700, 500)
+    r = leak_into(x, complex_stream(rng, 700, 40), [(5, 0.8), (60, 0.4)])
+    words = m.capture(to_samples(x), to_samples(r), 150)
+    _, low = run_search(m.CorrelatorBand(), [words] * 16, k=0)
+    _, skip = run_search(m.CorrelatorBand(), [words] * 16, k=0, lowest=20)
+    expect(low.P == 5 and skip.P == 60, "P %d and %d" % (low.P, skip.P))
+    expect(skip.total < low.total, "lags below F_l counted in S")
+
+
+@test
+def tracking_window_clamps_and_recentres():
+    band = m.CorrelatorBand()
+    band.tracking = True
+    for delay, lowest, l0 in ((6, 0, 4), (4, 4, 4), (10, 20, 20), (255, 4, 240),
+                              (130, 4, 122), (130, 250, 240)):
+        band.delay = delay
+        expect(band.next_l0(lowest) == l0, "D_e %d, F_l %d gives l0 %d"
+               % (delay, lowest, band.next_l0(lowest)))
+
+    rng = np.random.default_rng(24)
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 50
+    words = leaky_capture(rng, 55, 0.3)
+    window, result = band.add(words, k=1, a_track=0)
+    expect(window.l0 == 42 and result.valid and result.P == 55, "first window")
+    expect(band.next_l0(4) == 47, "the next window is not centred on the new delay")
+    window, result = band.add(words, k=1, a_track=0)
+    expect(window.l0 == 47 and result.confirmed, "second window at the same delay")
+
+
+@test
+def four_misses_return_to_search():
+    rng = np.random.default_rng(25)
+    noise = m.capture(to_samples(complex_stream(rng, 700, 300)),
+                      to_samples(complex_stream(rng, 700, 300)), 100)
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 80
+    band.iso = 33
+    for miss in range(1, 5):
+        window, result = band.add(noise, k=8, a_track=0)
+        expect(not result.valid and window.l0 == 72, "miss %d" % miss)
+        expect(band.delay == 80 and band.iso == 33, "a miss changed the estimates")
+        if miss < 4:
+            expect(band.tracking and band.misses == miss, "miss count %d" % band.misses)
+            expect(band.status() >> 24 == miss and band.status() & 3 == 1, "CORR_STATUS")
+    expect(not band.tracking and band.misses == 0 and band.sweep_window == 0,
+           "four misses did not return to search")
+    expect(band.status() == 0x400, "CORR_STATUS %x after the return" % band.status())
+
+    # An abandoned window keeps tracking's delay and miss count
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 80
+    band.add(noise, k=8, a_track=0)
+    band.add(noise, a_track=1)
+    band.abandon()
+    expect(band.tracking and band.misses == 1 and band.delay == 80 and band.window is None,
+           "abandoned tracking window")
+
+
+@test
+def settings_taken_at_window_and_sweep_start():
+    rng = np.random.default_rng(26)
+    words = leaky_capture(rng, 90, 0.3)
+
+    # A_s at the sweep's start: windows keep 2 captures after a change to 0
+    band = m.CorrelatorBand()
+    band.add(words, a_search=1)
+    expect(band.add(words, a_search=0)[0].captures == 2, "A_s changed mid-window")
+    expect(band.add(words, a_search=0) is None, "A_s changed within the sweep")
+    expect(band.status() >> 16 & 0xFF == 1 and band.status() >> 8 & 0xFF == 20,
+           "CORR_STATUS during window 1")
+
+    # F_l at the sweep's start
+    band = m.CorrelatorBand()
+    out = [band.add(words, k=0, a_search=0, lowest=4 if w == 0 else 100)
+           for w in range(16)]
+    expect(out[15][1].P == 90, "F_l changed within the sweep")
+
+    # A_t and F_l at a tracking window's start
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 90
+    band.add(words, a_track=2, lowest=4)
+    band.add(words, a_track=0, lowest=100)
+    band.add(words, a_track=0, lowest=100)
+    window, result = band.add(words, a_track=0, lowest=100)
+    expect(window.captures == 4 and window.l0 == 82, "A_t or F_l changed mid-window")
+    expect(band.next_l0(100) == 100, "F_l does not apply to the next window")
+
+    # An abandoned search restarts at window 0 with new settings
+    band = m.CorrelatorBand()
+    band.add(words, a_search=0)
+    band.add(words, a_search=1)
+    band.abandon()
+    expect(band.sweep_window == 0 and band.status() == 0x400, "abandon kept the sweep")
+
+
+@test
+def noise_factor_read_at_window_end():
+    rng = np.random.default_rng(27)
+    words = leaky_capture(rng, 90, 0.05, noise=300)
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 90
+    band.add(words, k=0, a_track=1)
+    _, result = band.add(words, k=15, a_track=1)
+    expect(not result.valid, "K from the window's first capture was used")
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 90
+    band.add(words, k=15, a_track=1)
+    _, result = band.add(words, k=0, a_track=1)
+    expect(result.valid, "K = 0 did not pass a window with mag(P) > 0")
+
+    # The tests as the specification writes them
+    for k in range(16):
+        band = m.CorrelatorBand()
+        band.tracking = True
+        band.delay = 90
+        window, result = band.add(words, k=k, a_track=0)
+        mag = window.mag[result.P]
+        F = sum(window.mag.values()) - mag
+        expect(result.total == F and result.valid == (mag > 0 and 4 * mag >= F * k),
+               "tracking test at K %d" % k)
+
+
+@test
+def isolation_clamps_at_zero():
+    x = [(0, 0)] * 384
+    x[256 - 40] = (1, 0)
+    r = [(0, 0)] * 128
+    r[0] = (2047, 2047)
+    words = [m.word(*v) for v in x] + [m.word(*v) for v in r]
+    band = m.CorrelatorBand()
+    band.tracking = True
+    band.delay = 40
+    window, result = band.add(words, k=1, a_track=0)
+    expect(m.L(window.E) < m.L(window.mag[40]), "the case does not reach the clamp")
+    expect(result.valid and result.iso == 0, "iso %d" % result.iso)
+    expect(m.isolation(1 << 37, 1) == 16 * 37 and m.isolation(0, 5) == 0, "clamp")
+
+
+@test
+def confirmation_needs_two_valid_results():
+    rng = np.random.default_rng(28)
+    words = leaky_capture(rng, 120, 0.3)
+    moved = leaky_capture(rng, 122, 0.3)
+    quiet = [0] * 512
+    band = m.CorrelatorBand()
+    _, search = run_search(band, [words] * 16)
+    expect(search.valid and not search.confirmed, "a first search was confirmed")
+    _, first = band.add(words, a_track=0)
+    expect(first.valid and first.confirmed, "search and first tracking window")
+    _, moved_result = band.add(moved, a_track=0)
+    expect(moved_result.valid and moved_result.P == 122 and not moved_result.confirmed,
+           "a new delay was confirmed")
+    _, again = band.add(moved, a_track=0)
+    expect(again.confirmed, "the same delay twice was not confirmed")
+    _, miss = band.add(quiet, a_track=0)
+    _, after_miss = band.add(moved, a_track=0)
+    expect(not miss.valid and not after_miss.confirmed, "confirmed across a miss")
+    band.add(moved, a_track=1)
+    band.abandon()
+    _, after_abandon = band.add(moved, a_track=0)
+    expect(after_abandon.valid and not after_abandon.confirmed,
+           "confirmed across an abandoned window")
 
 
 @test
@@ -561,10 +824,13 @@ def correlator_skips_lags_0_to_3():
     x = complex_stream(rng, count, 500)
     weights = [(0, 0.6), (1, -0.55j), (2, 0.5), (3, 0.45j), (delay, 0.25)]
     r = leak_into(x, complex_stream(rng, count, 40), weights)
-    result = m.correlate(m.capture(to_samples(x), to_samples(r), n0), K=0)
-    strongest = max(range(256), key=lambda lag: result.mag[lag])
+    words = m.capture(to_samples(x), to_samples(r), n0)
+    _, result = run_search(m.CorrelatorBand(), [words] * 16, k=0, lowest=0)
+    C, _ = direct_sums([words], 0)
+    leakage, _ = direct_sums([words], delay)
+    strongest = max(range(4), key=lambda lag: abs(C[lag]))
     print("    strongest lag %d, P %d" % (strongest, result.P))
-    expect(all(result.mag[lag] > result.mag[delay] for lag in range(4)),
+    expect(all(abs(C[lag]) > abs(leakage[0]) for lag in range(4)),
            "lags 0 to 3 are not stronger than the leakage")
     expect(result.P == delay, "P = %d, expected %d" % (result.P, delay))
 
@@ -588,6 +854,10 @@ def gain_loop_steps():
     for _ in range(100):
         G = m.gain_step(G, 32, 27, 64, 255, 2)
     expect(G == 133, "gain settles at %d, not 133" % G)
+    for manual, gmin, gmax, after in ((128, 64, 255, 128), (20, 64, 255, 64),
+                                      (200, 64, 150, 150), (100, 90, 80, 90)):
+        expect(m.gain_restart(manual, gmin, gmax) == after,
+               "restart from %d gives %d" % (manual, m.gain_restart(manual, gmin, gmax)))
 
 
 def main():
