@@ -160,8 +160,14 @@ Open points
 -----------
 
 The reset trees are built four levels deep, but the repairs after them added
-buffers again, so the final trees are six and seven levels deep. Which step
-added them was not traced.
+buffers again, so the final trees are six and seven levels deep. A trace of
+band 0's deepest path on a later rebuild (same commit, 4 threads) found two
+buffers named by the repair at the leaves, below a ``buf_1`` and a ``buf_2``
+of the tree. They were in place after the clock tree stage, whose design
+repair buffers nets ahead of reset pins against crosstalk even with the tree's
+nets held ``dont_touch``. Holding the same nets ``dont_touch`` around the
+routing and ECO repairs changed nothing (52 and 57 cells, against 52 and 58),
+so that change was not kept.
 The core clock still has a seven-cell trunk from its corner pin, which this
 run left to the tree builder.
 
