@@ -68,6 +68,7 @@
     "top": "afc_tb",
     "files": [
       "tb/afc_tb_pkg.sv",
+      "tb/corr_ref.sv",
       "tb/axi_master.sv",
       "tb/band_stream.sv",
       "tb/afc_tb.sv"

@@ -88,6 +88,23 @@ module band_stream #(
   int last_restart = 0;
   bit last_start_cold = 0;
 
+  // White signal made by the bench instead of the case's while signal_level is above 0. Each
+  // component is drawn from -signal_level to signal_level by a hash of the sample number, so
+  // a run longer than a case never repeats its signal.
+  int signal_level = 0;
+  int unsigned signal_seed = 0;
+
+  function automatic int white_part(int index, int part);
+    int unsigned h = signal_seed ^ (index * 32'h9E37_79B1) ^ (part * 32'h85EB_CA77) ^
+                     (BAND * 32'h27D4_EB2F);
+    h ^= h >> 16;
+    h *= 32'h7FEB_352D;
+    h ^= h >> 15;
+    h *= 32'h846C_A68B;
+    h ^= h >> 16;
+    return int'(h % (2 * signal_level + 1)) - signal_level;
+  endfunction
+
   // Read one case from tests/cases or the folder that +cases= gives
   task automatic load_case(string name);
     string folder;
@@ -162,7 +179,7 @@ module band_stream #(
     reference.start(cold);
     if (cold)
       reference_known = 1;
-    vector_check = cold && ckpt_log2_override < 0;
+    vector_check = cold && ckpt_log2_override < 0 && signal_level == 0;
   endtask
 
   // Apply an unmute command to sample n since the start
@@ -190,6 +207,8 @@ module band_stream #(
     longint r_i;
     longint r_q;
     desired = (nsamples > 0) ? signal_mem[index % nsamples][23:0] : '0;
+    if (signal_level > 0)
+      desired = {12'(white_part(index, 0)), 12'(white_part(index, 1))};
 
     // Add the leakage of earlier transmitted samples
     for (int j = 0; j < 4; j++) begin
