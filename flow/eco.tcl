@@ -41,10 +41,11 @@ proc net_pins {block} {
     return $pins
 }
 
-# Find what is left to repair
+# Find what is left to repair. Hold counts as missed below the ECO's own
+# margin, because the routed hold reads about 20 ps above sign-off's.
 set misses 0
 foreach scene [lmap scene [get_scenes] {get_name $scene}] {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $eco_hold_margin} {
         incr misses
     }
 }

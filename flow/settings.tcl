@@ -94,4 +94,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set capacitance_scale {slow 1.12 fast 0.88}
 
 # ECO on the routed design
-set eco_hold_margin 0.05
+set eco_hold_margin 0.08
