@@ -190,14 +190,15 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 picture: doc/layout.png
 
 # Hand-off views: layout, abstract, timing views and parasitics of both
-# corners, netlist, constraints of both modes and the clock tree reports.
+# corners, netlist, constraints of both modes, the clock and reset tree
+# reports and the stop-restart report of the final netlist.
 # The timing views are written one corner a session, from the written
 # constraints.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_RUN = FINAL_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(FINAL_DIR) STAGE_DIR=$(HANDOFF_DIR) $(PNR_RUN) \
     flow/handoff.tcl
 
-handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef check-clocks
+handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef check-clocks check-stop-restart
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in constraints slow fast; do \
 	    echo "handoff: $$view"; \
@@ -210,6 +211,7 @@ handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef c
 	    cp $(FINAL_DIR)/clock_tree_$$corner.rpt $(HANDOFF_DIR)/clock_tree_$$corner.rpt; \
 	done
 	@cp $(FINAL_GDS) $(FINAL_V) $(HANDOFF_DIR)/
+	@cp build/checks/stop_restart/report.txt $(HANDOFF_DIR)/stop_restart.rpt
 	@rm $(HANDOFF_DIR)/func_view.sdc
 	@ls $(HANDOFF_DIR)
 
