@@ -4,11 +4,16 @@ module correlator (
   input  logic        clk_core,
   input  logic        rst_n,          // synchronized core reset
 
-  // schedule and settings
+  // schedule and settings, band b in bits [w*b +: w]
   input  logic        corr_run,
   input  logic        corr_hold,
   input  logic [3:0]  noise_k,
-  input  logic [1:0]  band_running,   // status_state == running, per band
+  input  logic [5:0]  avg_search,     // A_s
+  input  logic [5:0]  avg_track,      // A_t
+  input  logic [15:0] lowest_lag,     // F_l as written
+  input  logic [1:0]  band_running,   // status_state == running
+  input  logic [1:0]  band_muted,     // fe_mute or the detector's mute
+  input  logic [1:0]  gain_update,    // pulse: the band's gain code changed
   input  logic [3:0]  cap_state,      // per band, 2 bits each
   input  logic [1:0]  cap_done_pulse,
   output logic [1:0]  arm_request,    // one-cycle pulse to a supervisor
@@ -30,25 +35,48 @@ module correlator (
   output logic [15:0] est_delay,      // 8 bits per band
   output logic [19:0] est_iso,        // 10 bits per band
   output logic [1:0]  est_seen,       // a valid estimate since reset
-  output logic [1:0]  est_update      // one-cycle pulse on each valid estimate
+  output logic [1:0]  est_confirm,    // one-cycle pulse on each confirmed estimate
+
+  // status
+  output logic [53:0] corr_status,    // CORR_STATUS [26:0], 27 bits per band
+  output logic        corr_held,
+  output logic        last_band       // band of the capture added last
 );
 
+  localparam logic [1:0] CAP_EMPTY = 2'd0;
   localparam logic [1:0] CAP_ARMED = 2'd1;
   localparam logic [1:0] CAP_DONE  = 2'd2;
-  localparam logic [7:0] FIRST_LAG = 8'd4;
-  localparam logic [7:0] LAST_LAG  = 8'd255;
-  localparam logic [6:0] LAST_TERM = 7'd127;
-  localparam logic [4:0] TOP_BIT   = 5'd30;
+
+  localparam logic [7:0]  FIRST_LAG     = 8'd4;
+  localparam logic [7:0]  LAST_START    = 8'd240;
+  localparam logic [7:0]  HALF_WINDOW   = 8'd8;
+  localparam logic [8:0]  FILL_READS    = 9'd15;
+  localparam logic [8:0]  ALL_READS     = 9'd271;
+  localparam logic [6:0]  LAST_STEP     = 7'd127;
+  localparam logic [4:0]  LAST_PHASE    = 5'd16;
+  localparam logic [3:0]  LAST_WINDOW   = 4'd15;
+  localparam logic [1:0]  LAST_MISS     = 2'd3;
+  localparam logic [14:0] ARM_CYCLES    = 15'd15;
+  localparam logic [14:0] DONE_CYCLES   = 15'h7FFF;
+  localparam logic [5:0]  ENERGY_TOP    = 6'd37;
+  localparam logic [5:0]  MAGNITUDE_TOP = 6'd38;
+
+  // Read destinations
+  localparam logic [1:0] TO_FILL = 2'd0;
+  localparam logic [1:0] TO_TX   = 2'd1;
+  localparam logic [1:0] TO_RX   = 2'd2;
 
   typedef enum logic [3:0] {
     IDLE,
-    WAIT,
-    READ,
-    ABS_I,
-    ABS_Q,
+    ARMING,
+    FILL,
+    STEP,
+    DRAIN,
+    ABS,
     ORDER,
     MAGNITUDE,
     PEAK,
+    SCALE_INIT,
     SCALE,
     CHECK,
     NORMALIZE,
@@ -57,54 +85,78 @@ module correlator (
 
   state_t      state;
   logic        band;
-  logic [3:0]  arm_timer;
+  logic        window_open;
+  logic        prefer_zero;
+  logic [7:0]  added;
+  logic [7:0]  window_l0;
+  logic [14:0] arm_timer;
   logic        seen_armed;
-  logic        seen_done;
+  logic        drop;
 
-  logic [7:0]  lag;
-  logic        ex_pass;
-  logic [6:0]  term;
-  logic        read_x;
-  logic        all_issued;
-  logic        first_term;
+  // per band search or tracking state
+  logic [1:0]       tracking;
+  logic [1:0][3:0]  sweep_window;
+  logic [1:0][1:0]  misses;
+  logic [1:0]       last_valid;
+  logic [1:0]       chain;
+  logic [1:0][7:0]  lowest_held;
+  logic [1:0][2:0]  log_held;
+  logic [1:0]       peak_set;
+  logic [1:0][7:0]  peak_lag;
+  logic [1:0][38:0] best;
+  logic [1:0][37:0] energy_best;
+  logic [1:0][46:0] mag_sum;
 
+  // capture walk
+  logic [8:0]  fetch_count;
+  logic        in_flight;
+  logic [1:0]  fetch_dest;
+  logic        tx_full;
+  logic        rx_full;
+  logic [6:0]  step;
+  logic [4:0]  phase;
+
+  // sums and operands, no reset
+  logic [15:0][23:0] sent;
+  logic [23:0]       rx_word;
+  logic [23:0]       rx_next;
+  logic [23:0]       tx_next;
+  logic [15:0][38:0] lag_i;
+  logic [15:0][38:0] lag_q;
+  logic [37:0]       energy;
+
+  // multiply pipeline
+  logic        energy_slot;
+  logic        operand_lag;
+  logic        operand_energy;
+  logic        operand_clear;
+  logic [23:0] operand_a;
+  logic [23:0] operand_b;
+  logic        mul_lag;
+  logic        mul_energy;
+  logic        mul_clear;
+  logic        pair_lag;
+  logic        pair_energy;
+  logic        pair_clear;
+  logic [23:0] product_ii;
+  logic [23:0] product_qq;
+  logic [23:0] product_qi;
+  logic [23:0] product_iq;
+  logic [24:0] pair_i;
+  logic [24:0] pair_q;
+
+  // result
+  logic [3:0]  k_held;
+  logic [51:0] excess;
+  logic        result_valid;
+  logic [5:0]  exp_energy;
+  logic [5:0]  exp_magnitude;
+
+  // capture read tracking
   logic        corr_read_en;
   logic        corr_read_pend;
   logic        corr_read_second;
   logic        corr_read_valid;
-  logic        kind_en;
-  logic        kind_pend;
-  logic        kind_second;
-  logic        kind_valid;
-  logic        r_load;
-
-  logic        slot_busy;
-  logic [1:0]  slot;
-  logic        s1_valid;
-  logic        s1_dest_q;
-  logic        s1_sub;
-  logic        s1_clear;
-  logic [17:0] pp_low;
-  logic [17:0] pp_high;
-  logic        s2_valid;
-  logic        s2_dest_q;
-  logic        s2_sub;
-  logic        s2_clear;
-  logic [23:0] product;
-
-  logic [23:0] r_word;
-  logic [23:0] x_word;
-  logic [31:0] acc_i;
-  logic [31:0] acc_q;
-  logic        q_larger;
-  logic [30:0] best;
-  logic [7:0]  peak_lag;
-  logic [42:0] scaled_sum;
-  logic [3:0]  noise_factor;
-  logic [3:0]  scale_left;
-  logic        estimate_valid;
-  logic [4:0]  ex_exponent;
-  logic [4:0]  peak_exponent;
 
   logic        reg_pending;
   logic        reg_band;
@@ -114,67 +166,135 @@ module correlator (
   logic        reg_read_second;
   logic        reg_read_valid;
 
-  // Select the band in process and its capture state
-  logic [1:0]  band_cap_state;
-  logic        band_done_pulse;
-  logic        start_arm;
-  logic        arm_band;
-  logic        capture_ready;
-  logic        capture_dropped;
-  logic        capture_lost;
-  logic        processing;
+  // Find the bands that can be served
+  logic [1:0] servable;
+  logic [1:0] band_cap_state;
+  logic       next_band;
+  logic       arm_band;
+  logic       start_arm;
+  logic       processing;
 
-  assign band_cap_state  = band ? cap_state[3:2] : cap_state[1:0];
-  assign band_done_pulse = cap_done_pulse[band];
-  assign processing      = (state != IDLE) && (state != WAIT);
+  assign servable       = band_running & ~band_muted;
+  assign band_cap_state = band ? cap_state[3:2] : cap_state[1:0];
+  assign processing     = (state == FILL) || (state == STEP) || (state == DRAIN);
 
-  // Offer the other band first so that running bands take turns
+  // Turn to the other band, or to band 0 after a spell with none to serve
   always_comb begin
-    start_arm = 1'b0;
-    arm_band  = band;
-    if (corr_run && !corr_hold) begin
-      if (band_running[!band]) begin
-        start_arm = 1'b1;
-        arm_band  = !band;
-      end else if (band_running[band]) begin
-        start_arm = 1'b1;
+    if (prefer_zero) begin
+      next_band = !servable[0];
+    end else if (servable[!band]) begin
+      next_band = !band;
+    end else begin
+      next_band = band;
+    end
+    arm_band  = window_open ? band : next_band;
+    start_arm = (state == IDLE) && corr_run && !corr_hold && servable[arm_band];
+  end
+
+  // Place each band's next window
+  logic [1:0][7:0] lowest_setting;
+  logic [1:0][7:0] lowest_clamped;
+  logic [1:0][8:0] centred;
+  logic [1:0][7:0] next_l0;
+
+  assign lowest_setting = lowest_lag;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (lowest_setting[b] < FIRST_LAG) begin
+        lowest_clamped[b] = FIRST_LAG;
+      end else if (lowest_setting[b] > LAST_START) begin
+        lowest_clamped[b] = LAST_START;
+      end else begin
+        lowest_clamped[b] = lowest_setting[b];
+      end
+      centred[b] = {1'b0, est_delay[8*b +: 8]} - {1'b0, HALF_WINDOW};
+      if (!tracking[b]) begin
+        next_l0[b] = {sweep_window[b], 4'd4};
+      end else if (centred[b][8] || centred[b][7:0] < lowest_clamped[b]) begin
+        next_l0[b] = lowest_clamped[b];
+      end else if (centred[b][7:0] > LAST_START) begin
+        next_l0[b] = LAST_START;
+      end else begin
+        next_l0[b] = centred[b][7:0];
       end
     end
   end
 
-  // Leave the wait on a done capture, or when the capture is dropped or the
-  // arm is not taken within the timer
-  assign capture_ready = band_done_pulse || (seen_armed && band_cap_state == CAP_DONE);
+  // Watch the capture in flight
+  logic capture_done;
+  logic capture_failed;
+  logic capture_spoiled;
+
+  assign capture_done    = cap_done_pulse[band] || (seen_armed && band_cap_state == CAP_DONE);
+  assign capture_spoiled = drop || gain_update[band] || band_muted[band];
 
   always_comb begin
+    capture_failed = !band_running[band] || arm_timer == DONE_CYCLES;
     if (seen_armed) begin
-      capture_dropped = (band_cap_state != CAP_ARMED);
-    end else begin
-      capture_dropped = (band_cap_state != CAP_ARMED) && (arm_timer == 4'd0);
+      capture_failed = capture_failed || band_cap_state == CAP_EMPTY;
+    end else if (arm_timer >= ARM_CYCLES) begin
+      capture_failed = capture_failed || band_cap_state != CAP_ARMED;
     end
   end
 
-  // Give up a capture that is rearmed, ended or reset while it is processed
-  assign capture_lost = processing && seen_done && (band_cap_state != CAP_DONE);
+  // Abandon a band's window when it can't be served. The band in process is
+  // spared a mute while its capture is in flight, because that capture is
+  // dropped instead, and while its result is made.
+  logic [1:0] abandon;
 
-  // Take the low 12 bits of each half from the band in process
-  logic [11:0] data_i;
-  logic [11:0] data_q;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (band != b[0] || state == IDLE) begin
+        abandon[b] = !servable[b];
+      end else if (state == ARMING) begin
+        abandon[b] = !capture_done && capture_failed;
+      end else if (processing) begin
+        abandon[b] = !servable[b] || band_cap_state != CAP_DONE;
+      end else begin
+        abandon[b] = 1'b0;
+      end
+    end
+  end
 
-  assign data_i = band ? cap_read_data[59:48] : cap_read_data[27:16];
-  assign data_q = band ? cap_read_data[43:32] : cap_read_data[11:0];
+  // Walk the capture: 15 fill words, then an x and an r word per step
+  logic [8:0] fetch_pair;
+  logic       fetch_fill;
+  logic       fetch_tx;
+  logic       fetch_zero;
+  logic       fetch_room;
+  logic       corr_want;
+  logic [8:0] corr_addr;
+  logic [1:0] corr_dest;
+  logic       zero_load;
+
+  assign fetch_pair = fetch_count - FILL_READS;
+  assign fetch_fill = fetch_count < FILL_READS;
+  assign fetch_tx   = !fetch_pair[0];
+  assign fetch_zero = fetch_fill && ({1'b0, window_l0} + fetch_count >= 9'd255);
+  assign fetch_room = fetch_fill || (fetch_tx ? !tx_full : !rx_full);
+  assign corr_want  = (state == FILL || state == STEP) && fetch_count != ALL_READS &&
+                      !in_flight && fetch_room && !fetch_zero;
+  assign zero_load  = (state == FILL) && fetch_zero && !in_flight;
+
+  // Word 0 serves only lag 256 of the last search window, so it is never read
+  always_comb begin
+    if (fetch_fill) begin
+      corr_addr = 9'd255 - {1'b0, window_l0} - fetch_count;
+      corr_dest = TO_FILL;
+    end else if (fetch_tx) begin
+      corr_addr = 9'd256 + {1'b0, fetch_pair[8:1]} - {1'b0, window_l0};
+      corr_dest = TO_TX;
+    end else begin
+      corr_addr = 9'd384 + {1'b0, fetch_pair[8:1]};
+      corr_dest = TO_RX;
+    end
+  end
 
   // Issue reads, a register read first
-  logic [8:0]  x_addr;
-  logic [8:0]  corr_addr;
-  logic        corr_want;
-  logic [1:0]  reg_issue;
-  logic [1:0]  corr_issue;
-  logic        corr_issued;
-
-  assign x_addr    = {2'b10, term} - {1'b0, (ex_pass ? peak_lag : lag)};
-  assign corr_addr = (read_x || ex_pass) ? x_addr : {2'b11, term};
-  assign corr_want = (state == READ) && !all_issued;
+  logic [1:0] reg_issue;
+  logic [1:0] corr_issue;
+  logic       corr_issued;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -186,78 +306,133 @@ module correlator (
 
   assign corr_issued = |corr_issue;
 
-  // Detect the end of a pass, every read issued and every product added
-  logic pass_drained;
+  // Take the low 12 bits of each half from the band in process
+  logic [23:0] read_word;
+  logic        arrival;
 
-  assign pass_drained = all_issued && !corr_read_en && !corr_read_pend && !corr_read_second &&
-                        !corr_read_valid &&
-                        !r_load && !slot_busy && !s1_valid && !s2_valid;
+  assign read_word = band ? {cap_read_data[59:48], cap_read_data[43:32]}
+                          : {cap_read_data[27:16], cap_read_data[11:0]};
+  assign arrival   = corr_read_valid && (state == FILL || state == STEP);
 
-  // Select the operands of one real product per cycle in four slots, which
-  // add r.i*x.i and r.q*x.q into acc_i and r.q*x.i and -r.i*x.q into acc_q.
-  // Slot 0 takes x from the read register, because x_word loads at its end.
-  logic        x_arrival;
-  logic        mul_launch;
-  logic [1:0]  mul_slot;
-  logic [11:0] mul_a;
-  logic [11:0] mul_b;
-  logic [17:0] pp_low_next;
-  logic [17:0] pp_high_next;
+  // Issue one operation a cycle: the centre energy at phase 0, then lags
+  // l0 to l0+15. Phase 16 waits for the next step's words.
+  logic ready;
+  logic op_energy;
+  logic op_lag;
+  logic op_clear;
+  logic boundary;
+  logic rotate;
+  logic fill_shift;
 
-  assign x_arrival  = corr_read_valid && kind_valid;
-  assign mul_launch = x_arrival || slot_busy;
-  assign mul_slot   = slot_busy ? slot : 2'd0;
+  assign ready      = tx_full && rx_full;
+  assign op_energy  = (state == STEP) && energy_slot;
+  assign op_lag     = (state == STEP) && phase != 5'd0 &&
+                      (phase != LAST_PHASE || step == LAST_STEP || ready);
+  assign op_clear   = added == 8'd0 && step == 7'd0;
+  assign boundary   = ((state == FILL) && ready) ||
+                      ((state == STEP) && phase == LAST_PHASE && step != LAST_STEP && ready);
+  assign rotate     = op_lag && phase != LAST_PHASE;
+  assign fill_shift = zero_load || (arrival && fetch_dest == TO_FILL);
 
-  always_comb begin
-    mul_a = (mul_slot == 2'd1 || mul_slot == 2'd2) ? r_word[11:0] : r_word[23:12];
-    case (mul_slot)
-      2'd0:    mul_b = data_i;
-      2'd2:    mul_b = x_word[23:12];
-      default: mul_b = x_word[11:0];
-    endcase
+  // Multiply r by conj(x), or x by itself for the energy. The operands are
+  // registered, and selected by a register set at each step boundary, so
+  // that the multiplier starts from flops.
+  always_ff @(posedge clk_core) begin
+    operand_a <= energy_slot ? sent[8] : rx_word;
+    operand_b <= energy_slot ? sent[8] : sent[0];
   end
 
-  // Split the 12x12 product at bit 6 of mul_b to fit two stages
-  assign pp_low_next  = $signed(mul_a) * $signed({1'b0, mul_b[5:0]});
-  assign pp_high_next = $signed(mul_a) * $signed(mul_b[11:6]);
+  always_ff @(posedge clk_core) begin
+    product_ii <= $signed(operand_a[23:12]) * $signed(operand_b[23:12]);
+    product_qq <= $signed(operand_a[11:0]) * $signed(operand_b[11:0]);
+    product_qi <= $signed(operand_a[11:0]) * $signed(operand_b[23:12]);
+    product_iq <= $signed(operand_a[23:12]) * $signed(operand_b[11:0]);
+    pair_i     <= {product_ii[23], product_ii} + {product_qq[23], product_qq};
+    pair_q     <= {product_qi[23], product_qi} - {product_iq[23], product_iq};
+  end
 
-  // Add or compare for every step in one unit of 33 bits, so the sign is exact
-  logic [31:0] alu_a;
-  logic [31:0] alu_b;
-  logic        alu_sub;
-  logic [32:0] alu_sum;
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_slot    <= 1'b0;
+      operand_lag    <= 1'b0;
+      operand_energy <= 1'b0;
+      operand_clear  <= 1'b0;
+      mul_lag        <= 1'b0;
+      mul_energy     <= 1'b0;
+      mul_clear      <= 1'b0;
+      pair_lag       <= 1'b0;
+      pair_energy    <= 1'b0;
+      pair_clear     <= 1'b0;
+    end else begin
+      energy_slot    <= boundary;
+      operand_lag    <= op_lag;
+      operand_energy <= op_energy;
+      operand_clear  <= op_clear;
+      mul_lag        <= operand_lag;
+      mul_energy     <= operand_energy;
+      mul_clear      <= operand_clear;
+      pair_lag       <= mul_lag;
+      pair_energy    <= mul_energy;
+      pair_clear     <= mul_clear;
+    end
+  end
+
+  // Accumulate, and in the result passes take absolute values, order the
+  // components, form the magnitude and compare it with the peak
+  logic [38:0] head_i;
+  logic [38:0] head_q;
+  logic [38:0] band_best;
+  logic [38:0] add_i_a;
+  logic [38:0] add_i_b;
+  logic        add_i_sub;
+  logic [39:0] add_i_sum;
+  logic [38:0] add_q_a;
+  logic [38:0] add_q_b;
+  logic        add_q_sub;
+  logic [38:0] add_q_sum;
+  logic        i_larger;
+  logic        magnitude_larger;
+
+  assign head_i    = lag_i[0];
+  assign head_q    = lag_q[0];
+  assign band_best = best[band];
 
   always_comb begin
-    alu_a   = '0;
-    alu_b   = '0;
-    alu_sub = 1'b0;
-    if (s2_valid) begin
-      alu_a   = s2_clear ? '0 : (s2_dest_q ? acc_q : acc_i);
-      alu_b   = {{8{product[23]}}, product};
-      alu_sub = s2_sub;
+    add_i_a   = '0;
+    add_i_b   = '0;
+    add_i_sub = 1'b0;
+    add_q_a   = '0;
+    add_q_b   = '0;
+    add_q_sub = 1'b0;
+    if (pair_lag) begin
+      add_i_a = pair_clear ? '0 : head_i;
+      add_i_b = {{14{pair_i[24]}}, pair_i};
+      add_q_a = pair_clear ? '0 : head_q;
+      add_q_b = {{14{pair_q[24]}}, pair_q};
+    end else if (pair_energy) begin
+      add_i_a = pair_clear ? '0 : {1'b0, energy};
+      add_i_b = {{14{pair_i[24]}}, pair_i};
     end else begin
       case (state)
-        ABS_I: begin
-          alu_b   = acc_i;
-          alu_sub = acc_i[31];
-        end
-        ABS_Q: begin
-          alu_b   = acc_q;
-          alu_sub = acc_q[31];
+        ABS: begin
+          add_i_b   = head_i;
+          add_i_sub = head_i[38];
+          add_q_b   = head_q;
+          add_q_sub = head_q[38];
         end
         ORDER: begin
-          alu_a   = acc_i;
-          alu_b   = acc_q;
-          alu_sub = 1'b1;
+          add_i_a   = head_i;
+          add_i_b   = head_q;
+          add_i_sub = 1'b1;
         end
         MAGNITUDE: begin
-          alu_a = q_larger ? acc_q : acc_i;
-          alu_b = q_larger ? {1'b0, acc_i[31:1]} : {1'b0, acc_q[31:1]};
+          add_i_a = head_i;
+          add_i_b = {1'b0, head_q[38:1]};
         end
         PEAK: begin
-          alu_a   = {1'b0, best};
-          alu_b   = acc_i;
-          alu_sub = 1'b1;
+          add_i_a   = band_best;
+          add_i_b   = head_i;
+          add_i_sub = 1'b1;
         end
         default: begin
         end
@@ -265,62 +440,231 @@ module correlator (
     end
   end
 
-  assign alu_sum = {alu_a[31], alu_a} + ({alu_b[31], alu_b} ^ {33{alu_sub}}) + {32'd0, alu_sub};
+  assign add_i_sum = {add_i_a[38], add_i_a} + ({add_i_b[38], add_i_b} ^ {40{add_i_sub}}) + {39'd0, add_i_sub};
+  assign add_q_sum = add_q_a + (add_q_b ^ {39{add_q_sub}}) + {38'd0, add_q_sub};
+  assign i_larger         = !add_i_sum[39];
+  assign magnitude_larger = add_i_sum[39];
 
-  // Take the logarithms from the normalized values. Both are at most
-  // 16*30+15, so only the lower clamp of the difference can act.
-  logic [8:0]  log_ex;
-  logic [8:0]  log_peak;
+  // Rotate the 16 sums through the adders, lag l0 first
+  logic        bank_shift;
+  logic [38:0] tail_i;
+  logic [38:0] tail_q;
+
+  assign bank_shift = pair_lag || state == ABS || state == ORDER || state == MAGNITUDE || state == PEAK;
+
+  always_comb begin
+    tail_i = add_i_sum[38:0];
+    tail_q = add_q_sum;
+    if (state == ORDER) begin
+      tail_i = i_larger ? head_i : head_q;
+      tail_q = i_larger ? head_q : head_i;
+    end else if (state == MAGNITUDE) begin
+      tail_q = head_q;
+    end else if (state == PEAK) begin
+      tail_i = head_i;
+      tail_q = head_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (bank_shift) begin
+      for (int k = 0; k < 15; k++) begin
+        lag_i[k] <= lag_i[k+1];
+        lag_q[k] <= lag_q[k+1];
+      end
+      lag_i[15] <= tail_i;
+      lag_q[15] <= tail_q;
+    end
+    if (pair_energy) begin
+      energy <= add_i_sum[37:0];
+    end
+  end
+
+  // Shift the transmitted words: fill at the top, rotate for each lag, and
+  // replace the newest word at each step
+  always_ff @(posedge clk_core) begin
+    if (fill_shift || rotate) begin
+      for (int k = 0; k < 15; k++) begin
+        sent[k] <= sent[k+1];
+      end
+      if (rotate) begin
+        sent[15] <= sent[0];
+      end else if (zero_load) begin
+        sent[15] <= '0;
+      end else begin
+        sent[15] <= read_word;
+      end
+    end else if (boundary) begin
+      sent[0] <= tx_next;
+    end
+    if (boundary) begin
+      rx_word <= rx_next;
+    end
+    if (arrival && fetch_dest == TO_TX) begin
+      tx_next <= read_word;
+    end
+    if (arrival && fetch_dest == TO_RX) begin
+      rx_next <= read_word;
+    end
+  end
+
+  // Compare the peak and sum the magnitudes of the eligible lags
+  logic [8:0]  pass_lag;
+  logic        eligible;
+  logic        peak_update;
+  logic [51:0] add_s_a;
+  logic [51:0] add_s_b;
+  logic        add_s_sub;
+  logic [51:0] add_s_sum;
+  logic [1:0]  scale_bit;
+  logic        finish_window;
+
+  assign pass_lag    = {1'b0, window_l0} + {5'd0, phase[3:0]};
+  assign eligible    = !pass_lag[8] && pass_lag[7:0] >= lowest_held[band];
+  assign peak_update = (state == PEAK) && eligible && (!peak_set[band] || magnitude_larger);
+  assign scale_bit   = phase[1:0];
+  assign finish_window = tracking[band] || sweep_window[band] == LAST_WINDOW;
+
+  always_comb begin
+    add_s_a   = {5'd0, mag_sum[band]};
+    add_s_b   = '0;
+    add_s_sub = 1'b0;
+    case (state)
+      PEAK: begin
+        add_s_b = eligible ? {13'd0, head_i} : '0;
+      end
+      SCALE_INIT: begin
+        add_s_b   = {13'd0, band_best};
+        add_s_sub = 1'b1;
+      end
+      SCALE: begin
+        add_s_a   = excess;
+        add_s_b   = {5'd0, mag_sum[band]} << scale_bit;
+        add_s_sub = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign add_s_sum = add_s_a + (add_s_b ^ {52{add_s_sub}}) + {51'd0, add_s_sub};
+
+  // Take the logarithms from the normalized values
+  logic [4:0]  energy_top;
+  logic        energy_normalized;
+  logic        magnitude_normalized;
+  logic [9:0]  log_energy;
+  logic [9:0]  log_magnitude;
   logic [10:0] log_difference;
   logic [9:0]  iso_next;
-  logic        ex_normalized;
-  logic        peak_normalized;
+  logic        confirmed;
 
-  assign ex_normalized   = acc_i[30] || (ex_exponent == 5'd0);
-  assign peak_normalized = best[30] || (peak_exponent == 5'd0);
-  assign log_ex          = {ex_exponent, acc_i[29:26]};
-  assign log_peak        = {peak_exponent, best[29:26]};
-  assign log_difference  = {2'b00, log_ex} - {2'b00, log_peak};
-  assign iso_next        = log_difference[10] ? 10'd0 : log_difference[9:0];
+  assign energy_top           = energy_best[band][37:33];
+  assign energy_normalized    = energy_top[4] || exp_energy == 6'd0;
+  assign magnitude_normalized = band_best[38] || exp_magnitude == 6'd0;
+  assign log_energy           = {exp_energy, energy_top[3:0]};
+  assign log_magnitude        = {exp_magnitude, band_best[37:34]};
+  assign log_difference       = {1'b0, log_energy} - {1'b0, log_magnitude};
+  assign iso_next             = log_difference[10] ? 10'd0 : log_difference[9:0];
+  assign confirmed            = result_valid && chain[band] && peak_lag[band] == est_delay[8*band +: 8];
 
-  // Step the schedule and the passes
+  // Keep each band's peak, its window's energy and the sum of magnitudes
+  always_ff @(posedge clk_core) begin
+    if (start_arm && (tracking[arm_band] || sweep_window[arm_band] == 4'd0) && !window_open) begin
+      mag_sum[arm_band] <= '0;
+    end else if ((state == PEAK) || (state == SCALE_INIT && tracking[band])) begin
+      mag_sum[band] <= add_s_sum[46:0];
+    end
+
+    if (peak_update) begin
+      best[band]        <= head_i;
+      peak_lag[band]    <= pass_lag[7:0];
+      energy_best[band] <= energy;
+    end else if (state == NORMALIZE) begin
+      if (!magnitude_normalized) begin
+        best[band] <= {band_best[37:0], 1'b0};
+      end
+      if (!energy_normalized) begin
+        energy_best[band] <= {energy_best[band][36:0], 1'b0};
+      end
+    end
+
+    if (state == SCALE_INIT) begin
+      excess <= tracking[band] ? {11'd0, band_best, 2'd0} : {7'd0, band_best, 6'd0};
+    end else if (state == SCALE && k_held[scale_bit]) begin
+      excess <= add_s_sum;
+    end
+
+    if (state == DRAIN) begin
+      k_held <= noise_k;
+    end
+  end
+
+  // Step the schedule, the capture walk and the result
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      band           <= 1'b1;
-      arm_request    <= '0;
-      arm_timer      <= '0;
-      seen_armed     <= 1'b0;
-      seen_done      <= 1'b0;
-      lag            <= FIRST_LAG;
-      ex_pass        <= 1'b0;
-      term           <= '0;
-      read_x         <= 1'b0;
-      all_issued     <= 1'b1;
-      first_term     <= 1'b0;
-      scale_left     <= '0;
-      estimate_valid <= 1'b0;
-      ex_exponent    <= '0;
-      peak_exponent  <= '0;
+      state         <= IDLE;
+      band          <= 1'b0;
+      window_open   <= 1'b0;
+      prefer_zero   <= 1'b1;
+      added         <= '0;
+      window_l0     <= FIRST_LAG;
+      arm_timer     <= '0;
+      seen_armed    <= 1'b0;
+      drop          <= 1'b0;
+      arm_request   <= '0;
+      fetch_count   <= '0;
+      in_flight     <= 1'b0;
+      fetch_dest    <= TO_FILL;
+      tx_full       <= 1'b0;
+      rx_full       <= 1'b0;
+      step          <= '0;
+      phase         <= '0;
+      result_valid  <= 1'b0;
+      exp_energy    <= '0;
+      exp_magnitude <= '0;
+      last_band     <= 1'b0;
+      tracking      <= '0;
+      sweep_window  <= '0;
+      misses        <= '0;
+      last_valid    <= '0;
+      chain         <= '0;
+      lowest_held   <= {2{FIRST_LAG}};
+      log_held      <= '0;
+      peak_set      <= '0;
+      est_delay     <= '0;
+      est_iso       <= '0;
+      est_seen      <= '0;
+      est_confirm   <= '0;
     end else begin
       arm_request <= '0;
-      seen_done   <= seen_done || (band_cap_state == CAP_DONE);
+      est_confirm <= '0;
 
-      // Count the reads of a pass, r then x for each term. The energy pass
-      // reads its x word twice and so squares it.
-      if (corr_issued) begin
-        read_x <= !read_x;
-        if (read_x) begin
-          term <= term + 7'd1;
-          if (term == LAST_TERM) begin
-            all_issued <= 1'b1;
-          end
-        end
+      // Remember a spell with no band to serve
+      if (state == IDLE && !window_open && servable == 2'b00) begin
+        prefer_zero <= 1'b1;
       end
 
-      // Clear each accumulator on the first term of a pass
-      if (mul_launch && mul_slot == 2'd3) begin
-        first_term <= 1'b0;
+      // Track reads and the words they bring
+      if (corr_issued) begin
+        in_flight   <= 1'b1;
+        fetch_dest  <= corr_dest;
+        fetch_count <= fetch_count + 9'd1;
+      end else if (zero_load) begin
+        fetch_count <= fetch_count + 9'd1;
+      end
+      if (arrival) begin
+        in_flight <= 1'b0;
+        if (fetch_dest == TO_TX) begin
+          tx_full <= 1'b1;
+        end
+        if (fetch_dest == TO_RX) begin
+          rx_full <= 1'b1;
+        end
+      end
+      if (boundary) begin
+        tx_full <= 1'b0;
+        rx_full <= 1'b0;
       end
 
       case (state)
@@ -328,96 +672,149 @@ module correlator (
           if (start_arm) begin
             band                  <= arm_band;
             arm_request[arm_band] <= 1'b1;
-            arm_timer             <= 4'd15;
+            arm_timer             <= '0;
             seen_armed            <= 1'b0;
-            state                 <= WAIT;
+            drop                  <= 1'b0;
+            state                 <= ARMING;
+            if (!window_open) begin
+              window_open <= 1'b1;
+              prefer_zero <= 1'b0;
+              added       <= '0;
+              window_l0   <= next_l0[arm_band];
+              if (tracking[arm_band] || sweep_window[arm_band] == 4'd0) begin
+                lowest_held[arm_band] <= lowest_clamped[arm_band];
+                log_held[arm_band]    <= tracking[arm_band] ? avg_track[3*arm_band +: 3]
+                                                            : avg_search[3*arm_band +: 3];
+                peak_set[arm_band]    <= 1'b0;
+              end
+            end
           end
         end
 
-        WAIT: begin
-          seen_armed <= seen_armed || (band_cap_state == CAP_ARMED);
-          if (arm_timer != 4'd0) begin
-            arm_timer <= arm_timer - 4'd1;
+        ARMING: begin
+          if (arm_timer != DONE_CYCLES) begin
+            arm_timer <= arm_timer + 15'd1;
           end
-          if (capture_ready) begin
-            seen_done  <= (band_cap_state == CAP_DONE);
-            lag        <= FIRST_LAG;
-            ex_pass    <= 1'b0;
-            term       <= '0;
-            read_x     <= 1'b0;
-            all_issued <= 1'b0;
-            first_term <= 1'b1;
-            state      <= READ;
-          end else if (capture_dropped) begin
+          seen_armed <= seen_armed || band_cap_state == CAP_ARMED;
+          drop       <= capture_spoiled;
+          if (capture_done && capture_spoiled) begin
             state <= IDLE;
+          end else if (capture_done) begin
+            fetch_count <= '0;
+            in_flight   <= 1'b0;
+            tx_full     <= 1'b0;
+            rx_full     <= 1'b0;
+            step        <= '0;
+            phase       <= '0;
+            state       <= FILL;
           end
         end
 
-        READ: begin
-          if (pass_drained) begin
-            state <= ex_pass ? CHECK : ABS_I;
+        FILL: begin
+          if (ready) begin
+            state <= STEP;
           end
         end
 
-        ABS_I: begin
-          state <= ABS_Q;
+        STEP: begin
+          if (op_energy || rotate) begin
+            phase <= phase + 5'd1;
+          end else if (op_lag && step == LAST_STEP) begin
+            state <= DRAIN;
+          end else if (op_lag) begin
+            phase <= '0;
+            step  <= step + 7'd1;
+          end
         end
 
-        ABS_Q: begin
-          state <= ORDER;
+        DRAIN: begin
+          if (!operand_lag && !operand_energy && !mul_lag && !mul_energy && !pair_lag && !pair_energy) begin
+            last_band <= band;
+            added     <= added + 8'd1;
+            phase     <= '0;
+            if (added + 8'd1 == (8'd1 << log_held[band])) begin
+              state <= ABS;
+            end else begin
+              state <= IDLE;
+            end
+          end
         end
 
-        ORDER: begin
-          state <= MAGNITUDE;
-        end
-
-        MAGNITUDE: begin
-          state <= PEAK;
+        ABS, ORDER, MAGNITUDE: begin
+          phase <= {1'b0, phase[3:0] + 4'd1};
+          if (phase[3:0] == 4'd15) begin
+            state <= (state == ABS) ? ORDER : (state == ORDER) ? MAGNITUDE : PEAK;
+          end
         end
 
         PEAK: begin
-          scale_left <= noise_factor;
-          state      <= SCALE;
+          phase <= {1'b0, phase[3:0] + 4'd1};
+          if (peak_update) begin
+            peak_set[band] <= 1'b1;
+          end
+          if (phase[3:0] == 4'd15 && finish_window) begin
+            state <= SCALE_INIT;
+          end else if (phase[3:0] == 4'd15) begin
+            sweep_window[band] <= sweep_window[band] + 4'd1;
+            window_open        <= 1'b0;
+            added              <= '0;
+            state              <= IDLE;
+          end
+        end
+
+        SCALE_INIT: begin
+          phase <= 5'd3;
+          state <= SCALE;
         end
 
         SCALE: begin
-          if (scale_left != 4'd0) begin
-            scale_left <= scale_left - 4'd1;
-          end else begin
-            if (lag == LAST_LAG) begin
-              ex_pass <= 1'b1;
-            end else begin
-              lag <= lag + 8'd1;
-            end
-            term       <= '0;
-            read_x     <= 1'b0;
-            all_issued <= 1'b0;
-            first_term <= 1'b1;
-            state      <= READ;
+          phase <= phase - 5'd1;
+          if (scale_bit == 2'd0) begin
+            state <= CHECK;
           end
         end
 
         CHECK: begin
-          estimate_valid <= (best != '0) && ({6'd0, best, 6'd0} >= scaled_sum);
-          ex_exponent    <= TOP_BIT;
-          peak_exponent  <= TOP_BIT;
-          state          <= NORMALIZE;
+          result_valid  <= peak_set[band] && band_best != '0 && !excess[51];
+          exp_energy    <= ENERGY_TOP;
+          exp_magnitude <= MAGNITUDE_TOP;
+          state         <= NORMALIZE;
         end
 
         NORMALIZE: begin
-          if (!ex_normalized) begin
-            ex_exponent <= ex_exponent - 5'd1;
+          if (!energy_normalized) begin
+            exp_energy <= exp_energy - 6'd1;
           end
-          if (!peak_normalized) begin
-            peak_exponent <= peak_exponent - 5'd1;
+          if (!magnitude_normalized) begin
+            exp_magnitude <= exp_magnitude - 6'd1;
           end
-          if (ex_normalized && peak_normalized) begin
+          if (energy_normalized && magnitude_normalized) begin
             state <= PUBLISH;
           end
         end
 
         PUBLISH: begin
-          state <= IDLE;
+          last_valid[band] <= result_valid;
+          chain[band]      <= result_valid;
+          window_open      <= 1'b0;
+          added            <= '0;
+          state            <= IDLE;
+          if (result_valid) begin
+            est_delay[8*band +: 8] <= peak_lag[band];
+            est_iso[10*band +: 10] <= iso_next;
+            est_seen[band]         <= 1'b1;
+            est_confirm[band]      <= confirmed;
+            tracking[band]         <= 1'b1;
+            misses[band]           <= '0;
+          end else if (tracking[band] && misses[band] != LAST_MISS) begin
+            misses[band] <= misses[band] + 2'd1;
+          end else begin
+            tracking[band] <= 1'b0;
+            misses[band]   <= '0;
+          end
+          if (!tracking[band] || (!result_valid && misses[band] == LAST_MISS)) begin
+            sweep_window[band] <= '0;
+          end
         end
 
         default: begin
@@ -425,152 +822,76 @@ module correlator (
         end
       endcase
 
-      if (capture_lost) begin
-        all_issued <= 1'b1;
-        state      <= IDLE;
-      end
-    end
-  end
-
-  // Track reads in flight, multiplier slots and stage valids
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      corr_read_en    <= 1'b0;
-      corr_read_pend  <= 1'b0;
-      corr_read_second <= 1'b0;
-      corr_read_valid <= 1'b0;
-      kind_en         <= 1'b0;
-      kind_pend       <= 1'b0;
-      kind_second     <= 1'b0;
-      kind_valid      <= 1'b0;
-      r_load          <= 1'b0;
-      slot_busy       <= 1'b0;
-      slot            <= '0;
-      s1_valid        <= 1'b0;
-      s2_valid        <= 1'b0;
-    end else begin
-      corr_read_en    <= corr_issued;
-      corr_read_pend  <= corr_read_en;
-      corr_read_second <= corr_read_pend;
-      corr_read_valid <= corr_read_second;
-      kind_en         <= read_x;
-      kind_pend       <= kind_en;
-      kind_second     <= kind_pend;
-      kind_valid      <= kind_second;
-      r_load          <= corr_read_valid && !kind_valid;
-
-      if (x_arrival) begin
-        slot_busy <= 1'b1;
-        slot      <= 2'd1;
-      end else if (slot_busy) begin
-        slot_busy <= (slot != 2'd3);
-        slot      <= slot + 2'd1;
-      end
-
-      s1_valid <= mul_launch;
-      s2_valid <= s1_valid;
-    end
-  end
-
-  // Load the operand words. r_word loads one cycle late to keep the previous
-  // term's r for its last slots, and the read register still holds it then.
-  always_ff @(posedge clk_core) begin
-    if (r_load) begin
-      r_word <= {data_i, data_q};
-    end
-    if (x_arrival) begin
-      x_word <= {data_i, data_q};
-    end
-  end
-
-  // Multiply in two stages
-  always_ff @(posedge clk_core) begin
-    pp_low    <= pp_low_next;
-    pp_high   <= pp_high_next;
-    s1_dest_q <= mul_slot[1];
-    s1_sub    <= (mul_slot == 2'd3);
-    s1_clear  <= first_term && !mul_slot[0];
-
-    product   <= {pp_high, 6'd0} + {{6{pp_low[17]}}, pp_low};
-    s2_dest_q <= s1_dest_q;
-    s2_sub    <= s1_sub;
-    s2_clear  <= s1_clear;
-  end
-
-  // Accumulate, track the peak and normalize
-  always_ff @(posedge clk_core) begin
-    if ((s2_valid && !s2_dest_q) || (!s2_valid && (state == ABS_I || state == MAGNITUDE))) begin
-      acc_i <= alu_sum[31:0];
-    end else if (state == NORMALIZE && !ex_normalized) begin
-      acc_i <= {acc_i[30:0], 1'b0};
-    end
-
-    if ((s2_valid && s2_dest_q) || (!s2_valid && state == ABS_Q)) begin
-      acc_q <= alu_sum[31:0];
-    end
-
-    if (state == ORDER) begin
-      q_larger <= alu_sum[32];
-    end
-
-    if (state == WAIT) begin
-      best         <= '0;
-      peak_lag     <= FIRST_LAG;
-      scaled_sum   <= '0;
-      noise_factor <= noise_k;
-    end else if (state == PEAK && alu_sum[32]) begin
-      best     <= acc_i[30:0];
-      peak_lag <= lag;
-    end else if (state == SCALE && scale_left != 4'd0) begin
-      scaled_sum <= scaled_sum + {12'd0, acc_i[30:0]};
-    end else if (state == NORMALIZE && !peak_normalized) begin
-      best <= {best[29:0], 1'b0};
-    end
-  end
-
-  // Publish a valid estimate
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      est_delay  <= '0;
-      est_iso    <= '0;
-      est_seen   <= '0;
-      est_update <= '0;
-    end else begin
-      est_update <= '0;
-      if (state == PUBLISH && estimate_valid && !capture_lost) begin
-        est_seen[band]   <= 1'b1;
-        est_update[band] <= 1'b1;
-        if (band) begin
-          est_delay[15:8] <= peak_lag;
-          est_iso[19:10]  <= iso_next;
-        end else begin
-          est_delay[7:0] <= peak_lag;
-          est_iso[9:0]   <= iso_next;
+      // Abandon windows; a search starts its sweep again
+      for (int b = 0; b < 2; b++) begin
+        if (abandon[b]) begin
+          chain[b] <= 1'b0;
+          if (!tracking[b]) begin
+            sweep_window[b] <= '0;
+          end
+          if (band == b[0] && window_open) begin
+            window_open <= 1'b0;
+            added       <= '0;
+            state       <= IDLE;
+          end
         end
       end
+    end
+  end
+
+  // Report the schedule
+  logic [1:0] in_progress;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      in_progress[b]          = window_open && band == b[0];
+      corr_status[27*b +: 27] = {1'b0,
+                                 misses[b],
+                                 in_progress[b] ? added : 8'd0,
+                                 in_progress[b] ? window_l0 : next_l0[b],
+                                 6'd0,
+                                 last_valid[b],
+                                 tracking[b]};
+    end
+  end
+
+  assign corr_held = (corr_hold || !corr_run) && state == IDLE;
+
+  // Track reads in flight to the correlator
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_read_en     <= 1'b0;
+      corr_read_pend   <= 1'b0;
+      corr_read_second <= 1'b0;
+      corr_read_valid  <= 1'b0;
+    end else begin
+      corr_read_en     <= corr_issued;
+      corr_read_pend   <= corr_read_en;
+      corr_read_second <= corr_read_pend;
+      corr_read_valid  <= corr_read_second;
     end
   end
 
   // Serve register reads of a capture
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      reg_pending    <= 1'b0;
-      reg_read_en    <= 1'b0;
-      reg_read_pend  <= 1'b0;
+      reg_pending     <= 1'b0;
+      reg_read_en     <= 1'b0;
+      reg_read_pend   <= 1'b0;
       reg_read_second <= 1'b0;
-      reg_read_valid <= 1'b0;
-      reg_cap_ack    <= 1'b0;
+      reg_read_valid  <= 1'b0;
+      reg_cap_ack     <= 1'b0;
     end else begin
       if (reg_cap_req) begin
         reg_pending <= 1'b1;
       end else if (|reg_issue) begin
         reg_pending <= 1'b0;
       end
-      reg_read_en    <= |reg_issue;
-      reg_read_pend  <= reg_read_en;
+      reg_read_en     <= |reg_issue;
+      reg_read_pend   <= reg_read_en;
       reg_read_second <= reg_read_pend;
-      reg_read_valid <= reg_read_second;
-      reg_cap_ack    <= reg_read_valid;
+      reg_read_valid  <= reg_read_second;
+      reg_cap_ack     <= reg_read_valid;
     end
   end
 
@@ -638,8 +959,8 @@ module correlator (
         else $error("capture read: read_valid out of step with the issued reads");
       assert (!(reg_cap_req && (reg_pending || reg_read_en || reg_read_pend || reg_read_second || reg_read_valid)))
         else $error("capture read: register request while one is outstanding");
-      assert (!(x_arrival && slot_busy))
-        else $error("correlator: x word arrived before the previous term's products");
+      assert (!(fill_shift && (rotate || boundary)))
+        else $error("correlator: a fill word arrived while the lags rotate");
     end
   end
 

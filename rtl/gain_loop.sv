@@ -14,7 +14,7 @@ module gain_loop (
 
   // estimates
   input  logic [19:0] est_iso,
-  input  logic [1:0]  est_update,
+  input  logic [1:0]  est_update,     // pulse on each confirmed estimate
 
   // gain codes in use
   output logic [15:0] gain_code,
@@ -51,7 +51,9 @@ module gain_loop (
   endfunction
 
   // Load gain_min into the codes on every edge while in_reset is set,
-  // because a reset value can't follow a register setting
+  // because a reset value can't follow a register setting. The first cycle
+  // after the reset then loads the manual code in either mode, beside the
+  // compare below so that the restart stays off its path.
   logic in_reset;
   logic in_reset_delayed;
   logic restart;
@@ -82,6 +84,7 @@ module gain_loop (
     logic [7:0]         code;
     logic signed [11:0] clamp_in;
     logic [7:0]         code_next;
+    logic [7:0]         restart_code;
 
     assign manual      = manual_gain[8*b +: 8];
     assign low         = gain_min[8*b +: 8];
@@ -118,8 +121,16 @@ module gain_loop (
       code_next = clamp_code(clamp_in, low, high);
     end
 
+    assign restart_code = clamp_code($signed({4'd0, manual}), low, high);
+
     always_ff @(posedge clk_core) begin
-      code <= in_reset ? low : code_next;
+      if (in_reset) begin
+        code <= low;
+      end else if (restart) begin
+        code <= restart_code;
+      end else begin
+        code <= code_next;
+      end
     end
 
     // Report a change, and every code once after a core reset
