@@ -161,6 +161,9 @@ module afc_top #(
   logic [15:0] gain_min;
   logic [15:0] gain_max;
   logic [15:0] gain_step;
+  logic [5:0]  avg_search;
+  logic [5:0]  avg_track;
+  logic [15:0] lowest_lag;
   logic [1:0]  cmd_stop;
   logic [1:0]  cmd_restart;
   logic [1:0]  cmd_unmute;
@@ -180,7 +183,11 @@ module afc_top #(
   logic [15:0] est_delay;
   logic [19:0] est_iso;
   logic [1:0]  est_seen;
-  logic [1:0]  est_update;
+  logic [1:0]  est_confirm;
+  logic [53:0] corr_status;
+  logic        corr_held;
+  logic        last_band;
+  logic [1:0]  band_muted;
   logic [15:0] gain_code;
   logic [1:0]  gain_update;
 
@@ -451,6 +458,7 @@ module afc_top #(
   // Correlator and gain loop
   assign band_running[0] = status_state[2:0] == STATE_RUNNING;
   assign band_running[1] = status_state[5:3] == STATE_RUNNING;
+  assign band_muted      = fe_mute | status_det_muted;
 
   correlator u_correlator (
     .clk_core       (clk_core),
@@ -458,7 +466,12 @@ module afc_top #(
     .corr_run       (corr_run),
     .corr_hold      (corr_hold),
     .noise_k        (noise_k),
+    .avg_search     (avg_search),
+    .avg_track      (avg_track),
+    .lowest_lag     (lowest_lag),
     .band_running   (band_running),
+    .band_muted     (band_muted),
+    .gain_update    (gain_update),
     .cap_state      (cap_state),
     .cap_done_pulse (cap_done_pulse),
     .arm_request    (arm_request),
@@ -474,7 +487,10 @@ module afc_top #(
     .est_delay      (est_delay),
     .est_iso        (est_iso),
     .est_seen       (est_seen),
-    .est_update     (est_update)
+    .est_confirm    (est_confirm),
+    .corr_status    (corr_status),
+    .corr_held      (corr_held),
+    .last_band      (last_band)
   );
 
   gain_loop u_gain_loop (
@@ -487,7 +503,7 @@ module afc_top #(
     .gain_max    (gain_max),
     .gain_step   (gain_step),
     .est_iso     (est_iso),
-    .est_update  (est_update),
+    .est_update  (est_confirm),
     .gain_code   (gain_code),
     .gain_update (gain_update),
     .band_mute   (band_mute),
@@ -565,6 +581,9 @@ module afc_top #(
     .gain_min         (gain_min),
     .gain_max         (gain_max),
     .gain_step        (gain_step),
+    .avg_search       (avg_search),
+    .avg_track        (avg_track),
+    .lowest_lag       (lowest_lag),
     .cmd_stop         (cmd_stop),
     .cmd_restart      (cmd_restart),
     .cmd_unmute       (cmd_unmute),
@@ -581,6 +600,9 @@ module afc_top #(
     .est_delay        (est_delay),
     .est_iso          (est_iso),
     .est_seen         (est_seen),
+    .corr_status      (corr_status),
+    .corr_held        (corr_held),
+    .last_band        (last_band),
     .reg_cap_req      (reg_cap_req),
     .reg_cap_band     (reg_cap_band),
     .reg_cap_word     (reg_cap_word),

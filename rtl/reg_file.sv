@@ -41,6 +41,9 @@ module reg_file (
   output logic [15:0] gain_min,
   output logic [15:0] gain_max,
   output logic [15:0] gain_step,
+  output logic [5:0]  avg_search,
+  output logic [5:0]  avg_track,
+  output logic [15:0] lowest_lag,
 
   // band commands, one-cycle pulses on clk_core
   output logic [1:0]  cmd_stop,
@@ -61,6 +64,9 @@ module reg_file (
   input  logic [15:0] est_delay,
   input  logic [19:0] est_iso,
   input  logic [1:0]  est_seen,
+  input  logic [53:0] corr_status,
+  input  logic        corr_held,
+  input  logic        last_band,
 
   // capture reads through the correlator, core clock
   output logic        reg_cap_req,
@@ -87,16 +93,19 @@ module reg_file (
   localparam logic [5:0] BAND_OSC_CTRL      = 6'h07;
   localparam logic [5:0] BAND_GAIN          = 6'h08;
   localparam logic [5:0] BAND_ESTIMATE      = 6'h09;
+  localparam logic [5:0] BAND_CORR_AVG      = 6'h0A;
+  localparam logic [5:0] BAND_CORR_STATUS   = 6'h0B;
 
   // Read-write registers, as carried to the core
-  localparam logic [2:0] KIND_DELAY       = 3'd0;
-  localparam logic [2:0] KIND_ADAPT       = 3'd1;
-  localparam logic [2:0] KIND_GAIN_CTRL   = 3'd2;
-  localparam logic [2:0] KIND_GAIN_LIMITS = 3'd3;
-  localparam logic [2:0] KIND_OSC_THRESH  = 3'd4;
-  localparam logic [2:0] KIND_OSC_CTRL    = 3'd5;
-  localparam logic [2:0] KIND_CORR_CTRL   = 3'd6;
-  localparam logic [2:0] KIND_MUTE_CTRL   = 3'd7;
+  localparam logic [3:0] KIND_DELAY       = 4'd0;
+  localparam logic [3:0] KIND_ADAPT       = 4'd1;
+  localparam logic [3:0] KIND_GAIN_CTRL   = 4'd2;
+  localparam logic [3:0] KIND_GAIN_LIMITS = 4'd3;
+  localparam logic [3:0] KIND_OSC_THRESH  = 4'd4;
+  localparam logic [3:0] KIND_OSC_CTRL    = 4'd5;
+  localparam logic [3:0] KIND_CORR_CTRL   = 4'd6;
+  localparam logic [3:0] KIND_MUTE_CTRL   = 4'd7;
+  localparam logic [3:0] KIND_CORR_AVG    = 4'd8;
 
   // Reset values
   localparam logic [7:0]  DEFAULT_DELAY       = 8'h20;
@@ -116,6 +125,9 @@ module reg_file (
   localparam logic        DEFAULT_HOLD        = 1'b0;
   localparam logic [3:0]  DEFAULT_NOISE_K     = 4'h1;
   localparam logic [1:0]  DEFAULT_MUTE        = 2'b00;
+  localparam logic [2:0]  DEFAULT_AVG_SEARCH  = 3'd2;
+  localparam logic [2:0]  DEFAULT_AVG_TRACK   = 3'd2;
+  localparam logic [7:0]  DEFAULT_LOWEST_LAG  = 8'd4;
 
   localparam logic [7:0] DELAY_MIN = 8'd4;
   localparam logic [7:0] DELAY_MAX = 8'd192;
@@ -129,7 +141,7 @@ module reg_file (
 
   typedef struct packed {
     logic       setting;
-    logic [2:0] kind;
+    logic [3:0] kind;
     logic       band;
     logic       command;
     logic       core_status;
@@ -154,6 +166,9 @@ module reg_file (
   logic             shadow_hold;
   logic [3:0]       shadow_noise_k;
   logic [1:0]       shadow_mute;
+  logic [1:0][2:0]  shadow_avg_search;
+  logic [1:0][2:0]  shadow_avg_track;
+  logic [1:0][7:0]  shadow_lowest_lag;
   logic [1:0]       trip_sticky;
 
   target_t          write_target;
@@ -171,7 +186,7 @@ module reg_file (
   logic [1:0][3:0]  command_pulse;
   logic [23:0]      write_value;
   logic [2:0]       write_lanes;
-  logic [2:0]       write_kind;
+  logic [3:0]       write_kind;
   logic             write_band;
   logic             capture_wait;
   logic             capture_request;
@@ -192,7 +207,7 @@ module reg_file (
   logic [2:0]       stage_age;
   logic [23:0]      stage_value;
   logic [2:0]       stage_lanes;
-  logic [2:0]       stage_kind;
+  logic [3:0]       stage_kind;
   logic             stage_band;
   logic             reg_was_in_reset;
   logic             reload;
@@ -220,6 +235,9 @@ module reg_file (
   logic             hold_copy;
   logic [3:0]       noise_k_copy;
   logic [1:0]       mute_copy;
+  logic [1:0][2:0]  avg_search_copy;
+  logic [1:0][2:0]  avg_track_copy;
+  logic [1:0][7:0]  lowest_lag_copy;
 
   logic [1:0][7:0]  delay_next;
   logic [1:0][3:0]  mu_next;
@@ -238,6 +256,9 @@ module reg_file (
   logic             hold_next;
   logic [3:0]       noise_k_next;
   logic [1:0]       mute_next;
+  logic [1:0][2:0]  avg_search_next;
+  logic [1:0][2:0]  avg_track_next;
+  logic [1:0][7:0]  lowest_lag_next;
   logic [1:0]       band_changed;
 
   // Decode a word address
@@ -271,9 +292,13 @@ module reg_file (
         end
         BAND_DELAY, BAND_ADAPT, BAND_GAIN_CTRL, BAND_GAIN_LIMITS, BAND_OSC_THRESH, BAND_OSC_CTRL: begin
           target.setting = 1'b1;
-          target.kind    = 3'(address[7:2] - BAND_DELAY);
+          target.kind    = 4'(address[7:2] - BAND_DELAY);
         end
-        BAND_GAIN, BAND_ESTIMATE: begin
+        BAND_CORR_AVG: begin
+          target.setting = 1'b1;
+          target.kind    = KIND_CORR_AVG;
+        end
+        BAND_GAIN, BAND_ESTIMATE, BAND_CORR_STATUS: begin
           target.core_status = 1'b1;
         end
         default: begin
@@ -284,7 +309,7 @@ module reg_file (
   endfunction
 
   // Read back a setting
-  function automatic logic [23:0] setting_value(input logic [2:0] kind, input logic band);
+  function automatic logic [23:0] setting_value(input logic [3:0] kind, input logic band);
     case (kind)
       KIND_DELAY:       return {16'h0, shadow_delay[band]};
       KIND_ADAPT:       return {15'h0, shadow_adapt[band], 4'h0, shadow_mu[band]};
@@ -293,6 +318,7 @@ module reg_file (
       KIND_OSC_THRESH:  return shadow_osc_thresh[band];
       KIND_OSC_CTRL:    return {14'h0, shadow_stop_on_osc[band], shadow_det_enable[band], 4'h0, shadow_ckpt_log2[band]};
       KIND_CORR_CTRL:   return {12'h0, shadow_noise_k, 6'h0, shadow_hold, shadow_run};
+      KIND_CORR_AVG:    return {8'h0, shadow_lowest_lag[band], 1'b0, shadow_avg_track[band], 1'b0, shadow_avg_search[band]};
       default:          return {22'h0, shadow_mute};
     endcase
   endfunction
@@ -340,6 +366,9 @@ module reg_file (
       shadow_hold        <= DEFAULT_HOLD;
       shadow_noise_k     <= DEFAULT_NOISE_K;
       shadow_mute        <= DEFAULT_MUTE;
+      shadow_avg_search  <= {2{DEFAULT_AVG_SEARCH}};
+      shadow_avg_track   <= {2{DEFAULT_AVG_TRACK}};
+      shadow_lowest_lag  <= {2{DEFAULT_LOWEST_LAG}};
     end else if (write_setting) begin
       case (write_target.kind)
         KIND_DELAY: begin
@@ -410,6 +439,15 @@ module reg_file (
             shadow_noise_k <= write_bytes[11:8];
           end
         end
+        KIND_CORR_AVG: begin
+          if (write_strb[0]) begin
+            shadow_avg_search[write_target.band] <= write_bytes[2:0];
+            shadow_avg_track[write_target.band]  <= write_bytes[6:4];
+          end
+          if (write_strb[1]) begin
+            shadow_lowest_lag[write_target.band] <= write_bytes[15:8];
+          end
+        end
         default: begin
           if (write_strb[0]) begin
             shadow_mute <= write_bytes[1:0];
@@ -457,7 +495,7 @@ module reg_file (
     end else if (read_addr[15:8] == 8'h00) begin
       case (read_addr[7:2])
         GLOBAL_ID:     read_value = ID_VALUE;
-        GLOBAL_STATUS: read_value = {29'h0, core_in_reset, fe_mute};
+        GLOBAL_STATUS: read_value = {27'h0, last_band, corr_held, core_in_reset, fe_mute};
         default:       read_value = '0;
       endcase
     end else if (read_band_status) begin
@@ -470,6 +508,8 @@ module reg_file (
                     status_state[3*read_target.band +: 3]};
     end else if (read_target.core_status && read_addr[7:2] == BAND_GAIN) begin
       read_value = {24'h0, gain_code[8*read_target.band +: 8]};
+    end else if (read_target.core_status && read_addr[7:2] == BAND_CORR_STATUS) begin
+      read_value = {5'h0, corr_status[27*read_target.band +: 27]};
     end else if (read_target.core_status) begin
       read_value = {est_seen[read_target.band],
                     13'h0,
@@ -619,6 +659,9 @@ module reg_file (
     hold_next        = hold_copy;
     noise_k_next     = noise_k_copy;
     mute_next        = mute_copy;
+    avg_search_next  = avg_search_copy;
+    avg_track_next   = avg_track_copy;
+    lowest_lag_next  = lowest_lag_copy;
 
     if (reload) begin
       delay_next       = {2{DEFAULT_DELAY}};
@@ -638,6 +681,9 @@ module reg_file (
       hold_next        = DEFAULT_HOLD;
       noise_k_next     = DEFAULT_NOISE_K;
       mute_next        = DEFAULT_MUTE;
+      avg_search_next  = {2{DEFAULT_AVG_SEARCH}};
+      avg_track_next   = {2{DEFAULT_AVG_TRACK}};
+      lowest_lag_next  = {2{DEFAULT_LOWEST_LAG}};
     end else if (commit) begin
       case (stage_kind)
         KIND_DELAY: begin
@@ -708,6 +754,15 @@ module reg_file (
             noise_k_next = stage_value[11:8];
           end
         end
+        KIND_CORR_AVG: begin
+          if (stage_lanes[0]) begin
+            avg_search_next[stage_band] = stage_value[2:0];
+            avg_track_next[stage_band]  = stage_value[6:4];
+          end
+          if (stage_lanes[1]) begin
+            lowest_lag_next[stage_band] = stage_value[15:8];
+          end
+        end
         default: begin
           if (stage_lanes[0]) begin
             mute_next = stage_value[1:0];
@@ -736,6 +791,9 @@ module reg_file (
     hold_copy        <= hold_next;
     noise_k_copy     <= noise_k_next;
     mute_copy        <= mute_next;
+    avg_search_copy  <= avg_search_next;
+    avg_track_copy   <= avg_track_next;
+    lowest_lag_copy  <= lowest_lag_next;
   end
 
   // Tell a supervisor when its band's settings change
@@ -773,6 +831,9 @@ module reg_file (
   assign gain_min        = gain_min_copy;
   assign gain_max        = gain_max_copy;
   assign gain_step       = gain_step_copy;
+  assign avg_search      = avg_search_copy;
+  assign avg_track       = avg_track_copy;
+  assign lowest_lag      = lowest_lag_copy;
 
   // Hold each trip until the next register-clock edge takes it
   always_ff @(posedge clk_core or negedge core_side_rst_n) begin
