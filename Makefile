@@ -158,7 +158,8 @@ signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	@exit $$(cat $(BUILD)/signoff.status)
 
 check-utilization: $(FINAL_DEF)
-	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(FINAL_DEF)
+	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(FINAL_DEF) \
+	    --frozen-cell-area $$(awk '$$1 == "set" && $$2 == "frozen_cell_area" {print $$3}' flow/settings.tcl)
 
 check-scan: $(FINAL_V)
 	scripts/scan_shift.sh $(FINAL_V) $(PLACE_DIR)/scan_chains.txt

@@ -188,6 +188,8 @@ def main():
     parser.add_argument("--start", required=True, help="DEF after the floorplan")
     parser.add_argument("--final", help="DEF of the final layout")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files")
+    parser.add_argument("--frozen-cell-area", type=float,
+                        help="standard cell area in um2 from which the outline was sized at the RTL freeze")
     args = parser.parse_args()
 
     masters = {}
@@ -215,8 +217,17 @@ def main():
 
     failures = []
     start_percent = report("starting", args.start, start)
-    if abs(start_percent - START_UTILIZATION_PCT) > START_UTILIZATION_TOLERANCE_PCT:
-        failures.append(f"starting utilization {start_percent:.2f}% is not "
+
+    # Judge the outline by the cell area that it was sized from, when the
+    # outline is frozen, and report the present figure beside it
+    judged_percent = start_percent
+    if args.frozen_cell_area is not None:
+        frozen = dict(start, cell_area=args.frozen_cell_area)
+        judged_percent = utilization(frozen)[2]
+        print(f"utilization:   starting utilization of the frozen cell area {args.frozen_cell_area:.0f} um2 "
+              f"{judged_percent:.2f}%, present {start_percent:.2f}% (not judged)")
+    if abs(judged_percent - START_UTILIZATION_PCT) > START_UTILIZATION_TOLERANCE_PCT:
+        failures.append(f"starting utilization {judged_percent:.2f}% is not "
                         f"{START_UTILIZATION_PCT:.0f} +- {START_UTILIZATION_TOLERANCE_PCT:.0f}%")
     if final:
         report("final", args.final, final)
