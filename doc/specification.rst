@@ -30,18 +30,20 @@ sizes.
 
 The estimate made before the first synthesis put the units at about 32,200
 cells, in line with the requirements' figure of about 32,000 placed
-instances. The synthesized design holds 40,338 cells, placement brings it to
-about 43,600 instances with tie cells and buffers, and clock trees and
-repair bring the routed block to 46,142. The planned size is therefore the
-measured one, about 46,000 placed instances. Most of the excess lies in the
-filter lanes and their LMS updates, which take about 6,900 cells more than
-estimated, and the estimate left out the SRAM wrappers' read registers and
-tie cells, about 800 more.
+instances. The synthesized design holds 51,937 cells, and placement, clock
+trees and repair bring the routed block to about 58,500 instances. The
+planned size is therefore the measured one. Two parts make the excess. The
+filter lanes and their LMS updates take about 7,200 cells more than
+estimated, and the SRAM wrappers' read registers and tie cells, which the
+estimate left out, about 800. The correlator takes 14,071 cells against 3,500,
+because its averaging keeps the complex sums of 16 lags, a 16-word shift
+register of transmitted samples and each band's search state in flops (2,502
+registers in all), so that no memory macro is added.
 
-At ``LANES = 1`` the design synthesizes to 27,739 cells, 12,599 fewer. That
-would bring the block near the requirements' figure, but only by halving the
-filter that the requirements ask for, so ``LANES = 2`` stays and the count is
-taken as it is.
+At ``LANES = 1`` the design synthesizes to 39,027 cells, 12,910 fewer. That
+would bring the block nearer the requirements' figure, but only by halving
+the filter that the requirements ask for, so ``LANES = 2`` stays and the
+count is taken as it is.
 
 The table gives the cells of each unit beside its estimate. Each unit is
 counted in a synthesis that keeps every instance apart, which comes to about
@@ -764,7 +766,8 @@ What each reset does
        register file
      - ``fe_mute`` = 11, ``fe_gain0`` and ``fe_gain1`` at their minimum
        codes; register accesses to core status and captures end with SLVERR
-     - gain codes restart from the programmed manual codes or ``gain_min``;
+     - gain codes restart from the programmed manual codes, clamped to the
+       limits, in either mode; the correlator starts a search of each band;
        captures restart from empty
    * - ``reg_rst_n``
      - register file, AXI slave, ``clk_reg`` (stopped)
