@@ -113,7 +113,8 @@ module afc_tb;
     .rresp   (s_axi_rresp)
   );
 
-  // Core cycles that the correlator may spend on one capture, about 137,000 by its design
+  // Core cycles that a window of the correlator may take at the reset values: four captures
+  // of about 14,700 each, with room for a capture that it gives up
   localparam int CORRELATION_CYCLES = 160000;
 
   // Run state
@@ -572,11 +573,14 @@ module afc_tb;
             data[2:0] !== 3'(STATE_RUNNING))
           fail($sformatf("band %0d state %0d while it transmits", b, data[2:0]));
 
-        // Read each new done capture once
+        // Read each new done capture once. Hold the correlator meanwhile, because it adds a
+        // capture in less time than the 512 reads take and then arms the next one.
         if (traffic_on && read_captures && !last_cut && resp === RESP_OKAY &&
             data[7:6] == 2'(CAPTURE_DONE) && stream_count(b) != last_capture[b]) begin
           last_capture[b] = stream_count(b);
+          reg_write(REG_CORR_CTRL, CORR_CTRL_RESET | 32'h2);
           read_capture(b, ok);
+          reg_write(REG_CORR_CTRL, CORR_CTRL_RESET);
           if (ok) begin
             if (stream_find_capture(b, 0) < 0)
               fail($sformatf("band %0d capture matches none of its samples", b));
