@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 80,
     "plusargs": [
       "+test=workload",
       "+test=stop_restart",
@@ -90,7 +90,8 @@
       "+test=delay",
       "+test=ckpt",
       "+test=capture",
-      "+test=corr"
+      "+test=corr",
+      "+test=margin20"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,6 +3,7 @@ module afc_tb;
   timeunit 1ns;
   timeprecision 1ps;
   import afc_tb_pkg::*;
+  import corr_ref_pkg::*;
 
   // Ports of the design
   logic        clk_core;
@@ -1793,164 +1794,7 @@ module afc_tb;
     require_exact(1, 300, "beside the captures");
   endtask
 
-  // Read a band's done capture, find it in the band's samples and correlate it as the core
-  // does. The case's expected delay and isolation apply when the capture lies inside the case.
-  task automatic correlate_capture(int b, int k, output int peak, output int iso);
-    bit ok;
-    bit valid;
-    int n0;
-    read_capture(b, ok);
-    if (!ok)
-      fail($sformatf("band %0d capture read ended with SLVERR while done", b));
-    n0 = stream_find_capture(b, 0);
-    if (n0 < 0)
-      fail($sformatf("capture matches none of band %0d's samples", b));
-    correlate(capture_words, k, peak, iso, valid);
-    $display("%0.1f ns: band %0d capture from sample %0d gives P %0d, iso %0d, valid %0d",
-             $realtime, b, n0, peak, iso, valid);
-    if (!valid)
-      fail($sformatf("band %0d capture is not a valid estimate", b));
-    if (n0 >= 0 && n0 + 384 <= stream_nsamples(b)) begin
-      if (peak != int'(stream_param(b, P_CORR_DELAY)))
-        fail($sformatf("band %0d capture peak at lag %0d, leakage delay %0d", b, peak,
-                       stream_param(b, P_CORR_DELAY)));
-      if (iso < int'(stream_param(b, P_ISO_MIN)) || iso > int'(stream_param(b, P_ISO_MAX)))
-        fail($sformatf("band %0d capture isolation %0d outside the model's %0d to %0d", b, iso,
-                       stream_param(b, P_ISO_MIN), stream_param(b, P_ISO_MAX)));
-    end
-  endtask
-
-  // Put a band in automatic mode once its case has been compared, and return the gain code
-  // that its next valid estimate must give
-  task automatic automatic_gain(int b, int iso, int margin, int limits, output int expected);
-    int gain = manual_gain[b];
-    expected = gain_next(gain, iso, margin, limits & 'hFF, (limits >> 8) & 'hFF,
-                         (limits >> 16) & 'hFF);
-    wait_count(b, stream_nsamples(b), stream_nsamples(b) + 80);
-    require_exact(b, stream_nsamples(b), "correlator case");
-
-    // The estimate changes the gain at a sample that the reference cannot know
-    stream_mode(b, CHECK_NONE);
-    reg_write(band_reg(b, BAND_GAIN_LIMITS), limits);
-    reg_write(band_reg(b, BAND_GAIN_CTRL), 32'h10000 | (margin << 8) | gain);
-    $display("%0.1f ns: band %0d automatic, gain %0d, target %0d, next code %0d", $realtime, b,
-             gain, 128 + iso - margin, expected);
-  endtask
-
-  // Wait for a band's first valid estimate and check it and the gain step it gives
-  task automatic check_estimate(int b, int peak, int iso, int expected_gain);
-    logic [31:0] estimate;
-    int start = core_cycle;
-    do begin
-      wait_core(32);
-      reg_read(band_reg(b, BAND_ESTIMATE), estimate);
-    end while (estimate[31] !== 1'b1 && core_cycle - start < CORRELATION_CYCLES + 20000);
-    $display("%0.1f ns: band %0d ESTIMATE %h after %0d core cycles", $realtime, b, estimate,
-             core_cycle - start);
-    if (estimate[31] !== 1'b1)
-      fail($sformatf("no valid estimate from band %0d's capture", b));
-    else if (estimate[7:0] !== 8'(peak) || estimate[17:8] !== 10'(iso))
-      fail($sformatf("band %0d ESTIMATE gives P %0d, iso %0d; the capture gives %0d, %0d", b,
-                     estimate[7:0], estimate[17:8], peak, iso));
-    wait_core(8);
-    if (fe_gain(b) !== 8'(expected_gain))
-      fail($sformatf("band %0d automatic gain is %0d, expected %0d", b, fe_gain(b),
-                     expected_gain));
-    reg_expect(band_reg(b, BAND_GAIN), 32'hFF, expected_gain, "gain in use");
-  endtask
-
-  // Correlator on both bands, with a capture abandoned by a band reset, then an estimate of
-  // each band and one step of its automatic gain loop
-  task automatic test_corr();
-    logic [31:0] held[2];
-    logic [31:0] data;
-    int peak[2];
-    int iso[2];
-    int expected_gain[2];
-    int margin;
-    int k;
-    watchdog_ns = 4.0e6;
-    stream_load(0, "corr");
-    stream_load(1, "corr_b1");
-    configure_band(0, 0);
-    configure_band(1, 0);
-    k = int'(stream_param(0, P_CORR_K));
-    if (stream_param(1, P_CORR_K) != k)
-      fail("the two correlator cases differ in K");
-    reg_write(REG_CORR_CTRL, 32'h1 | (k << 8));
-    for (int b = 0; b < 2; b++) begin
-      reg_read(band_reg(b, BAND_ESTIMATE), held[b]);
-      if (held[b][31] !== 1'b0)
-        fail($sformatf("band %0d ESTIMATE %h shows an estimate before any capture", b, held[b]));
-    end
-
-    // Start band 1 alone, so the correlator arms it first, and read its capture back
-    release_band(1, CHECK_EXACT);
-    wait_running(1);
-    wait_capture(1, CAPTURE_ARMED, 100 * 34, "first arm");
-    wait_capture(1, CAPTURE_DONE, 420 * 34, "first capture");
-    check_capture(1, 0, -1, "first capture");
-
-    // Start band 0, then reset band 1 while its capture is processed
-    release_band(0, CHECK_EXACT);
-    wait_running(0);
-    reg_read(band_reg(1, BAND_ESTIMATE), data);
-    if (data !== held[1])
-      fail($sformatf("band 1 ESTIMATE %h before its capture was processed", data));
-    stream_expect_stop(1);
-    fe_mute_expect[1] = -1;
-    random_phase();
-    set_band_reset(1, 1'b0);
-    $display("%0.1f ns: band 1 port reset while the correlator processes its capture",
-             $realtime);
-    wait_core(24);
-    check_band_in_reset(1);
-    wait_core(random_range(40, 100));
-    release_band(1, CHECK_EXACT);
-    wait_running(1);
-
-    // Hold the schedule once band 0 is armed, and check its estimate with a gain target
-    // below zero, which the loop must clamp to gain_min
-    wait_capture(0, CAPTURE_ARMED, CORRELATION_CYCLES + 500 * 34, "after the abandoned capture");
-    reg_write(REG_CORR_CTRL, 32'h3 | (k << 8));
-    wait_capture(0, CAPTURE_DONE, 420 * 34, "band 0 capture");
-    correlate_capture(0, k, peak[0], iso[0]);
-    margin = 128 + iso[0] + 20;
-    if (margin > 255)
-      fail($sformatf("band 0 isolation %0d leaves no margin for a target below zero", iso[0]));
-    automatic_gain(0, iso[0], margin, 32'h0008_F050, expected_gain[0]);
-    check_estimate(0, peak[0], iso[0], expected_gain[0]);
-    reg_read(band_reg(1, BAND_ESTIMATE), data);
-    if (data !== held[1])
-      fail($sformatf("band 1 ESTIMATE %h after band 0's estimate, %h before", data, held[1]));
-    reg_read(band_reg(0, BAND_ESTIMATE), held[0]);
-    read_status(1, data);
-    if (data[7:6] !== 2'(CAPTURE_EMPTY))
-      fail($sformatf("band 1 capture state %0d while the schedule is held", data[7:6]));
-
-    // Restart band 1 so that its next capture lies inside its case, then release the hold
-    stream_expect_stop(1);
-    fe_mute_expect[1] = -1;
-    random_phase();
-    set_band_reset(1, 1'b0);
-    wait_core(random_range(30, 60));
-    release_band(1, CHECK_EXACT);
-    wait_running(1);
-    reg_write(REG_CORR_CTRL, 32'h1 | (k << 8));
-    wait_capture(1, CAPTURE_ARMED, 200 * 34, "after the hold");
-    wait_capture(1, CAPTURE_DONE, 420 * 34, "band 1 capture");
-    correlate_capture(1, k, peak[1], iso[1]);
-
-    // Aim band 1's gain 5 codes above its manual code, within one step
-    margin = 128 + iso[1] - (manual_gain[1] + 5);
-    if (margin < 0)
-      fail($sformatf("band 1 isolation %0d is too low for a target above the gain", iso[1]));
-    automatic_gain(1, iso[1], margin, 32'h0008_F050, expected_gain[1]);
-    check_estimate(1, peak[1], iso[1], expected_gain[1]);
-    reg_read(band_reg(0, BAND_ESTIMATE), data);
-    if (data !== held[0])
-      fail($sformatf("band 0 ESTIMATE %h after band 1's estimate, %h before", data, held[0]));
-  endtask
+  `include "corr_runs.svh"
 
   // Figures and verdict
   task automatic finish_run();
@@ -1993,7 +1837,7 @@ module afc_tb;
     $display("%0.1f ns: run %s, seed %0d", $realtime, test_name, seed);
     case (test_name)
       "workload", "stop_restart", "reset_core", "reset_reg", "reset_band0", "reset_band1",
-      "delay", "ckpt", "capture", "corr": ;
+      "delay", "ckpt", "capture", "corr", "margin20": ;
       default: begin
         fail($sformatf("no run named %s", test_name));
         $display("BENCH FAIL");
@@ -2073,6 +1917,14 @@ module afc_tb;
     wait (ready);
     if (test_name == "corr") begin
       test_corr();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "margin20") begin
+      test_margin20();
       finish_run();
     end
   end

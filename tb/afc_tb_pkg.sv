@@ -449,54 +449,6 @@ package afc_tb_pkg;
     return gain;
   endfunction
 
-  // Correlate one capture as the core does
-  function automatic void correlate(input logic [31:0] words[512], input int k,
-                                    output int peak, output int iso, output bit valid);
-    longint magnitude[256];
-    longint sum_mag = 0;
-    longint energy = 0;
-    for (int lag = 0; lag < 256; lag++) begin
-      longint c_i = 0;
-      longint c_q = 0;
-      longint larger;
-      longint smaller;
-      for (int i = 0; i < 128; i++) begin
-        longint r_i = sext16(words[384 + i][31:16]);
-        longint r_q = sext16(words[384 + i][15:0]);
-        longint x_i = sext16(words[256 + i - lag][31:16]);
-        longint x_q = sext16(words[256 + i - lag][15:0]);
-        c_i += r_i * x_i + r_q * x_q;
-        c_q += r_q * x_i - r_i * x_q;
-      end
-      if (c_i < 0)
-        c_i = -c_i;
-      if (c_q < 0)
-        c_q = -c_q;
-      larger = (c_i > c_q) ? c_i : c_q;
-      smaller = (c_i > c_q) ? c_q : c_i;
-      magnitude[lag] = larger + (smaller >>> 1);
-    end
-
-    // Search the peak from lag 4 on
-    peak = 4;
-    for (int lag = 4; lag < 256; lag++) begin
-      if (magnitude[lag] > magnitude[peak])
-        peak = lag;
-      sum_mag += magnitude[lag];
-    end
-    for (int i = 0; i < 128; i++) begin
-      longint x_i = sext16(words[256 + i - peak][31:16]);
-      longint x_q = sext16(words[256 + i - peak][15:0]);
-      energy += x_i * x_i + x_q * x_q;
-    end
-    valid = magnitude[peak] > 0 && magnitude[peak] * 64 >= sum_mag * k;
-    iso = log16(energy) - log16(magnitude[peak]);
-    if (iso < 0)
-      iso = 0;
-    if (iso > 1023)
-      iso = 1023;
-  endfunction
-
   function automatic logic [15:0] band_reg(int band, logic [15:0] offset);
     return 16'h0100 + 16'(band) * 16'h0100 + offset;
   endfunction

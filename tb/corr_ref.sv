@@ -53,7 +53,6 @@ package corr_ref_pkg;
   // correlator adds. Settings are the register values in force; the bench writes CORR_AVG
   // only while another window is in progress, so either reading of a window's start agrees.
   class corr_band;
-    int band = 0;
 
     // Settings
     int search_log2 = 2;
@@ -104,10 +103,6 @@ package corr_ref_pkg;
     int results = 0;
     int valid_results = 0;
     int confirmed_results = 0;
-
-    function new(int band_number);
-      band = band_number;
-    endfunction
 
     // Clear as a core reset does; the gain restarts from the manual code
     function void core_reset();
@@ -189,7 +184,8 @@ package corr_ref_pkg;
       return {seen, 13'h0, 10'(iso), 8'(delay)};
     endfunction
 
-    // A stop, restart, reset, mute or lost capture ends the window without a result
+    // A stop, restart, reset or mute of the band ends its window, if it is in progress, without
+    // a result, and breaks the chain of confirmation. So does a capture that is lost.
     function void abandon();
       open = 0;
       added = 0;
