@@ -226,7 +226,8 @@ held against the first text of the change.
      - medium
      - The specification gives the budget, a 6 dB minimum, the multi-tap
        loss and the 4-sample minimum delay, and keeps the gain on a trip.
-     - specification only; no test
+     - ``model/selftest.py`` (the budget at 8 and 53 codes); the multi-tap
+       loss and the trip are stated, not tested
    * - A9
      - The requirements' 256-lag correlator became 16 lags at a time without
        saying so, and the interface had no rows for an arm command, a

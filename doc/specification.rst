@@ -503,7 +503,8 @@ The isolation estimate carries these errors without noise: L truncates and
 the gain code's mantissa is linear, which puts the gain at 128 + iso between
 0.5 dB below and 1.4 dB above unity loop gain, and mag reads up to 0.97 dB
 above |C|, which lowers iso and so errs on the safe side. A programmed margin
-of 8 codes (3 dB) thus holds between 1.8 and 4.8 dB. Below 16 codes (6 dB) the
+of 8 codes (3 dB) thus holds between 1.8 and 4.8 dB, and one of 53 codes
+between 18.6 and 21.8 dB (``model/selftest.py``). Below 16 codes (6 dB) the
 band relies on the canceller and the detector. iso measures the strongest
 leakage tap, so a leakage spread over several taps can leave up to
 20 log10(taps) dB less margin than programmed (12 dB for four equal taps).

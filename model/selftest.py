@@ -860,6 +860,33 @@ def gain_loop_steps():
                "restart from %d gives %d" % (manual, m.gain_restart(manual, gmin, gmax)))
 
 
+@test
+def margin_budget_without_noise():
+    # Hold the margin that an exact estimate gives, over leakage levels,
+    # phases and transmit energies, against the specification's error budget
+    rng = np.random.default_rng(15)
+    for margin, low, high in ((8, 1.8, 4.8), (53, 18.6, 21.8)):
+        held = []
+        for _ in range(20000):
+            energy = int(2 ** rng.uniform(20, 36))
+            leak = 2 ** rng.uniform(-6, 0)
+            phase = rng.uniform(0, 2 * math.pi)
+            c_i = abs(int(leak * energy * math.cos(phase)))
+            c_q = abs(int(leak * energy * math.sin(phase)))
+            mag = max(c_i, c_q) + (min(c_i, c_q) >> 1)
+            iso = max(0, min(1023, m.L(energy) - m.L(mag)))
+            G = 128 + iso - margin
+            if not 0 <= G <= 255:
+                continue
+            gain = (16 + (G & 15)) * 2 ** ((G >> 4) & 15) / 4096
+            held.append(-20 * math.log10(leak * gain))
+        expect(low - 0.1 <= min(held) and max(held) <= high + 0.1,
+               "a %d-code margin holds %.2f to %.2f dB, not %.1f to %.1f dB"
+               % (margin, min(held), max(held), low, high))
+        expect(min(held) <= low + 0.3 and max(held) >= high - 0.3,
+               "a %d-code margin spans only %.2f to %.2f dB" % (margin, min(held), max(held)))
+
+
 def main():
     passed = failed = 0
     for function in TESTS:
