@@ -418,15 +418,18 @@
     if (corr_model[0].tracking)
       fail("band 0 still tracks in the reference after four invalid windows");
 
-    // Reset the core with band 0's manual code above its limit; both bands start over and
-    // band 0 is served first
+    // Reset the core. Band 0's gain restarts from its manual code, 3 codes under gain_max, and
+    // band 1's from its manual code clamped to gain_max. Both bands start over, band 0 first.
     release_band(1, CHECK_PASS);
     wait_running(1);
-    corr_write_limits(0, 32'h0008_8C40);
-    $display("%0.1f ns: core reset with band 0's manual code %0d above gain_max 140", $realtime,
-             manual_gain[0]);
-    fe_check = 0;
     stream_mode(1, CHECK_NONE);
+    corr_write_limits(0, 32'h0008_9340);
+    corr_write_limits(1, 32'h0002_9240);
+    $display("%0.1f ns: core reset with gain codes %0d and %0d, manual codes %0d and %0d, gain_max 147 and 146",
+             $realtime, corr_model[0].gain, corr_model[1].gain, manual_gain[0], manual_gain[1]);
+    if (corr_model[0].gain == manual_gain[0])
+      fail("band 0 gain code equals its manual code before the core reset");
+    fe_check = 0;
     random_phase();
     core_rst_n = 0;
     wait_core(100);
