@@ -88,7 +88,7 @@ place: $(PLACE_DIR)/$(DESIGN_NAME).def
 
 # Clock trees and timing repair
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/cts.tcl flow/balanced_tree.tcl \
-        flow/reset_trees.tcl flow/clock_trees.tcl FORCE
+        flow/reset_trees.tcl flow/clock_trees.tcl flow/port_buffers.tcl FORCE
 	$(stamp)
 
 $(CTS_DIR)/$(DESIGN_NAME).odb $(CTS_DIR)/$(DESIGN_NAME).def &: $(CTS_DIR)/inputs.sha256

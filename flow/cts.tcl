@@ -45,6 +45,7 @@ repair_design
 unset_dont_touch $reset_tree_nets
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+source flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 
