@@ -15,11 +15,14 @@ foreach bterm [$block getBTerms] {
         continue
     }
 
-    # Keep a port that already drives one buffer alone
+    # Keep a port that drives nothing, or one buffer or delay cell, alone
     set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
     if {[llength $iterms] == 1} {
-        set master [[[lindex $iterms 0] getInst] getMaster]
-        if {[string match sg13g2_buf_* [$master getName]]} {
+        set master [[[[lindex $iterms 0] getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             continue
         }
     }
