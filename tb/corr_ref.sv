@@ -79,7 +79,6 @@ package corr_ref_pkg;
     // Window in progress
     bit open = 0;
     int l0 = FIRST_LAG;
-    int window_lowest = FIRST_LAG;
     int needed = 1;
     int added = 0;
     longint sum_i[WINDOW_LAGS];
@@ -95,8 +94,6 @@ package corr_ref_pkg;
     // Last result
     bit result_tracking = 0;
     int result_peak = 0;
-    longint result_mag = 0;
-    longint result_rest = 0;
     bit result_valid = 0;
     int result_iso = 0;
     bit result_confirmed = 0;
@@ -196,14 +193,12 @@ package corr_ref_pkg;
 
     function void open_window();
       if (tracking) begin
-        window_lowest = lowest_lag(lowest);
         needed = 1 << track_log2;
       end else begin
         if (sweep_window == 0) begin
           sweep_lowest = lowest_lag(lowest);
           sweep_log2 = search_log2;
         end
-        window_lowest = sweep_lowest;
         needed = 1 << sweep_log2;
       end
       l0 = next_l0();
@@ -270,8 +265,7 @@ package corr_ref_pkg;
         total += sweep_mag[lag];
       end
       result_tracking = 0;
-      result_rest = total;
-      finish(peak, sweep_mag[peak], sweep_mag[peak] > 0 && sweep_mag[peak] * 64 >= total * k,
+      finish(peak, sweep_mag[peak] > 0 && sweep_mag[peak] * 64 >= total * k,
              isolation(sweep_energy[(peak - FIRST_LAG) / WINDOW_LAGS], sweep_mag[peak]));
       sweep_window = 0;
       if (result_valid) begin
@@ -291,8 +285,7 @@ package corr_ref_pkg;
         total += mag[j];
       end
       result_tracking = 1;
-      result_rest = total - mag[peak];
-      finish(l0 + peak, mag[peak], mag[peak] > 0 && mag[peak] * 4 >= (total - mag[peak]) * k,
+      finish(l0 + peak, mag[peak] > 0 && mag[peak] * 4 >= (total - mag[peak]) * k,
              isolation(energy, mag[peak]));
       if (result_valid)
         invalid_count = 0;
@@ -307,9 +300,8 @@ package corr_ref_pkg;
     endfunction
 
     // Take a result; a valid one confirmed by the band's previous result moves the gain
-    function void finish(int peak, longint mag, bit valid, int new_iso);
+    function void finish(int peak, bit valid, int new_iso);
       result_peak = peak;
-      result_mag = mag;
       result_valid = valid;
       result_iso = new_iso;
       result_confirmed = valid && chain && peak == delay;

@@ -252,7 +252,8 @@
     end
 
     // Band 0 adapts to a leakage of taps at delays 20 and 23. The lowest lag of 23 hides the
-    // stronger one from search and tracking. Band 1 passes its signal through a leakage at 72.
+    // stronger one from search and tracking. Band 1 passes its signal through a leakage at 72,
+    // with a lowest lag of 0 that acts as 4.
     reg_write(REG_CORR_CTRL, corr_ctrl(1));
     corr_band_setup(0, "corr", 250, 20, 16'h2000, 16'h0000, 8, 4, 1, 144);
     stream0.tap_i[3] = 5000;
@@ -264,7 +265,7 @@
     corr_write_limits(0, 32'h0008_FF40);
     corr_write_gain_ctrl(0, 32'h0001_0C00 | 32'(manual_gain[0]));
     corr_write_avg(0, 32'h0000_1710);
-    corr_write_avg(1, 32'h0000_0400);
+    corr_write_avg(1, 32'h0000_0000);
     $display("%0.1f ns: band 0 taps 0.5 at lag 20 and 0.31 at lag 23, lowest lag 23", $realtime);
     release_band(0, CHECK_EXACT);
     wait_running(0);
@@ -394,7 +395,8 @@
     corr_step(0, "tracking window 8 after band 1 was given up");
 
     // Take band 1 out, then miss the tap by raising the lowest lag past it. A port reset
-    // abandons the third window and keeps the count of invalid windows.
+    // abandons the third window and keeps the count of invalid windows, and a lowest lag of 250
+    // then acts as 240.
     stream_expect_stop(1);
     fe_mute_expect[1] = -1;
     set_band_reset(1, 1'b0);
@@ -413,8 +415,9 @@
     corr_model[0].abandon();
     corr_abandoned++;
     corr_finish(0, 0, "tracking window 12 abandoned by a port reset");
-    corr_step(0, "tracking window 12, lowest lag 25");
-    corr_step(0, "tracking window 13, lowest lag 25");
+    corr_write_avg(0, 32'h0000_FA00);
+    corr_step(0, "tracking window 12, lowest lag 250");
+    corr_step(0, "tracking window 13, lowest lag 250");
     if (corr_model[0].tracking)
       fail("band 0 still tracks in the reference after four invalid windows");
 
