@@ -169,7 +169,8 @@ held against the first text of the change.
      - A lowest lag F_l for search and tracking, with the rule for setting
        it from the carrier's autocorrelation. The margin table is stated for
        a white signal.
-     - ``model/selftest.py``; bench run ``corr`` (F_l)
+     - ``model/selftest.py``; bench run ``corr`` (F_l hides a stronger tap
+       below it); a band-limited carrier itself is not simulated
    * - A2
      - After a core reset in automatic mode the gain started at
        ``gain_min``, a 36 dB margin at the reset values, where no search can
@@ -212,7 +213,9 @@ held against the first text of the change.
        or unstated.
      - medium
      - Stated; the reset values are A_s = A_t = 2.
-     - ``model/selftest.py``; bench run ``corr``
+     - ``model/selftest.py``; bench run ``corr`` (reset values, K = 0, band
+       0 first after a core reset); the arm timeout and writes in the cycle
+       they are taken are not tested
    * - A7
      - A sweep mixed windows from before and after a stop or reset.
      - medium
@@ -234,4 +237,5 @@ held against the first text of the change.
        setting taken in the cycle of its write or the hold against a stop.
      - medium
      - The specification states the reading and the interface the outcomes.
-     - bench run ``corr``
+     - bench run ``corr`` (windows of 16 lags over 4 to 255); the new
+       interface rows are stated, not tested

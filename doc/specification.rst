@@ -559,10 +559,11 @@ What ends a sum
      - Band's search or tracking
      - Estimates and gain
    * - The band stops (command, detector or clock loss), restarts, has a port
-       reset or is muted
+       reset, or is muted while none of its captures is in flight
      - abandoned if it is this band's; the correlator turns to the other band
-     - a search starts its sweep again; tracking keeps D_e and its count of
-       invalid windows
+     - a search starts its sweep again, even while the other band is served;
+       tracking keeps D_e and its count of invalid windows; the band's next
+       result is not confirmed
      - held
    * - A capture of the window is armed again (also by ``BAND_CMD``), ended
        or reset while it is processed, is not armed within 15 core cycles or
@@ -570,7 +571,8 @@ What ends a sum
      - abandoned
      - as above
      - held
-   * - The band's gain code changes, or a mute starts, during a capture
+   * - The band's gain code changes, or a mute starts, while one of its
+       captures is in flight (from the arm request to the done report)
      - the capture is dropped; the window goes on
      - kept
      - held
