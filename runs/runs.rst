@@ -100,3 +100,12 @@ the file named in the first column.
      - r04 layout
      - r04 layout
      - r04 layout
+   * - :doc:`r08_averaging_signoff`
+     - 05aef00
+     - whole sign-off, failed electrical, mutants, record
+     - +1.057
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 1,002,900 (standard cells)
