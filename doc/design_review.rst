@@ -111,8 +111,10 @@ or run that covers it. No requirement was eased.
    * - R13
      - The scan chains were unbalanced between the core and the bands.
      - low
-     - Two chains for the core and register domains and three for each band.
-     - floorplan and scan check in CI
+     - The chains are shared out by each domain's flops. With the averaging
+       correlator the core and register domains take four chains and each
+       band two, about 900 to 1,000 flops a chain.
+     - floorplan and scan check in CI; scan shift on the final netlist
    * - S1
      - A band port reset cleared core-side flops at any phase of
        ``clk_core`` while the correlator kept running, and a register reset did

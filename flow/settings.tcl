@@ -45,13 +45,15 @@ set metal5_pitch 40.0
 set topmetal1_width 2.2
 set topmetal1_pitch 75.6
 
-# Scan
+# Scan chains by domain. The averaging correlator put 3,579 flops in the
+# core and register domains against 1,993 in each band, so the core takes
+# four of the eight chains and each band two, about 900 to 1,000 flops each.
 set scan_flop sg13g2_sdfrbp_1
 set scan_strip_width 30.24
 set scan_groups {
-    core {clock clk_core chains 2}
-    band0 {clock clk_band0 chains 3}
-    band1 {clock clk_band1 chains 3}
+    core {clock clk_core chains 4}
+    band0 {clock clk_band0 chains 2}
+    band1 {clock clk_band1 chains 2}
 }
 
 # Placement
