@@ -109,3 +109,12 @@ the file named in the first column.
      - 0
      - 0
      - 1,002,900 (standard cells)
+   * - :doc:`r09_record_and_signoff`
+     - 19e1284
+     - whole sign-off, PASS
+     - +1.009
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 1,003,000 (standard cells)
