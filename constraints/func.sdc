@@ -72,13 +72,13 @@ set_output_delay {*}$band1_clock -max 3.3 [get_ports band1_tx_*]
 set_output_delay {*}$band1_clock -min 0.0 [get_ports band1_tx_*]
 
 # Scan chains
-# Each chain stays in one domain: 0 and 1 on the core and register clocks,
-# 2 to 4 on band 0 and 5 to 7 on band 1. Their ports get a quarter of the
+# Each chain stays in one domain: 0 to 3 on the core and register clocks,
+# 4 and 5 on band 0 and 6 and 7 on band 1. Their ports get a quarter of the
 # period, as in shift mode.
 set chain_clocks [list \
-  $core_clock {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} \
-  $band0_clock {scan_in[2] scan_in[3] scan_in[4]} {scan_out[2] scan_out[3] scan_out[4]} \
-  $band1_clock {scan_in[5] scan_in[6] scan_in[7]} {scan_out[5] scan_out[6] scan_out[7]}]
+  $core_clock {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} \
+  $band0_clock {scan_in[4] scan_in[5]} {scan_out[4] scan_out[5]} \
+  $band1_clock {scan_in[6] scan_in[7]} {scan_out[6] scan_out[7]}]
 foreach {clock inputs outputs} $chain_clocks {
   set_input_delay {*}$clock -max 2.0 [get_ports $inputs]
   set_input_delay {*}$clock -min 0.0 [get_ports $inputs]
