@@ -7,10 +7,10 @@ place it in the chip, feed its supplies and clocks, sequence its resets and
 time it. The function is in :doc:`specification`, and the ports and
 registers in :doc:`interface`.
 
-Every figure below names the run that measured it: r04 is the sign-off run
-(``runs/r04_signoff.rst``, with its figures from r03) and r07 the hand-off
-build (``runs/r07_handoff.rst``). When the layout changes, these are the
-figures to update.
+Every figure below names the run that measured it: r10 is the release run
+of version 1.0 (``runs/r10_release.rst``) and r07 the first hand-off build
+(``runs/r07_handoff.rst``). When the layout changes, these are the figures to
+update.
 
 Hand-off views
 --------------
@@ -54,10 +54,10 @@ timed against the view's input pins.
 Placing the block
 -----------------
 
-The die is 2414.88 x 1512.00 um, with its long side east-west (r04). The
+The die is 2414.88 x 1512.00 um, with its long side east-west (r10). The
 PLL sits in a cut-out at the northeast corner: 400 x 350 um of keep-out and
 a 20 um guard on its west and south sides, which together span x 1994.88 to
-2414.88 um and y 1142.00 to 1512.00 um (r07). The block draws nothing there
+2414.88 um and y 1142.00 to 1512.00 um (r10). The block draws nothing there
 on any layer. In the abstract the layer ``OVERLAP`` and every blocked layer
 cover the die less that corner, so your placer can put the PLL in it.
 
@@ -65,7 +65,7 @@ The abstract blocks Metal1 to TopMetal1 over the rest of the die and leaves
 TopMetal2 to you. Route nothing of the chip across the block below
 TopMetal2.
 
-.. list-table:: Pins, in um from the block's southwest corner (r07)
+.. list-table:: Pins, in um from the block's southwest corner (r10)
    :header-rows: 1
 
    * - Ports
@@ -75,11 +75,11 @@ TopMetal2.
    * - ``band0_*``, ``clk_band0``, ``band0_rst_n``
      - south
      - Metal2
-     - x 787 to 1033
+     - x 799 to 1032
    * - ``band1_*``, ``clk_band1``, ``band1_rst_n``
      - south
      - Metal2
-     - x 1381 to 1497
+     - x 1389 to 1654
    * - ``s_axi_*``, ``reg_phase``, ``reg_rst_n``, ``fe_*``, ``core_rst_n``
      - north
      - Metal2
@@ -103,7 +103,7 @@ Supplies
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes: 2.2 um
 wide, running north-south from y 11 um to y 1501 um (to y 1140 um below the
 keep-out), alternating ``VSS`` and ``VDD`` every 37.8 um, so each net repeats
-at a 75.6 um pitch (r07). There are 31 ``VDD`` and 32 ``VSS`` stripes. Run your
+at a 75.6 um pitch (r10). There are 31 ``VDD`` and 32 ``VSS`` stripes. Run your
 TopMetal2 straps east-west across the block and drop TopVia2 onto every
 stripe that they cross. Below the stripes the block has Metal5 straps at
 most 40 um apart over every macro and Metal1 rails, so you need no other
@@ -111,8 +111,10 @@ connection.
 
 The requirements allow a static IR drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop, fed over
-its TopMetal1 pins, is at most 0.093% of the supply at 103.9 mW (r04). It takes about 3% of the budget, so your grid, package and bumps may
-drop 2.9% of the supply on each rail up to the block's pins.
+its TopMetal1 pins, is at most 0.147% of the supply (``VSS``; 0.089% on
+``VDD``) at 118.0 mW (r10). It takes about 5% of the budget, so your grid,
+package and bumps may drop 2.85% of the supply on each rail up to the
+block's pins.
 
 Clocks
 ------
@@ -152,24 +154,24 @@ The block has no clock multiplexers. Its insertion delays from each clock
 port to the registers are in the clock tree reports, and the views carry
 their range.
 
-.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r07)
+.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r10)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 0.970 to 1.211
-     - 0.431 to 0.527
+     - 1.497 to 1.777
+     - 0.628 to 0.733
    * - ``clk_reg``
-     - 1.167 to 1.202
-     - 0.526 to 0.539
+     - 1.723 to 1.736
+     - 0.742 to 0.748
    * - ``clk_band0``
-     - 1.335 to 1.632
-     - 0.555 to 0.676
+     - 1.271 to 1.638
+     - 0.546 to 0.721
    * - ``clk_band1``
-     - 1.364 to 1.649
-     - 0.596 to 0.709
+     - 1.336 to 1.604
+     - 0.554 to 0.699
 
 Register port and ``reg_phase``
 -------------------------------
@@ -240,7 +242,8 @@ so the views lose nothing at the ports.
 that only wires them out, times every budgeted port from them, and compares
 each slack with the flat timing of the final layout at the same insertion
 delays. The two agreed within 0.005 ns on every port at both corners, and
-every port met its budget (r07).
+every port met its budget (r07, and r10 on the release layout within
+0.004 ns).
 
 Timing, reset and clock exceptions
 ----------------------------------
@@ -364,9 +367,9 @@ what it covers and why.
      - scan shift simulation
    * - ``[decks] extra_rules = false``
      - the kit's extra DRC rules
-     - they take about an hour on one core; they passed on this layout's
-       first sign-off
-     - r03
+     - they take about an hour; they run once on the release GDS in a run of
+       their own
+     - r03; r10
 
 Test
 ----
@@ -378,21 +381,21 @@ with 10 ns budgets on the scan ports. Hold the four resets high while you
 shift, because they reach every register's reset pin directly in test mode.
 No chain crosses a clock domain.
 
-.. list-table:: Scan chains (r07)
+.. list-table:: Scan chains (r10)
    :header-rows: 1
 
    * - Chain
      - Domain
      - Flops
-   * - 0, 1
+   * - 0, 1, 2, 3
      - core and register
-     - 727, 726
-   * - 2, 3, 4
+     - 895, 895, 894, 895
+   * - 4, 5
      - band 0
-     - 664, 665, 664
-   * - 5, 6, 7
+     - 997, 996
+   * - 6, 7
      - band 1
-     - 664, 665, 664
+     - 997, 996
 
 The ten SRAM macros have no test access at the block's ports. Their BIST
 inputs are tied inside the memory wrappers, as below, and the scan chains do

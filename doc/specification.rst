@@ -411,7 +411,7 @@ With the leakage h and the gain G, the transmitted signal is G times the
 wanted one once the filter cancels the leakage. At the true delay C then holds
 h times the transmitted energy, and every lag holds the wanted signal's chance
 correlation with the transmitted one as noise. The peak stands
-sqrt(128 N) * |G h| noise deviations above zero, and |G h| is 10^(-M/20) at a
+``sqrt(128 N) * |G h|`` noise deviations above zero, and ``|G h|`` is 10^(-M/20) at a
 margin of M dB. Each doubling of N so adds 3 dB to the margin that the
 correlator sees.
 
@@ -492,17 +492,17 @@ search finds the delay quickly and tracking then holds the band as the gain
 loop walks down to the programmed margin.
 
 A carrier narrower than the sample rate correlates with itself beyond lag 4.
-At lag l its own correlation adds a term of rho(l) / |G h| times the peak,
+At lag l its own correlation adds a term of ``rho(l) / |G h|`` times the peak,
 where rho is the carrier's normalized autocorrelation, and averaging does not
 remove it, because it is as coherent as the leakage. Set the lowest lag F_l
-past the lags where |rho| exceeds about a third of 10^(-M/20) (0.03 at
+past the lags where ``|rho|`` exceeds about a third of 10^(-M/20) (0.03 at
 20 dB), and program D and the leakage path so that the delay lies above F_l.
 The table holds only where that is so.
 
 The isolation estimate carries these errors without noise: L truncates and
 the gain code's mantissa is linear, which puts the gain at 128 + iso between
 0.5 dB below and 1.4 dB above unity loop gain, and mag reads up to 0.97 dB
-above |C|, which lowers iso and so errs on the safe side. A programmed margin
+above ``|C|``, which lowers iso and so errs on the safe side. A programmed margin
 of 8 codes (3 dB) thus holds between 1.8 and 4.8 dB, and one of 53 codes
 between 18.6 and 21.8 dB (``model/selftest.py``). Below 16 codes (6 dB) the
 band relies on the canceller and the detector. iso measures the strongest
