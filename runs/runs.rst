@@ -118,3 +118,12 @@ the file named in the first column.
      - 0
      - 0
      - 1,003,000 (standard cells)
+   * - :doc:`r10_release`
+     - 5943cdd (``v1.0``)
+     - release run, PASS; extra DRC rules on its GDS
+     - +1.006
+     - 0
+     - +0.076
+     - 0
+     - 0, and 0 of the extra rules
+     - 1,001,258 (standard cells)
