@@ -135,7 +135,9 @@ max = 64
 figure = "bench_max_register_wait_cycles"
 max = 32
 
-# Outline at 52% starting utilization, fixed at RTL freeze: 2414.88 x 1512.00 um
+# Outline at 52% starting utilization of the design with the averaging
+# correlator, about 2561 x 1601 um; the 2414.88 x 1512.00 um outline fixed at
+# the RTL freeze gives 58.6% since the averaging was added
 [[goal]]
 figure = "die_area_um2"
-max = 3652000
+max = 4130000
