@@ -159,7 +159,7 @@ signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 
 check-utilization: $(FINAL_DEF)
 	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(FINAL_DEF) \
-	    --frozen-cell-area $$(awk '$$1 == "set" && $$2 == "frozen_cell_area" {print $$3}' flow/settings.tcl)
+	    --limits signoff/afc.limits.toml
 
 check-scan: $(FINAL_V)
 	scripts/scan_shift.sh $(FINAL_V) $(PLACE_DIR)/scan_chains.txt

@@ -19,6 +19,10 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Swap the flops for scan flops first, so that the outline is sized by the
+# cell area that is placed
+source flow/scan_swap.tcl
+
 # Add up the cell and macro areas
 set cell_area 0.0
 set macro_area 0.0
@@ -31,14 +35,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-puts [format "floorplan: cell area %.0f um2 before the scan swap, macro area %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: cell area %.0f um2 with the scan flops, macro area %.0f um2" $cell_area $macro_area]
 
 # Size the core for the starting utilization, with the part of the keep-out
 # and its guard that lies inside the core on top, and the die at the aspect
 # ratio
 set keepout_area [expr {($keepout_width + $keepout_guard - $core_margin_x) \
     * ($keepout_height + $keepout_guard - $core_margin_y)}]
-set core_area [expr {($frozen_cell_area + $macro_area) / $utilization + $keepout_area}]
+set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_area}]
 set margin_x [expr {2.0 * $core_margin_x}]
 set margin_y [expr {2.0 * $core_margin_y}]
 set a $aspect_ratio
@@ -82,7 +86,6 @@ source flow/macros.tcl
 source flow/keepout.tcl
 source flow/pins.tcl
 source flow/grid.tcl
-source flow/scan_swap.tcl
 
 # Report the starting utilization with the scan flops in place
 set cell_area 0.0
@@ -92,8 +95,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-puts [format "floorplan: starting utilization %.3f of the core less the keep-out, cell area %.0f um2 (frozen %.0f um2)" \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}] $cell_area $frozen_cell_area]
+puts [format "floorplan: starting utilization %.3f of the core less the keep-out, cell area %.0f um2" \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}] $cell_area]
 
 # Save the floorplan
 write_db $out_dir/$::env(DESIGN_NAME).odb

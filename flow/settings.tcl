@@ -6,12 +6,10 @@ set site CoreSite
 set signal_layers Metal1-Metal5
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_antennanp}
 
-# Floorplan outline, sized by the cell area of the full netlist after the
-# scan swap and frozen there, so that later changes of the RTL leave it
-# where it is
+# Floorplan outline, sized by the cell area of the netlist with its scan
+# flops
 set utilization 0.52
 set aspect_ratio 1.6
-set frozen_cell_area 703042.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 

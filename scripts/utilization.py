@@ -5,6 +5,7 @@ import argparse
 import glob
 import os
 import sys
+import tomllib
 
 START_UTILIZATION_PCT = 52.0
 START_UTILIZATION_TOLERANCE_PCT = 1.0
@@ -183,13 +184,21 @@ def report(label, path, layout):
     return percent
 
 
+def die_area_limit(path):
+    with open(path, "rb") as limits_file:
+        limits = tomllib.load(limits_file)
+    found = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(found) != 1:
+        raise InputError(f"{path}: {len(found)} die_area_um2 goals with a max, not one")
+    return float(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Outline and utilization of the layout")
     parser.add_argument("--start", required=True, help="DEF after the floorplan")
     parser.add_argument("--final", help="DEF of the final layout")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files")
-    parser.add_argument("--frozen-cell-area", type=float,
-                        help="standard cell area in um2 from which the outline was sized at the RTL freeze")
+    parser.add_argument("--limits", required=True, help="limits file with the die area goal")
     args = parser.parse_args()
 
     masters = {}
@@ -211,23 +220,15 @@ def main():
 
         start = read_def(args.start, masters, sites)
         final = read_def(args.final, masters, sites) if args.final else None
-    except (InputError, OSError, ValueError, IndexError) as error:
+        max_die_area = die_area_limit(args.limits)
+    except (InputError, OSError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"utilization: FAIL: {error}")
         return 1
 
     failures = []
     start_percent = report("starting", args.start, start)
-
-    # Judge the outline by the cell area that it was sized from, when the
-    # outline is frozen, and report the present figure beside it
-    judged_percent = start_percent
-    if args.frozen_cell_area is not None:
-        frozen = dict(start, cell_area=args.frozen_cell_area)
-        judged_percent = utilization(frozen)[2]
-        print(f"utilization:   starting utilization of the frozen cell area {args.frozen_cell_area:.0f} um2 "
-              f"{judged_percent:.2f}%, present {start_percent:.2f}% (not judged)")
-    if abs(judged_percent - START_UTILIZATION_PCT) > START_UTILIZATION_TOLERANCE_PCT:
-        failures.append(f"starting utilization {judged_percent:.2f}% is not "
+    if abs(start_percent - START_UTILIZATION_PCT) > START_UTILIZATION_TOLERANCE_PCT:
+        failures.append(f"starting utilization {start_percent:.2f}% is not "
                         f"{START_UTILIZATION_PCT:.0f} +- {START_UTILIZATION_TOLERANCE_PCT:.0f}%")
     if final:
         report("final", args.final, final)
@@ -240,7 +241,9 @@ def main():
     height = die[3] - die[1]
     aspect = width / height
     print(f"utilization: outline {width:.2f} x {height:.2f} um, {width * height / 1e6:.4f} mm2, "
-          f"aspect ratio {aspect:.3f}")
+          f"aspect ratio {aspect:.3f}, die area limit {max_die_area:.0f} um2")
+    if width * height > max_die_area:
+        failures.append(f"die area {width * height:.0f} um2 is over the limit of {max_die_area:.0f} um2")
     if abs(aspect - ASPECT_RATIO) > ASPECT_RATIO_TOLERANCE:
         failures.append(f"aspect ratio {aspect:.3f} is not {ASPECT_RATIO} +- {ASPECT_RATIO_TOLERANCE}")
 
