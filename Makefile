@@ -88,13 +88,13 @@ place: $(PLACE_DIR)/$(DESIGN_NAME).def
 
 # Clock trees and timing repair
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN_NAME).odb $(SDC) $(TIMED) flow/cts.tcl flow/balanced_tree.tcl \
-        flow/reset_trees.tcl flow/clock_trees.tcl flow/port_buffers.tcl FORCE
+        flow/reset_trees.tcl flow/clock_trees.tcl flow/core_tree.tcl flow/port_buffers.tcl FORCE
 	$(stamp)
 
 $(CTS_DIR)/$(DESIGN_NAME).odb $(CTS_DIR)/$(DESIGN_NAME).def &: $(CTS_DIR)/inputs.sha256
 	$(call run_stage,cts,SCAN_FREE=$(SCAN_FREE) PLACE_DB=$(PLACE_DIR)/$(DESIGN_NAME).odb STAGE_DIR=$(@D) \
 	    $(PNR_RUN) flow/cts.tcl)
-	@grep -E "^cts:" $(@D)/cts.log
+	@grep -E "^(cts|reset_trees|clock_trees|core_tree):" $(@D)/cts.log
 
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 

@@ -142,9 +142,16 @@ proc size_cell {sizes group} {
 
 # Buffer the loads of a net level by level, each buffer at the middle of at
 # most fanout loads, until fanout or fewer remain on the net and at least
-# depth levels stand. Returns the remaining loads and the number of levels.
-proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2}} {
-    set points [net_loads $net]
+# depth levels stand. Pins in skip stay on the net. Returns the remaining
+# loads and the number of levels.
+proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}} {
+    set skip_names [lmap pin $skip {get_full_name $pin}]
+    set points {}
+    foreach point [net_loads $net] {
+        if {[get_full_name [lindex $point 0]] ni $skip_names} {
+            lappend points $point
+        }
+    }
     set level 0
     while {[llength $points] > $fanout || $level < $depth} {
         set next {}

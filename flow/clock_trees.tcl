@@ -58,9 +58,7 @@ foreach port [get_ports clk_band*] {
     lappend band_clock_nets $port_net $root_net $twin_net {*}[get_nets ${clock}_*]
 }
 
-# Mark the band trees as clock nets for the router, and keep the tree
-# builder off them
+# Mark the band trees as clock nets for the router
 foreach net $band_clock_nets {
     [sta::sta_to_db_net $net] setSigType CLOCK
 }
-set_dont_touch $band_clock_nets

@@ -12,19 +12,10 @@ source flow/constraints.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
-# Build the band reset and clock trees from the floorplan
+# Build the reset and clock trees from the floorplan
 source flow/reset_trees.tcl
 source flow/clock_trees.tcl
-
-# Build the core tree, which passes the divider's gate, so the core and
-# register branches are balanced together. The band trees are dont_touch
-# here and free again for the repairs.
-estimate_parasitics -placement
-suppress_message CTS 9354
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout \
-    -distance_between_buffers $clock_buffer_distance {*}$::env(CTS_OPTIONS)
-unset_dont_touch $band_clock_nets
-report_cts -out_file $out_dir/cts.txt
+source flow/core_tree.tcl
 
 # Read the constraints again, since the port budgets count from the mean
 # clock arrival, which the tree has just set
@@ -38,11 +29,13 @@ source flow/shift.tcl
 # otherwise reads too short.
 estimate_parasitics -placement
 
-# Keep the reset trees out of the design repair, which buffers nets into
-# reset pins against crosstalk on its own and would chain them again
+# Keep the reset trees out of every repair from here on. The design repair
+# buffers nets into reset pins against crosstalk on its own, and the setup
+# repair sizes the trees' cells down and puts inverter pairs into them for
+# the few data pins that they drive, which chained them again.
 set_dont_touch $reset_tree_nets
+set_dont_touch $reset_tree_cells
 repair_design
-unset_dont_touch $reset_tree_nets
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 source flow/port_buffers.tcl

@@ -65,7 +65,6 @@ set tie_strip 15.12
 # more than 8 pins. The trunks run on Metal4 and Metal5, which cross the
 # macros' Metal1 to Metal4 blockage.
 set clock_leaf_fanout 8
-set clock_buffer_distance 150.0
 set clock_trunk_layers Metal4-Metal5
 
 # Timing repair after the tree
