@@ -16,9 +16,6 @@ PNR_RUN = $(PNR) -exit
 # analysis unbuffered, so scan_en gets its buffer tree only with -case_ports.
 export REPAIR_OPTIONS = -case_ports
 
-# Options of the clock tree builder. It spends skew on timing unless a limit
-# bounds it, so the limit of 0.3 ns keeps half the skew target for routing.
-export CTS_OPTIONS = -max_skew 0.3
 REFERENCE_RUN = $(SYNTH) ref --ignore-assertions --threads $(THREADS)
 EQUIV_BUDGET_S = 1800
 comma := ,
