@@ -143,8 +143,8 @@ set capture_read_clocks [get_pins {u_capture0.u_macro/B_CLK u_capture1.u_macro/B
 # Give a capture read two core cycles, because the 512x32 macros take 6.6 ns
 # from clock to read data at the slow corner. The core holds the address for
 # two cycles and starts no read in the second, the wrapper loads its read
-# register on the second edge, and an assertion in sram_2p_512x32 checks the
-# hold. B_CLK reaches nothing but that register.
+# register on the second edge, and an assertion in the correlator, which
+# issues the reads, checks the hold. B_CLK reaches nothing but that register.
 set_multicycle_path -setup 2 -from $capture_read_clocks
 # Keep the hold check on the edge that starts the read
 set_multicycle_path -hold 1 -from $capture_read_clocks

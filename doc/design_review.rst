@@ -88,8 +88,8 @@ or run that covers it. No requirement was eased.
      - medium
      - Capture reads take two core cycles with the address held, and the
        constraints time that path as a two-cycle path.
-     - assertion in ``sram_2p_512x32`` in every run, slow-corner setup in
-       sign-off
+     - assertion in ``correlator``, where the reads are issued, in every run,
+       slow-corner setup in sign-off
    * - R11
      - Ungated band registers were clocked 1.5 ns before gated ones, which
        broke skew and removal.

@@ -310,8 +310,8 @@ what it covers and why.
      - the 512x32 macro takes 6.6 ns from clock to read data at the slow
        corner; the core holds the address for two cycles and loads the
        register on the second edge
-     - assertion in ``rtl/sram_2p_512x32.sv`` ("capture read: address not
-       held for two cycles"), in every testbench run
+     - assertion in ``rtl/correlator.sv``, which issues the reads ("capture
+       read: address not held for two cycles"), in every testbench run
    * - Chip: multicycle path of 2 (setup) and 1 (hold) on the ``s_axi_*``
        ports, against ``clk_core``
      - paths between the AXI master and the register port

@@ -618,7 +618,8 @@ Capture reads
 The capture's read port runs on ``clk_core``. Its read takes 6.6 ns at the
 slow corner, so the core holds a capture address for two core cycles and loads
 the read register on the second edge. The multicycle path in the constraints
-rests on the assertion in ``sram_2p_512x32`` that the address holds.
+rests on the assertion in the correlator, which issues the reads, that the
+address holds.
 
 Memories
 --------

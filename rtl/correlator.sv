@@ -942,8 +942,17 @@ module correlator (
     end
   end
 
-  // Check only out of reset, so that a four-state start stays quiet
+  // Check only once a reset has acted, so that a start from any state, in
+  // four or two states, stays quiet. The flag's initial value exists only in
+  // simulation, and only these checks read it.
+  bit   reset_seen = 1'b0;
   logic checks_on;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -953,8 +962,22 @@ module correlator (
     end
   end
 
+  // Hold each read's address for the cycle after it, which the two-cycle
+  // path into the capture memories' read registers assumes
+  logic [17:0] port_addr;
+
   always_ff @(posedge clk_core) begin
-    if (checks_on) begin
+    port_addr <= cap_read_addr;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && checks_on) begin
+      for (int b = 0; b < 2; b++) begin
+        if (port_pend[b]) begin
+          assert (!cap_read_en[b] && cap_read_addr[9*b +: 9] == port_addr[9*b +: 9])
+            else $error("capture read: address not held for two cycles");
+        end
+      end
       assert (cap_read_valid == port_valid)
         else $error("capture read: read_valid out of step with the issued reads");
       assert (!(reg_cap_req && (reg_pending || reg_read_en || reg_read_pend || reg_read_second || reg_read_valid)))

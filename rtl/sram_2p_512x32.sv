@@ -21,7 +21,6 @@ module sram_2p_512x32 (
   logic [31:0] macro_dout_b;
   logic        read_pending;
   logic        read_second;
-  logic [8:0]  read_addr_held;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk_a),
@@ -65,22 +64,12 @@ module sram_2p_512x32 (
   always_ff @(posedge clk_b) begin
     read_pending   <= read_en;
     read_second    <= read_pending;
-    read_addr_held <= read_addr;
     read_valid     <= read_second;
   end
 
   always_ff @(posedge clk_b) begin
     if (read_second) begin
       read_data <= macro_dout_b;
-    end
-  end
-
-  // Check the two-cycle read: no read in the cycle after a read, and the
-  // address held for that cycle
-  always_ff @(posedge clk_b) begin
-    if (read_pending) begin
-      assert (!read_en && read_addr == read_addr_held)
-        else $error("capture read: address not held for two cycles");
     end
   end
 
