@@ -118,8 +118,9 @@ from = ["u_band0.u_clkctl.heartbeat", "u_band0.u_clkctl.state", "u_band0.u_seq.s
 reason = "the heartbeat, acknowledge, trip and capture-done toggles, the Gray-coded state and the status levels each pass a two-flop synchronizer on clk_core"
 
 # Decks
-# The kit's extra DRC rules take about an hour on this die, single-threaded.
-# They passed on this layout in run r03 (runs/r03_first_signoff.rst); later
-# runs leave them out, as a release of a block of this size does.
+# The kit's extra DRC rules take about 40 minutes on this die. Each release
+# runs them once on its final GDS, in a run of its own from a copy of this
+# file with extra_rules = true (release 1.0: runs/r10_release.rst, 862 rules,
+# no violation). The sign-off runs leave them out.
 [decks]
 extra_rules = false
