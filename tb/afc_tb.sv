@@ -711,9 +711,13 @@ module afc_tb;
     stream_expect_stop(b);
     fe_mute_expect[b] = -1;
     fe_gain_expect[b] = -1;
+    fork
+      watch_stop_report(b);
+    join_none
     reg_write(band_reg(b, BAND_CMD), CMD_STOP);
     wait_state(b, STATE_STOPPED, 20 * 34, "after a stop command");
     stream_forbid(b);
+    check_stop_report(b);
     read_status(b, status);
     base = status[4];
     expected = (b == 0) ? stream0.reference.base : stream1.reference.base;
@@ -1137,6 +1141,7 @@ module afc_tb;
     stream_pass(0, manual_gain[0], -1, -1, 0, 0);
     stream_pass(1, manual_gain[1], -1, -1, 0, 0);
     wait_samples(4);
+    mute_request_edges();
 
     // Lose band 1's clock during a long core reset
     $display("%0.1f ns: band 1 clock lost during a long core reset", $realtime);
@@ -1550,6 +1555,8 @@ module afc_tb;
       wait_capture(b, CAPTURE_DONE, 420 * 34, "arm after a short reset");
       check_capture_start(b, arm_count, arm_count + 2, "arm after a short reset");
     end
+    port_reset_over_stopped_clock(b);
+    wait_samples(20);
     require_exact(b, 40, "after its short resets");
   endtask
 
@@ -1795,6 +1802,7 @@ module afc_tb;
   endtask
 
   `include "corr_runs.svh"
+  `include "mutant_runs.svh"
 
   // Figures and verdict
   task automatic finish_run();
