@@ -253,7 +253,9 @@
 
     // Band 0 adapts to a leakage of taps at delays 20 and 23. The lowest lag of 23 hides the
     // stronger one from search and tracking. Band 1 passes its signal through a leakage at 72,
-    // with a lowest lag of 0 that acts as 4.
+    // with a lowest lag of 0 that acts as 4. Band 1's clock stands still while it is in reset,
+    // which shortens the simulation.
+    band_clock_on[1] = 0;
     reg_write(REG_CORR_CTRL, corr_ctrl(1));
     corr_band_setup(0, "corr", 250, 20, 16'h2000, 16'h0000, 8, 4, 1, 144);
     stream0.tap_i[3] = 5000;
@@ -338,6 +340,7 @@
     // Go on with one capture a window from the next window, and start band 1
     corr_write_avg(0, 32'h0000_1700);
     corr_release();
+    band_clock_on[1] = 1;
     release_band(1, CHECK_PASS);
     corr_finish(0, 1, "tracking window 3");
     wait_running(1);
@@ -400,6 +403,7 @@
     stream_expect_stop(1);
     fe_mute_expect[1] = -1;
     set_band_reset(1, 1'b0);
+    band_clock_on[1] = 0;
     corr_model[1].abandon();
     corr_write_avg(0, 32'h0000_1900);
     corr_k = 0;
@@ -423,6 +427,7 @@
 
     // Reset the core. Band 0's gain restarts from its manual code, 3 codes under gain_max, and
     // band 1's from its manual code clamped to gain_max. Both bands start over, band 0 first.
+    band_clock_on[1] = 1;
     release_band(1, CHECK_PASS);
     wait_running(1);
     stream_mode(1, CHECK_NONE);
@@ -513,7 +518,8 @@
     int start = core_cycle;
     watchdog_ns = 14.0e6;
 
-    // Band 0 adapts to a tap of 0.5 at lag 100; band 1 stays in reset
+    // Band 0 adapts to a tap of 0.5 at lag 100; band 1 stays in reset with its clock stopped
+    band_clock_on[1] = 0;
     corr_band_setup(0, "corr", 600, CHANNEL_DELAY, 16'h16A1, 16'hE95F, 96, 6, 1,
                     start_code);
     reg_write(band_reg(0, BAND_CORR_AVG), 32'h0000_0420);
