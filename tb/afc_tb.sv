@@ -1360,6 +1360,7 @@ module afc_tb;
     else if (read_data[11:0] !== old_value[11:0])
       $display("%0.1f ns: read beside a write was served after it", $realtime);
     reg_expect(REG_CORR_CTRL, 32'hF03, 32'h301, "after a write");
+    read_meets_write();
     reg_write(band_reg(1, BAND_GAIN_CTRL), manual_gain[1] | (32'd40 << 8));
     reg_write(band_reg(1, BAND_GAIN_LIMITS), 32'h0004_F044);
 
@@ -1792,9 +1793,11 @@ module afc_tb;
     check_start(0, 0, -1, "after a restart during a stop");
     wait_samples(4);
     require_exact(1, 300, "beside the captures");
+    stop_meets_detector(0);
   endtask
 
   `include "corr_runs.svh"
+  `include "open_runs.svh"
 
   // Figures and verdict
   task automatic finish_run();

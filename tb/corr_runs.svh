@@ -454,6 +454,7 @@
     corr_compare("after the core reset");
     reg_expect(REG_STATUS, 32'h08, 32'h08, "STATUS after the core reset");
     corr_step(0, "band 0 first after the core reset");
+    corr_meetings();
 
     $display("CORR steps=%0d added=%0d dropped=%0d abandoned=%0d results=%0d,%0d valid=%0d,%0d confirmed=%0d,%0d",
              corr_steps, corr_added, corr_dropped, corr_abandoned, corr_model[0].results,
@@ -576,4 +577,5 @@
     end
     $display("MARGIN20 result: gain %0d, target %0d, %0d codes below the channel's isolation, after %0d core cycles",
              code, target, 128 + CHANNEL_ISO - code, core_cycle - start);
+    trip_holds_gain(0);
   endtask
