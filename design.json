@@ -91,7 +91,8 @@
       "+test=ckpt",
       "+test=capture",
       "+test=corr",
-      "+test=margin20"
+      "+test=margin20",
+      "+test=carrier"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1840,7 +1840,7 @@ module afc_tb;
     $display("%0.1f ns: run %s, seed %0d", $realtime, test_name, seed);
     case (test_name)
       "workload", "stop_restart", "reset_core", "reset_reg", "reset_band0", "reset_band1",
-      "delay", "ckpt", "capture", "corr", "margin20": ;
+      "delay", "ckpt", "capture", "corr", "margin20", "carrier": ;
       default: begin
         fail($sformatf("no run named %s", test_name));
         $display("BENCH FAIL");
@@ -1928,6 +1928,14 @@ module afc_tb;
     wait (ready);
     if (test_name == "margin20") begin
       test_margin20();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "carrier") begin
+      test_carrier();
       finish_run();
     end
   end

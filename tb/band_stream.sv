@@ -105,6 +105,19 @@ module band_stream #(
     return int'(h % (2 * signal_level + 1)) - signal_level;
   endfunction
 
+  // Band-limited carrier: the white signal through a low-pass filter whose taps carry 14
+  // fraction bits, used while carrier_length is above 0
+  localparam int CARRIER_MAX = 65;
+  int carrier_length = 0;
+  int carrier_tap[CARRIER_MAX];
+
+  function automatic int carrier_part(int index, int part);
+    longint acc = 0;
+    for (int j = 0; j < carrier_length; j++)
+      acc += longint'(carrier_tap[j]) * white_part(index - j, part);
+    return int'(saturate((acc + 8192) >>> 14, 12));
+  endfunction
+
   // Read one case from tests/cases or the folder that +cases= gives
   task automatic load_case(string name);
     string folder;
@@ -209,6 +222,8 @@ module band_stream #(
     desired = (nsamples > 0) ? signal_mem[index % nsamples][23:0] : '0;
     if (signal_level > 0)
       desired = {12'(white_part(index, 0)), 12'(white_part(index, 1))};
+    if (signal_level > 0 && carrier_length > 0)
+      desired = {12'(carrier_part(index, 0)), 12'(carrier_part(index, 1))};
 
     // Add the leakage of earlier transmitted samples
     for (int j = 0; j < 4; j++) begin

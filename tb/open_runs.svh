@@ -1,4 +1,162 @@
-  // Requests that meet
+  // Requests that meet, and the band-limited carrier
+
+  // Carrier of the review's case: 1.08 MHz wide at 3.84 Msps
+  localparam real CARRIER_CUTOFF = 0.54 / 3.84;
+  localparam int CARRIER_TAPS = 65;
+
+  // Design the carrier's low-pass filter, a Hann-windowed sinc of unit energy
+  task automatic carrier_design(int b);
+    real raw[CARRIER_TAPS];
+    real energy = 0.0;
+    real scale;
+    for (int n = 0; n < CARRIER_TAPS; n++) begin
+      real t = real'(n - (CARRIER_TAPS - 1) / 2);
+      real window = 0.5 - 0.5 * $cos(2.0 * 3.141592653589793 * real'(n + 1) /
+                                     real'(CARRIER_TAPS + 1));
+      if (n == (CARRIER_TAPS - 1) / 2)
+        raw[n] = 2.0 * CARRIER_CUTOFF;
+      else
+        raw[n] = $sin(2.0 * 3.141592653589793 * CARRIER_CUTOFF * t) / (3.141592653589793 * t);
+      raw[n] *= window;
+      energy += raw[n] * raw[n];
+    end
+    scale = 16384.0 / $sqrt(energy);
+    for (int n = 0; n < CARRIER_TAPS; n++) begin
+      if (b == 0)
+        stream0.carrier_tap[n] = $rtoi(raw[n] * scale + (raw[n] < 0.0 ? -0.5 : 0.5));
+      else
+        stream1.carrier_tap[n] = $rtoi(raw[n] * scale + (raw[n] < 0.0 ? -0.5 : 0.5));
+    end
+    if (b == 0)
+      stream0.carrier_length = CARRIER_TAPS;
+    else
+      stream1.carrier_length = CARRIER_TAPS;
+  endtask
+
+  // Normalized autocorrelation of the carrier at one lag
+  function automatic real carrier_rho(int b, int lag);
+    longint at_lag = 0;
+    longint at_zero = 0;
+    for (int j = 0; j < CARRIER_TAPS; j++) begin
+      int tap = (b == 0) ? stream0.carrier_tap[j] : stream1.carrier_tap[j];
+      at_zero += longint'(tap) * tap;
+      if (j + lag < CARRIER_TAPS)
+        at_lag += longint'(tap) * ((b == 0) ? stream0.carrier_tap[j + lag] :
+                                              stream1.carrier_tap[j + lag]);
+    end
+    return real'(at_lag) / real'(at_zero);
+  endfunction
+
+  // Lowest lag by the specification's rule: past every lag where |rho| exceeds a third of
+  // 10^(-M/20)
+  function automatic int carrier_lowest_lag(int b, real margin_db);
+    real limit = $pow(10.0, -margin_db / 20.0) / 3.0;
+    int lowest = 4;
+    for (int lag = 1; lag < CARRIER_TAPS; lag++) begin
+      real rho = carrier_rho(b, lag);
+      if ((rho > limit || rho < -limit) && lag + 1 > lowest)
+        lowest = lag + 1;
+    end
+    return lowest;
+  endfunction
+
+  // Read band 0's estimate and gain after a window of the carrier run
+  task automatic carrier_result(string what, int delay, output bit valid, output int iso,
+                                output int code);
+    logic [31:0] status;
+    logic [31:0] estimate;
+    logic [31:0] gain;
+    reg_read(band_reg(0, BAND_CORR_STATUS), status);
+    reg_read(band_reg(0, BAND_ESTIMATE), estimate);
+    reg_read(band_reg(0, BAND_GAIN), gain);
+    valid = status[1];
+    iso = int'(estimate[17:8]);
+    code = int'(gain[7:0]);
+    $display("%0.1f ns: CARRIER %s: tracking %0d, valid %0d, P %0d, iso %0d, gain %0d",
+             $realtime, what, status[0], status[1], estimate[7:0], iso, code);
+    if (status[1] !== 1'b1)
+      fail($sformatf("carrier %s is not valid", what));
+    if (estimate[31] !== 1'b1 || estimate[7:0] !== 8'(delay))
+      fail($sformatf("carrier %s estimates lag %0d, channel delay %0d", what, estimate[7:0],
+                     delay));
+  endtask
+
+  // Automatic gain on a 1.08 MHz carrier at a 20 dB margin. The carrier correlates with itself
+  // out to lag 17, at lag 5 with twice the leakage's peak at 20 dB. F_l is set by the rule, and
+  // the channel's delay lies above it.
+  task automatic test_carrier();
+    localparam int MARGIN = 53;
+    localparam int CHANNEL_ISO = 16;
+    localparam int CHANNEL_DELAY = 40;
+    localparam int START_MARGIN = 8;
+    localparam int ACQUIRE_STEP = 48;
+    localparam int HOLD_STEP = 8;
+    int start_code = 128 + CHANNEL_ISO - START_MARGIN;
+    int target = 128 + CHANNEL_ISO - MARGIN;
+    int lowest;
+    int iso;
+    int code;
+    bit valid;
+    logic [31:0] status;
+    int start = core_cycle;
+    watchdog_ns = 12.0e6;
+
+    // Band 0 adapts to a tap of 0.5 at lag 40. Band 1 stays in reset with its clock stopped,
+    // which shortens the simulation.
+    band_clock_on[1] = 0;
+    corr_band_setup(0, "corr", 600, CHANNEL_DELAY, 16'h16A1, 16'hE95F, 36, 6, 1, start_code);
+    carrier_design(0);
+    lowest = carrier_lowest_lag(0, real'(MARGIN) * 6.0206 / 16.0);
+    $display("CARRIER 1.08 MHz, %0d taps: rho %0.3f at lag 5, %0.3f at lag %0d, %0.3f at lag %0d",
+             CARRIER_TAPS, carrier_rho(0, 5), carrier_rho(0, lowest - 1), lowest - 1,
+             carrier_rho(0, lowest), lowest);
+    $display("CARRIER channel: delay %0d, isolation %0d; margin %0d, target code %0d, F_l %0d",
+             CHANNEL_DELAY, CHANNEL_ISO, MARGIN, target, lowest);
+    if (lowest >= CHANNEL_DELAY - 4)
+      fail($sformatf("carrier F_l %0d leaves no room below the delay %0d", lowest,
+                     CHANNEL_DELAY));
+    reg_write(band_reg(0, BAND_CORR_AVG), 32'h0000_0021 | (32'(lowest) << 8));
+    reg_write(band_reg(0, BAND_GAIN_LIMITS), 32'h0000_FF40 | (ACQUIRE_STEP << 16));
+    wait_core(64);
+    reg_write(band_reg(0, BAND_GAIN_CTRL), 32'h0001_0064 | (MARGIN << 8));
+    release_band(0, CHECK_NONE);
+    wait_running(0);
+    settle_fe_gain(0, start_code, 64, "carrier start code");
+    fe_gain_expect[0] = -1;
+
+    // Search with two captures a window, from a margin of 3 dB
+    do begin
+      wait_core(512);
+      reg_read(band_reg(0, BAND_CORR_STATUS), status);
+    end while (status[0] !== 1'b1 && core_cycle - start < 40 * 16000);
+    carrier_result("search", CHANNEL_DELAY, valid, iso, code);
+    if (code != start_code)
+      fail($sformatf("carrier gain %0d after the search alone, start code %0d", code,
+                     start_code));
+
+    // The first tracking window confirms the search and takes the gain to its target
+    wait_window_end(4, status);
+    carrier_result("acquisition", CHANNEL_DELAY, valid, iso, code);
+    if (code != gain_next(start_code, iso, MARGIN, 8'h40, 8'hFF, ACQUIRE_STEP))
+      fail($sformatf("carrier gain %0d after acquisition, not a step from %0d toward 128 + %0d - %0d",
+                     code, start_code, iso, MARGIN));
+    if (!valid) begin
+      $display("CARRIER result: not acquired, gain %0d, %0d codes above the target %0d after %0d core cycles",
+               code, code - target, target, core_cycle - start);
+      return;
+    end
+
+    // Hold at 20 dB for one window of 32 captures
+    reg_write(band_reg(0, BAND_GAIN_LIMITS), 32'h0000_FF40 | (HOLD_STEP << 16));
+    reg_write(band_reg(0, BAND_CORR_AVG), 32'h0000_0051 | (32'(lowest) << 8));
+    wait_window_end(4, status);
+    wait_window_end(32, status);
+    carrier_result("window of 32 captures", CHANNEL_DELAY, valid, iso, code);
+    if (code > target + HOLD_STEP || code < target - HOLD_STEP)
+      fail($sformatf("carrier gain %0d, more than %0d codes from %0d", code, HOLD_STEP, target));
+    $display("CARRIER result: gain %0d, target %0d, after %0d core cycles", code, target,
+             core_cycle - start);
+  endtask
 
   // A detector trip in automatic mode leaves the gain code as it is
   task automatic trip_holds_gain(int b);
