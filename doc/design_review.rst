@@ -172,7 +172,8 @@ held against the first text of the change.
        it from the carrier's autocorrelation. The margin table is stated for
        a white signal.
      - ``model/selftest.py``; bench run ``corr`` (F_l hides a stronger tap
-       below it); a band-limited carrier itself is not simulated
+       below it); bench run ``carrier`` (a 1.08 MHz carrier, F_l by the rule),
+       which fails and is listed in ``tb/pending``
    * - A2
      - After a core reset in automatic mode the gain started at
        ``gain_min``, a 36 dB margin at the reset values, where no search can
@@ -216,8 +217,11 @@ held against the first text of the change.
      - medium
      - Stated; the reset values are A_s = A_t = 2.
      - ``model/selftest.py``; bench run ``corr`` (reset values, K = 0, band
-       0 first after a core reset); the arm timeout and writes in the cycle
-       they are taken are not tested
+       0 first after a core reset, a capture given up, ``CORR_AVG`` written
+       across a sweep's start); the arm timeout is not reached from the
+       ports, because a running band's capture shows armed as soon as its
+       supervisor passes the arm, and a write of K as it is taken is not
+       tested
    * - A7
      - A sweep mixed windows from before and after a stop or reset.
      - medium
@@ -231,13 +235,16 @@ held against the first text of the change.
      - medium
      - The specification gives the budget, a 6 dB minimum, the multi-tap
        loss and the 4-sample minimum delay, and keeps the gain on a trip.
-     - ``model/selftest.py`` (the budget at 8 and 53 codes); the multi-tap
-       loss and the trip are stated, not tested
+     - ``model/selftest.py`` (the budget at 8 and 53 codes); bench run
+       ``margin20`` (a trip keeps the gain); the multi-tap loss is stated, not
+       tested
    * - A9
      - The requirements' 256-lag correlator became 16 lags at a time without
        saying so, and the interface had no rows for an arm command, a
        setting taken in the cycle of its write or the hold against a stop.
      - medium
      - The specification states the reading and the interface the outcomes.
-     - bench run ``corr`` (windows of 16 lags over 4 to 255); the new
-       interface rows are stated, not tested
+     - bench run ``corr`` (windows of 16 lags over 4 to 255, and the new
+       rows: an arm command, a ``CORR_AVG`` write and a hold set or cleared
+       as they meet the correlator); a write of K as it is taken is not
+       tested
