@@ -1365,6 +1365,7 @@ module afc_tb;
     else if (read_data[11:0] !== old_value[11:0])
       $display("%0.1f ns: read beside a write was served after it", $realtime);
     reg_expect(REG_CORR_CTRL, 32'hF03, 32'h301, "after a write");
+    read_meets_write();
     reg_write(band_reg(1, BAND_GAIN_CTRL), manual_gain[1] | (32'd40 << 8));
     reg_write(band_reg(1, BAND_GAIN_LIMITS), 32'h0004_F044);
 
@@ -1799,10 +1800,12 @@ module afc_tb;
     check_start(0, 0, -1, "after a restart during a stop");
     wait_samples(4);
     require_exact(1, 300, "beside the captures");
+    stop_meets_detector(0);
   endtask
 
   `include "corr_runs.svh"
   `include "mutant_runs.svh"
+  `include "open_runs.svh"
 
   // Figures and verdict
   task automatic finish_run();
@@ -1845,7 +1848,7 @@ module afc_tb;
     $display("%0.1f ns: run %s, seed %0d", $realtime, test_name, seed);
     case (test_name)
       "workload", "stop_restart", "reset_core", "reset_reg", "reset_band0", "reset_band1",
-      "delay", "ckpt", "capture", "corr", "margin20": ;
+      "delay", "ckpt", "capture", "corr", "margin20", "carrier": ;
       default: begin
         fail($sformatf("no run named %s", test_name));
         $display("BENCH FAIL");
@@ -1933,6 +1936,14 @@ module afc_tb;
     wait (ready);
     if (test_name == "margin20") begin
       test_margin20();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "carrier") begin
+      test_carrier();
       finish_run();
     end
   end
