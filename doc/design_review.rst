@@ -133,7 +133,7 @@ or run that covers it. No requirement was eased.
      - The estimate is taken only when the peak clears the noise floor
        (factor K); otherwise gain and delay are held. The correlator sums
        each lag coherently over 2^A captures, 16 lags at a time, with a
-       search over all lags and tracking around the delay (cases A1 to A9).
+       search over all lags and tracking around the delay (cases A1 to A10).
      - bench run ``margin20``; ``model/margin_table.py``
    * - S3
      - A band stopped by command or by its detector restarted by itself after
@@ -151,8 +151,9 @@ or run that covers it. No requirement was eased.
      - bench run ``reset_core``
 
 The averaging of the correlator was reviewed in the same way before its RTL,
-against the requirements and the changed specification alone. These cases
-held against the first text of the change.
+against the requirements and the changed specification alone. Cases A1 to
+A9 held against the first text of the change. Case A10 was found afterwards,
+when bench run ``carrier`` simulated case A1 with the rule of its fix.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +173,8 @@ held against the first text of the change.
        it from the carrier's autocorrelation. The margin table is stated for
        a white signal.
      - ``model/selftest.py``; bench run ``corr`` (F_l hides a stronger tap
-       below it); bench run ``carrier`` (a 1.08 MHz carrier, F_l by the rule),
-       which fails and is listed in ``tb/pending``
+       below it); bench run ``carrier`` (a 1.08 MHz carrier, F_l and K by
+       the rules, case A10)
    * - A2
      - After a core reset in automatic mode the gain started at
        ``gain_min``, a 36 dB margin at the reset values, where no search can
@@ -248,3 +249,16 @@ held against the first text of the change.
        rows: an arm command, a ``CORR_AVG`` write and a hold set or cleared
        as they meet the correlator); a write of K as it is taken is not
        tested
+   * - A10
+     - Simulated with F_l set by the rule of case A1 and K = 1, the 1.08 MHz
+       carrier found the delay, but no tracking window was valid: the
+       carrier spreads the leakage's peak, and the window's other 15 lags
+       held 4.44 times the peak with no noise, against the 4 that K = 1
+       allows. The gain stayed 45 codes (about 17 dB) above its target.
+     - high
+     - The specification gives the rule for K from the carrier's
+       autocorrelation (K at most 4 over that sum), which is 0 for this
+       carrier. At K = 0 a tracking band no longer returns to search by
+       itself, which the README lists as a weakness.
+     - bench run ``carrier`` (K = 0 by the rule: every estimate at lag 40,
+       the gain at its target of 91 through a window of 32 captures)

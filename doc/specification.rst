@@ -499,6 +499,16 @@ past the lags where ``|rho|`` exceeds about a third of 10^(-M/20) (0.03 at
 20 dB), and program D and the leakage path so that the delay lies above F_l.
 The table holds only where that is so.
 
+Such a carrier also spreads the leakage's own peak: lag D + k reads about
+``|rho(k)|`` times the peak. A tracking window centred on the delay then holds
+R = sum over k = -8..7, k != 0, of ``|rho(k)|`` times the peak besides it,
+with no noise in it, and the tracking test passes only while R K <= 4. Set K
+to at most 4/R, rounded down. For a carrier whose correlation spans the
+window, R exceeds 4 and K must be 0 (R = 4.44 for the 1.08 MHz carrier of
+review case A1, whose F_l is 18). K is shared by both bands, and at K = 0
+every window is valid, so a tracking band no longer returns to search by
+itself and follows its window wherever the largest lag lies.
+
 The isolation estimate carries these errors without noise: L truncates and
 the gain code's mantissa is linear, which puts the gain at 128 + iso between
 0.5 dB below and 1.4 dB above unity loop gain, and mag reads up to 0.97 dB

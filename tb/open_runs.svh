@@ -60,6 +60,19 @@
     return lowest;
   endfunction
 
+  // Noise-floor factor by the specification's rule: at most 4 over the carrier's correlation
+  // summed over the other lags of a tracking window centred on the delay (offsets -8 to 7)
+  function automatic int carrier_noise_k(int b, output real spread);
+    spread = 0.0;
+    for (int lag = 1; lag <= 8; lag++) begin
+      real rho = carrier_rho(b, lag);
+      spread += (rho < 0.0 ? -rho : rho) * (lag < 8 ? 2.0 : 1.0);
+    end
+    if (spread * 15.0 <= 4.0)
+      return 15;
+    return $rtoi($floor(4.0 / spread));
+  endfunction
+
   // Read band 0's estimate and gain after a window of the carrier run
   task automatic carrier_result(string what, int delay, output bit valid, output int iso,
                                 output int code);
@@ -82,8 +95,8 @@
   endtask
 
   // Automatic gain on a 1.08 MHz carrier at a 20 dB margin. The carrier correlates with itself
-  // out to lag 17, at lag 5 with twice the leakage's peak at 20 dB. F_l is set by the rule, and
-  // the channel's delay lies above it.
+  // out to lag 17, at lag 5 with twice the leakage's peak at 20 dB. F_l and K are set by the
+  // rules, and the channel's delay lies above F_l.
   task automatic test_carrier();
     localparam int MARGIN = 53;
     localparam int CHANNEL_ISO = 16;
@@ -94,6 +107,8 @@
     int start_code = 128 + CHANNEL_ISO - START_MARGIN;
     int target = 128 + CHANNEL_ISO - MARGIN;
     int lowest;
+    int noise_k;
+    real spread;
     int iso;
     int code;
     bit valid;
@@ -115,6 +130,9 @@
     if (lowest >= CHANNEL_DELAY - 4)
       fail($sformatf("carrier F_l %0d leaves no room below the delay %0d", lowest,
                      CHANNEL_DELAY));
+    noise_k = carrier_noise_k(0, spread);
+    $display("CARRIER spread over a tracking window %0.2f times the peak, K %0d", spread, noise_k);
+    reg_write(REG_CORR_CTRL, 32'h0000_0001 | (32'(noise_k) << 8));
     reg_write(band_reg(0, BAND_CORR_AVG), 32'h0000_0021 | (32'(lowest) << 8));
     reg_write(band_reg(0, BAND_GAIN_LIMITS), 32'h0000_FF40 | (ACQUIRE_STEP << 16));
     wait_core(64);
