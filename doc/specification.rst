@@ -99,10 +99,19 @@ drives a trunk of strong buffers at most 500 um apart up the band to the middle
 of its registers, and three balanced levels of at most eight loads fan out
 from there, with each macro's clock pins on a leaf of their own. The twin's
 few registers get as many trunk cells and levels, so both branches arrive
-within the skew target. Each band reset is rebuilt the same way, as a trunk
-from its synchronizer and balanced levels of at most eight reset pins. The
-core and register trees are left to the tree builder, which balances them
-together through the divider's gate.
+within the skew target.
+
+The core clock tree is built the same way from the ``clk_core`` pin on the
+north edge beside the guard. A root buffer and the divider's clock gate sit
+at the pin, a trunk of four cells runs to the middle of the core's
+registers, and three balanced levels fan out from there. The register clock's
+branch below the gate copies those levels and trunk cells, so ``clk_reg``
+and ``clk_core`` arrive together at the register file's crossings.
+
+Every reset of more than 32 pins (each band's, the core's, the register
+domain's and the register reset into the core's settings copies) is rebuilt
+as a trunk from its synchronizer and balanced levels of at most eight reset
+pins, and the flow's later repairs leave these trees alone.
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock, and
 timing uses 5% on-chip-variation derates at the slow (1.08 V, 125 C) and fast
@@ -853,8 +862,8 @@ on a band clock.
 Floorplan
 ---------
 
-The die is 2414.88 x 1512.00 um (aspect ratio 1.6, long side east-west) and
-the core is 2394.72 x 1489.32 um. The PLL keep-out of 400 x 350 um sits at the
+The die is 2558.88 x 1602.72 um (aspect ratio 1.6, long side east-west) and
+the core is 2538.72 x 1580.04 um. The PLL keep-out of 400 x 350 um sits at the
 northeast corner, with a 20 um guard on its west and south sides, and nothing
 is placed, routed or drawn there on any layer.
 
@@ -869,7 +878,7 @@ the west with their pins down, over the correlator.
 The converter ports of each band lie on the south edge beside its column. The
 register port and front-end ports lie on the north edge west of the guard,
 with ``clk_core`` just west of the guard, so the core clock tree starts in that
-corner and runs west along the north strip. The test ports lie on the west
+corner and runs its trunk to the middle of the core's registers. The test ports lie on the west
 edge. Signals use Metal1 to Metal5.
 
 The power grid has Metal1 rails, Metal5 stripes running east-west at most 40
@@ -881,11 +890,13 @@ reach every one.
 Sizes and margins
 -----------------
 
-The outline follows from the area after the scan swap. The standard cells
-take 0.703 mm2 and the ten macros 1.071 mm2. At the required 52% starting
-utilization the core less the keep-out and guard needs 3.41 mm2, and adding
-the keep-out's share of the core at 1.6:1 gives the die above. The layout
-reads 51.9% at the start and 53.5% after clock trees, repair and routing.
+The outline follows from the area of the netlist with its scan flops, which
+the floorplan measures on every run. The standard cells take 0.933 mm2 and
+the ten macros 1.071 mm2. At the required 52% starting utilization the core
+less the keep-out and guard needs 3.85 mm2, and adding the keep-out's share
+of the core at 1.6:1 gives the die above, 4.10 mm2 against the limit of
+4.13 mm2. The layout reads 51.9% at the start and 53.6% after clock trees,
+repair and routing.
 
 A 256x32 read takes 5.5 ns from the clock at the slow corner. With the read
 register at the macro pins, 5% derates, 0.25 ns of uncertainty and a 0.3 ns
