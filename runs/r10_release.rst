@@ -1,7 +1,7 @@
 r10: release 1.0
 ================
 
-Release 1.0 is commit 5943cdd, tagged ``v1.0``. It holds the averaging
+Release 1.0 is commit 5943cdd. It holds the averaging
 correlator, the exact restart checks, the size record, the designed band
 trees and the hand-off of the layout of e87d92f, to which it adds only
 documents. A clean checkout (empty ``build``) ran ``make signoff`` with 8

@@ -119,7 +119,7 @@ the file named in the first column.
      - 0
      - 1,003,000 (standard cells)
    * - :doc:`r10_release`
-     - 5943cdd (``v1.0``)
+     - 5943cdd
      - release run, PASS; extra DRC rules on its GDS
      - +1.006
      - 0
@@ -127,3 +127,12 @@ the file named in the first column.
      - 0
      - 0, and 0 of the extra rules
      - 1,001,258 (standard cells)
+   * - :doc:`r11_outline_trees`
+     - 4ef74fa
+     - whole sign-off, all but the record
+     - +1.317
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 999,459 (standard cells)
