@@ -136,3 +136,12 @@ the file named in the first column.
      - 0
      - 0
      - 999,459 (standard cells)
+   * - :doc:`r12_release`
+     - 251fb72
+     - release run, PASS; extra DRC rules on its GDS
+     - +1.317
+     - 0
+     - +0.088
+     - 0
+     - 0, and 0 of the 862 with the extra rules
+     - 999,459 (standard cells)
