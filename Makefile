@@ -176,6 +176,10 @@ check-clocks: $(FINAL_DEF) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	done; \
 	exit $$status
 
+# Table of register clock gates for the specification
+gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
+	scripts/gating_table.py $< > doc/gating.inc
+
 check-stop-restart: $(FINAL_V)
 	scripts/stop_restart_netlist $(FINAL_V)
 
@@ -238,4 +242,4 @@ ci: place check-floorplan equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
+.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE

@@ -5,6 +5,11 @@
 set tree_wire_length_ratio 1.5
 set tree_wire_capacitance 0.0002
 
+# Clock gate cell, and the register clock gates met on the way, and the nets behind them
+set clock_gate_cell sg13g2_slgcp_1
+set tree_gate_count 0
+set tree_gated_nets {}
+
 # Find the free places for tree cells: the core less the macros and their
 # halo, and less the placement blockages
 proc tree_obstacles {halo} {
@@ -142,18 +147,42 @@ proc size_cell {sizes group} {
 
 # Buffer the loads of a net level by level, each buffer at the middle of at
 # most fanout loads, until fanout or fewer remain on the net and at least
-# depth levels stand. Pins in skip stay on the net. Returns the remaining
+# depth levels stand. Pins in skip stay on the net. A register clock gate
+# among the loads takes the place of a buffer: it gets its own levels first,
+# and its clock pin joins the net's levels one above its last buffer, so that
+# gated and free registers sit behind as many cells. Returns the remaining
 # loads and the number of levels.
 proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}} {
     set skip_names [lmap pin $skip {get_full_name $pin}]
     set points {}
+    set waiting {}
     foreach point [net_loads $net] {
-        if {[get_full_name [lindex $point 0]] ni $skip_names} {
+        set pin [lindex $point 0]
+        if {[get_full_name $pin] in $skip_names} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq $::clock_gate_cell} {
+            lappend waiting [list [build_gate_levels $cell $sizes $fanout $macro_fanout] $point]
+        } else {
             lappend points $point
         }
     }
     set level 0
-    while {[llength $points] > $fanout || $level < $depth} {
+    while {[llength $points] + [llength $waiting] > $fanout || $level < $depth || [llength $waiting] > 0} {
+        set still {}
+        foreach entry $waiting {
+            lassign $entry join point
+            if {$join <= $level} {
+                lappend points $point
+            } else {
+                lappend still $entry
+            }
+        }
+        set waiting $still
+        if {[llength $points] <= $fanout && $level >= $depth && [llength $waiting] == 0} {
+            break
+        }
         set next {}
         foreach group [load_groups $points $fanout $macro_fanout] {
             set cell [size_cell $sizes $group]
@@ -166,6 +195,25 @@ proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}}
         incr level
     }
     return [list $points $level]
+}
+
+# Build the levels behind a register clock gate, with the gate at the middle
+# of its loads, and return the level at which its clock pin joins the tree
+# above it
+proc build_gate_levels {gate sizes fanout macro_fanout} {
+    set name [get_full_name $gate]
+    set output [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set loads [net_loads $output]
+    if {[llength $loads] == 0} {
+        error "balanced_tree: clock gate $name drives nothing"
+    }
+    lassign [free_location {*}[middle $loads]] x y
+    place_inst -name $name -location [list $x $y]
+    incr ::tree_gate_count
+    set prefix [string map {. _ / _ [ _ ] _} [get_name $output]]_tree
+    lassign [build_levels $output $sizes $fanout $prefix 0 $macro_fanout] top levels
+    lappend ::tree_gated_nets $output {*}[get_nets -quiet ${prefix}_*]
+    return [expr {$levels + 1}]
 }
 
 # Drive the given loads from a hub at their middle, and the hub by a chain

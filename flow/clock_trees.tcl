@@ -9,7 +9,6 @@ set dbu [$block getDbUnitsPerMicron]
 # buffer and both gates sit at the pin, a trunk runs north to the middle of
 # the band's registers, and balanced levels of at most clock_leaf_fanout
 # loads fan out from there.
-set clock_gate_cell sg13g2_slgcp_1
 set clock_sizes {sg13g2_buf_4 0.06 sg13g2_buf_8 0.12 sg13g2_buf_16 0.24}
 set clock_trunk_cell sg13g2_buf_16
 set clock_trunk_spacing 500.0

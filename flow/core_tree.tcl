@@ -7,10 +7,11 @@
 # below the gate gets as many levels and trunk cells, so that both clocks
 # arrive together at the register file's crossings.
 set port_net [get_nets -of_objects [get_ports clk_core]]
-set divider_gate [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == input"] \
-    -filter "ref_name == $clock_gate_cell"]
-if {[llength $divider_gate] != 1} {
-    error "core_tree: clk_core drives [llength $divider_gate] clock gates, not the divider's gate alone"
+set divider_gate [get_cells -quiet u_reg_clock.u_gate.u_cell]
+if {[llength $divider_gate] != 1 || [get_property $divider_gate ref_name] ne $clock_gate_cell
+    || [get_name [get_nets -of_objects [get_pins -of_objects $divider_gate -filter "lib_pin_name == CLK"]]]
+       ne [get_name $port_net]} {
+    error "core_tree: the divider's clock gate is missing or not on the clk_core pin"
 }
 set divider_clock_pin [get_pins -of_objects $divider_gate -filter "direction == input && lib_pin_name == CLK"]
 set register_net [get_nets -of_objects [get_pins -of_objects $divider_gate -filter "direction == output"]]
@@ -36,7 +37,9 @@ set register_trunk [build_trunk $top [list $base_x $base_y] $clock_trunk_cell $c
 puts "core_tree: clk_reg $register_levels levels below the divider's gate and a trunk of $register_trunk cells"
 
 # Mark the tree as clock nets for the router
-set core_clock_nets [list $port_net $root_net $register_net {*}[get_nets clk_core_tree_*] {*}[get_nets clk_reg_tree_*]]
+set core_clock_nets [list $port_net $root_net $register_net {*}[get_nets clk_core_tree_*] {*}[get_nets clk_reg_tree_*] \
+    {*}$tree_gated_nets]
+puts "core_tree: $tree_gate_count register clock gates with their own levels in all trees"
 foreach net $core_clock_nets {
     [sta::sta_to_db_net $net] setSigType CLOCK
 }
