@@ -63,6 +63,12 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [power]
 workload = "test=workload"
 
+# Release 1.2 takes at least 20% out of release 1.1's 115.4 mW on the same
+# workload and corner
+[[goal]]
+figure = "power_mw"
+max = 92.3
+
 # Resets
 [[crossing]]
 scheme = "reset"
