@@ -463,6 +463,7 @@ module afc_top #(
   correlator u_correlator (
     .clk_core       (clk_core),
     .rst_n          (core_rst_sync_n),
+    .test_mode      (test_mode),
     .corr_run       (corr_run),
     .corr_hold      (corr_hold),
     .noise_k        (noise_k),

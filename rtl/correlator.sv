@@ -3,6 +3,7 @@
 module correlator (
   input  logic        clk_core,
   input  logic        rst_n,          // synchronized core reset
+  input  logic        test_mode,
 
   // schedule and settings, band b in bits [w*b +: w]
   input  logic        corr_run,
@@ -337,18 +338,49 @@ module correlator (
   // Multiply r by conj(x), or x by itself for the energy. The operands are
   // registered, and selected by a register set at each step boundary, so
   // that the multiplier starts from flops.
-  always_ff @(posedge clk_core) begin
+  logic clk_operands;
+  logic clk_products;
+  logic clk_pairs;
+
+  // Gate each multiply stage by the operation it carries. The adders read a
+  // pair only under pair_lag or pair_energy, so a stage that holds between
+  // operations is never read.
+  clock_gate u_gate_operands (
+    .clk         (clk_core),
+    .enable      (op_lag || op_energy),
+    .test_enable (test_mode),
+    .gated_clk   (clk_operands)
+  );
+
+  clock_gate u_gate_products (
+    .clk         (clk_core),
+    .enable      (operand_lag || operand_energy),
+    .test_enable (test_mode),
+    .gated_clk   (clk_products)
+  );
+
+  clock_gate u_gate_pairs (
+    .clk         (clk_core),
+    .enable      (mul_lag || mul_energy),
+    .test_enable (test_mode),
+    .gated_clk   (clk_pairs)
+  );
+
+  always_ff @(posedge clk_operands) begin
     operand_a <= energy_slot ? sent[8] : rx_word;
     operand_b <= energy_slot ? sent[8] : sent[0];
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_products) begin
     product_ii <= $signed(operand_a[23:12]) * $signed(operand_b[23:12]);
     product_qq <= $signed(operand_a[11:0]) * $signed(operand_b[11:0]);
     product_qi <= $signed(operand_a[11:0]) * $signed(operand_b[23:12]);
     product_iq <= $signed(operand_a[23:12]) * $signed(operand_b[11:0]);
-    pair_i     <= {product_ii[23], product_ii} + {product_qq[23], product_qq};
-    pair_q     <= {product_qi[23], product_qi} - {product_iq[23], product_iq};
+  end
+
+  always_ff @(posedge clk_pairs) begin
+    pair_i <= {product_ii[23], product_ii} + {product_qq[23], product_qq};
+    pair_q <= {product_qi[23], product_qi} - {product_iq[23], product_iq};
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -466,23 +498,75 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (bank_shift) begin
-      for (int k = 0; k < 15; k++) begin
-        lag_i[k] <= lag_i[k+1];
-        lag_q[k] <= lag_q[k+1];
-      end
-      lag_i[15] <= tail_i;
-      lag_q[15] <= tail_q;
+  // Gate the lag sums and the energy
+  logic clk_lags;
+  logic clk_energy;
+
+  clock_gate u_gate_lags (
+    .clk         (clk_core),
+    .enable      (bank_shift),
+    .test_enable (test_mode),
+    .gated_clk   (clk_lags)
+  );
+
+  clock_gate u_gate_energy (
+    .clk         (clk_core),
+    .enable      (pair_energy),
+    .test_enable (test_mode),
+    .gated_clk   (clk_energy)
+  );
+
+  always_ff @(posedge clk_lags) begin
+    for (int k = 0; k < 15; k++) begin
+      lag_i[k] <= lag_i[k+1];
+      lag_q[k] <= lag_q[k+1];
     end
-    if (pair_energy) begin
-      energy <= add_i_sum[37:0];
-    end
+    lag_i[15] <= tail_i;
+    lag_q[15] <= tail_q;
   end
 
+  always_ff @(posedge clk_energy) begin
+    energy <= add_i_sum[37:0];
+  end
+
+  // Gate the transmitted words and the words of the next step
+  logic clk_sent;
+  logic clk_rx_word;
+  logic clk_tx_next;
+  logic clk_rx_next;
+
+  clock_gate u_gate_sent (
+    .clk         (clk_core),
+    .enable      (fill_shift || rotate || boundary),
+    .test_enable (test_mode),
+    .gated_clk   (clk_sent)
+  );
+
+  clock_gate u_gate_rx_word (
+    .clk         (clk_core),
+    .enable      (boundary),
+    .test_enable (test_mode),
+    .gated_clk   (clk_rx_word)
+  );
+
+  clock_gate u_gate_tx_next (
+    .clk         (clk_core),
+    .enable      (arrival && fetch_dest == TO_TX),
+    .test_enable (test_mode),
+    .gated_clk   (clk_tx_next)
+  );
+
+  clock_gate u_gate_rx_next (
+    .clk         (clk_core),
+    .enable      (arrival && fetch_dest == TO_RX),
+    .test_enable (test_mode),
+    .gated_clk   (clk_rx_next)
+  );
+
   // Shift the transmitted words: fill at the top, rotate for each lag, and
-  // replace the newest word at each step
-  always_ff @(posedge clk_core) begin
+  // replace the newest word at each step. A boundary never meets a shift, and
+  // words 1 to 15 hold on its edge.
+  always_ff @(posedge clk_sent) begin
     if (fill_shift || rotate) begin
       for (int k = 0; k < 15; k++) begin
         sent[k] <= sent[k+1];
@@ -494,18 +578,21 @@ module correlator (
       end else begin
         sent[15] <= read_word;
       end
-    end else if (boundary) begin
+    end else begin
       sent[0] <= tx_next;
     end
-    if (boundary) begin
-      rx_word <= rx_next;
-    end
-    if (arrival && fetch_dest == TO_TX) begin
-      tx_next <= read_word;
-    end
-    if (arrival && fetch_dest == TO_RX) begin
-      rx_next <= read_word;
-    end
+  end
+
+  always_ff @(posedge clk_rx_word) begin
+    rx_word <= rx_next;
+  end
+
+  always_ff @(posedge clk_tx_next) begin
+    tx_next <= read_word;
+  end
+
+  always_ff @(posedge clk_rx_next) begin
+    rx_next <= read_word;
   end
 
   // Compare the peak and sum the magnitudes of the eligible lags
@@ -568,35 +655,155 @@ module correlator (
   assign iso_next             = log_difference[10] ? 10'd0 : log_difference[9:0];
   assign confirmed            = result_valid && chain[band] && peak_lag[band] == est_delay[8*band +: 8];
 
+  // Open a window, and with it a search sweep or a tracking window
+  logic window_start;
+  logic sweep_start;
+
+  assign window_start = start_arm && !window_open;
+  assign sweep_start  = window_start && (tracking[arm_band] || sweep_window[arm_band] == 4'd0);
+
+  // Gate the peak, its energy, the sum of magnitudes and the excess. Each
+  // gated edge writes the band in process, and the other band holds.
+  logic clk_mag_sum;
+  logic clk_best;
+  logic clk_energy_best;
+  logic clk_peak_lag;
+  logic clk_excess;
+
+  clock_gate u_gate_mag_sum (
+    .clk         (clk_core),
+    .enable      (sweep_start || state == PEAK || (state == SCALE_INIT && tracking[band])),
+    .test_enable (test_mode),
+    .gated_clk   (clk_mag_sum)
+  );
+
+  clock_gate u_gate_best (
+    .clk         (clk_core),
+    .enable      (peak_update || (state == NORMALIZE && !magnitude_normalized)),
+    .test_enable (test_mode),
+    .gated_clk   (clk_best)
+  );
+
+  clock_gate u_gate_energy_best (
+    .clk         (clk_core),
+    .enable      (peak_update || (state == NORMALIZE && !energy_normalized)),
+    .test_enable (test_mode),
+    .gated_clk   (clk_energy_best)
+  );
+
+  clock_gate u_gate_peak_lag (
+    .clk         (clk_core),
+    .enable      (peak_update),
+    .test_enable (test_mode),
+    .gated_clk   (clk_peak_lag)
+  );
+
+  clock_gate u_gate_excess (
+    .clk         (clk_core),
+    .enable      (state == SCALE_INIT || (state == SCALE && k_held[scale_bit])),
+    .test_enable (test_mode),
+    .gated_clk   (clk_excess)
+  );
+
   // Keep each band's peak, its window's energy and the sum of magnitudes
-  always_ff @(posedge clk_core) begin
-    if (start_arm && (tracking[arm_band] || sweep_window[arm_band] == 4'd0) && !window_open) begin
+  always_ff @(posedge clk_mag_sum) begin
+    if (sweep_start) begin
       mag_sum[arm_band] <= '0;
-    end else if ((state == PEAK) || (state == SCALE_INIT && tracking[band])) begin
+    end else begin
       mag_sum[band] <= add_s_sum[46:0];
     end
+  end
 
+  always_ff @(posedge clk_best) begin
     if (peak_update) begin
-      best[band]        <= head_i;
-      peak_lag[band]    <= pass_lag[7:0];
-      energy_best[band] <= energy;
-    end else if (state == NORMALIZE) begin
-      if (!magnitude_normalized) begin
-        best[band] <= {band_best[37:0], 1'b0};
-      end
-      if (!energy_normalized) begin
-        energy_best[band] <= {energy_best[band][36:0], 1'b0};
-      end
+      best[band] <= head_i;
+    end else begin
+      best[band] <= {band_best[37:0], 1'b0};
     end
+  end
 
+  always_ff @(posedge clk_energy_best) begin
+    if (peak_update) begin
+      energy_best[band] <= energy;
+    end else begin
+      energy_best[band] <= {energy_best[band][36:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk_peak_lag) begin
+    peak_lag[band] <= pass_lag[7:0];
+  end
+
+  always_ff @(posedge clk_excess) begin
     if (state == SCALE_INIT) begin
       excess <= tracking[band] ? {11'd0, band_best, 2'd0} : {7'd0, band_best, 6'd0};
-    end else if (state == SCALE && k_held[scale_bit]) begin
+    end else begin
       excess <= add_s_sum;
     end
+  end
 
+  always_ff @(posedge clk_core) begin
     if (state == DRAIN) begin
       k_held <= noise_k;
+    end
+  end
+
+  // Gate the window's start and the sweep's settings
+  logic clk_window;
+  logic clk_sweep;
+
+  clock_gate u_gate_window (
+    .clk         (clk_core),
+    .enable      (window_start),
+    .test_enable (test_mode),
+    .gated_clk   (clk_window)
+  );
+
+  clock_gate u_gate_sweep (
+    .clk         (clk_core),
+    .enable      (sweep_start),
+    .test_enable (test_mode),
+    .gated_clk   (clk_sweep)
+  );
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      window_l0 <= FIRST_LAG;
+    end else begin
+      window_l0 <= next_l0[arm_band];
+    end
+  end
+
+  always_ff @(posedge clk_sweep or negedge rst_n) begin
+    if (!rst_n) begin
+      lowest_held <= {2{FIRST_LAG}};
+      log_held    <= '0;
+    end else begin
+      lowest_held[arm_band] <= lowest_clamped[arm_band];
+      log_held[arm_band]    <= tracking[arm_band] ? avg_track[3*arm_band +: 3]
+                                                  : avg_search[3*arm_band +: 3];
+    end
+  end
+
+  // Gate the published estimates
+  logic clk_estimates;
+
+  clock_gate u_gate_estimates (
+    .clk         (clk_core),
+    .enable      (state == PUBLISH && result_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_estimates)
+  );
+
+  always_ff @(posedge clk_estimates or negedge rst_n) begin
+    if (!rst_n) begin
+      est_delay <= '0;
+      est_iso   <= '0;
+      est_seen  <= '0;
+    end else begin
+      est_delay[8*band +: 8] <= peak_lag[band];
+      est_iso[10*band +: 10] <= iso_next;
+      est_seen[band]         <= 1'b1;
     end
   end
 
@@ -608,7 +815,6 @@ module correlator (
       window_open   <= 1'b0;
       prefer_zero   <= 1'b1;
       added         <= '0;
-      window_l0     <= FIRST_LAG;
       arm_timer     <= '0;
       seen_armed    <= 1'b0;
       drop          <= 1'b0;
@@ -629,12 +835,7 @@ module correlator (
       misses        <= '0;
       last_valid    <= '0;
       chain         <= '0;
-      lowest_held   <= {2{FIRST_LAG}};
-      log_held      <= '0;
       peak_set      <= '0;
-      est_delay     <= '0;
-      est_iso       <= '0;
-      est_seen      <= '0;
       est_confirm   <= '0;
     end else begin
       arm_request <= '0;
@@ -680,12 +881,8 @@ module correlator (
               window_open <= 1'b1;
               prefer_zero <= 1'b0;
               added       <= '0;
-              window_l0   <= next_l0[arm_band];
               if (tracking[arm_band] || sweep_window[arm_band] == 4'd0) begin
-                lowest_held[arm_band] <= lowest_clamped[arm_band];
-                log_held[arm_band]    <= tracking[arm_band] ? avg_track[3*arm_band +: 3]
-                                                            : avg_search[3*arm_band +: 3];
-                peak_set[arm_band]    <= 1'b0;
+                peak_set[arm_band] <= 1'b0;
               end
             end
           end
@@ -800,10 +997,7 @@ module correlator (
           added            <= '0;
           state            <= IDLE;
           if (result_valid) begin
-            est_delay[8*band +: 8] <= peak_lag[band];
-            est_iso[10*band +: 10] <= iso_next;
-            est_seen[band]         <= 1'b1;
-            est_confirm[band]      <= confirmed;
+            est_confirm[band] <= confirmed;
             tracking[band]         <= 1'b1;
             misses[band]           <= '0;
           end else if (tracking[band] && misses[band] != LAST_MISS) begin
@@ -895,14 +1089,31 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (reg_cap_req) begin
-      reg_band <= reg_cap_band;
-      reg_word <= reg_cap_word;
-    end
-    if (reg_read_valid) begin
-      reg_cap_data <= reg_band ? cap_read_data[63:32] : cap_read_data[31:0];
-    end
+  // Gate the request and the data of a register read
+  logic clk_read_request;
+  logic clk_read_data;
+
+  clock_gate u_gate_read_request (
+    .clk         (clk_core),
+    .enable      (reg_cap_req),
+    .test_enable (test_mode),
+    .gated_clk   (clk_read_request)
+  );
+
+  clock_gate u_gate_read_data (
+    .clk         (clk_core),
+    .enable      (reg_read_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_request) begin
+    reg_band <= reg_cap_band;
+    reg_word <= reg_cap_word;
+  end
+
+  always_ff @(posedge clk_read_data) begin
+    reg_cap_data <= reg_band ? cap_read_data[63:32] : cap_read_data[31:0];
   end
 
   // Drive the read ports, each address held until the next read
