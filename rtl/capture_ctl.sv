@@ -3,6 +3,7 @@
 module capture_ctl (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // arm toggle seen and sample boundary
   input  logic               arm_pulse,
@@ -31,15 +32,21 @@ module capture_ctl (
   logic       receive_write;
   logic       finished;
   logic [8:0] count;
+  logic       transmit_write;
+  logic       count_start;
+  logic       count_step;
+  logic       clk_count;
+  logic       clk_word;
 
   // Arm, start at the next sample and step through the words
+  assign transmit_write = active & x_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed         <= 1'b0;
       active        <= 1'b0;
       receive_write <= 1'b0;
       finished      <= 1'b0;
-      count         <= '0;
       cap_we        <= 1'b0;
       cap_done      <= 1'b0;
     end else begin
@@ -53,15 +60,12 @@ module capture_ctl (
       if (sample_start && armed) begin
         armed  <= 1'b0;
         active <= 1'b1;
-        count  <= '0;
       end
 
-      if (active && x_valid) begin
+      if (transmit_write) begin
         cap_we <= 1'b1;
         if (count >= RECEIVE_FIRST) begin
           receive_write <= 1'b1;
-        end else begin
-          count <= count + 9'd1;
         end
       end
 
@@ -71,8 +75,6 @@ module capture_ctl (
         if (count == LAST_WORD) begin
           active   <= 1'b0;
           finished <= 1'b1;
-        end else begin
-          count <= count + 9'd1;
         end
       end
 
@@ -83,8 +85,37 @@ module capture_ctl (
     end
   end
 
+  // Step the word count
+  assign count_start = sample_start & armed;
+  assign count_step  = (transmit_write & (count < RECEIVE_FIRST)) | (receive_write & (count != LAST_WORD));
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_start | count_step),
+    .test_enable (test_mode),
+    .gated_clk   (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (count_step) begin
+      count <= count + 9'd1;
+    end else begin
+      count <= '0;
+    end
+  end
+
   // Word address and data
-  always_ff @(posedge clk) begin
+  // They load only with a write, which is the only cycle the macro takes them.
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (transmit_write | receive_write),
+    .test_enable (test_mode),
+    .gated_clk   (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
     if (receive_write) begin
       cap_addr  <= count + RECEIVE_SHIFT;
       cap_word  <= {sample_i, sample_q};
