@@ -210,7 +210,7 @@ proc build_gate_levels {gate sizes fanout macro_fanout} {
     lassign [free_location {*}[middle $loads]] x y
     place_inst -name $name -location [list $x $y]
     incr ::tree_gate_count
-    set prefix [string map {. _ / _ [ _ ] _} [get_name $output]]_tree
+    set prefix [string map {. _ / _ [ _ ] _} [regsub {\.u_cell$} $name {}]]_tree
     lassign [build_levels $output $sizes $fanout $prefix 0 $macro_fanout] top levels
     lappend ::tree_gated_nets $output {*}[get_nets -quiet ${prefix}_*]
     return [expr {$levels + 1}]

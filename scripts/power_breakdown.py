@@ -19,7 +19,7 @@ REGISTERS_PER_GATE = 8
 SUM_TOLERANCE_MW = 0.1
 
 # Clock tree and synchronizer names
-CLOCK_NAME = re.compile(r"^(clk_(core|reg)_tree_|clk_band[01]_(gated|twin)_?|clk_\w+_root|u_\S*\.u_(gate|root_gate|twin_gate)\.u_cell$)")
+CLOCK_NAME = re.compile(r"^(clk_(core|reg)_tree_|clk_band[01]_(gated|twin)_?|clk_\w+_root|u_\S*_u_gate_\w+_tree_|u_\S*\.u_(gate\w*|root_gate|twin_gate)\.u_cell$)")
 SYNCHRONIZER_NAME = re.compile(r"(^|\.)u_\w+\.(stage\d+|caught)(\[\d+\])?\$")
 
 UNIT_RULES = [
