@@ -344,7 +344,8 @@ module afc_top #(
     .read_en    (cap_read_en[0]),
     .read_addr  (cap_read_addr[8:0]),
     .read_data  (cap_read_data[31:0]),
-    .read_valid (cap_read_valid[0])
+    .read_valid (cap_read_valid[0]),
+    .test_mode  (test_mode)
   );
 
   // Band 1
@@ -452,7 +453,8 @@ module afc_top #(
     .read_en    (cap_read_en[1]),
     .read_addr  (cap_read_addr[17:9]),
     .read_data  (cap_read_data[63:32]),
-    .read_valid (cap_read_valid[1])
+    .read_valid (cap_read_valid[1]),
+    .test_mode  (test_mode)
   );
 
   // Correlator and gain loop
@@ -516,6 +518,7 @@ module afc_top #(
   axi_slave u_axi_slave (
     .clk_reg       (clk_reg),
     .rst_n         (reg_rst_sync_n),
+    .test_mode     (test_mode),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -149,16 +149,21 @@ module reg_file (
   } target_t;
 
   // Register domain
+  // Each band's, and each byte lane's, bits of these settings load on a
+  // gated clock of their own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][7:0]  shadow_delay;
-  logic [1:0][3:0]  shadow_mu;
-  logic [1:0]       shadow_adapt;
   logic [1:0][7:0]  shadow_manual_gain;
   logic [1:0][7:0]  shadow_margin;
-  logic [1:0]       shadow_auto;
   logic [1:0][7:0]  shadow_gain_min;
   logic [1:0][7:0]  shadow_gain_max;
   logic [1:0][7:0]  shadow_gain_step;
   logic [1:0][23:0] shadow_osc_thresh;
+  logic [1:0][7:0]  shadow_lowest_lag;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [1:0][3:0]  shadow_mu;
+  logic [1:0]       shadow_adapt;
+  logic [1:0]       shadow_auto;
   logic [1:0][3:0]  shadow_ckpt_log2;
   logic [1:0]       shadow_det_enable;
   logic [1:0]       shadow_stop_on_osc;
@@ -168,7 +173,6 @@ module reg_file (
   logic [1:0]       shadow_mute;
   logic [1:0][2:0]  shadow_avg_search;
   logic [1:0][2:0]  shadow_avg_track;
-  logic [1:0][7:0]  shadow_lowest_lag;
   logic [1:0]       trip_sticky;
 
   target_t          write_target;
@@ -218,16 +222,19 @@ module reg_file (
   logic             fetch_error;
   logic [31:0]      fetch_data;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][7:0]  delay_copy;
-  logic [1:0][3:0]  mu_copy;
-  logic [1:0]       adapt_copy;
   logic [1:0][7:0]  manual_gain_copy;
   logic [1:0][7:0]  margin_copy;
-  logic [1:0]       auto_copy;
   logic [1:0][7:0]  gain_min_copy;
   logic [1:0][7:0]  gain_max_copy;
   logic [1:0][7:0]  gain_step_copy;
   logic [1:0][23:0] osc_thresh_copy;
+  logic [1:0][7:0]  lowest_lag_copy;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [1:0][3:0]  mu_copy;
+  logic [1:0]       adapt_copy;
+  logic [1:0]       auto_copy;
   logic [1:0][3:0]  ckpt_log2_copy;
   logic [1:0]       det_enable_copy;
   logic [1:0]       stop_on_osc_copy;
@@ -237,17 +244,11 @@ module reg_file (
   logic [1:0]       mute_copy;
   logic [1:0][2:0]  avg_search_copy;
   logic [1:0][2:0]  avg_track_copy;
-  logic [1:0][7:0]  lowest_lag_copy;
 
   logic [1:0][7:0]  delay_next;
   logic [1:0][3:0]  mu_next;
   logic [1:0]       adapt_next;
-  logic [1:0][7:0]  manual_gain_next;
-  logic [1:0][7:0]  margin_next;
   logic [1:0]       auto_next;
-  logic [1:0][7:0]  gain_min_next;
-  logic [1:0][7:0]  gain_max_next;
-  logic [1:0][7:0]  gain_step_next;
   logic [1:0][23:0] osc_thresh_next;
   logic [1:0][3:0]  ckpt_log2_next;
   logic [1:0]       det_enable_next;
@@ -258,8 +259,13 @@ module reg_file (
   logic [1:0]       mute_next;
   logic [1:0][2:0]  avg_search_next;
   logic [1:0][2:0]  avg_track_next;
-  logic [1:0][7:0]  lowest_lag_next;
   logic [1:0]       band_changed;
+
+  logic             clk_write_value;
+  logic             clk_capture_address;
+  logic             clk_stage;
+  logic             clk_fetch_address;
+  logic             clk_fetch_data;
 
   // Decode a word address
   function automatic target_t decode(input logic [15:2] address);
@@ -349,16 +355,9 @@ module reg_file (
   // Write the shadow registers
   always_ff @(posedge clk_reg or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_delay       <= {2{DEFAULT_DELAY}};
       shadow_mu          <= {2{DEFAULT_MU}};
       shadow_adapt       <= {2{DEFAULT_ADAPT}};
-      shadow_manual_gain <= {2{DEFAULT_MANUAL_GAIN}};
-      shadow_margin      <= {2{DEFAULT_MARGIN}};
       shadow_auto        <= {2{DEFAULT_AUTO}};
-      shadow_gain_min    <= {2{DEFAULT_GAIN_MIN}};
-      shadow_gain_max    <= {2{DEFAULT_GAIN_MAX}};
-      shadow_gain_step   <= {2{DEFAULT_GAIN_STEP}};
-      shadow_osc_thresh  <= {2{DEFAULT_OSC_THRESH}};
       shadow_ckpt_log2   <= {2{DEFAULT_CKPT_LOG2}};
       shadow_det_enable  <= {2{DEFAULT_DET_ENABLE}};
       shadow_stop_on_osc <= {2{DEFAULT_STOP_ON_OSC}};
@@ -368,13 +367,10 @@ module reg_file (
       shadow_mute        <= DEFAULT_MUTE;
       shadow_avg_search  <= {2{DEFAULT_AVG_SEARCH}};
       shadow_avg_track   <= {2{DEFAULT_AVG_TRACK}};
-      shadow_lowest_lag  <= {2{DEFAULT_LOWEST_LAG}};
     end else if (write_setting) begin
       case (write_target.kind)
-        KIND_DELAY: begin
-          if (write_strb[0]) begin
-            shadow_delay[write_target.band] <= write_bytes[7:0];
-          end
+        // Keep the kinds written on gated clocks out of the default arm
+        KIND_DELAY, KIND_GAIN_LIMITS, KIND_OSC_THRESH: begin
         end
         KIND_ADAPT: begin
           if (write_strb[0]) begin
@@ -385,36 +381,8 @@ module reg_file (
           end
         end
         KIND_GAIN_CTRL: begin
-          if (write_strb[0]) begin
-            shadow_manual_gain[write_target.band] <= write_bytes[7:0];
-          end
-          if (write_strb[1]) begin
-            shadow_margin[write_target.band] <= write_bytes[15:8];
-          end
           if (write_strb[2]) begin
             shadow_auto[write_target.band] <= write_bytes[16];
-          end
-        end
-        KIND_GAIN_LIMITS: begin
-          if (write_strb[0]) begin
-            shadow_gain_min[write_target.band] <= write_bytes[7:0];
-          end
-          if (write_strb[1]) begin
-            shadow_gain_max[write_target.band] <= write_bytes[15:8];
-          end
-          if (write_strb[2]) begin
-            shadow_gain_step[write_target.band] <= write_bytes[23:16];
-          end
-        end
-        KIND_OSC_THRESH: begin
-          if (write_strb[0]) begin
-            shadow_osc_thresh[write_target.band][7:0] <= write_bytes[7:0];
-          end
-          if (write_strb[1]) begin
-            shadow_osc_thresh[write_target.band][15:8] <= write_bytes[15:8];
-          end
-          if (write_strb[2]) begin
-            shadow_osc_thresh[write_target.band][23:16] <= write_bytes[23:16];
           end
         end
         KIND_OSC_CTRL: begin
@@ -444,9 +412,6 @@ module reg_file (
             shadow_avg_search[write_target.band] <= write_bytes[2:0];
             shadow_avg_track[write_target.band]  <= write_bytes[6:4];
           end
-          if (write_strb[1]) begin
-            shadow_lowest_lag[write_target.band] <= write_bytes[15:8];
-          end
         end
         default: begin
           if (write_strb[0]) begin
@@ -454,6 +419,153 @@ module reg_file (
           end
         end
       endcase
+    end
+  end
+
+  // Write the gated shadow registers, a gate for each byte lane of a band's
+  // setting. The gates also open during the register reset, because a
+  // two-state simulation can start with the synchronized reset already low
+  // and then applies it only on a clock edge.
+  for (genvar b = 0; b < 2; b++) begin : g_shadow
+    logic [2:0] lanes;
+    logic       clk_shadow_delay;
+    logic       clk_shadow_manual_gain;
+    logic       clk_shadow_margin;
+    logic       clk_shadow_gain_min;
+    logic       clk_shadow_gain_max;
+    logic       clk_shadow_gain_step;
+    logic       clk_shadow_lowest_lag;
+
+    assign lanes = (write_setting && write_target.band == 1'(b)) ? write_strb : 3'b000;
+
+    // Bulk delay
+    clock_gate u_gate_shadow_delay (
+      .clk         (clk_reg),
+      .enable      (!rst_n || (lanes[0] && write_target.kind == KIND_DELAY)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_shadow_delay)
+    );
+
+    always_ff @(posedge clk_shadow_delay or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_delay[b] <= DEFAULT_DELAY;
+      end else begin
+        shadow_delay[b] <= write_bytes[7:0];
+      end
+    end
+
+    // Manual gain
+    clock_gate u_gate_shadow_manual_gain (
+      .clk         (clk_reg),
+      .enable      (!rst_n || (lanes[0] && write_target.kind == KIND_GAIN_CTRL)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_shadow_manual_gain)
+    );
+
+    always_ff @(posedge clk_shadow_manual_gain or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_manual_gain[b] <= DEFAULT_MANUAL_GAIN;
+      end else begin
+        shadow_manual_gain[b] <= write_bytes[7:0];
+      end
+    end
+
+    // Margin
+    clock_gate u_gate_shadow_margin (
+      .clk         (clk_reg),
+      .enable      (!rst_n || (lanes[1] && write_target.kind == KIND_GAIN_CTRL)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_shadow_margin)
+    );
+
+    always_ff @(posedge clk_shadow_margin or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_margin[b] <= DEFAULT_MARGIN;
+      end else begin
+        shadow_margin[b] <= write_bytes[15:8];
+      end
+    end
+
+    // Gain limits and step
+    clock_gate u_gate_shadow_gain_min (
+      .clk         (clk_reg),
+      .enable      (!rst_n || (lanes[0] && write_target.kind == KIND_GAIN_LIMITS)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_shadow_gain_min)
+    );
+
+    always_ff @(posedge clk_shadow_gain_min or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_gain_min[b] <= DEFAULT_GAIN_MIN;
+      end else begin
+        shadow_gain_min[b] <= write_bytes[7:0];
+      end
+    end
+
+    clock_gate u_gate_shadow_gain_max (
+      .clk         (clk_reg),
+      .enable      (!rst_n || (lanes[1] && write_target.kind == KIND_GAIN_LIMITS)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_shadow_gain_max)
+    );
+
+    always_ff @(posedge clk_shadow_gain_max or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_gain_max[b] <= DEFAULT_GAIN_MAX;
+      end else begin
+        shadow_gain_max[b] <= write_bytes[15:8];
+      end
+    end
+
+    clock_gate u_gate_shadow_gain_step (
+      .clk         (clk_reg),
+      .enable      (!rst_n || (lanes[2] && write_target.kind == KIND_GAIN_LIMITS)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_shadow_gain_step)
+    );
+
+    always_ff @(posedge clk_shadow_gain_step or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_gain_step[b] <= DEFAULT_GAIN_STEP;
+      end else begin
+        shadow_gain_step[b] <= write_bytes[23:16];
+      end
+    end
+
+    // Oscillation threshold, by byte lane
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      logic clk_shadow_osc_thresh;
+
+      clock_gate u_gate_shadow_osc_thresh (
+        .clk         (clk_reg),
+        .enable      (!rst_n || (lanes[lane] && write_target.kind == KIND_OSC_THRESH)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_shadow_osc_thresh)
+      );
+
+      always_ff @(posedge clk_shadow_osc_thresh or negedge rst_n) begin
+        if (!rst_n) begin
+          shadow_osc_thresh[b][8*lane +: 8] <= DEFAULT_OSC_THRESH[8*lane +: 8];
+        end else begin
+          shadow_osc_thresh[b][8*lane +: 8] <= write_bytes[8*lane +: 8];
+        end
+      end
+    end
+
+    // Lowest lag
+    clock_gate u_gate_shadow_lowest_lag (
+      .clk         (clk_reg),
+      .enable      (!rst_n || (lanes[1] && write_target.kind == KIND_CORR_AVG)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_shadow_lowest_lag)
+    );
+
+    always_ff @(posedge clk_shadow_lowest_lag or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_lowest_lag[b] <= DEFAULT_LOWEST_LAG;
+      end else begin
+        shadow_lowest_lag[b] <= write_bytes[15:8];
+      end
     end
   end
 
@@ -472,13 +584,18 @@ module reg_file (
   end
 
   // Hold the written bytes until the core has staged them
-  always_ff @(posedge clk_reg) begin
-    if (write_setting) begin
-      write_value <= write_bytes;
-      write_lanes <= write_strb[2:0];
-      write_kind  <= write_target.kind;
-      write_band  <= write_target.band;
-    end
+  clock_gate u_gate_write_value (
+    .clk         (clk_reg),
+    .enable      (write_setting),
+    .test_enable (test_mode),
+    .gated_clk   (clk_write_value)
+  );
+
+  always_ff @(posedge clk_write_value) begin
+    write_value <= write_bytes;
+    write_lanes <= write_strb[2:0];
+    write_kind  <= write_target.kind;
+    write_band  <= write_target.band;
   end
 
   // Select read data
@@ -542,11 +659,18 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (capture_start) begin
-      capture_band <= read_target.band;
-      capture_word <= read_addr[10:2];
-    end
+  // Take the capture address. Its enable depends on the core's status and
+  // capture state, so it has one core period, as the read data do.
+  clock_gate u_gate_capture_address (
+    .clk         (clk_reg),
+    .enable      (capture_start),
+    .test_enable (test_mode),
+    .gated_clk   (clk_capture_address)
+  );
+
+  always_ff @(posedge clk_capture_address) begin
+    capture_band <= read_target.band;
+    capture_word <= read_addr[10:2];
   end
 
   // Keep detector trips until BAND_STATUS is read
@@ -618,13 +742,19 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (settings_rise) begin
-      stage_value <= write_value;
-      stage_lanes <= write_lanes;
-      stage_kind  <= write_kind;
-      stage_band  <= write_band;
-    end
+  // Stage the written bytes
+  clock_gate u_gate_stage (
+    .clk         (clk_core),
+    .enable      (settings_rise),
+    .test_enable (test_mode),
+    .gated_clk   (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
+    stage_value <= write_value;
+    stage_lanes <= write_lanes;
+    stage_kind  <= write_kind;
+    stage_band  <= write_band;
   end
 
   always_comb begin
@@ -641,16 +771,13 @@ module reg_file (
   assign reload = (reg_was_in_reset && !reg_in_reset) || (reg_in_reset && core_in_reset);
   assign commit = stage_age[2];
 
+  // Select the next value of each copy that loads on every edge, and of the
+  // band settings that the supervisors compare
   always_comb begin
     delay_next       = delay_copy;
     mu_next          = mu_copy;
     adapt_next       = adapt_copy;
-    manual_gain_next = manual_gain_copy;
-    margin_next      = margin_copy;
     auto_next        = auto_copy;
-    gain_min_next    = gain_min_copy;
-    gain_max_next    = gain_max_copy;
-    gain_step_next   = gain_step_copy;
     osc_thresh_next  = osc_thresh_copy;
     ckpt_log2_next   = ckpt_log2_copy;
     det_enable_next  = det_enable_copy;
@@ -661,18 +788,12 @@ module reg_file (
     mute_next        = mute_copy;
     avg_search_next  = avg_search_copy;
     avg_track_next   = avg_track_copy;
-    lowest_lag_next  = lowest_lag_copy;
 
     if (reload) begin
       delay_next       = {2{DEFAULT_DELAY}};
       mu_next          = {2{DEFAULT_MU}};
       adapt_next       = {2{DEFAULT_ADAPT}};
-      manual_gain_next = {2{DEFAULT_MANUAL_GAIN}};
-      margin_next      = {2{DEFAULT_MARGIN}};
       auto_next        = {2{DEFAULT_AUTO}};
-      gain_min_next    = {2{DEFAULT_GAIN_MIN}};
-      gain_max_next    = {2{DEFAULT_GAIN_MAX}};
-      gain_step_next   = {2{DEFAULT_GAIN_STEP}};
       osc_thresh_next  = {2{DEFAULT_OSC_THRESH}};
       ckpt_log2_next   = {2{DEFAULT_CKPT_LOG2}};
       det_enable_next  = {2{DEFAULT_DET_ENABLE}};
@@ -683,7 +804,6 @@ module reg_file (
       mute_next        = DEFAULT_MUTE;
       avg_search_next  = {2{DEFAULT_AVG_SEARCH}};
       avg_track_next   = {2{DEFAULT_AVG_TRACK}};
-      lowest_lag_next  = {2{DEFAULT_LOWEST_LAG}};
     end else if (commit) begin
       case (stage_kind)
         KIND_DELAY: begin
@@ -700,26 +820,12 @@ module reg_file (
           end
         end
         KIND_GAIN_CTRL: begin
-          if (stage_lanes[0]) begin
-            manual_gain_next[stage_band] = stage_value[7:0];
-          end
-          if (stage_lanes[1]) begin
-            margin_next[stage_band] = stage_value[15:8];
-          end
           if (stage_lanes[2]) begin
             auto_next[stage_band] = stage_value[16];
           end
         end
+        // Keep the limits, which only gated copies take, out of the default arm
         KIND_GAIN_LIMITS: begin
-          if (stage_lanes[0]) begin
-            gain_min_next[stage_band] = stage_value[7:0];
-          end
-          if (stage_lanes[1]) begin
-            gain_max_next[stage_band] = stage_value[15:8];
-          end
-          if (stage_lanes[2]) begin
-            gain_step_next[stage_band] = stage_value[23:16];
-          end
         end
         KIND_OSC_THRESH: begin
           if (stage_lanes[0]) begin
@@ -759,9 +865,6 @@ module reg_file (
             avg_search_next[stage_band] = stage_value[2:0];
             avg_track_next[stage_band]  = stage_value[6:4];
           end
-          if (stage_lanes[1]) begin
-            lowest_lag_next[stage_band] = stage_value[15:8];
-          end
         end
         default: begin
           if (stage_lanes[0]) begin
@@ -774,16 +877,9 @@ module reg_file (
 
   // Keep the copies through core and register resets
   always_ff @(posedge clk_core) begin
-    delay_copy       <= delay_next;
     mu_copy          <= mu_next;
     adapt_copy       <= adapt_next;
-    manual_gain_copy <= manual_gain_next;
-    margin_copy      <= margin_next;
     auto_copy        <= auto_next;
-    gain_min_copy    <= gain_min_next;
-    gain_max_copy    <= gain_max_next;
-    gain_step_copy   <= gain_step_next;
-    osc_thresh_copy  <= osc_thresh_next;
     ckpt_log2_copy   <= ckpt_log2_next;
     det_enable_copy  <= det_enable_next;
     stop_on_osc_copy <= stop_on_osc_next;
@@ -793,7 +889,151 @@ module reg_file (
     mute_copy        <= mute_next;
     avg_search_copy  <= avg_search_next;
     avg_track_copy   <= avg_track_next;
-    lowest_lag_copy  <= lowest_lag_next;
+  end
+
+  // Load the gated copies, a gate for each byte lane of a band's setting.
+  // Every gated edge loads the default on a reload, else the staged byte.
+  for (genvar b = 0; b < 2; b++) begin : g_copy
+    logic [2:0] lanes;
+    logic       clk_delay_copy;
+    logic       clk_manual_gain_copy;
+    logic       clk_margin_copy;
+    logic       clk_gain_min_copy;
+    logic       clk_gain_max_copy;
+    logic       clk_gain_step_copy;
+    logic       clk_lowest_lag_copy;
+
+    assign lanes = (commit && stage_band == 1'(b)) ? stage_lanes : 3'b000;
+
+    // Bulk delay
+    clock_gate u_gate_delay_copy (
+      .clk         (clk_core),
+      .enable      (reload || (lanes[0] && stage_kind == KIND_DELAY)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_delay_copy)
+    );
+
+    always_ff @(posedge clk_delay_copy) begin
+      if (reload) begin
+        delay_copy[b] <= DEFAULT_DELAY;
+      end else begin
+        delay_copy[b] <= stage_value[7:0];
+      end
+    end
+
+    // Manual gain
+    clock_gate u_gate_manual_gain_copy (
+      .clk         (clk_core),
+      .enable      (reload || (lanes[0] && stage_kind == KIND_GAIN_CTRL)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_manual_gain_copy)
+    );
+
+    always_ff @(posedge clk_manual_gain_copy) begin
+      if (reload) begin
+        manual_gain_copy[b] <= DEFAULT_MANUAL_GAIN;
+      end else begin
+        manual_gain_copy[b] <= stage_value[7:0];
+      end
+    end
+
+    // Margin
+    clock_gate u_gate_margin_copy (
+      .clk         (clk_core),
+      .enable      (reload || (lanes[1] && stage_kind == KIND_GAIN_CTRL)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_margin_copy)
+    );
+
+    always_ff @(posedge clk_margin_copy) begin
+      if (reload) begin
+        margin_copy[b] <= DEFAULT_MARGIN;
+      end else begin
+        margin_copy[b] <= stage_value[15:8];
+      end
+    end
+
+    // Gain limits and step
+    clock_gate u_gate_gain_min_copy (
+      .clk         (clk_core),
+      .enable      (reload || (lanes[0] && stage_kind == KIND_GAIN_LIMITS)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_gain_min_copy)
+    );
+
+    always_ff @(posedge clk_gain_min_copy) begin
+      if (reload) begin
+        gain_min_copy[b] <= DEFAULT_GAIN_MIN;
+      end else begin
+        gain_min_copy[b] <= stage_value[7:0];
+      end
+    end
+
+    clock_gate u_gate_gain_max_copy (
+      .clk         (clk_core),
+      .enable      (reload || (lanes[1] && stage_kind == KIND_GAIN_LIMITS)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_gain_max_copy)
+    );
+
+    always_ff @(posedge clk_gain_max_copy) begin
+      if (reload) begin
+        gain_max_copy[b] <= DEFAULT_GAIN_MAX;
+      end else begin
+        gain_max_copy[b] <= stage_value[15:8];
+      end
+    end
+
+    clock_gate u_gate_gain_step_copy (
+      .clk         (clk_core),
+      .enable      (reload || (lanes[2] && stage_kind == KIND_GAIN_LIMITS)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_gain_step_copy)
+    );
+
+    always_ff @(posedge clk_gain_step_copy) begin
+      if (reload) begin
+        gain_step_copy[b] <= DEFAULT_GAIN_STEP;
+      end else begin
+        gain_step_copy[b] <= stage_value[23:16];
+      end
+    end
+
+    // Oscillation threshold, by byte lane
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      logic clk_osc_thresh_copy;
+
+      clock_gate u_gate_osc_thresh_copy (
+        .clk         (clk_core),
+        .enable      (reload || (lanes[lane] && stage_kind == KIND_OSC_THRESH)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_osc_thresh_copy)
+      );
+
+      always_ff @(posedge clk_osc_thresh_copy) begin
+        if (reload) begin
+          osc_thresh_copy[b][8*lane +: 8] <= DEFAULT_OSC_THRESH[8*lane +: 8];
+        end else begin
+          osc_thresh_copy[b][8*lane +: 8] <= stage_value[8*lane +: 8];
+        end
+      end
+    end
+
+    // Lowest lag
+    clock_gate u_gate_lowest_lag_copy (
+      .clk         (clk_core),
+      .enable      (reload || (lanes[1] && stage_kind == KIND_CORR_AVG)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_lowest_lag_copy)
+    );
+
+    always_ff @(posedge clk_lowest_lag_copy) begin
+      if (reload) begin
+        lowest_lag_copy[b] <= DEFAULT_LOWEST_LAG;
+      end else begin
+        lowest_lag_copy[b] <= stage_value[15:8];
+      end
+    end
   end
 
   // Tell a supervisor when its band's settings change
@@ -880,14 +1120,29 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (fetch_step == FETCH_IDLE && capture_request_sync) begin
-      reg_cap_band <= capture_band;
-      reg_cap_word <= capture_word;
-    end
-    if (fetch_step == FETCH_WAIT && reg_cap_ack) begin
-      fetch_data <= reg_cap_data;
-    end
+  // Take the address of a fetch
+  clock_gate u_gate_fetch_address (
+    .clk         (clk_core),
+    .enable      (fetch_step == FETCH_IDLE && capture_request_sync),
+    .test_enable (test_mode),
+    .gated_clk   (clk_fetch_address)
+  );
+
+  always_ff @(posedge clk_fetch_address) begin
+    reg_cap_band <= capture_band;
+    reg_cap_word <= capture_word;
+  end
+
+  // Take the fetched word
+  clock_gate u_gate_fetch_data (
+    .clk         (clk_core),
+    .enable      (fetch_step == FETCH_WAIT && reg_cap_ack),
+    .test_enable (test_mode),
+    .gated_clk   (clk_fetch_data)
+  );
+
+  always_ff @(posedge clk_fetch_data) begin
+    fetch_data <= reg_cap_data;
   end
 
 endmodule

@@ -12,7 +12,10 @@ module sram_2p_512x32 (
   input  logic        read_en,
   input  logic [8:0]  read_addr,
   output logic [31:0] read_data,
-  output logic        read_valid
+  output logic        read_valid,
+
+  // test
+  input  logic        test_mode
 );
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -21,6 +24,7 @@ module sram_2p_512x32 (
   logic [31:0] macro_dout_b;
   logic        read_pending;
   logic        read_second;
+  logic        clk_read_data;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk_a),
@@ -59,18 +63,24 @@ module sram_2p_512x32 (
     .B_BIST_BM   (32'h0)
   );
 
-  // Load the read register on the second edge after the read; the
-  // constraints time this path over two core cycles.
   always_ff @(posedge clk_b) begin
     read_pending   <= read_en;
     read_second    <= read_pending;
     read_valid     <= read_second;
   end
 
-  always_ff @(posedge clk_b) begin
-    if (read_second) begin
-      read_data <= macro_dout_b;
-    end
+  // Load the read register on the second edge after the read; the
+  // constraints time the path from the macro over two core cycles, and the
+  // gate's enable from read_second over one.
+  clock_gate u_gate_read_data (
+    .clk         (clk_b),
+    .enable      (read_second),
+    .test_enable (test_mode),
+    .gated_clk   (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data) begin
+    read_data <= macro_dout_b;
   end
 
 endmodule
