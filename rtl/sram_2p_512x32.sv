@@ -14,6 +14,7 @@ module sram_2p_512x32 (
   output logic [31:0] read_data,
   output logic        read_valid,
 
+  // test
   input  logic        test_mode
 );
 
