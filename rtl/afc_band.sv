@@ -137,6 +137,7 @@ module afc_band #(
   ) u_seq (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .rx_valid_q      (rx_valid_q),
     .sample_start    (sample_start),
     .sample_index    (sample_index),
@@ -200,6 +201,7 @@ module afc_band #(
     ) u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
+      .test_mode       (test_mode),
       .read_valid      (read_valid),
       .read_tap        (read_tap),
       .read_base       (read_base),
@@ -235,6 +237,7 @@ module afc_band #(
   ) u_cancel (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .rx_valid        (rx_valid),
     .rx_i            (rx_i),
     .rx_q            (rx_q),
@@ -266,6 +269,7 @@ module afc_band #(
   osc_detector u_detector (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .clearing       (clearing),
     .sample_valid   (out_valid),
     .sample_i       (out_i),
@@ -288,6 +292,7 @@ module afc_band #(
   capture_ctl u_capture (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .arm_pulse    (arm_pulse),
     .sample_start (sample_start),
     .x_valid      (out_valid),

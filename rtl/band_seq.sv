@@ -7,6 +7,7 @@ module band_seq #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // received samples
   input  logic                 rx_valid_q,
@@ -129,6 +130,10 @@ module band_seq #(
   logic       pass_adapt;
   logic [4:0] update_delay;
 
+  logic clk_clear;
+  logic clk_pass;
+  logic clk_update;
+
   // Synchronize the core's requests
   sync_2ff u_set_sync (
     .clk      (clk),
@@ -202,15 +207,31 @@ module band_seq #(
     end
   end
 
+  // Step the clear address during initialization
+  // Clearing holds the gate open in reset, so the address also takes its
+  // reset on a clock edge where simulation starts with the reset low.
+  clock_gate u_gate_clear (
+    .clk         (clk),
+    .enable      (clearing),
+    .test_enable (test_mode),
+    .gated_clk   (clk_clear)
+  );
+
+  always_ff @(posedge clk_clear or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 8'd0;
+    end else begin
+      clear_addr <= clear_addr + 8'd1;
+    end
+  end
+
   // Sequence the phases
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase      <= PHASE_INIT;
-      clear_addr <= 8'd0;
+      phase <= PHASE_INIT;
     end else begin
       case (phase)
         PHASE_INIT: begin
-          clear_addr <= clear_addr + 8'd1;
           if (clear_addr == 8'd255) begin
             phase <= PHASE_RUN;
           end
@@ -342,14 +363,19 @@ module band_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_start) begin
-      read_base       <= sample_index[7:0] + 8'd3 - sample_delay;
-      read_half       <= live_half ^ restore_pending;
-      pass_write_half <= live_half ^ take_checkpoint;
-      pass_mu         <= sample_mu;
-      pass_adapt      <= sample_adapt;
-    end
+  clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (sample_start),
+    .test_enable (test_mode),
+    .gated_clk   (clk_pass)
+  );
+
+  always_ff @(posedge clk_pass) begin
+    read_base       <= sample_index[7:0] + 8'd3 - sample_delay;
+    read_half       <= live_half ^ restore_pending;
+    pass_write_half <= live_half ^ take_checkpoint;
+    pass_mu         <= sample_mu;
+    pass_adapt      <= sample_adapt;
   end
 
   // Step the taps of a pass
@@ -388,14 +414,19 @@ module band_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_delay[4]) begin
-      update_half  <= pass_write_half;
-      update_mu    <= pass_mu;
-      update_adapt <= pass_adapt;
-      update_neg_i <= error_neg_i;
-      update_neg_q <= error_neg_q;
-    end
+  clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (update_delay[4]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_update)
+  );
+
+  always_ff @(posedge clk_update) begin
+    update_half  <= pass_write_half;
+    update_mu    <= pass_mu;
+    update_adapt <= pass_adapt;
+    update_neg_i <= error_neg_i;
+    update_neg_q <= error_neg_q;
   end
 
   // Report the base bit once the pass that sets it has written every tap

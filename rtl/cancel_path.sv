@@ -6,6 +6,7 @@ module cancel_path #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_mode,
 
   // converter streams
   input  logic                           rx_valid,
@@ -73,6 +74,14 @@ module cancel_path #(
   logic signed [20:0] rounded_q;
   logic               out_muted;
 
+  logic clk_sample;
+  logic clk_sum;
+  logic clk_estimate;
+  logic clk_error;
+  logic clk_product;
+  logic clk_scaled;
+  logic clk_output;
+
   // Input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,11 +91,17 @@ module cancel_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx_valid) begin
-      sample_i <= rx_i;
-      sample_q <= rx_q;
-    end
+  // Gate the received sample
+  clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (rx_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample) begin
+    sample_i <= rx_i;
+    sample_q <= rx_q;
   end
 
   // Add the lane sums
@@ -107,11 +122,17 @@ module cancel_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_done) begin
-      sum_i <= lane_sum_i;
-      sum_q <= lane_sum_q;
-    end
+  // Gate the sum
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (acc_done),
+    .test_enable (test_mode),
+    .gated_clk   (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
+    sum_i <= lane_sum_i;
+    sum_q <= lane_sum_q;
   end
 
   // Scale and saturate the estimate
@@ -141,23 +162,32 @@ module cancel_path #(
   // Pass n+2 finishes after sample n+1 has taken its estimate. Each pass
   // therefore writes the buffer of its own parity, and sample n reads that
   // of n.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_estimate (
+    .clk         (clk),
+    .enable      (clearing | sum_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_estimate)
+  );
+
+  // Clearing holds the gate open in reset, so write_select also takes its
+  // reset on a clock edge where simulation starts with the reset low.
+  always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= 1'b0;
     end else if (clearing) begin
       write_select <= 1'b0;
-    end else if (sum_valid) begin
+    end else begin
       write_select <= ~write_select;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_estimate) begin
     if (clearing) begin
       estimate_i[0] <= '0;
       estimate_i[1] <= '0;
       estimate_q[0] <= '0;
       estimate_q[1] <= '0;
-    end else if (sum_valid) begin
+    end else begin
       estimate_i[write_select] <= rounded_sum_i;
       estimate_q[write_select] <= rounded_sum_q;
     end
@@ -179,23 +209,28 @@ module cancel_path #(
 
   // Hold the error for the whole sample, since the update takes its signs
   // five cycles later.
-  always_ff @(posedge clk) begin
-    if (sample_start) begin
-      if (difference_i > 2047) begin
-        error_i <= 12'sd2047;
-      end else if (difference_i < -2048) begin
-        error_i <= -12'sd2048;
-      end else begin
-        error_i <= difference_i[11:0];
-      end
+  clock_gate u_gate_error (
+    .clk         (clk),
+    .enable      (sample_start),
+    .test_enable (test_mode),
+    .gated_clk   (clk_error)
+  );
 
-      if (difference_q > 2047) begin
-        error_q <= 12'sd2047;
-      end else if (difference_q < -2048) begin
-        error_q <= -12'sd2048;
-      end else begin
-        error_q <= difference_q[11:0];
-      end
+  always_ff @(posedge clk_error) begin
+    if (difference_i > 2047) begin
+      error_i <= 12'sd2047;
+    end else if (difference_i < -2048) begin
+      error_i <= -12'sd2048;
+    end else begin
+      error_i <= difference_i[11:0];
+    end
+
+    if (difference_q > 2047) begin
+      error_q <= 12'sd2047;
+    end else if (difference_q < -2048) begin
+      error_q <= -12'sd2048;
+    end else begin
+      error_q <= difference_q[11:0];
     end
   end
 
@@ -213,7 +248,17 @@ module cancel_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the product in the cycle after the error
+  // The error and the gain change only at a sample start, so the product
+  // needs no other load.
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (error_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
     product_i <= 17'(error_i) * 17'(mantissa);
     product_q <= 17'(error_q) * 17'(mantissa);
   end
@@ -228,7 +273,14 @@ module cancel_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_scaled (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_scaled)
+  );
+
+  always_ff @(posedge clk_scaled) begin
     scaled_i <= 21'((32'(product_i) <<< gain[7:4]) >>> 11);
     scaled_q <= 21'((32'(product_q) <<< gain[7:4]) >>> 11);
   end
@@ -248,23 +300,28 @@ module cancel_path #(
   end
 
   // Hold the unmuted output until the next sample, for the detector
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      if (rounded_i > 2047) begin
-        out_i <= 12'sd2047;
-      end else if (rounded_i < -2048) begin
-        out_i <= -12'sd2048;
-      end else begin
-        out_i <= rounded_i[11:0];
-      end
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (scaled_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_output)
+  );
 
-      if (rounded_q > 2047) begin
-        out_q <= 12'sd2047;
-      end else if (rounded_q < -2048) begin
-        out_q <= -12'sd2048;
-      end else begin
-        out_q <= rounded_q[11:0];
-      end
+  always_ff @(posedge clk_output) begin
+    if (rounded_i > 2047) begin
+      out_i <= 12'sd2047;
+    end else if (rounded_i < -2048) begin
+      out_i <= -12'sd2048;
+    end else begin
+      out_i <= rounded_i[11:0];
+    end
+
+    if (rounded_q > 2047) begin
+      out_q <= 12'sd2047;
+    end else if (rounded_q < -2048) begin
+      out_q <= -12'sd2048;
+    end else begin
+      out_q <= rounded_q[11:0];
     end
   end
 

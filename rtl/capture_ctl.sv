@@ -3,6 +3,7 @@
 module capture_ctl (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // arm toggle seen and sample boundary
   input  logic               arm_pulse,
@@ -31,6 +32,7 @@ module capture_ctl (
   logic       receive_write;
   logic       finished;
   logic [8:0] count;
+  logic       clk_word;
 
   // Arm, start at the next sample and step through the words
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,7 +86,15 @@ module capture_ctl (
   end
 
   // Word address and data
-  always_ff @(posedge clk) begin
+  // They load only with a write, which is the only cycle the macro takes them.
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      ((active & x_valid) | receive_write),
+    .test_enable (test_mode),
+    .gated_clk   (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
     if (receive_write) begin
       cap_addr  <= count + RECEIVE_SHIFT;
       cap_word  <= {sample_i, sample_q};

@@ -9,6 +9,7 @@ module fir_lane #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   // filter reads
   input  logic                       read_valid,
@@ -94,6 +95,12 @@ module fir_lane #(
   logic [23:0] carry_a;
   logic [23:0] carry_b;
   logic [23:0] update_hist;
+  logic        last_load;
+  logic        carry_load;
+
+  logic clk_history;
+  logic clk_last;
+  logic clk_carry;
 
   // Register the read addresses
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,7 +149,15 @@ module fir_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the write word only with a write
+  clock_gate u_gate_history (
+    .clk         (clk),
+    .enable      (clearing | x_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_history)
+  );
+
+  always_ff @(posedge clk_history) begin
     if (clearing) begin
       hist_write_addr <= clear_addr;
       hist_write_data <= 24'h0;
@@ -222,19 +237,38 @@ module fir_lane #(
   end
 
   // Keep the oldest tap's history word of the two previous passes
-  always_ff @(posedge clk) begin
+  assign last_load  = tag_valid[2] & tag_last[2];
+  assign carry_load = update_valid & (update_tap == LAST_TAP);
+
+  clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      (clearing | last_load),
+    .test_enable (test_mode),
+    .gated_clk   (clk_last)
+  );
+
+  always_ff @(posedge clk_last) begin
     if (clearing) begin
       last_read <= '0;
-      carry_a   <= '0;
-      carry_b   <= '0;
     end else begin
-      if (tag_valid[2] && tag_last[2]) begin
-        last_read <= {hist_word_i, hist_word_q};
-      end
-      if (update_valid && update_tap == LAST_TAP) begin
-        carry_a <= last_read;
-        carry_b <= carry_a;
-      end
+      last_read <= {hist_word_i, hist_word_q};
+    end
+  end
+
+  clock_gate u_gate_carry (
+    .clk         (clk),
+    .enable      (clearing | carry_load),
+    .test_enable (test_mode),
+    .gated_clk   (clk_carry)
+  );
+
+  always_ff @(posedge clk_carry) begin
+    if (clearing) begin
+      carry_a <= '0;
+      carry_b <= '0;
+    end else begin
+      carry_a <= last_read;
+      carry_b <= carry_a;
     end
   end
 

@@ -3,6 +3,7 @@
 module osc_detector (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               clearing,
 
   // unmuted output sample
@@ -46,6 +47,13 @@ module osc_detector (
   logic        checkpoint_due;
   logic        trip;
 
+  logic clk_part;
+  logic clk_square;
+  logic clk_square_i;
+  logic clk_power;
+  logic clk_difference;
+  logic clk_average;
+
   // Track the sample through the stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,35 +74,77 @@ module osc_detector (
     operand_high = 19'(signed'(operand[11:6]));
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage below loads only in the cycles that carry its sample, because
+  // its result is used in no other cycle.
+  clock_gate u_gate_part (
+    .clk         (clk),
+    .enable      (sample_valid | stage_valid[0]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_part)
+  );
+
+  always_ff @(posedge clk_part) begin
     part_low  <= operand_wide * operand_low;
     part_high <= operand_wide * operand_high;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_square (
+    .clk         (clk),
+    .enable      (stage_valid[0] | stage_valid[1]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_square)
+  );
+
+  always_ff @(posedge clk_square) begin
     square <= 23'((24'(part_high) <<< 6) + 24'(part_low));
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      square_i <= square;
-    end
+  clock_gate u_gate_square_i (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_square_i)
+  );
+
+  always_ff @(posedge clk_square_i) begin
+    square_i <= square;
   end
 
   // Sum the power
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_power (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_power)
+  );
+
+  always_ff @(posedge clk_power) begin
     power <= 24'(square_i) + 24'(square);
   end
 
   // Update the average
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_difference (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_difference)
+  );
+
+  always_ff @(posedge clk_difference) begin
     difference <= signed'(25'(power)) - signed'(25'(average));
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_average (
+    .clk         (clk),
+    .enable      (clearing | stage_valid[4]),
+    .test_enable (test_mode),
+    .gated_clk   (clk_average)
+  );
+
+  always_ff @(posedge clk_average) begin
     if (clearing) begin
       average <= '0;
-    end else if (stage_valid[4]) begin
+    end else begin
       average <= 24'(signed'(25'(average)) + (difference >>> 4));
     end
   end
