@@ -131,7 +131,7 @@ module band_seq #(
   logic [4:0] update_delay;
 
   logic clk_clear;
-  logic clk_sample;
+  logic clk_pass;
   logic clk_update;
 
   // Synchronize the core's requests
@@ -208,6 +208,8 @@ module band_seq #(
   end
 
   // Step the clear address during initialization
+  // Clearing holds the gate open in reset, so the address also takes its
+  // reset on a clock edge where simulation starts with the reset low.
   clock_gate u_gate_clear (
     .clk         (clk),
     .enable      (clearing),
@@ -300,29 +302,16 @@ module band_seq #(
   // Mute, unmute and sample count at a sample boundary
   assign unmute_apply = sample_start & unmute_pending;
 
-  clock_gate u_gate_sample (
-    .clk         (clk),
-    .enable      (sample_start),
-    .test_enable (test_mode),
-    .gated_clk   (clk_sample)
-  );
-
-  always_ff @(posedge clk_sample or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_mute  <= 1'b0;
-      sample_index <= '1;
-    end else begin
-      sample_mute  <= mute_sync;
-      sample_index <= sample_index + 15'd1;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_mute    <= 1'b0;
       unmute_pending <= 1'b0;
+      sample_index   <= '1;
     end else begin
       if (sample_start) begin
+        sample_mute    <= mute_sync;
         unmute_pending <= 1'b0;
+        sample_index   <= sample_index + 15'd1;
       end
       if (unmute_sync ^ unmute_seen) begin
         unmute_pending <= 1'b1;
@@ -374,7 +363,14 @@ module band_seq #(
     end
   end
 
-  always_ff @(posedge clk_sample) begin
+  clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (sample_start),
+    .test_enable (test_mode),
+    .gated_clk   (clk_pass)
+  );
+
+  always_ff @(posedge clk_pass) begin
     read_base       <= sample_index[7:0] + 8'd3 - sample_delay;
     read_half       <= live_half ^ restore_pending;
     pass_write_half <= live_half ^ take_checkpoint;

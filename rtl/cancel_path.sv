@@ -81,7 +81,6 @@ module cancel_path #(
   logic clk_product;
   logic clk_scaled;
   logic clk_output;
-  logic clk_transmit;
 
   // Input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,6 +169,8 @@ module cancel_path #(
     .gated_clk   (clk_estimate)
   );
 
+  // Clearing holds the gate open in reset, so write_select also takes its
+  // reset on a clock edge where simulation starts with the reset low.
   always_ff @(posedge clk_estimate or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= 1'b0;
@@ -333,28 +334,12 @@ module cancel_path #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
+      tx_i     <= 12'h0;
+      tx_q     <= 12'h0;
     end else begin
       tx_valid <= out_valid;
-    end
-  end
-
-  // Gate the output data
-  // The data loads with a sample and again in the next cycle, which returns
-  // it to 0. In every other cycle it is already 0.
-  clock_gate u_gate_transmit (
-    .clk         (clk),
-    .enable      (out_valid | tx_valid),
-    .test_enable (test_mode),
-    .gated_clk   (clk_transmit)
-  );
-
-  always_ff @(posedge clk_transmit or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_i <= 12'h0;
-      tx_q <= 12'h0;
-    end else begin
-      tx_i <= out_valid ? x_i : 12'sd0;
-      tx_q <= out_valid ? x_q : 12'sd0;
+      tx_i     <= out_valid ? x_i : 12'sd0;
+      tx_q     <= out_valid ? x_q : 12'sd0;
     end
   end
 
