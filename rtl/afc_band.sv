@@ -8,6 +8,7 @@ module afc_band #(
   input  logic        port_rst_n,    // raw port reset, asynchronous
   input  logic        soft_rst,      // soft reset from the supervisor, clk_core flop
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // converter streams
   input  logic        rx_valid,
@@ -137,7 +138,7 @@ module afc_band #(
   ) u_seq (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rx_valid_q      (rx_valid_q),
     .sample_start    (sample_start),
     .sample_index    (sample_index),
@@ -201,7 +202,7 @@ module afc_band #(
     ) u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
-      .test_mode       (test_mode),
+      .scan_en         (scan_en),
       .read_valid      (read_valid),
       .read_tap        (read_tap),
       .read_base       (read_base),
@@ -237,7 +238,7 @@ module afc_band #(
   ) u_cancel (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rx_valid        (rx_valid),
     .rx_i            (rx_i),
     .rx_q            (rx_q),
@@ -269,7 +270,7 @@ module afc_band #(
   osc_detector u_detector (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .clearing       (clearing),
     .sample_valid   (out_valid),
     .sample_i       (out_i),
@@ -292,7 +293,7 @@ module afc_band #(
   capture_ctl u_capture (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .arm_pulse    (arm_pulse),
     .sample_start (sample_start),
     .x_valid      (out_valid),

@@ -57,7 +57,7 @@ module afc_top #(
   // test
   input  logic        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,        // used once the chains are stitched
+  input  logic        scan_en,        // scan shift, and the test enable of the register clock gates
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -247,6 +247,7 @@ module afc_top #(
     .port_rst_n      (band0_rst_n),
     .soft_rst        (soft_rst0),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rx_valid        (band0_rx_valid),
     .rx_i            (band0_rx_i),
     .rx_q            (band0_rx_q),
@@ -345,7 +346,7 @@ module afc_top #(
     .read_addr  (cap_read_addr[8:0]),
     .read_data  (cap_read_data[31:0]),
     .read_valid (cap_read_valid[0]),
-    .test_mode  (test_mode)
+    .scan_en    (scan_en)
   );
 
   // Band 1
@@ -356,6 +357,7 @@ module afc_top #(
     .port_rst_n      (band1_rst_n),
     .soft_rst        (soft_rst1),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .rx_valid        (band1_rx_valid),
     .rx_i            (band1_rx_i),
     .rx_q            (band1_rx_q),
@@ -454,7 +456,7 @@ module afc_top #(
     .read_addr  (cap_read_addr[17:9]),
     .read_data  (cap_read_data[63:32]),
     .read_valid (cap_read_valid[1]),
-    .test_mode  (test_mode)
+    .scan_en    (scan_en)
   );
 
   // Correlator and gain loop
@@ -465,7 +467,7 @@ module afc_top #(
   correlator u_correlator (
     .clk_core       (clk_core),
     .rst_n          (core_rst_sync_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .corr_run       (corr_run),
     .corr_hold      (corr_hold),
     .noise_k        (noise_k),
@@ -519,7 +521,6 @@ module afc_top #(
   axi_slave u_axi_slave (
     .clk_reg       (clk_reg),
     .rst_n         (reg_rst_sync_n),
-    .test_mode     (test_mode),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -566,6 +567,7 @@ module afc_top #(
     .core_rst_n       (core_rst_n),
     .reg_rst_n        (reg_rst_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .reg_phase        (reg_phase),
     .corr_run         (corr_run),
     .corr_hold        (corr_hold),

@@ -3,7 +3,6 @@
 module axi_slave (
   input  logic        clk_reg,
   input  logic        rst_n,
-  input  logic        test_mode,
 
   // AXI4-Lite port
   input  logic        s_axi_awvalid,
@@ -54,9 +53,6 @@ module axi_slave (
   logic read_start;
   logic read_busy;
   logic read_finish;
-  logic clk_write;
-  logic clk_read_addr;
-  logic clk_read_data;
 
   // Take the address and data one cycle before the handshake, so the port
   // inputs reach registers only
@@ -79,18 +75,12 @@ module axi_slave (
     end
   end
 
-  // Gate the write request
-  clock_gate u_gate_write (
-    .clk         (clk_reg),
-    .enable      (write_start),
-    .test_enable (test_mode),
-    .gated_clk   (clk_write)
-  );
-
-  always_ff @(posedge clk_write) begin
-    write_addr <= s_axi_awaddr[15:2];
-    write_data <= s_axi_wdata[23:0];
-    write_strb <= s_axi_wstrb[2:0];
+  always_ff @(posedge clk_reg) begin
+    if (write_start) begin
+      write_addr <= s_axi_awaddr[15:2];
+      write_data <= s_axi_wdata[23:0];
+      write_strb <= s_axi_wstrb[2:0];
+    end
   end
 
   assign s_axi_awready = write_ready;
@@ -124,29 +114,13 @@ module axi_slave (
     end
   end
 
-  // Gate the read address
-  clock_gate u_gate_read_addr (
-    .clk         (clk_reg),
-    .enable      (read_start),
-    .test_enable (test_mode),
-    .gated_clk   (clk_read_addr)
-  );
-
-  always_ff @(posedge clk_read_addr) begin
-    read_addr <= s_axi_araddr[15:2];
-  end
-
-  // Gate the read data. A capture read finishes on the core's fetch step, so
-  // this enable starts on a clk_core register and has one core period.
-  clock_gate u_gate_read_data (
-    .clk         (clk_reg),
-    .enable      (read_finish),
-    .test_enable (test_mode),
-    .gated_clk   (clk_read_data)
-  );
-
-  always_ff @(posedge clk_read_data) begin
-    s_axi_rdata <= read_error ? 32'h0 : read_data;
+  always_ff @(posedge clk_reg) begin
+    if (read_start) begin
+      read_addr <= s_axi_araddr[15:2];
+    end
+    if (read_finish) begin
+      s_axi_rdata <= read_error ? 32'h0 : read_data;
+    end
   end
 
   assign s_axi_arready = read_ready_port;

@@ -7,7 +7,7 @@ module band_seq #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
 
   // received samples
   input  logic                 rx_valid_q,
@@ -213,7 +213,7 @@ module band_seq #(
   clock_gate u_gate_clear (
     .clk         (clk),
     .enable      (clearing),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_clear)
   );
 
@@ -366,7 +366,7 @@ module band_seq #(
   clock_gate u_gate_pass (
     .clk         (clk),
     .enable      (sample_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_pass)
   );
 
@@ -417,7 +417,7 @@ module band_seq #(
   clock_gate u_gate_update (
     .clk         (clk),
     .enable      (update_delay[4]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_update)
   );
 

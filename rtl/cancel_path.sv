@@ -6,7 +6,7 @@ module cancel_path #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
 
   // converter streams
   input  logic                           rx_valid,
@@ -74,7 +74,6 @@ module cancel_path #(
   logic signed [20:0] rounded_q;
   logic               out_muted;
 
-  logic clk_sample;
   logic clk_sum;
   logic clk_estimate;
   logic clk_error;
@@ -91,17 +90,12 @@ module cancel_path #(
     end
   end
 
-  // Gate the received sample
-  clock_gate u_gate_sample (
-    .clk         (clk),
-    .enable      (rx_valid),
-    .test_enable (test_mode),
-    .gated_clk   (clk_sample)
-  );
-
-  always_ff @(posedge clk_sample) begin
-    sample_i <= rx_i;
-    sample_q <= rx_q;
+  // Take the received sample on the free clock, since it comes from a port
+  always_ff @(posedge clk) begin
+    if (rx_valid) begin
+      sample_i <= rx_i;
+      sample_q <= rx_q;
+    end
   end
 
   // Add the lane sums
@@ -126,7 +120,7 @@ module cancel_path #(
   clock_gate u_gate_sum (
     .clk         (clk),
     .enable      (acc_done),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_sum)
   );
 
@@ -165,7 +159,7 @@ module cancel_path #(
   clock_gate u_gate_estimate (
     .clk         (clk),
     .enable      (clearing | sum_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_estimate)
   );
 
@@ -212,7 +206,7 @@ module cancel_path #(
   clock_gate u_gate_error (
     .clk         (clk),
     .enable      (sample_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_error)
   );
 
@@ -254,7 +248,7 @@ module cancel_path #(
   clock_gate u_gate_product (
     .clk         (clk),
     .enable      (error_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_product)
   );
 
@@ -276,7 +270,7 @@ module cancel_path #(
   clock_gate u_gate_scaled (
     .clk         (clk),
     .enable      (product_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_scaled)
   );
 
@@ -303,7 +297,7 @@ module cancel_path #(
   clock_gate u_gate_output (
     .clk         (clk),
     .enable      (scaled_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_output)
   );
 

@@ -3,7 +3,7 @@
 module capture_ctl (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   // arm toggle seen and sample boundary
   input  logic               arm_pulse,
@@ -90,7 +90,7 @@ module capture_ctl (
   clock_gate u_gate_word (
     .clk         (clk),
     .enable      ((active & x_valid) | receive_write),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_word)
   );
 

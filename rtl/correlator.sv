@@ -3,7 +3,7 @@
 module correlator (
   input  logic        clk_core,
   input  logic        rst_n,          // synchronized core reset
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // schedule and settings, band b in bits [w*b +: w]
   input  logic        corr_run,
@@ -348,21 +348,21 @@ module correlator (
   clock_gate u_gate_operands (
     .clk         (clk_core),
     .enable      (op_lag || op_energy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_operands)
   );
 
   clock_gate u_gate_products (
     .clk         (clk_core),
     .enable      (operand_lag || operand_energy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_products)
   );
 
   clock_gate u_gate_pairs (
     .clk         (clk_core),
     .enable      (mul_lag || mul_energy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_pairs)
   );
 
@@ -505,14 +505,14 @@ module correlator (
   clock_gate u_gate_lags (
     .clk         (clk_core),
     .enable      (bank_shift),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_lags)
   );
 
   clock_gate u_gate_energy (
     .clk         (clk_core),
     .enable      (pair_energy),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_energy)
   );
 
@@ -538,28 +538,28 @@ module correlator (
   clock_gate u_gate_sent (
     .clk         (clk_core),
     .enable      (fill_shift || rotate || boundary),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_sent)
   );
 
   clock_gate u_gate_rx_word (
     .clk         (clk_core),
     .enable      (boundary),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_rx_word)
   );
 
   clock_gate u_gate_tx_next (
     .clk         (clk_core),
     .enable      (arrival && fetch_dest == TO_TX),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_tx_next)
   );
 
   clock_gate u_gate_rx_next (
     .clk         (clk_core),
     .enable      (arrival && fetch_dest == TO_RX),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_rx_next)
   );
 
@@ -673,35 +673,35 @@ module correlator (
   clock_gate u_gate_mag_sum (
     .clk         (clk_core),
     .enable      (sweep_start || state == PEAK || (state == SCALE_INIT && tracking[band])),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_mag_sum)
   );
 
   clock_gate u_gate_best (
     .clk         (clk_core),
     .enable      (peak_update || (state == NORMALIZE && !magnitude_normalized)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_best)
   );
 
   clock_gate u_gate_energy_best (
     .clk         (clk_core),
     .enable      (peak_update || (state == NORMALIZE && !energy_normalized)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_energy_best)
   );
 
   clock_gate u_gate_peak_lag (
     .clk         (clk_core),
     .enable      (peak_update),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_peak_lag)
   );
 
   clock_gate u_gate_excess (
     .clk         (clk_core),
     .enable      (state == SCALE_INIT || (state == SCALE && k_held[scale_bit])),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_excess)
   );
 
@@ -749,20 +749,22 @@ module correlator (
   end
 
   // Gate the window's start and the sweep's settings
+  // Each gate of a register with a reset is also open in reset, because
+  // simulation applies a reset that starts asserted only at a clock edge
   logic clk_window;
   logic clk_sweep;
 
   clock_gate u_gate_window (
     .clk         (clk_core),
-    .enable      (window_start),
-    .test_enable (test_mode),
+    .enable      (window_start || !rst_n),
+    .test_enable (scan_en),
     .gated_clk   (clk_window)
   );
 
   clock_gate u_gate_sweep (
     .clk         (clk_core),
-    .enable      (sweep_start),
-    .test_enable (test_mode),
+    .enable      (sweep_start || !rst_n),
+    .test_enable (scan_en),
     .gated_clk   (clk_sweep)
   );
 
@@ -790,8 +792,8 @@ module correlator (
 
   clock_gate u_gate_estimates (
     .clk         (clk_core),
-    .enable      (state == PUBLISH && result_valid),
-    .test_enable (test_mode),
+    .enable      ((state == PUBLISH && result_valid) || !rst_n),
+    .test_enable (scan_en),
     .gated_clk   (clk_estimates)
   );
 
@@ -1096,14 +1098,14 @@ module correlator (
   clock_gate u_gate_read_request (
     .clk         (clk_core),
     .enable      (reg_cap_req),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_read_request)
   );
 
   clock_gate u_gate_read_data (
     .clk         (clk_core),
     .enable      (reg_read_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_read_data)
   );
 

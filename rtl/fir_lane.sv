@@ -9,7 +9,7 @@ module fir_lane #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_mode,
+  input  logic                       scan_en,
 
   // filter reads
   input  logic                       read_valid,
@@ -153,7 +153,7 @@ module fir_lane #(
   clock_gate u_gate_history (
     .clk         (clk),
     .enable      (clearing | x_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_history)
   );
 
@@ -243,7 +243,7 @@ module fir_lane #(
   clock_gate u_gate_last (
     .clk         (clk),
     .enable      (clearing | last_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_last)
   );
 
@@ -258,7 +258,7 @@ module fir_lane #(
   clock_gate u_gate_carry (
     .clk         (clk),
     .enable      (clearing | carry_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_carry)
   );
 

@@ -3,7 +3,7 @@
 module osc_detector (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
   input  logic               clearing,
 
   // unmuted output sample
@@ -79,7 +79,7 @@ module osc_detector (
   clock_gate u_gate_part (
     .clk         (clk),
     .enable      (sample_valid | stage_valid[0]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_part)
   );
 
@@ -91,7 +91,7 @@ module osc_detector (
   clock_gate u_gate_square (
     .clk         (clk),
     .enable      (stage_valid[0] | stage_valid[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_square)
   );
 
@@ -102,7 +102,7 @@ module osc_detector (
   clock_gate u_gate_square_i (
     .clk         (clk),
     .enable      (stage_valid[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_square_i)
   );
 
@@ -114,7 +114,7 @@ module osc_detector (
   clock_gate u_gate_power (
     .clk         (clk),
     .enable      (stage_valid[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_power)
   );
 
@@ -126,7 +126,7 @@ module osc_detector (
   clock_gate u_gate_difference (
     .clk         (clk),
     .enable      (stage_valid[3]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_difference)
   );
 
@@ -137,7 +137,7 @@ module osc_detector (
   clock_gate u_gate_average (
     .clk         (clk),
     .enable      (clearing | stage_valid[4]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_average)
   );
 

@@ -20,6 +20,7 @@ module reg_file (
   input  logic        core_rst_n,     // raw core reset, asynchronous
   input  logic        reg_rst_n,      // raw register reset, asynchronous
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        reg_phase,      // the next core edge is a clk_reg edge
 
   // settings in use, core clock, band b in bits [w*b +: w]
@@ -442,7 +443,7 @@ module reg_file (
     clock_gate u_gate_shadow_delay (
       .clk         (clk_reg),
       .enable      (!rst_n || (lanes[0] && write_target.kind == KIND_DELAY)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_shadow_delay)
     );
 
@@ -458,7 +459,7 @@ module reg_file (
     clock_gate u_gate_shadow_manual_gain (
       .clk         (clk_reg),
       .enable      (!rst_n || (lanes[0] && write_target.kind == KIND_GAIN_CTRL)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_shadow_manual_gain)
     );
 
@@ -474,7 +475,7 @@ module reg_file (
     clock_gate u_gate_shadow_margin (
       .clk         (clk_reg),
       .enable      (!rst_n || (lanes[1] && write_target.kind == KIND_GAIN_CTRL)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_shadow_margin)
     );
 
@@ -490,7 +491,7 @@ module reg_file (
     clock_gate u_gate_shadow_gain_min (
       .clk         (clk_reg),
       .enable      (!rst_n || (lanes[0] && write_target.kind == KIND_GAIN_LIMITS)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_shadow_gain_min)
     );
 
@@ -505,7 +506,7 @@ module reg_file (
     clock_gate u_gate_shadow_gain_max (
       .clk         (clk_reg),
       .enable      (!rst_n || (lanes[1] && write_target.kind == KIND_GAIN_LIMITS)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_shadow_gain_max)
     );
 
@@ -520,7 +521,7 @@ module reg_file (
     clock_gate u_gate_shadow_gain_step (
       .clk         (clk_reg),
       .enable      (!rst_n || (lanes[2] && write_target.kind == KIND_GAIN_LIMITS)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_shadow_gain_step)
     );
 
@@ -539,7 +540,7 @@ module reg_file (
       clock_gate u_gate_shadow_osc_thresh (
         .clk         (clk_reg),
         .enable      (!rst_n || (lanes[lane] && write_target.kind == KIND_OSC_THRESH)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (clk_shadow_osc_thresh)
       );
 
@@ -556,7 +557,7 @@ module reg_file (
     clock_gate u_gate_shadow_lowest_lag (
       .clk         (clk_reg),
       .enable      (!rst_n || (lanes[1] && write_target.kind == KIND_CORR_AVG)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_shadow_lowest_lag)
     );
 
@@ -587,7 +588,7 @@ module reg_file (
   clock_gate u_gate_write_value (
     .clk         (clk_reg),
     .enable      (write_setting),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_write_value)
   );
 
@@ -664,7 +665,7 @@ module reg_file (
   clock_gate u_gate_capture_address (
     .clk         (clk_reg),
     .enable      (capture_start),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_capture_address)
   );
 
@@ -746,7 +747,7 @@ module reg_file (
   clock_gate u_gate_stage (
     .clk         (clk_core),
     .enable      (settings_rise),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_stage)
   );
 
@@ -909,7 +910,7 @@ module reg_file (
     clock_gate u_gate_delay_copy (
       .clk         (clk_core),
       .enable      (reload || (lanes[0] && stage_kind == KIND_DELAY)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_delay_copy)
     );
 
@@ -925,7 +926,7 @@ module reg_file (
     clock_gate u_gate_manual_gain_copy (
       .clk         (clk_core),
       .enable      (reload || (lanes[0] && stage_kind == KIND_GAIN_CTRL)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_manual_gain_copy)
     );
 
@@ -941,7 +942,7 @@ module reg_file (
     clock_gate u_gate_margin_copy (
       .clk         (clk_core),
       .enable      (reload || (lanes[1] && stage_kind == KIND_GAIN_CTRL)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_margin_copy)
     );
 
@@ -957,7 +958,7 @@ module reg_file (
     clock_gate u_gate_gain_min_copy (
       .clk         (clk_core),
       .enable      (reload || (lanes[0] && stage_kind == KIND_GAIN_LIMITS)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_gain_min_copy)
     );
 
@@ -972,7 +973,7 @@ module reg_file (
     clock_gate u_gate_gain_max_copy (
       .clk         (clk_core),
       .enable      (reload || (lanes[1] && stage_kind == KIND_GAIN_LIMITS)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_gain_max_copy)
     );
 
@@ -987,7 +988,7 @@ module reg_file (
     clock_gate u_gate_gain_step_copy (
       .clk         (clk_core),
       .enable      (reload || (lanes[2] && stage_kind == KIND_GAIN_LIMITS)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_gain_step_copy)
     );
 
@@ -1006,7 +1007,7 @@ module reg_file (
       clock_gate u_gate_osc_thresh_copy (
         .clk         (clk_core),
         .enable      (reload || (lanes[lane] && stage_kind == KIND_OSC_THRESH)),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (clk_osc_thresh_copy)
       );
 
@@ -1023,7 +1024,7 @@ module reg_file (
     clock_gate u_gate_lowest_lag_copy (
       .clk         (clk_core),
       .enable      (reload || (lanes[1] && stage_kind == KIND_CORR_AVG)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (clk_lowest_lag_copy)
     );
 
@@ -1124,7 +1125,7 @@ module reg_file (
   clock_gate u_gate_fetch_address (
     .clk         (clk_core),
     .enable      (fetch_step == FETCH_IDLE && capture_request_sync),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_fetch_address)
   );
 
@@ -1137,7 +1138,7 @@ module reg_file (
   clock_gate u_gate_fetch_data (
     .clk         (clk_core),
     .enable      (fetch_step == FETCH_WAIT && reg_cap_ack),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_fetch_data)
   );
 

@@ -15,7 +15,7 @@ module sram_2p_512x32 (
   output logic        read_valid,
 
   // test
-  input  logic        test_mode
+  input  logic        scan_en
 );
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -75,7 +75,7 @@ module sram_2p_512x32 (
   clock_gate u_gate_read_data (
     .clk         (clk_b),
     .enable      (read_second),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_read_data)
   );
 

@@ -440,6 +440,7 @@ def breakdown(folder, netlist_path):
     # Trace every clock pin back to its source
     clock_tree = set()
     domain_of = {}
+    gated = set()
     sink_of = {}
     macro_ports = {}
     for name in sorted(registers | macros):
@@ -452,6 +453,8 @@ def breakdown(folder, netlist_path):
             clock_tree |= path
             sink_of.setdefault(pins[pin], []).append(name)
             if name in registers:
+                if any(".u_gate_" in cell for cell in path):
+                    gated.add(name)
                 if name in domain_of and domain_of[name] != source:
                     raise InputError(f"register {name} has clocks from {domain_of[name]} and {source}")
                 domain_of[name] = source
@@ -645,16 +648,22 @@ def breakdown(folder, netlist_path):
             raise InputError(f"no activity for {key}")
         return activity[key][0]
 
-    # Check each traced domain against the clock pin's own rate
+    # Check each traced domain against the clock pin's own rate. A register
+    # behind a register clock gate sees at most its domain's rate.
     for name in registers:
         expected = 2.0 * FREQUENCY_HZ[domain_of[name]]
-        if abs(toggles(name, "CLK") - expected) > CLOCK_RATE_TOLERANCE * expected:
+        rate = toggles(name, "CLK")
+        if name in gated:
+            if rate > (1.0 + CLOCK_RATE_TOLERANCE) * expected:
+                raise InputError(f"{name} is traced to {domain_of[name]} through a clock gate but its clock pin toggles {rate:.4g} times a second")
+            continue
+        if abs(rate - expected) > CLOCK_RATE_TOLERANCE * expected:
             raise InputError(f"{name} is traced to {domain_of[name]} but its clock pin toggles {toggles(name, 'CLK'):.4g} times a second")
     progress(f"every register's clock pin toggles within {100 * CLOCK_RATE_TOLERANCE:.0f}% of its domain's rate")
 
     changes = {}
     for name in registers:
-        clock_rate = toggles(name, "CLK") / 2.0
+        clock_rate = FREQUENCY_HZ[domain_of[name]]
         changes[name] = toggles(name, "Q") / clock_rate if clock_rate > 0 else 0.0
     holding = {name for name in registers if changes[name] < HOLD_FRACTION}
     progress(f"{len(holding)} of {len(registers)} registers change in under 1 cycle in 8")
