@@ -148,9 +148,9 @@ proc size_cell {sizes group} {
 # Buffer the loads of a net level by level, each buffer at the middle of at
 # most fanout loads, until fanout or fewer remain on the net and at least
 # depth levels stand. Pins in skip stay on the net. A register clock gate
-# among the loads takes the place of a buffer: it gets its own levels first,
-# and its clock pin joins the net's levels one above its last buffer, so that
-# gated and free registers sit behind as many cells. Returns the remaining
+# among the loads takes the place of a buffer: it gets its own levels and a
+# driving buffer first, and its clock pin joins the net's levels one above,
+# so that gated and free registers sit behind as many cells. Returns the remaining
 # loads and the number of levels.
 proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}} {
     set skip_names [lmap pin $skip {get_full_name $pin}]
@@ -212,8 +212,14 @@ proc build_gate_levels {gate sizes fanout macro_fanout} {
     incr ::tree_gate_count
     set prefix [string map {. _ / _ [ _ ] _} [regsub {\.u_cell$} $name {}]]_tree
     lassign [build_levels $output $sizes $fanout $prefix 0 $macro_fanout] top levels
+
+    # Drive the top of the branch from one buffer beside the gate, because the
+    # gate's own output is weak and would slow and spread the branch
+    set cell [size_cell $sizes $top]
+    insert_buffer -buffer_cell $cell -load_pins [lmap point $top {lindex $point 0}] \
+        -location [free_location [expr {$x + 3.0}] $y] -buffer_name ${prefix}_drive -net_name ${prefix}_drive
     lappend ::tree_gated_nets $output {*}[get_nets -quiet ${prefix}_*]
-    return [expr {$levels + 1}]
+    return [expr {$levels + 2}]
 }
 
 # Drive the given loads from a hub at their middle, and the hub by a chain
