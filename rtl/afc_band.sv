@@ -96,6 +96,7 @@ module afc_band #(
   logic                          update_valid;
   logic [TAP_BITS-1:0]           update_tap;
   logic                          update_half;
+  logic                          update_in_place;
   logic [3:0]                    update_mu;
   logic                          update_adapt;
   logic                          update_neg_i;
@@ -184,6 +185,7 @@ module afc_band #(
     .update_valid    (update_valid),
     .update_tap      (update_tap),
     .update_half     (update_half),
+    .update_in_place (update_in_place),
     .update_mu       (update_mu),
     .update_adapt    (update_adapt),
     .update_neg_i    (update_neg_i),
@@ -210,6 +212,7 @@ module afc_band #(
       .update_valid    (update_valid),
       .update_tap      (update_tap),
       .update_half     (update_half),
+      .update_in_place (update_in_place),
       .update_mu       (update_mu),
       .update_adapt    (update_adapt),
       .update_neg_i    (update_neg_i),

@@ -71,6 +71,7 @@ module band_seq #(
   output logic                 update_valid,
   output logic [TAP_BITS-1:0]  update_tap,
   output logic                 update_half,
+  output logic                 update_in_place,
   output logic [3:0]           update_mu,
   output logic                 update_adapt,
   output logic                 update_neg_i,
@@ -422,11 +423,12 @@ module band_seq #(
   );
 
   always_ff @(posedge clk_update) begin
-    update_half  <= pass_write_half;
-    update_mu    <= pass_mu;
-    update_adapt <= pass_adapt;
-    update_neg_i <= error_neg_i;
-    update_neg_q <= error_neg_q;
+    update_half     <= pass_write_half;
+    update_in_place <= pass_write_half == read_half;
+    update_mu       <= pass_mu;
+    update_adapt    <= pass_adapt;
+    update_neg_i    <= error_neg_i;
+    update_neg_q    <= error_neg_q;
   end
 
   // Report the base bit once the pass that sets it has written every tap

@@ -12,6 +12,7 @@ module lms_update #(
   input  logic                 update_valid,
   input  logic [TAP_BITS-1:0]  update_tap,
   input  logic                 update_half,
+  input  logic                 update_in_place,
   input  logic [3:0]           update_mu,
   input  logic                 update_adapt,
   input  logic                 update_neg_i,
@@ -39,6 +40,7 @@ module lms_update #(
 
   logic                 stage_valid;
   logic [COEF_BITS-1:0] stage_addr;
+  logic                 stage_in_place;
   logic [3:0]           stage_mu;
   logic                 stage_adapt;
   logic signed [15:0]   stage_coef_i;
@@ -80,6 +82,7 @@ module lms_update #(
     stage_coef_i <= coef[31:16];
     stage_coef_q <= coef[15:0];
     stage_addr   <= {update_half, update_tap};
+    stage_in_place <= update_in_place;
     stage_mu     <= update_mu;
     stage_adapt  <= update_adapt;
   end
@@ -104,12 +107,15 @@ module lms_update #(
     end
   end
 
-  // Write back, or clear on a cold start
+  // Write back, or clear on a cold start. A pass that writes the half it
+  // read skips a word that the update leaves as it is, because the memory
+  // already holds it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_en <= 1'b0;
     end else begin
-      write_en <= stage_valid | coef_clearing;
+      write_en <= (stage_valid && !(stage_in_place && new_i == stage_coef_i && new_q == stage_coef_q))
+                  || coef_clearing;
     end
   end
 
