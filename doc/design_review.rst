@@ -262,3 +262,85 @@ when bench run ``carrier`` simulated case A1 with the rule of its fix.
        itself, which the README lists as a weakness.
      - bench run ``carrier`` (K = 0 by the rule: every estimate at lag 40,
        the gain at its target of 91 through a window of 32 captures)
+
+The register clock gating of release 1.2 was reviewed in the same way before
+its layout, against the requirements and the changed specification alone.
+Every case below held against the first text of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With ``test_mode`` as the test enable, every gate is open in a scan
+       capture, so a group whose enable is stuck at 0 still captures what a
+       good die captures. No pattern could find a fault in an enable, and
+       the die would never load that group in use.
+     - high
+     - The register clock gates take ``scan_en`` as their test enable, so a
+       capture follows the enables. The root and divider gates keep
+       ``test_mode``.
+     - scan shift simulation through all eight chains on the final netlist
+       (every gate open while ``scan_en`` is 1); no capture simulation with
+       a stuck enable was run
+   * - G2
+     - A size-1 gate driving eight loads arrived much later than the buffer
+       whose place it takes, which spends the skew target, passes the slew
+       limit and adds hold repair between free and gated registers.
+     - medium
+     - Each gate drives one buffer beside it, which drives the gated levels.
+       Seen on the first layout: band 0's port registers 1.25 ns apart and
+       280 clock pins over 150 ps of slew, both gone with the buffer.
+     - sign-off clocks (slew, port arrival) and slack at both corners;
+       ``make check-clocks`` (skew and insertion per domain)
+   * - G3
+     - A register that takes or drives a port behind a gate is launched later
+       than its neighbours, which eats the port budget and the port
+       registers' arrival window.
+     - medium
+     - Registers that take an input port or drive an output port stay on the
+       free clock (the register port's address, data and read data, and the
+       received sample).
+     - sign-off port budgets (slack) and port arrival (clocks)
+   * - G4
+     - Nothing proves that each enable equals the load condition of the
+       multiplexer that it replaces. The equivalence check compares the
+       netlist with the gated RTL, so an enable that is wrong in the RTL
+       passes it.
+     - medium
+     - The locked testbench, unchanged since release 1.1, runs every case
+       against the gated RTL and netlists, and the mutation check draws from
+       the gated RTL.
+     - bench (12 runs on RTL, synthesized and final netlists); mutants. No
+       proof of the gated RTL against release 1.1's RTL was run
+   * - G5
+     - The text did not say which clock is free in a band, claimed that a
+       band reset reaches registers that have none, and gave no rule for
+       what an enable may be built from.
+     - medium
+     - Stated: free registers sit on the root or divider gate, only
+       registers with a reset are reset without a clock, an enable comes from
+       its own domain and is known after reset, and a gate of registers with
+       a reset is open in reset.
+     - bench runs ``reset_band0``, ``reset_band1``, ``reset_core`` and
+       ``reset_reg``; gate-level simulation from random starts
+   * - G6
+     - The power target, its baseline and the run that measures it were not
+       stated.
+     - low
+     - Stated: at most 92.3 mW on ``workload`` at the typical corner, judged
+       as a sign-off goal.
+     - sign-off goals (``power_mw``)
+   * - G7
+     - The rule for where a gate joins the tree was undefined for a gate
+       with no buffer behind it and for a group deeper than the free
+       registers.
+     - low
+     - Stated: the gate and its driving buffer count as levels, and a deeper
+       group deepens its domain's tree.
+     - ``make check-clocks``; sign-off clocks

@@ -88,8 +88,9 @@ The band clocks are asynchronous to each other and to the core, and either can
 stop at any time.
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift``,
-``test_mode`` is 1, ``scan_en`` is free, every clock gate is held open through
-its test enable and every reset synchronizer is bypassed by its port. The
+``test_mode`` is 1, ``scan_en`` is free, the root and divider gates are held
+open through their test enable, the register clock gates open while
+``scan_en`` is 1, and every reset synchronizer is bypassed by its port. The
 chip's clock controller drives the test clock on the three clock ports, so the
 block has no clock multiplexers.
 
@@ -112,6 +113,85 @@ Every reset of more than 32 pins (each band's, the core's, the register
 domain's and the register reset into the core's settings copies) is rebuilt
 as a trunk from its synchronizer and balanced levels of at most eight reset
 pins, and the flow's later repairs leave these trees alone.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes at least 20% out of release 1.1's 115.4 mW on the bench's
+``workload`` run, at the typical corner, without a change at the ports. The
+sign-off judges the figure as a goal on ``power_mw`` (at most 92.3 mW).
+
+Most of the block's registers hold their value in most cycles: the datapath
+outside the lanes' multiply-accumulate pipelines changes about once a sample,
+and the settings, status and search state far less often. Such a register
+group has its own clock gate, an instance of ``clock_gate``
+(``sg13g2_slgcp_1``) named ``u_gate_`` and the group's name, whose enable is
+exactly the condition under which the group loads. The gated block in the RTL
+has no arm that holds its value, so the enable alone decides every load. A gate
+serves one enable and at least 8 register bits. An enable is computed from
+registers and ports of the group's own clock domain and is known once the
+domain's reset has acted. Where the group has an asynchronous reset, the gate
+is also open while that reset is asserted, because a simulator applies a reset
+that is asserted from time 0 only at a clock edge. A group without a reset
+takes its first load after a restart just as it did with a multiplexer. The
+table lists the gates and gated bits of each unit. To make it again after a
+change of the RTL, run ``make gating``.
+
+.. include:: gating.inc
+
+These registers stay on their domain's clock without a gate of their own (on
+the band's root gate for a band, on the divider's gate for ``clk_reg``):
+
+* The lanes' read addresses, multiplier and accumulator stages and the LMS
+  update's stages, which load on every cycle of a pass. A pass fills the
+  32-cycle sample period, so a gate would be open nearly always.
+* Every register that takes an input port or drives an output port, so that
+  the port budgets and the arrival of the port registers' clocks stay as they
+  were.
+* Every synchronizer, every register that is the source of a crossing, and
+  the band settings registers that take the held settings at a sample
+  boundary, so that each crossing keeps the scheme of the Crossings table.
+* The reset synchronizers and the pulse-catching reset copies, the
+  supervisors' soft resets and each band's clock control, on which a reset
+  release or a clock stop depends.
+
+The test enable of every register clock gate is ``scan_en``. In mode
+``shift`` the tester holds ``scan_en`` at 1 while it shifts, which opens every
+gate, so every chain shifts. In the capture cycle ``scan_en`` is 0 and each
+gate follows its enable, so a capture also tests the enable logic. The band
+root gates and the divider's gate keep ``test_mode`` as their test enable, so
+every clock runs in test.
+
+The gates of a band sit behind its root gate. A graceful stop closes the root
+gate while the band clock is low, so the leaf gates see a low clock, their
+latches follow their enables and their outputs stay low. When the root gate
+opens again, the first edge passes a leaf gate only where its enable, computed
+from the band's held registers, is 1, which is the load that the register's
+multiplexer would have made. An abrupt stop can leave the band clock high.
+A leaf gate's latch is then closed and its output can only fall with the
+clock, because the output is the clock ANDed with the latched enable, so no
+extra edge is made. A band reset reaches every register with a reset without
+a clock, and the latch takes the enable computed from the reset values in the
+first low phase before the first edge after the restart. The same holds for
+the core's gates and for the register clock's gates behind the divider's gate.
+
+Each gate's enable must meet the gate's setup and hold against the clock at
+the gate's pin, at both corners and in both modes. The gate is placed at the
+middle of the registers that it drives and takes the place of a buffer in the
+designed trees. The levels behind it are built first, with at most eight loads
+on each cell, and the gate drives them through one buffer beside it, because
+the gate's own output is weak. The gate and that buffer count as two levels,
+so gated and free registers sit behind the same number of cells. A gate whose registers need
+more levels than the free registers of its domain deepens that domain's tree
+by as many levels. The skew target of 0.6 ns and the insertion target of
+3.0 ns hold for each domain with its gated branches.
+
+The memories' enables assert only in cycles with an access. A lane reads its
+history and coefficients on each cycle of a pass and writes the history once a
+sample. The capture memories are read and written only during a capture and
+its read. A coefficient write that would store the word already held is left
+out, as the section on coefficient halves says. On the workload 8 to 10% of a
+normal pass's updates leave the word as it is.
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock, and
 timing uses 5% on-chip-variation derates at the slow (1.08 V, 125 C) and fast
@@ -238,7 +318,10 @@ Each pass is one of three kinds:
 After a checkpoint the half that was read keeps the set as it was and is the
 last-good set. A restore reads the last-good set, so the filter already uses
 it for that pass, and writes it with the pass's update into the live half.
-Every pass writes exactly one word per tap. A request for a checkpoint or a
+Every pass updates every tap. A normal pass writes a tap's word only where the
+update changes it, because the half that it writes is the half that it read
+and already holds the word. A checkpoint or restore pass writes every word.
+A request for a checkpoint or a
 restore is taken by the next pass that starts; a restore wins over a
 checkpoint when both are pending.
 
