@@ -501,6 +501,7 @@ module afc_top #(
   gain_loop u_gain_loop (
     .clk_core    (clk_core),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .auto_mode   (auto_mode),
     .manual_gain (manual_gain),
     .margin      (margin),

@@ -809,6 +809,58 @@ module correlator (
     end
   end
 
+  // Gate the capture walk's count and the outcome of each result
+  logic walk_start;
+  logic clk_fetch_count;
+  logic clk_outcome;
+
+  assign walk_start = (state == ARMING) && capture_done && !capture_spoiled;
+
+  clock_gate u_gate_fetch_count (
+    .clk         (clk_core),
+    .enable      (corr_issued || zero_load || walk_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fetch_count)
+  );
+
+  clock_gate u_gate_outcome (
+    .clk         (clk_core),
+    .enable      ((state == PUBLISH) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_outcome)
+  );
+
+  always_ff @(posedge clk_fetch_count or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_count <= '0;
+    end else if (walk_start) begin
+      fetch_count <= '0;
+    end else begin
+      fetch_count <= fetch_count + 9'd1;
+    end
+  end
+
+  // Track after a valid result, and search again after a fourth miss
+  always_ff @(posedge clk_outcome or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking   <= '0;
+      misses     <= '0;
+      last_valid <= '0;
+    end else begin
+      last_valid[band] <= result_valid;
+      if (result_valid) begin
+        tracking[band] <= 1'b1;
+        misses[band]   <= '0;
+      end else if (tracking[band] && misses[band] != LAST_MISS) begin
+        tracking[band] <= 1'b1;
+        misses[band]   <= misses[band] + 2'd1;
+      end else begin
+        tracking[band] <= 1'b0;
+        misses[band]   <= '0;
+      end
+    end
+  end
+
   // Step the schedule, the capture walk and the result
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -821,7 +873,6 @@ module correlator (
       seen_armed    <= 1'b0;
       drop          <= 1'b0;
       arm_request   <= '0;
-      fetch_count   <= '0;
       in_flight     <= 1'b0;
       fetch_dest    <= TO_FILL;
       tx_full       <= 1'b0;
@@ -832,10 +883,7 @@ module correlator (
       exp_energy    <= '0;
       exp_magnitude <= '0;
       last_band     <= 1'b0;
-      tracking      <= '0;
       sweep_window  <= '0;
-      misses        <= '0;
-      last_valid    <= '0;
       chain         <= '0;
       peak_set      <= '0;
       est_confirm   <= '0;
@@ -850,11 +898,8 @@ module correlator (
 
       // Track reads and the words they bring
       if (corr_issued) begin
-        in_flight   <= 1'b1;
-        fetch_dest  <= corr_dest;
-        fetch_count <= fetch_count + 9'd1;
-      end else if (zero_load) begin
-        fetch_count <= fetch_count + 9'd1;
+        in_flight  <= 1'b1;
+        fetch_dest <= corr_dest;
       end
       if (arrival) begin
         in_flight <= 1'b0;
@@ -899,7 +944,6 @@ module correlator (
           if (capture_done && capture_spoiled) begin
             state <= IDLE;
           end else if (capture_done) begin
-            fetch_count <= '0;
             in_flight   <= 1'b0;
             tx_full     <= 1'b0;
             rx_full     <= 1'b0;
@@ -993,20 +1037,12 @@ module correlator (
         end
 
         PUBLISH: begin
-          last_valid[band] <= result_valid;
-          chain[band]      <= result_valid;
-          window_open      <= 1'b0;
-          added            <= '0;
-          state            <= IDLE;
+          chain[band] <= result_valid;
+          window_open <= 1'b0;
+          added       <= '0;
+          state       <= IDLE;
           if (result_valid) begin
             est_confirm[band] <= confirmed;
-            tracking[band]         <= 1'b1;
-            misses[band]           <= '0;
-          end else if (tracking[band] && misses[band] != LAST_MISS) begin
-            misses[band] <= misses[band] + 2'd1;
-          end else begin
-            tracking[band] <= 1'b0;
-            misses[band]   <= '0;
           end
           if (!tracking[band] || (!result_valid && misses[band] == LAST_MISS)) begin
             sweep_window[band] <= '0;
@@ -1127,7 +1163,19 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // Gate the read addresses
+  // Both ports share the gate, and a port that issues no read holds its
+  // address.
+  logic clk_read_address;
+
+  clock_gate u_gate_read_address (
+    .clk         (clk_core),
+    .enable      (|(reg_issue | corr_issue)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read_address)
+  );
+
+  always_ff @(posedge clk_read_address) begin
     for (int b = 0; b < 2; b++) begin
       if (reg_issue[b]) begin
         cap_read_addr[9*b +: 9] <= reg_word;

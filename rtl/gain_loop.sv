@@ -3,6 +3,7 @@
 module gain_loop (
   input  logic        clk_core,
   input  logic        rst_n,          // synchronized core reset
+  input  logic        scan_en,
 
   // per band settings, 8 bits per band unless stated
   input  logic [1:0]  auto_mode,
@@ -93,11 +94,46 @@ module gain_loop (
     assign band_margin = margin[8*b +: 8];
     assign iso         = est_iso[10*b +: 10];
 
+    // Gate each stage on the step of the estimate that it carries
+    // Each stage loads on the edge before the next one reads it, and the code
+    // reads stepped only under update_delay[2], so a value held between
+    // estimates is never read.
+    logic clk_raw_target;
+    logic clk_target;
+    logic clk_stepped;
+
+    clock_gate u_gate_raw_target (
+      .clk         (clk_core),
+      .enable      (est_update[b]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_raw_target)
+    );
+
+    clock_gate u_gate_target (
+      .clk         (clk_core),
+      .enable      (update_delay[0]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_target)
+    );
+
+    clock_gate u_gate_stepped (
+      .clk         (clk_core),
+      .enable      (update_delay[1]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_stepped)
+    );
+
     // Target a margin below the isolation, one stage per operation
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge clk_raw_target) begin
       raw_target <= 12'sd128 + $signed({2'd0, iso}) - $signed({4'd0, band_margin});
-      target     <= clamp_code(raw_target, low, high);
-      stepped    <= step_toward(code, target, step);
+    end
+
+    always_ff @(posedge clk_target) begin
+      target <= clamp_code(raw_target, low, high);
+    end
+
+    always_ff @(posedge clk_stepped) begin
+      stepped <= step_toward(code, target, step);
     end
 
     // Apply an estimate once its step has passed the stages above
