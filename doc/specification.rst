@@ -30,17 +30,18 @@ sizes.
 
 The estimate made before the first synthesis put the units at about 32,200
 cells, in line with the requirements' figure of about 32,000 placed
-instances. The synthesized design holds 51,937 cells, and placement, clock
-trees and repair bring the routed block to about 58,500 instances. The
-planned size is therefore the measured one. Two parts make the excess. The
-filter lanes and their LMS updates take about 7,200 cells more than
-estimated, and the SRAM wrappers' read registers and tie cells, which the
-estimate left out, about 800. The correlator takes 14,071 cells against 3,500,
-because its averaging keeps the complex sums of 16 lags, a 16-word shift
-register of transmitted samples and each band's search state in flops (2,502
-registers in all), so that no memory macro is added.
+instances. The synthesized design holds 46,549 cells (51,937 before release
+1.2 turned the enable multiplexers of the holding registers into clock
+gates), and placement, clock trees and repair bring the routed block to about
+53,700 instances. The planned size is therefore the measured one. Two parts
+make the excess. The filter lanes and their LMS updates take about 6,900
+cells more than estimated, and the SRAM wrappers' read registers and tie
+cells, which the estimate left out, about 700. The correlator takes 10,625
+cells against 3,500, because its averaging keeps the complex sums of 16 lags,
+a 16-word shift register of transmitted samples and each band's search state
+in flops (2,502 registers in all), so that no memory macro is added.
 
-At ``LANES = 1`` the design synthesizes to 39,027 cells, 12,910 fewer. That
+At ``LANES = 1`` the design synthesizes to 33,933 cells, 12,616 fewer. That
 would bring the block nearer the requirements' figure, but only by halving
 the filter that the requirements ask for, so ``LANES = 2`` stays and the
 count is taken as it is.
