@@ -22,6 +22,18 @@ proc report_stage {stage out_dir} {
                     puts $line
                 }
             }
+            set gate_pins [get_pins -quiet -of_objects [get_cells -quiet * -filter "ref_name == sg13g2_slgcp_1"] \
+                -filter "lib_pin_name == GATE || lib_pin_name == SCE"]
+            if {[llength $gate_pins]} {
+                set line [format "%s: %-10s %-12s" $stage $scene gating]
+                foreach {delay label} {max setup min hold} {
+                    set paths [find_timing_paths -to $gate_pins -path_delay $delay -scene $scene]
+                    if {[llength $paths]} {
+                        append line [format " %s %.3f ns" $label [get_property [lindex $paths 0] slack]]
+                    }
+                }
+                puts $line
+            }
             report_clock_latency -scene $scene > $out_dir/clock_latency_$scene.txt
             report_checks -path_delay max -scene $scene -group_path_count 3 -format full_clock_expanded \
                 > $out_dir/setup_paths_$scene.txt
