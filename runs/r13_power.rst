@@ -774,3 +774,196 @@ fault: an ``instances.tsv`` truncated in the middle of a line (line 131,489
 with 4 fields), one truncated at a line boundary (58,151 instances with no
 power), a missing ``instances.tsv``, an unparsed line in ``activity.tcl``,
 and a register renamed into no unit (``u_spare.in_reset``).
+
+Design change
+-------------
+
+The plan was carried out in the RTL with explicit gates rather than by
+synthesis. Synthesis gated only 112 bits of the first netlist: it leaves an
+enable as a multiplexer where the registers' reset passes the test-mode
+bypass of a reset synchronizer, and it found no enable behind the band root
+gates or the register clock's gate. Explicit gates also let a gate serve a
+whole group, so that the tree below it stops with it.
+
+119 register clock gates now drive 4,247 of the 7,571 register bits
+(``doc/gating.inc``): 27 in the correlator (2,397 bits), 45 in the register
+file, 23 in each band and 6 in the gain loop. Each gate's enable is the
+group's load condition, its test enable is ``scan_en``, and a gate of
+registers with a reset is also open while the reset is asserted. The first
+bench in the sign-off's simulator showed why: with the reset asserted from
+time 0 and a closed gate, the band sequencer's ``sample_index`` never took
+its reset value, and 9 of 12 runs failed. Registers at ports, synchronizers,
+crossing sources and reset-path registers stay ungated, and so do the lanes'
+pipelines, which load on every cycle of a pass.
+
+The lanes' coefficient memories were written on every cycle of a pass. A
+normal pass writes the half that it read, and 8 to 10% of its updates leave
+the word as it is (the reference model on both workload cases), so such a
+write is now left out. The coefficient memories' write enables fell from
+98.4% of cycles to 86 to 93%, and the macros from 41.3 to 38.6 mW.
+
+The review of the changed specification found cases G1 to G7
+(``doc/design_review.rst``). Two of them changed the design: the test
+enable moved from ``test_mode`` to ``scan_en`` (G1), and the register
+port's registers and the received sample went back on the free clock (G3).
+
+Layout
+------
+
+Each gate is placed at the middle of its registers, gets its own levels and
+drives them through one buffer beside it, and joins the designed tree two
+levels up. The first layout let the gate drive its levels directly. The
+sign-off's clock check then failed:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk_band0: 1.2465 ns (at most 0.5),
+        u_band0.g_lane[0].u_lane.hist_write_data[0]$_DFF_P_/CLK at 2.811, mean 1.565
+   fail slew/func/typ_1p20V_25C: 492.56 ps (at most 150),
+        u_band1.u_seq.update_half$_DFF_P_/CLK; 280 of 7565 pins over
+
+The size-1 gate drove eight buffers and their wire. With the buffer, every
+item of the check passed, and the trees came out one or two levels deeper.
+
+Power after the change
+----------------------
+
+Run r13 is a whole sign-off of commit e631db9 (``signoff run
+signoff/afc.toml``, 8 threads). Every check passed but ``record``, whose
+figures had not yet been recorded for the new layout, and the goal on
+``power_mw`` passed at 90.81 mW. The tables come from
+``scripts/power_breakdown.py`` on that run.
+
+.. list-table:: Power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (r12)
+     - Release 1.2 (r13)
+   * - Clock tree
+     - 15.03
+     - 9.24
+   * - Registers
+     - 46.46
+     - 30.38
+   * - Combinational logic
+     - 12.60
+     - 12.57
+   * - Macros
+     - 41.32
+     - 38.63
+   * - Total
+     - 115.41
+     - 90.81
+
+.. list-table:: Power by clock domain (mW)
+   :header-rows: 1
+
+   * - Domain
+     - Release 1.1 (r12)
+     - Release 1.2 (r13)
+   * - ``clk_core``
+     - 21.99
+     - 6.34
+   * - ``clk_reg``
+     - 1.29
+     - 0.68
+   * - ``clk_band0``
+     - 47.35
+     - 43.26
+   * - ``clk_band1``
+     - 44.73
+     - 40.48
+
+The correlator fell from 12.31 to 2.43 mW and the register file from 2.40
+to 0.75 mW. The four lanes draw 73.4 mW, 38.6 mW of it in their macros and
+23.0 mW in their pipelines' registers, and are now four fifths of the block.
+The estimate of part 1 (19.6 mW) was passed by 5 mW, because it charged each
+gate a root gate's power, counted no tree buffer below a gate, and left out
+the coefficient writes.
+
+Before and after
+----------------
+
+Tree figures are the project's tree report (``make check-clocks``), gating
+slack is the flow's timer at the final stage, and the rest is sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r12)
+     - Release 1.2 (r13)
+   * - Power, workload, typical corner
+     - 115.41 mW
+     - 90.81 mW (goal 92.3)
+   * - Register clock gates, gated bits
+     - none (5 root and divider gates)
+     - 119 gates, 4,247 of 7,571 bits
+   * - Cells after synthesis, placed instances
+     - 51,927, 58,145
+     - 46,539, 53,651
+   * - Cell area, die area
+     - 999,459 um2, 4,101,168 um2
+     - 970,983 um2, 4,012,513 um2 (2533.44 x 1583.82 um)
+   * - Starting and final utilization
+     - 51.88%, 53.59%
+     - 51.98%, 54.08%
+   * - Worst setup, ``func`` and ``shift`` (slow)
+     - +1.317 ns, +2.541 ns
+     - +0.638 ns, +3.610 ns
+   * - Worst hold, ``func`` and ``shift`` (fast)
+     - +0.088 ns, +0.088 ns
+     - +0.069 ns, +0.069 ns
+   * - Worst gating setup and hold, ``func``
+     - +5.555 ns (slow), +0.744 ns (fast), root gates only
+     - +1.458 ns (slow), +0.333 ns (fast)
+   * - Worst gating setup and hold, ``shift``
+     - not reported
+     - +5.548 ns (slow), +0.255 ns (fast)
+   * - ``clk_core`` levels, insertion, skew (slow)
+     - 8, 1.374 ns, 0.124 ns
+     - 10, 1.614 ns, 0.209 ns
+   * - ``clk_reg`` levels, insertion, skew (slow)
+     - 7, 1.320 ns, 0.036 ns
+     - 9, 1.630 ns, 0.066 ns
+   * - ``clk_band0`` levels, insertion, skew (slow)
+     - 9, 1.663 ns, 0.383 ns
+     - 10, 1.980 ns, 0.567 ns
+   * - ``clk_band1`` levels, insertion, skew (slow)
+     - 9, 1.554 ns, 0.227 ns
+     - 10, 1.702 ns, 0.277 ns
+   * - Static IR drop, worst rail
+     - 0.102% (``VSS``)
+     - 0.452% (``VSS``)
+
+Setup fell to +0.638 ns at the slow corner, on band 0 lane 0's multiplier,
+from the coefficient read register to a partial product. It still meets
+the period with margin, and was left as it is. ``clk_band0`` has the least margin to
+the 0.6 ns skew target: its twin gate's few registers arrive at 1.413 ns and
+lane 0's read address at 1.980 ns, behind two leaf buffers that each drive
+about 0.2 pF of wire along the memory column. The IR drop rose to 0.452%,
+still far under 3%, at a band clock buffer.
+
+Checks
+------
+
+The project's checks passed on the r13 layout: utilization (51.98% at the
+start), scan shift of 768 bits through all eight chains with ``scan_en`` and
+``test_mode`` at 1, four-state, tree report at both corners, stop-restart on
+the final netlist, floorplan, and ``make equivalence`` (the placed netlist
+against the synthesis reference, exit 0). The sign-off's mutation check drew
+27 of 30 caught and 17 of 20 in control logic. Survivors 15 (the capture
+wrapper's ``read_second`` inverted, which only moves a read register's load
+within the two-cycle read), 18 (a write synchronizer's last stage without
+reset) and 29 (bit 62 of ``mag_sum`` stuck at 0, a bit that the lags' sums
+do not reach on the bench's captures) and control survivors 91, 92 and 109
+were not answered by a test, because the bench is locked.
+
+Not checked
+-----------
+
+No proof shows the gated RTL equal to release 1.1's RTL (review case G4);
+the locked bench and the mutation check stand for it. No capture simulation
+with an enable held at 0 was run (review case G1). The gate-level power
+counts no glitches.
