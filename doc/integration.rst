@@ -7,8 +7,9 @@ place it in the chip, feed its supplies and clocks, sequence its resets and
 time it. The function is in :doc:`specification`, and the ports and
 registers in :doc:`interface`.
 
-Every figure below names the run that measured it: r12 is the release run
-of version 1.1 (``runs/r12_release.rst``), r10 that of version 1.0 and r07
+Every figure below names the run that measured it: r14 is the release run
+of version 1.2 (``runs/r14_release.rst``), r12 that of version 1.1, r10 that
+of version 1.0 and r07
 the first hand-off build (``runs/r07_handoff.rst``). When the layout changes, these are the figures to
 update.
 
@@ -54,10 +55,10 @@ timed against the view's input pins.
 Placing the block
 -----------------
 
-The die is 2558.88 x 1602.72 um, with its long side east-west (r12). The
+The die is 2533.44 x 1583.82 um, with its long side east-west (r14). The
 PLL sits in a cut-out at the northeast corner: 400 x 350 um of keep-out and
-a 20 um guard on its west and south sides, which together span x 2138.88 to
-2558.88 um and y 1232.72 to 1602.72 um (r12). The block draws nothing there
+a 20 um guard on its west and south sides, which together span x 2113.44 to
+2533.44 um and y 1213.82 to 1583.82 um (r14). The block draws nothing there
 on any layer. In the abstract the layer ``OVERLAP`` and every blocked layer
 cover the die less that corner, so your placer can put the PLL in it.
 
@@ -65,7 +66,7 @@ The abstract blocks Metal1 to TopMetal1 over the rest of the die and leaves
 TopMetal2 to you. Route nothing of the chip across the block below
 TopMetal2.
 
-.. list-table:: Pins, in um from the block's southwest corner (r12)
+.. list-table:: Pins, in um from the block's southwest corner (r14)
    :header-rows: 1
 
    * - Ports
@@ -75,23 +76,23 @@ TopMetal2.
    * - ``band0_*``, ``clk_band0``, ``band0_rst_n``
      - south
      - Metal2
-     - x 780 to 1033
+     - x 785 to 1033
    * - ``band1_*``, ``clk_band1``, ``band1_rst_n``
      - south
      - Metal2
-     - x 1526 to 1825
+     - x 1501 to 1789
    * - ``s_axi_*``, ``reg_phase``, ``reg_rst_n``, ``fe_*``, ``core_rst_n``
      - north
      - Metal2
-     - x 1421 to 2098
+     - x 1421 to 1743
    * - ``clk_core``
      - north
      - Metal2
-     - x 2118.7, 20 um west of the guard
+     - x 2093.3, 20 um west of the guard
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - west
      - Metal3
-     - y 987 to 1348
+     - y 987 to 1320
 
 The exact pin shapes are in the abstract. Drive every input with a cell no
 weaker than ``sg13g2_buf_4`` and load every output with at most 10 fF plus
@@ -101,9 +102,9 @@ Supplies
 --------
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes: 2.2 um
-wide, running north-south from y 11 um to y 1592 um (to y 1231 um below the
+wide, running north-south from y 11 um to y 1573 um (to y 1212 um below the
 keep-out), alternating ``VSS`` and ``VDD`` every 37.8 um, so each net repeats
-at a 75.6 um pitch (r12). There are 33 ``VDD`` and 34 ``VSS`` stripes. Run your
+at a 75.6 um pitch (r14). There are 33 ``VDD`` and 33 ``VSS`` stripes. Run your
 TopMetal2 straps east-west across the block and drop TopVia2 onto every
 stripe that they cross. Below the stripes the block has Metal5 straps at
 most 40 um apart over every macro and Metal1 rails, so you need no other
@@ -111,9 +112,9 @@ connection.
 
 The requirements allow a static IR drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop, fed over
-its TopMetal1 pins, is at most 0.102% of the supply (``VSS``; 0.082% on
-``VDD``) at 115.4 mW (r12). It takes about 3.4% of the budget, so your grid,
-package and bumps may drop 2.89% of the supply on each rail up to the
+its TopMetal1 pins, is at most 0.452% of the supply (``VSS``; 0.097% on
+``VDD``) at 90.8 mW (r14). It takes about 15% of the budget, so your grid,
+package and bumps may drop 2.54% of the supply on each rail up to the
 block's pins.
 
 Clocks
@@ -154,24 +155,24 @@ The block has no clock multiplexers. Its insertion delays from each clock
 port to the registers are in the clock tree reports, and the views carry
 their range.
 
-.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r12)
+.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r14)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 1.250 to 1.374
-     - 0.515 to 0.598
+     - 1.405 to 1.614
+     - 0.591 to 0.686
    * - ``clk_reg``
-     - 1.284 to 1.320
-     - 0.550 to 0.562
+     - 1.564 to 1.630
+     - 0.667 to 0.692
    * - ``clk_band0``
-     - 1.279 to 1.663
-     - 0.549 to 0.735
+     - 1.413 to 1.980
+     - 0.608 to 0.927
    * - ``clk_band1``
-     - 1.327 to 1.554
-     - 0.563 to 0.673
+     - 1.425 to 1.702
+     - 0.613 to 0.715
 
 Register port and ``reg_phase``
 -------------------------------
@@ -242,8 +243,8 @@ so the views lose nothing at the ports.
 that only wires them out, times every budgeted port from them, and compares
 each slack with the flat timing of the final layout at the same insertion
 delays. The two agreed within 0.005 ns on every port at both corners, and
-every port met its budget (r07, r10, and r12 on the release layout within
-0.003 ns).
+every port met its budget (r07, r10, r12, and r14 on the release layout
+within 0.004 ns).
 
 Timing, reset and clock exceptions
 ----------------------------------
@@ -369,19 +370,22 @@ what it covers and why.
      - the kit's extra DRC rules
      - they take about 40 minutes; they run once on each release's GDS in a
        run of their own
-     - r10; r12
+     - r10; r12; r14
 
 Test
 ----
 
-Hold ``test_mode`` at 0 in functional operation. With ``test_mode`` at 1
-every clock gate is open, every reset synchronizer is bypassed by its port,
-and the eight chains shift while ``scan_en`` is 1, on the 25 MHz scan clock
+Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. With
+``test_mode`` at 1 the band root gates and the register clock's gate are
+open and every reset synchronizer is bypassed by its port. The register
+clock gates take ``scan_en`` as their test enable, so they are open while
+``scan_en`` is 1 and follow their enables in a capture. The eight chains
+shift while ``scan_en`` is 1, on the 25 MHz scan clock
 with 10 ns budgets on the scan ports. Hold the four resets high while you
 shift, because they reach every register's reset pin directly in test mode.
 No chain crosses a clock domain.
 
-.. list-table:: Scan chains (r12)
+.. list-table:: Scan chains (r14)
    :header-rows: 1
 
    * - Chain
@@ -389,13 +393,13 @@ No chain crosses a clock domain.
      - Flops
    * - 0, 1, 2, 3
      - core and register
-     - 895, 895, 894, 895
+     - 895, 895, 895, 894
    * - 4, 5
      - band 0
-     - 997, 996
+     - 998, 998
    * - 6, 7
      - band 1
-     - 997, 996
+     - 998, 998
 
 The ten SRAM macros have no test access at the block's ports. Their BIST
 inputs are tied inside the memory wrappers, as below, and the scan chains do

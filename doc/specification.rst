@@ -946,8 +946,8 @@ on a band clock.
 Floorplan
 ---------
 
-The die is 2558.88 x 1602.72 um (aspect ratio 1.6, long side east-west) and
-the core is 2538.72 x 1580.04 um. The PLL keep-out of 400 x 350 um sits at the
+The die is 2533.44 x 1583.82 um (aspect ratio 1.6, long side east-west) and
+the core is 2513.28 x 1561.14 um. The PLL keep-out of 400 x 350 um sits at the
 northeast corner, with a 20 um guard on its west and south sides, and nothing
 is placed, routed or drawn there on any layer.
 
@@ -975,11 +975,11 @@ Sizes and margins
 -----------------
 
 The outline follows from the area of the netlist with its scan flops, which
-the floorplan measures on every run. The standard cells take 0.933 mm2 and
+the floorplan measures on every run. The standard cells take 0.892 mm2 and
 the ten macros 1.071 mm2. At the required 52% starting utilization the core
-less the keep-out and guard needs 3.85 mm2, and adding the keep-out's share
-of the core at 1.6:1 gives the die above, 4.10 mm2 against the limit of
-4.13 mm2. The layout reads 51.9% at the start and 53.6% after clock trees,
+less the keep-out and guard needs 3.78 mm2, and adding the keep-out's share
+of the core at 1.6:1 gives the die above, 4.01 mm2 against the limit of
+4.13 mm2. The layout reads 52.0% at the start and 54.1% after clock trees,
 repair and routing.
 
 A 256x32 read takes 5.5 ns from the clock at the slow corner. With the read

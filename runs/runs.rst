@@ -145,3 +145,12 @@ the file named in the first column.
      - 0
      - 0, and 0 of the 862 with the extra rules
      - 999,459 (standard cells)
+   * - :doc:`r13_power`
+     - e631db9
+     - whole sign-off, all but the record; power 90.81 mW
+     - +0.638
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 970,983 (standard cells)
