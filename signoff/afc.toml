@@ -3,6 +3,11 @@
 include = "signoff/afc.limits.toml"
 design = "design.json"
 
+# The final netlist's gate-level run of margin20 took 940 s of the 1,200 s
+# that such a run is given (run r13), and ran past it with the kit's extra
+# DRC rules beside the sign-off. Double every time-out.
+patience = 2
+
 [files]
 synth = "build/afc/synth/afc_top.v"
 def = "build/afc/final/afc_top.def"
