@@ -779,15 +779,17 @@ Design change
 -------------
 
 The plan was carried out in the RTL with explicit gates rather than by
-synthesis. Synthesis gated only 112 bits of the first netlist: it leaves an
-enable as a multiplexer where the registers' reset passes the test-mode
-bypass of a reset synchronizer, and it found no enable behind the band root
+synthesis. A trial synthesis with gating by inference gated only 112 bits.
+It keeps an enable's multiplexer where the registers' reset passes the
+test-mode bypass of a reset synchronizer, and with that bypass taken out of
+a scratch copy of the RTL it still gated almost nothing behind the band root
 gates or the register clock's gate. Explicit gates also let a gate serve a
 whole group, so that the tree below it stops with it.
 
 119 register clock gates now drive 4,247 of the 7,571 register bits
-(``doc/gating.inc``): 27 in the correlator (2,397 bits), 45 in the register
-file, 23 in each band and 6 in the gain loop. Each gate's enable is the
+(``doc/gating.inc``): 22 in the correlator (2,397 bits), 45 in the register
+file, 22 in each band, 6 in the gain loop and 2 in the capture memory
+wrappers. Each gate's enable is the
 group's load condition, its test enable is ``scan_en``, and a gate of
 registers with a reset is also open while the reset is asserted. The first
 bench in the sign-off's simulator showed why: with the reset asserted from
@@ -953,12 +955,9 @@ start), scan shift of 768 bits through all eight chains with ``scan_en`` and
 ``test_mode`` at 1, four-state, tree report at both corners, stop-restart on
 the final netlist, floorplan, and ``make equivalence`` (the placed netlist
 against the synthesis reference, exit 0). The sign-off's mutation check drew
-27 of 30 caught and 17 of 20 in control logic. Survivors 15 (the capture
-wrapper's ``read_second`` inverted, which only moves a read register's load
-within the two-cycle read), 18 (a write synchronizer's last stage without
-reset) and 29 (bit 62 of ``mag_sum`` stuck at 0, a bit that the lags' sums
-do not reach on the bench's captures) and control survivors 91, 92 and 109
-were not answered by a test, because the bench is locked.
+27 of 30 caught and 17 of 20 in control logic. Its six survivors (15, 18,
+29, 91, 92 and 109) were not answered by a test, because the bench is
+locked. ``runs/r14_release.rst`` gives the verdict of each.
 
 Not checked
 -----------

@@ -154,3 +154,12 @@ the file named in the first column.
      - 0
      - 0
      - 970,983 (standard cells)
+   * - :doc:`r14_release`
+     - 8f7bded
+     - release run, PASS; extra DRC rules on its GDS
+     - +0.638
+     - 0
+     - +0.069
+     - 0
+     - 0, and 0 of the 862 with the extra rules
+     - 970,983 (standard cells)
