@@ -284,7 +284,10 @@ are at ``0x0100 + 0x100*b``.
      - 0x0000_0422
      - [2:0] A_s, a search window sums 2^A_s captures; [6:4] A_t, a
        tracking window sums 2^A_t captures; [15:8] F_l, the lowest lag that
-       search and tracking take (below 4 acts as 4, above 240 as 240)
+       search and tracking take (below 4 acts as 4, above 240 as 240);
+       [18:16] G_t, the tracking guard: the lags within G_t of the peak are
+       left out of the tracking test's sum (release 1.3; reads 0 in earlier
+       releases)
    * - 0x2C
      - ``CORR_STATUS``
      - RO
@@ -317,7 +320,7 @@ Where requests meet
    * - ``CORR_AVG`` or K written in the core cycle in which the correlator
        takes it
      - the correlator takes the old value; the new one applies from the
-       next sweep, window or result
+       next sweep, window or result (G_t, like K, from the next result)
    * - hold set in the cycle in which a band stops
      - the stop abandons the band's window; the correlator then stays held
    * - hold cleared while no band can be served
