@@ -177,8 +177,10 @@ then zero, and shows in ``BAND_STATUS``.
 Registers
 ---------
 
-Addresses are byte addresses; every register is 32 bits. Band b's registers
-are at ``0x0100 + 0x100*b``.
+Addresses are byte addresses, and every register is 32 bits. Band b's
+registers are at ``0x0100 + 0x100*b``. Bits that no field names read 0 and
+ignore writes, and you write them 0, since a later release may give them a
+field. In release 1.2 ``CORR_AVG`` [18:16] was such a bit.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -284,10 +286,8 @@ are at ``0x0100 + 0x100*b``.
      - 0x0000_0422
      - [2:0] A_s, a search window sums 2^A_s captures; [6:4] A_t, a
        tracking window sums 2^A_t captures; [15:8] F_l, the lowest lag that
-       search and tracking take (below 4 acts as 4, above 240 as 240);
-       [18:16] G_t, the tracking guard: the lags within G_t of the peak are
-       left out of the tracking test's sum (release 1.3; reads 0 in earlier
-       releases)
+       search and tracking take (below 4 acts as 4, above 240 as 240, and
+       reads back as written); [18:16] G_t, the tracking guard (release 1.3)
    * - 0x2C
      - ``CORR_STATUS``
      - RO
@@ -317,10 +317,14 @@ Where requests meet
      - the register read goes first; the correlator waits one read slot
    * - ``BAND_CMD`` arm and the correlator's window on that band
      - the capture is armed again, so the correlator abandons the window
-   * - ``CORR_AVG`` or K written in the core cycle in which the correlator
-       takes it
-     - the correlator takes the old value; the new one applies from the
-       next sweep, window or result (G_t, like K, from the next result)
+   * - A_s, A_t or F_l written in the core cycle in which the correlator
+       takes them at a sweep's or window's start
+     - the correlator takes the old value, and the new one applies from the
+       next sweep or window
+   * - K or G_t written in the core cycle in which the correlator takes them
+       with a window's last capture
+     - the correlator takes the old value, and the new one applies from the
+       next result
    * - hold set in the cycle in which a band stops
      - the stop abandons the band's window; the correlator then stays held
    * - hold cleared while no band can be served
