@@ -344,3 +344,92 @@ Every case below held against the first text of the change.
      - Stated: the gate and its driving buffer count as levels, and a deeper
        group deepens its domain's tree.
      - ``make check-clocks``; sign-off clocks
+
+The tracking guard of release 1.3 was reviewed in the same way, against the
+requirements and the changed specification alone, before the bench runs of
+the guard were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An estimate one lag off reads mag at 0.88 of the peak, so iso is 3
+       codes high and the gain rises, against the text, which said it falls.
+     - high
+     - The text says the gain rises by up to 3 codes (1.1 dB) and tells you
+       to add 3 codes to the margin for such a carrier.
+     - bench run ``guard_track`` (gain within its bounds while estimates
+       fall one lag off)
+   * - T2
+     - The white table read alone allows A_t = 5 for A1 at 20 dB, where only
+       80% of windows are valid and a return to search comes every few
+       hundred windows.
+     - medium
+     - The white table is read with 10 log10(sum of rho^2) dB added (5.5 dB
+       for A1), and A1 at 20 dB takes A_t = 7 (A_t = 6 holds 96%).
+     - ``make carrier-table``
+   * - T3
+     - At G_t = 2 15 to 20% of leakage-free windows pass, and two in a row
+       at one lag confirm a far too high iso about once in 700 windows.
+     - medium
+     - Stated, with a small ``gain_step`` and the detector as the remedy,
+       and six to seven windows to return to search.
+     - bench run ``guard_removed`` (no estimate confirmed, gain held)
+   * - T4
+     - The acquisition advice (12 dB at A_s = 2) does not acquire A1, and a
+       band that returns to search at 20 dB never acquires again.
+     - medium
+     - Stated: acquire and re-acquire A1 from a code about 7 dB below unity
+       loop gain at A_s = 2, then automatic mode.
+     - bench run ``guard_step`` (return to search and re-acquisition at the
+       new delay)
+   * - T5
+     - A band event between a window's last capture and its result had two
+       answers, and the guard lengthens that time.
+     - medium
+     - A finished window is published 72 to 110 core cycles after its last
+       capture (16 more with a guard), and the event acts from the result on.
+     - bench run ``guard_step``; reference model (``CorrelatorBand``)
+   * - T6
+     - Claims about the table held only at A_t = 7, and no rule chose G_t
+       for another carrier.
+     - low
+     - Claims qualified by A_t, the bound of 200 of 200 given, and the rule
+       R_G below 2 stated.
+     - ``make carrier-table``
+   * - T7
+     - A ``CORR_AVG`` write in the cycle in which a window takes A_t had two
+       readings for G_t.
+     - low
+     - Separate rows for the start-of-window settings and for K and G_t.
+     - bench run ``guard_zero`` (G_t written around windows)
+   * - T8
+     - Free bits of the register map were undefined, so a driver of release
+       1.2 could set G_t.
+     - low
+     - Free bits read 0 and ignore writes and are written 0. The ID register
+       is unchanged, because software can find the guard by writing it and
+       reading it back.
+     - bench run ``guard_zero`` (read-back of [18:16], reset 0)
+   * - T9
+     - The A1 carrier and its figures could not be reproduced from the text.
+     - low
+     - The carrier's filter and rho(1) to rho(8) are given, and one make
+       target regenerates the table.
+     - ``make carrier-table``
+   * - T10
+     - The Sizing section gave release 1.2's counts only.
+     - low
+     - Counts labelled by release, release 1.3's from the ECO's synthesis.
+     - run record of release 1.3
+   * - T11
+     - Style: colons and semicolons stringing facts, repeated statements.
+     - low
+     - Rewritten.
+     - none
