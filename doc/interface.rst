@@ -328,6 +328,10 @@ Where requests meet
      - the restart wins: the band is reset and starts warm
    * - restart command while running
      - the band is reset and starts warm
+   * - clock loss declared in the core cycle in which a stop report arrives
+     - the band reads lost, then stopped once its clock has run for 64 core
+       cycles, with ``BAND_STATUS`` [5] at 1; the restart command starts it
+       cold, also after more clock losses
    * - gain transfer and a band reset
      - the transfer is dropped with the reset and sent again after it
    * - capture read while armed or filling

@@ -829,7 +829,13 @@ restart command gives a soft reset of 15 core cycles. The start after it is
 warm if the band has reached running since its last cold start, so a restart
 during a cold initialization stays cold. A clock loss of a band that had
 stopped cleanly keeps its coefficients, so the restart command that ends it
-gives a warm start.
+gives a warm start. The supervisor counts a band as stopped cleanly from the
+core cycle after its stop report arrives. When it declares a clock loss in the
+very cycle in which the report arrives, the band still stays stopped once its
+clock returns, but the restart command gives a cold start, also after further
+clock losses. In that cycle the supervisor cannot tell whether the clock
+stopped before or after the drain ended, and the coefficients of a band whose
+clock was lost while it drained are not known to be complete.
 
 The band samples ``start_cold`` and ``start_base`` in its first cycle after
 the reset's release. It reports a new base bit only after the pass that flips
