@@ -68,6 +68,16 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [power]
 workload = "test=workload"
 
+# Second bench: band 1's sum of magnitudes with every other lag at 0, and a
+# clock loss declared in the core cycle of a stop report
+[[extra_bench]]
+top = "afc_survivor_tb"
+files = ["tb/afc_tb_pkg.sv", "tb/corr_ref.sv", "tb/axi_master.sv", "tb/band_stream.sv",
+         "tb/survivor_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sum_band1", "+test=stop_loss_race"]
+
 # Release 1.2 takes at least 20% out of release 1.1's 115.4 mW on the same
 # workload and corner
 [[goal]]
