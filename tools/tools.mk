@@ -29,25 +29,41 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
     $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v) \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# Run the testbench once for each set of plusargs in the design file. A run
-# passes when its last line is BENCH PASS and no line says BENCH FAIL.
+# Run the testbench once for each set of plusargs in the design file, then
+# the sign-off's extra bench once for each of its own. A run passes when its
+# last line is BENCH PASS and no line says BENCH FAIL.
 BENCH_TOP := $(shell $(JSON_FIELD) bench top)
 BENCH_FILES := $(shell $(JSON_FIELD) bench files)
 BENCH_INC := $(shell $(JSON_FIELD) bench inc)
 BENCH_RUNS := $(shell $(JSON_FIELD) bench plusargs)
 
-bench: $(RTL) $(BENCH_FILES)
-	@mkdir -p $(BUILD)/bench
-	@for run in $(BENCH_RUNS); do \
-	    echo "bench: $$run"; \
-	    $(SIM) sim --top $(BENCH_TOP) $(foreach d,$(BENCH_INC),-I $(d) -y $(d)) --threads $(THREADS) \
-	        -nospecify +define+FUNCTIONAL $(foreach m,$(SIM_MODELS),-v $(m)) $(RTL) $(BENCH_FILES) \
+EXTRA_FIELD = python3 -c 'import sys, tomllib; \
+    value = tomllib.load(open("signoff/afc.toml", "rb"))["extra_bench"][0].get(sys.argv[1], ""); \
+    print(" ".join(entry.replace(" ", ",") for entry in value) if isinstance(value, list) else value)'
+EXTRA_TOP := $(shell $(EXTRA_FIELD) top)
+EXTRA_FILES := $(shell $(EXTRA_FIELD) files)
+EXTRA_INC := $(shell $(EXTRA_FIELD) inc)
+EXTRA_RUNS := $(shell $(EXTRA_FIELD) plusargs)
+
+# Arguments: top, include folders, files, runs
+define run_bench
+	@for run in $(4); do \
+	    echo "bench: $(1) $$run"; \
+	    $(SIM) sim --top $(1) $(foreach d,$(2),-I $(d) -y $(d)) --threads $(THREADS) \
+	        -nospecify +define+FUNCTIONAL $(foreach m,$(SIM_MODELS),-v $(m)) $(RTL) $(3) \
 	        $$(echo $$run | tr , ' ') \
-	        > $(BUILD)/bench/$$run.log 2>&1 || { tail -20 $(BUILD)/bench/$$run.log; exit 1; }; \
-	    tail -1 $(BUILD)/bench/$$run.log; \
-	    if grep -q "BENCH FAIL" $(BUILD)/bench/$$run.log || ! tail -1 $(BUILD)/bench/$$run.log | grep -q "^BENCH PASS"; \
+	        > $(BUILD)/bench/$(1).$$run.log 2>&1 || { tail -20 $(BUILD)/bench/$(1).$$run.log; exit 1; }; \
+	    tail -1 $(BUILD)/bench/$(1).$$run.log; \
+	    if grep -q "BENCH FAIL" $(BUILD)/bench/$(1).$$run.log || \
+	        ! tail -1 $(BUILD)/bench/$(1).$$run.log | grep -q "^BENCH PASS"; \
 	    then exit 1; fi; \
 	done
+endef
+
+bench: $(RTL) $(BENCH_FILES) $(EXTRA_FILES)
+	@mkdir -p $(BUILD)/bench
+	$(call run_bench,$(BENCH_TOP),$(BENCH_INC),$(BENCH_FILES),$(BENCH_RUNS))
+	$(call run_bench,$(EXTRA_TOP),$(EXTRA_INC),$(EXTRA_FILES),$(EXTRA_RUNS))
 
 # Prove the placed netlist equal to the RTL, with scan_en held at 0 and the
 # scan outputs taken off both. The checker refuses linked paths and inputs in
