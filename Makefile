@@ -150,7 +150,7 @@ gds: $(FINAL_GDS)
 # Sign-off, then the project's own checks of the final layout. Every check
 # runs, and the target fails if any of them does. The sign-off run stands on
 # a line of its own, so that make -n only prints it.
-PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart
+PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs
 
 signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	signoff run signoff/afc.toml; echo $$? > $(BUILD)/signoff.status
@@ -182,6 +182,11 @@ gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
 
 check-stop-restart: $(FINAL_V)
 	scripts/stop_restart_netlist $(FINAL_V)
+
+# Runs of the extra benches on the final netlist, which the sign-off runs on
+# the RTL only
+check-extra-runs: $(FINAL_V)
+	scripts/extra_runs_netlist signoff/afc.toml $(FINAL_V) --work build/checks/extra_runs
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
