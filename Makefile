@@ -164,6 +164,11 @@ check-utilization: $(FINAL_DEF)
 check-scan: $(FINAL_V)
 	scripts/scan_shift.sh $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
 
+# Scan capture with one register clock gate's enable tied to 0, against the
+# good netlist from the same random states
+check-capture: $(FINAL_V)
+	scripts/capture_stuck_enable $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
+
 check-xcheck: $(FINAL_V)
 	scripts/xcheck.sh rtl
 	scripts/xcheck.sh $(FINAL_V)
@@ -242,4 +247,4 @@ ci: place check-floorplan equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
+.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff FORCE
