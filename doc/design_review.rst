@@ -286,8 +286,11 @@ Every case below held against the first text of the change.
        capture follows the enables. The root and divider gates keep
        ``test_mode``.
      - scan shift simulation through all eight chains on the final netlist
-       (every gate open while ``scan_en`` is 1); no capture simulation with
-       a stuck enable was run
+       (every gate open while ``scan_en`` is 1); ``make check-capture``,
+       which ties one gate's enable to 0 in each of six units and finds
+       every fault in a capture from random states (run r16). With
+       ``test_mode`` as the test enable the same run finds none. Random
+       states find 86 of the 119 stuck enables
    * - G2
      - A size-1 gate driving eight loads arrived much later than the buffer
        whose place it takes, which spends the skew target, passes the slew
