@@ -649,7 +649,10 @@ code about 7 dB below unity loop gain, search at A_s = 2, and then set
 automatic mode, so that the gain loop walks down to the programmed margin.
 An estimate one lag off the delay reads iso up to 3 codes (1.1 dB) high,
 because ``|rho(1)|`` is 0.88, which raises the gain by as much. Add 3 codes
-to the margin that you program for such a carrier.
+to the margin that you program for such a carrier. The bounds of the next
+paragraph leave out the noise of the estimate itself, which for A1 at A_t = 6
+moves iso by several codes from window to window, and the gain follows it
+within ``gain_step`` of each confirmed estimate.
 
 The isolation estimate carries these errors without noise: L truncates and
 the gain code's mantissa is linear, which puts the gain at 128 + iso between
