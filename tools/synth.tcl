@@ -43,7 +43,14 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synth: keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
-synthesize -stages $out_dir/stages
+# Write the design as read beside the netlist where a check pairs registers
+# with it (tools/synth_words.tcl)
+set words_option {}
+if {[info exists words_file]} {
+    set words_option [list -words $words_file]
+}
+
+synthesize -stages $out_dir/stages {*}$words_option
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
