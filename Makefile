@@ -183,6 +183,18 @@ gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
 check-stop-restart: $(FINAL_V)
 	scripts/stop_restart_netlist $(FINAL_V)
 
+# Prove the RTL against release 1.1 (commit 251fb72). Its RTL is taken from
+# the history and brought to this checkout's in the steps of
+# scripts/release_steps, each step's differing registers are held against the
+# list there, and the synthesized netlist is proved equal to the last step.
+RELEASE_BASE = 251fb72
+RELEASE_DIR = $(BUILD)/release
+
+check-release-equivalence: $(SYNTH_DIR)/$(DESIGN_NAME).v
+	scripts/release_steps.sh $(RELEASE_BASE) $(RELEASE_DIR)/steps
+	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $< $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
+	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_steps/differences.txt
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
 	scripts/check_floorplan $(PLACE_DIR)/$(DESIGN_NAME).def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -242,4 +254,5 @@ ci: place check-floorplan equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
+.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff \
+    check-release-equivalence FORCE
