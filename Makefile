@@ -195,6 +195,13 @@ check-release-equivalence: $(SYNTH_DIR)/$(DESIGN_NAME).v
 	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $< $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
 	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_steps/differences.txt
 
+# Check in every run of the bench that each coefficient write left out would
+# have stored the word already held
+WRITE_SKIP_RUNS = $(patsubst +test=%,%,$(BENCH_RUNS))
+
+check-write-skip: $(RTL) $(BENCH_FILES) tb/write_skip_check.sv
+	scripts/write_skip.sh $(WRITE_SKIP_RUNS)
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
 	scripts/check_floorplan $(PLACE_DIR)/$(DESIGN_NAME).def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -255,4 +262,4 @@ FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff \
-    check-release-equivalence FORCE
+    check-release-equivalence check-write-skip FORCE
