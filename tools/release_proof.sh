@@ -86,6 +86,11 @@ run_job() {
   return $status
 }
 
+# List the register bits of a step's source, kept by synthesis or not
+registers() {
+  awk -F '\t' '!/^#/ { print $1 }' "$out/synth/$1/registers.tsv" | sort -u
+}
+
 # Pair the registers of each step with those of the step before it, and
 # list the points where they differ and the registers that it adds or drops
 mkdir -p "$out/points"
@@ -98,9 +103,6 @@ for step in $names; do
     run_job "$step" paired
     python3 "$tools/eqcheck_points.py" "$out/jobs/$step/report.json" "$out/points/$step.txt" \
       || fail "the points of $step cannot be read"
-    registers() {
-      awk -F '\t' '!/^#/ { print $1 }' "$out/synth/$1/registers.tsv" | sort -u
-    }
     comm -13 <(registers "$previous") <(registers "$step") | sed 's/^/added /' >> "$out/points/$step.txt"
     comm -23 <(registers "$previous") <(registers "$step") | sed 's/^/dropped /' >> "$out/points/$step.txt"
   fi
