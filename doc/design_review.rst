@@ -316,8 +316,13 @@ Every case below held against the first text of the change.
      - The locked testbench, unchanged since release 1.1, runs every case
        against the gated RTL and netlists, and the mutation check draws from
        the gated RTL.
-     - bench (12 runs on RTL, synthesized and final netlists); mutants. No
-       proof of the gated RTL against release 1.1's RTL was run
+     - bench (12 runs on RTL, synthesized and final netlists); mutants;
+       ``make check-release-equivalence`` (run r15: release 1.1's RTL,
+       brought to release 1.2's loads in eight listed steps, against the
+       gated netlist with every gate taken as an enable; 808 differing
+       register points, all listed, the 4 ``write_en`` of the skipped write
+       among them); ``make check-write-skip`` (every skipped coefficient
+       write in the 12 runs finds its word held)
    * - G5
      - The text did not say which clock is free in a band, claimed that a
        band reset reaches registers that have none, and gave no rule for
