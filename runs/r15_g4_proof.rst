@@ -205,7 +205,7 @@ For each update it takes the address and the word that the update computed,
 and on the next edge it checks that a write stores exactly that word, or,
 where the write is left out, that the copy already holds it. A word never
 written is unknown and fails the check. The bench's 12 runs on the RTL all
-passed in 68 seconds, with 825,896 skipped writes checked:
+passed in about a minute, with 825,896 skipped writes checked:
 
 .. list-table::
    :header-rows: 1
