@@ -193,6 +193,25 @@ check-stop-restart: $(FINAL_V)
 check-extra-runs: $(FINAL_V)
 	scripts/extra_runs_netlist signoff/afc.toml $(FINAL_V) --work build/checks/extra_runs
 
+# Prove the RTL against release 1.1 (commit 251fb72). Its RTL is taken from
+# the history and brought to this checkout's in the steps of
+# scripts/release_steps, each step's differing registers are held against the
+# list there, and the synthesized netlist is proved equal to the last step.
+RELEASE_BASE = 251fb72
+RELEASE_DIR = $(BUILD)/release
+
+check-release-equivalence: $(SYNTH_DIR)/$(DESIGN_NAME).v
+	scripts/release_steps.sh $(RELEASE_BASE) $(RELEASE_DIR)/steps
+	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $< $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
+	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_steps/differences.txt
+
+# Check in every run of the bench that each coefficient write left out would
+# have stored the word already held
+WRITE_SKIP_RUNS = $(patsubst +test=%,%,$(BENCH_RUNS))
+
+check-write-skip: $(RTL) $(BENCH_FILES) tb/write_skip_check.sv
+	scripts/write_skip.sh $(WRITE_SKIP_RUNS)
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
 	scripts/check_floorplan $(PLACE_DIR)/$(DESIGN_NAME).def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -252,4 +271,5 @@ ci: place check-floorplan equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff FORCE
+.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
+    check-release-equivalence check-write-skip FORCE
