@@ -402,7 +402,7 @@ the guard were written.
        answers, and the guard lengthens that time.
      - medium
      - A finished window is published 72 to 110 core cycles after its last
-       capture (16 more with a guard), and the event acts from the result on.
+       capture (17 more with a guard), and the event acts from the result on.
      - bench run ``guard_step``; reference model (``CorrelatorBand``)
    * - T6
      - Claims about the table held only at A_t = 7, and no rule chose G_t

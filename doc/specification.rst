@@ -755,7 +755,7 @@ What ends a sum
      - held
 
 A window whose last capture has been added is finished. Its result is
-published 72 to 110 core cycles later (88 to 126 for a tracking window with
+published 72 to 110 core cycles later (89 to 127 for a tracking window with
 G_t above 0), whatever its band does meanwhile, and an event of the table in
 that time acts from the result on, so that the band's next result is not
 confirmed.

@@ -46,58 +46,70 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
    } state_t;
  
    state_t      state;
-@@ -148,6 +150,7 @@
+@@ -148,6 +150,9 @@
  
    // result
    logic [3:0]  k_held;
 +  logic [2:0]  guard_held;
++  logic        guard_primed;
++  logic        guard_hit;
    logic [51:0] excess;
    logic        result_valid;
    logic [5:0]  exp_energy;
-@@ -482,7 +485,8 @@
+@@ -482,7 +487,8 @@
    logic [38:0] tail_i;
    logic [38:0] tail_q;
  
 -  assign bank_shift = pair_lag || state == ABS || state == ORDER || state == MAGNITUDE || state == PEAK;
 +  assign bank_shift = pair_lag || state == ABS || state == ORDER || state == MAGNITUDE || state == PEAK
-+                      || state == GUARD;
++                      || (state == GUARD && guard_primed);
  
    always_comb begin
      tail_i = add_i_sum[38:0];
-@@ -605,6 +609,9 @@
+@@ -605,6 +611,10 @@
    logic [51:0] add_s_sum;
    logic [1:0]  scale_bit;
    logic        finish_window;
++  logic [7:0]  guard_lag;
 +  logic [8:0]  peak_distance;
 +  logic [7:0]  peak_offset;
-+  logic        guarded;
++  logic        guard_next;
  
    assign pass_lag    = {1'b0, window_l0} + {5'd0, phase[3:0]};
    assign eligible    = !pass_lag[8] && pass_lag[7:0] >= lowest_held[band];
-@@ -612,6 +619,11 @@
+@@ -612,6 +622,20 @@
    assign scale_bit   = phase[1:0];
    assign finish_window = tracking[band] || sweep_window[band] == LAST_WINDOW;
  
-+  // Leave the peak's neighbours out of the tracking sum
-+  assign peak_distance = {1'b0, pass_lag[7:0]} - {1'b0, peak_lag[band]};
++  // Leave the peak's neighbours out of the tracking sum. The guard pass
++  // spends its first cycle on the first lag's decision, and each decision is
++  // registered a cycle ahead of its subtraction, so that the peak's compare
++  // stays off the adder's path.
++  assign guard_lag     = window_l0 + (guard_primed ? {4'd0, phase[3:0] + 4'd1} : 8'd0);
++  assign peak_distance = {1'b0, guard_lag} - {1'b0, peak_lag[band]};
 +  assign peak_offset   = peak_distance[8] ? 8'd0 - peak_distance[7:0] : peak_distance[7:0];
-+  assign guarded       = eligible && peak_offset != 8'd0 && peak_offset <= {5'd0, guard_held};
++  assign guard_next    = peak_offset != 8'd0 && peak_offset <= {5'd0, guard_held};
++
++  always_ff @(posedge clk_core) begin
++    guard_primed <= state == GUARD;
++    guard_hit    <= guard_next;
++  end
 +
    always_comb begin
      add_s_a   = {5'd0, mag_sum[band]};
      add_s_b   = '0;
-@@ -624,6 +636,10 @@
+@@ -624,6 +648,10 @@
          add_s_b   = {13'd0, band_best};
          add_s_sub = 1'b1;
        end
 +      GUARD: begin
-+        add_s_b   = guarded ? {13'd0, head_i} : '0;
++        add_s_b   = (guard_primed && guard_hit) ? {13'd0, head_i} : '0;
 +        add_s_sub = 1'b1;
 +      end
        SCALE: begin
          add_s_a   = excess;
          add_s_b   = {5'd0, mag_sum[band]} << scale_bit;
-@@ -672,7 +688,7 @@
+@@ -672,7 +700,7 @@
  
    clock_gate u_gate_mag_sum (
      .clk         (clk_core),
@@ -106,7 +118,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
      .test_enable (scan_en),
      .gated_clk   (clk_mag_sum)
    );
-@@ -748,6 +764,12 @@
+@@ -748,6 +776,12 @@
      end
    end
  
@@ -119,7 +131,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
    // Gate the window's start and the sweep's settings
    // Each gate of a register with a reset is also open in reset, because
    // simulation applies a reset that starts asserted only at a clock edge
-@@ -995,7 +1017,9 @@
+@@ -995,7 +1029,9 @@
            if (peak_update) begin
              peak_set[band] <= 1'b1;
            end
@@ -130,13 +142,15 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
              state <= SCALE_INIT;
            end else if (phase[3:0] == 4'd15) begin
              sweep_window[band] <= sweep_window[band] + 4'd1;
-@@ -1005,6 +1029,13 @@
+@@ -1005,6 +1041,15 @@
            end
          end
  
 +        GUARD: begin
-+          phase <= {1'b0, phase[3:0] + 4'd1};
-+          if (phase[3:0] == 4'd15) begin
++          if (guard_primed) begin
++            phase <= {1'b0, phase[3:0] + 4'd1};
++          end
++          if (guard_primed && phase[3:0] == 4'd15) begin
 +            state <= SCALE_INIT;
 +          end
 +        end
