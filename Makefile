@@ -138,12 +138,17 @@ KLAYOUT = klayout
 $(FINAL_DIR)/gds.sha256: $(FINAL_DEF) flow/gds.py flow/config.mk FORCE
 	$(stamp)
 
-$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+# Merge the layout of a DEF into the target
+define merge_gds
 	@echo "gds: $(DESIGN_NAME)"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(FINAL_DEF) -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(1) -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	    -rd layer_map=$(LAYER_MAP) -rd "cell_gds=$(SC_GDS) $(MACRO_GDS)" -rd output=$@ \
-	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	@grep "^gds:" $(FINAL_DIR)/gds.log
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep "^gds:" $(@D)/gds.log
+endef
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+	$(call merge_gds,$(FINAL_DEF))
 
 gds: $(FINAL_GDS)
 
@@ -152,27 +157,36 @@ gds: $(FINAL_GDS)
 # a line of its own, so that make -n only prints it.
 PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart
 
+# Layout, chains, design file and work folder of those checks. The ECO's
+# sign-off sets them to its own.
+CHECK_DIR = $(FINAL_DIR)
+CHECK_V = $(CHECK_DIR)/$(DESIGN_NAME).v
+CHECK_DEF = $(CHECK_DIR)/$(DESIGN_NAME).def
+CHECK_CHAINS = $(PLACE_DIR)/scan_chains.txt
+CHECK_DESIGN = $(DESIGN)
+CHECK_WORK = build/checks
+
 signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	signoff run signoff/afc.toml; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
 	@exit $$(cat $(BUILD)/signoff.status)
 
-check-utilization: $(FINAL_DEF)
-	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(FINAL_DEF) \
+check-utilization: $(CHECK_DEF)
+	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(CHECK_DEF) \
 	    --limits signoff/afc.limits.toml
 
-check-scan: $(FINAL_V)
-	scripts/scan_shift.sh $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
+check-scan: $(CHECK_V) $(CHECK_CHAINS)
+	CHECKS_DIR=$(CHECK_WORK) scripts/scan_shift.sh $(CHECK_V) $(CHECK_CHAINS)
 
-check-xcheck: $(FINAL_V)
-	scripts/xcheck.sh rtl
-	scripts/xcheck.sh $(FINAL_V)
+check-xcheck: $(CHECK_V)
+	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh rtl $(CHECK_DESIGN)
+	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh $(CHECK_V)
 
-check-clocks: $(FINAL_DEF) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+check-clocks: $(CHECK_DEF) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef
 	@status=0; \
 	for corner in slow fast; do \
-	    LAYOUT=$(FINAL_DEF) SDC=constraints/func.sdc SPEF=$(FINAL_DIR)/$$corner.spef CORNER=$$corner \
-	        REPORT=$(FINAL_DIR)/clock_tree_$$corner.rpt $(TIMER) scripts/clock_report.tcl || status=1; \
+	    LAYOUT=$(CHECK_DEF) SDC=constraints/func.sdc SPEF=$(CHECK_DIR)/$$corner.spef CORNER=$$corner \
+	        REPORT=$(CHECK_DIR)/clock_tree_$$corner.rpt $(TIMER) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -180,8 +194,8 @@ check-clocks: $(FINAL_DEF) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
 	scripts/gating_table.py $< > doc/gating.inc
 
-check-stop-restart: $(FINAL_V)
-	scripts/stop_restart_netlist $(FINAL_V)
+check-stop-restart: $(CHECK_V)
+	scripts/stop_restart_netlist $(CHECK_V) --work $(CHECK_WORK)/stop_restart
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def

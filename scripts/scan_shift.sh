@@ -11,7 +11,7 @@ fail() {
 netlist=$(realpath -m "${1:-build/afc/final/afc_top.v}")
 chain_file=$(realpath -m "${2:-build/afc/place/scan_chains.txt}")
 cd "$(dirname "$0")/.." || fail "no project folder"
-work=build/checks/scan_shift
+work=${CHECKS_DIR:-build/checks}/scan_shift
 
 # Check the inputs
 [[ -n ${SIM_GATES:-} ]] || fail "SIM_GATES is not set (tools/checks.mk gives the simulator)"

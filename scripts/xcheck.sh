@@ -9,35 +9,41 @@ fail() {
 }
 
 target=${1:-}
-[[ -n $target ]] || fail "usage: xcheck.sh rtl | NETLIST"
+design=${2:-design.json}
+[[ -n $target ]] || fail "usage: xcheck.sh rtl [DESIGN] | NETLIST"
 [[ $target == rtl ]] || target=$(realpath -m "$target")
 cd "$(dirname "$0")/.." || fail "no project folder"
+checks=${CHECKS_DIR:-build/checks}
 [[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
 
 # List the sources: the RTL from design.json, or the netlist
 if [[ $target == rtl ]]; then
-  work=build/checks/xcheck/rtl
+  work=$checks/xcheck/rtl
   simulate=${SIM_RTL:-}
   [[ -n $simulate ]] || fail "SIM_RTL is not set (tools/checks.mk gives the simulator)"
   sources=$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 for folder in design["inc"]:
     print("+incdir+" + folder)
 for name in design["files"]:
     print(name)
-') || fail "cannot read design.json"
+' "$design") || fail "cannot read $design"
   for name in $sources; do
     [[ $name == +incdir+* || -r $name ]] || fail "cannot read $name"
   done
 else
-  work=build/checks/xcheck/netlist
+  work=$checks/xcheck/netlist
   simulate=${SIM_GATES:-}
   [[ -n $simulate ]] || fail "SIM_GATES is not set (tools/checks.mk gives the simulator)"
   [[ -r $target ]] || fail "cannot read netlist $target"
   sources=$target
 fi
-echo "xcheck: sources from ${target}"
+if [[ $target == rtl ]]; then
+  echo "xcheck: sources from $design"
+else
+  echo "xcheck: sources from $target"
+fi
 
 # Simulate from unknown state in four states
 mkdir -p "$work"
