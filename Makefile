@@ -253,7 +253,67 @@ ci: place check-floorplan equivalence
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
 	signoff run signoff/afc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
+# Functional ECO of release 1.3 on the routed layout of release 1.2. The
+# patch applies to a copy of the RTL, which is synthesized as release 1.2
+# was. The patch finder compares the two netlists, and the layout step
+# brings the changed logic into release 1.2's final database.
+ECO_DESIGN = eco/design.json
+ECO_PATCH = eco/rtl.patch
+ECO_MODEL_PATCH = eco/model.patch
+ECO_BUILD = build/eco
+ECO_RTL := $(shell scripts/design_field.py $(ECO_DESIGN) files)
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_CONES_DIR = $(ECO_BUILD)/cones
+ECO_FINAL_DIR = $(ECO_BUILD)/final
+ECO_V = $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
+ECO_DEF = $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
+ECO_GDS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+
+# Patched copies of the RTL and the model
+$(ECO_BUILD)/rtl.sha256: $(RTL) $(ECO_PATCH) $(wildcard $(ECO_MODEL_PATCH)) $(wildcard model/*.py) FORCE
+	$(stamp)
+
+$(ECO_RTL) &: $(ECO_BUILD)/rtl.sha256
+	@echo "eco-rtl: $(ECO_PATCH)"
+	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/model
+	@cp -r rtl $(ECO_BUILD)/rtl
+	@patch -p1 -d $(ECO_BUILD) --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	@if [ -f $(ECO_MODEL_PATCH) ]; then \
+	    echo "eco-rtl: $(ECO_MODEL_PATCH)"; \
+	    cp -r model $(ECO_BUILD)/model && patch -p1 -d $(ECO_BUILD) --forward --no-backup-if-mismatch < $(ECO_MODEL_PATCH); \
+	fi
+	@ls $(ECO_RTL) > /dev/null
+
+eco-rtl: $(ECO_RTL)
+
+# Synthesis of the patched RTL
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl flow/config.mk tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_SYNTH_DIR)/$(DESIGN_NAME).v: $(ECO_SYNTH_DIR)/inputs.sha256
+	@rm -rf $(@D)/stages
+	$(call run_stage,synth,$(SYNTH_RUN) $(ECO_DESIGN) $(@D) $(THREADS))
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
+
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Changed logic between the two netlists, as edits of the final database
+$(ECO_CONES_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN_NAME).v $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v $(FINAL_V) \
+        scripts/eco_cones.py FORCE
+	$(stamp)
+
+$(ECO_CONES_DIR)/edits.tcl $(ECO_CONES_DIR)/report.txt &: $(ECO_CONES_DIR)/inputs.sha256
+	@echo "eco-cones: $(DESIGN_NAME)"
+	@scripts/eco_cones.py --old $(SYNTH_DIR)/$(DESIGN_NAME).v --new $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v \
+	    --layout $(FINAL_V) --lef $(SC_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB) \
+	    --report $(@D)/report.txt --edits $(@D)/edits.tcl \
+	    > $(@D)/eco_cones.log 2>&1 || { tail -30 $(@D)/eco_cones.log; exit 1; }
+	@grep "^eco_cones:" $(@D)/eco_cones.log
+
+eco-cones: $(ECO_CONES_DIR)/edits.tcl
+
 FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
+.PHONY: eco-rtl eco-synth eco-cones
