@@ -312,8 +312,31 @@ $(ECO_CONES_DIR)/edits.tcl $(ECO_CONES_DIR)/report.txt &: $(ECO_CONES_DIR)/input
 
 eco-cones: $(ECO_CONES_DIR)/edits.tcl
 
+# The edits on release 1.2's final database, placement, repair, routing,
+# fill and parasitics of each corner
+$(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/scan_chains.txt $(ECO_CONES_DIR)/edits.tcl \
+        $(SDC) $(TIMED) flow/parasitics.tcl flow/functional_eco.tcl flow/eco_edits.tcl FORCE
+	$(stamp)
+
+$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_DEF) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fast.spef \
+        $(ECO_FINAL_DIR)/scan_chains.txt $(ECO_FINAL_DIR)/changes.txt &: $(ECO_FINAL_DIR)/inputs.sha256
+	$(call run_stage,functional_eco,SCAN_FREE=$(SCAN_FREE) BASE_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb \
+	    BASE_CHAINS=$(PLACE_DIR)/scan_chains.txt EDITS=$(ECO_CONES_DIR)/edits.tcl STAGE_DIR=$(@D) \
+	    $(PNR_RUN) flow/functional_eco.tcl)
+	@grep -E "^functional_eco" $(@D)/functional_eco.log
+
+eco-layout: $(ECO_DEF)
+
+$(ECO_FINAL_DIR)/gds.sha256: $(ECO_DEF) flow/gds.py flow/config.mk FORCE
+	$(stamp)
+
+$(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha256
+	$(call merge_gds,$(ECO_DEF))
+
+eco-gds: $(ECO_GDS)
+
 FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
-.PHONY: eco-rtl eco-synth eco-cones
+.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds
