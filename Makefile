@@ -335,8 +335,21 @@ $(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha256
 
 eco-gds: $(ECO_GDS)
 
+# Write the cells that the ECO may remove or add to the clock trees, and the
+# goals on its changes, into the sign-off configuration
+eco-frozen: $(ECO_CONES_DIR)/report.txt $(ECO_FINAL_DIR)/changes.txt
+	scripts/eco_frozen.py --report $(ECO_CONES_DIR)/report.txt --changes $(ECO_FINAL_DIR)/changes.txt \
+	    --config signoff/afc_eco.toml
+
+# Sign-off of the ECO, then the project's checks on its layout
+signoff-eco: $(ECO_GDS) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fast.spef
+	signoff run signoff/afc_eco.toml; echo $$? > $(ECO_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) CHECK_DIR=$(ECO_FINAL_DIR) \
+	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_WORK=$(ECO_BUILD)/checks
+	@exit $$(cat $(ECO_BUILD)/signoff.status)
+
 FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
-.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds
+.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco
