@@ -155,15 +155,16 @@ gds: $(FINAL_GDS)
 # Sign-off, then the project's own checks of the final layout. Every check
 # runs, and the target fails if any of them does. The sign-off run stands on
 # a line of its own, so that make -n only prints it.
-PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart
+PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs
 
-# Layout, chains, design file and work folder of those checks. The ECO's
-# sign-off sets them to its own.
+# Layout, chains, design file, sign-off configuration and work folder of
+# those checks. The ECO's sign-off sets them to its own.
 CHECK_DIR = $(FINAL_DIR)
 CHECK_V = $(CHECK_DIR)/$(DESIGN_NAME).v
 CHECK_DEF = $(CHECK_DIR)/$(DESIGN_NAME).def
 CHECK_CHAINS = $(PLACE_DIR)/scan_chains.txt
 CHECK_DESIGN = $(DESIGN)
+CHECK_CONFIG = signoff/afc.toml
 CHECK_WORK = build/checks
 
 signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
@@ -177,6 +178,11 @@ check-utilization: $(CHECK_DEF)
 
 check-scan: $(CHECK_V) $(CHECK_CHAINS)
 	CHECKS_DIR=$(CHECK_WORK) scripts/scan_shift.sh $(CHECK_V) $(CHECK_CHAINS)
+
+# Scan capture with one register clock gate's enable tied to 0, against the
+# good netlist from the same random states
+check-capture: $(FINAL_V)
+	scripts/capture_stuck_enable $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
 
 check-xcheck: $(CHECK_V)
 	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh rtl $(CHECK_DESIGN)
@@ -196,6 +202,30 @@ gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
 
 check-stop-restart: $(CHECK_V)
 	scripts/stop_restart_netlist $(CHECK_V) --work $(CHECK_WORK)/stop_restart
+
+# Runs of the extra benches on the final netlist, which the sign-off runs on
+# the RTL only
+check-extra-runs: $(CHECK_V)
+	scripts/extra_runs_netlist $(CHECK_CONFIG) $(CHECK_V) --work $(CHECK_WORK)/extra_runs
+
+# Prove the RTL against release 1.1 (commit 251fb72). Its RTL is taken from
+# the history and brought to this checkout's in the steps of
+# scripts/release_steps, each step's differing registers are held against the
+# list there, and the synthesized netlist is proved equal to the last step.
+RELEASE_BASE = 251fb72
+RELEASE_DIR = $(BUILD)/release
+
+check-release-equivalence: $(SYNTH_DIR)/$(DESIGN_NAME).v
+	scripts/release_steps.sh $(RELEASE_BASE) $(RELEASE_DIR)/steps
+	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $< $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
+	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_steps/differences.txt
+
+# Check in every run of the bench that each coefficient write left out would
+# have stored the word already held
+WRITE_SKIP_RUNS = $(patsubst +test=%,%,$(BENCH_RUNS))
+
+check-write-skip: $(RTL) $(BENCH_FILES) tb/write_skip_check.sv
+	scripts/write_skip.sh $(WRITE_SKIP_RUNS)
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_NAME).def
@@ -345,11 +375,13 @@ eco-frozen: $(ECO_CONES_DIR)/report.txt $(ECO_FINAL_DIR)/changes.txt
 signoff-eco: $(ECO_GDS) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fast.spef
 	signoff run signoff/afc_eco.toml; echo $$? > $(ECO_BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) CHECK_DIR=$(ECO_FINAL_DIR) \
-	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_WORK=$(ECO_BUILD)/checks
+	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_CONFIG=signoff/afc_eco.toml \
+	    CHECK_WORK=$(ECO_BUILD)/checks
 	@exit $$(cat $(ECO_BUILD)/signoff.status)
 
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-floorplan picture model ci handoff check-handoff FORCE
+.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
+    check-release-equivalence check-write-skip FORCE
 .PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco
