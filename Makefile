@@ -138,12 +138,17 @@ KLAYOUT = klayout
 $(FINAL_DIR)/gds.sha256: $(FINAL_DEF) flow/gds.py flow/config.mk FORCE
 	$(stamp)
 
-$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+# Merge the layout of a DEF into the target
+define merge_gds
 	@echo "gds: $(DESIGN_NAME)"
-	@$(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(FINAL_DEF) -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	@$(KLAYOUT) -zz -r flow/gds.py -rd layout_def=$(1) -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	    -rd layer_map=$(LAYER_MAP) -rd "cell_gds=$(SC_GDS) $(MACRO_GDS)" -rd output=$@ \
-	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	@grep "^gds:" $(FINAL_DIR)/gds.log
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep "^gds:" $(@D)/gds.log
+endef
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+	$(call merge_gds,$(FINAL_DEF))
 
 gds: $(FINAL_GDS)
 
@@ -152,32 +157,42 @@ gds: $(FINAL_GDS)
 # a line of its own, so that make -n only prints it.
 PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs
 
+# Layout, chains, design file, sign-off configuration and work folder of
+# those checks. The ECO's sign-off sets them to its own.
+CHECK_DIR = $(FINAL_DIR)
+CHECK_V = $(CHECK_DIR)/$(DESIGN_NAME).v
+CHECK_DEF = $(CHECK_DIR)/$(DESIGN_NAME).def
+CHECK_CHAINS = $(PLACE_DIR)/scan_chains.txt
+CHECK_DESIGN = $(DESIGN)
+CHECK_CONFIG = signoff/afc.toml
+CHECK_WORK = build/checks
+
 signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	signoff run signoff/afc.toml; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
 	@exit $$(cat $(BUILD)/signoff.status)
 
-check-utilization: $(FINAL_DEF)
-	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(FINAL_DEF) \
+check-utilization: $(CHECK_DEF)
+	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(CHECK_DEF) \
 	    --limits signoff/afc.limits.toml
 
-check-scan: $(FINAL_V)
-	scripts/scan_shift.sh $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
+check-scan: $(CHECK_V) $(CHECK_CHAINS)
+	CHECKS_DIR=$(CHECK_WORK) scripts/scan_shift.sh $(CHECK_V) $(CHECK_CHAINS)
 
 # Scan capture with one register clock gate's enable tied to 0, against the
 # good netlist from the same random states
 check-capture: $(FINAL_V)
 	scripts/capture_stuck_enable $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
 
-check-xcheck: $(FINAL_V)
-	scripts/xcheck.sh rtl
-	scripts/xcheck.sh $(FINAL_V)
+check-xcheck: $(CHECK_V)
+	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh rtl $(CHECK_DESIGN)
+	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh $(CHECK_V)
 
-check-clocks: $(FINAL_DEF) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+check-clocks: $(CHECK_DEF) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef
 	@status=0; \
 	for corner in slow fast; do \
-	    LAYOUT=$(FINAL_DEF) SDC=constraints/func.sdc SPEF=$(FINAL_DIR)/$$corner.spef CORNER=$$corner \
-	        REPORT=$(FINAL_DIR)/clock_tree_$$corner.rpt $(TIMER) scripts/clock_report.tcl || status=1; \
+	    LAYOUT=$(CHECK_DEF) SDC=constraints/func.sdc SPEF=$(CHECK_DIR)/$$corner.spef CORNER=$$corner \
+	        REPORT=$(CHECK_DIR)/clock_tree_$$corner.rpt $(TIMER) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -185,13 +200,13 @@ check-clocks: $(FINAL_DEF) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
 	scripts/gating_table.py $< > doc/gating.inc
 
-check-stop-restart: $(FINAL_V)
-	scripts/stop_restart_netlist $(FINAL_V)
+check-stop-restart: $(CHECK_V)
+	scripts/stop_restart_netlist $(CHECK_V) --work $(CHECK_WORK)/stop_restart
 
 # Runs of the extra benches on the final netlist, which the sign-off runs on
 # the RTL only
-check-extra-runs: $(FINAL_V)
-	scripts/extra_runs_netlist signoff/afc.toml $(FINAL_V) --work build/checks/extra_runs
+check-extra-runs: $(CHECK_V)
+	scripts/extra_runs_netlist $(CHECK_CONFIG) $(CHECK_V) --work $(CHECK_WORK)/extra_runs
 
 # Prove the RTL against release 1.1 (commit 251fb72). Its RTL is taken from
 # the history and brought to this checkout's in the steps of
@@ -268,8 +283,105 @@ ci: place check-floorplan equivalence
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
 	signoff run signoff/afc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
+# Functional ECO of release 1.3 on the routed layout of release 1.2. The
+# patch applies to a copy of the RTL, which is synthesized as release 1.2
+# was. The patch finder compares the two netlists, and the layout step
+# brings the changed logic into release 1.2's final database.
+ECO_DESIGN = eco/design.json
+ECO_PATCH = eco/rtl.patch
+ECO_MODEL_PATCH = eco/model.patch
+ECO_BUILD = build/eco
+ECO_RTL := $(shell scripts/design_field.py $(ECO_DESIGN) files)
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_CONES_DIR = $(ECO_BUILD)/cones
+ECO_FINAL_DIR = $(ECO_BUILD)/final
+ECO_V = $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
+ECO_DEF = $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
+ECO_GDS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
+
+# Patched copies of the RTL and the model
+$(ECO_BUILD)/rtl.sha256: $(RTL) $(ECO_PATCH) $(wildcard $(ECO_MODEL_PATCH)) $(wildcard model/*.py) FORCE
+	$(stamp)
+
+$(ECO_RTL) &: $(ECO_BUILD)/rtl.sha256
+	@echo "eco-rtl: $(ECO_PATCH)"
+	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/model
+	@cp -r rtl $(ECO_BUILD)/rtl
+	@patch -p1 -d $(ECO_BUILD) --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	@if [ -f $(ECO_MODEL_PATCH) ]; then \
+	    echo "eco-rtl: $(ECO_MODEL_PATCH)"; \
+	    cp -r model $(ECO_BUILD)/model && patch -p1 -d $(ECO_BUILD) --forward --no-backup-if-mismatch < $(ECO_MODEL_PATCH); \
+	fi
+	@ls $(ECO_RTL) > /dev/null
+
+eco-rtl: $(ECO_RTL)
+
+# Synthesis of the patched RTL
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl flow/config.mk tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_SYNTH_DIR)/$(DESIGN_NAME).v: $(ECO_SYNTH_DIR)/inputs.sha256
+	@rm -rf $(@D)/stages
+	$(call run_stage,synth,$(SYNTH_RUN) $(ECO_DESIGN) $(@D) $(THREADS))
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
+
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Changed logic between the two netlists, as edits of the final database
+$(ECO_CONES_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN_NAME).v $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v $(FINAL_V) \
+        scripts/eco_cones.py FORCE
+	$(stamp)
+
+$(ECO_CONES_DIR)/edits.tcl $(ECO_CONES_DIR)/report.txt &: $(ECO_CONES_DIR)/inputs.sha256
+	@echo "eco-cones: $(DESIGN_NAME)"
+	@scripts/eco_cones.py --old $(SYNTH_DIR)/$(DESIGN_NAME).v --new $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v \
+	    --layout $(FINAL_V) --lef $(SC_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB) \
+	    --report $(@D)/report.txt --edits $(@D)/edits.tcl \
+	    > $(@D)/eco_cones.log 2>&1 || { tail -30 $(@D)/eco_cones.log; exit 1; }
+	@grep "^eco_cones:" $(@D)/eco_cones.log
+
+eco-cones: $(ECO_CONES_DIR)/edits.tcl
+
+# The edits on release 1.2's final database, placement, repair, routing,
+# fill and parasitics of each corner
+$(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/scan_chains.txt $(ECO_CONES_DIR)/edits.tcl \
+        $(SDC) $(TIMED) flow/parasitics.tcl flow/functional_eco.tcl flow/eco_edits.tcl FORCE
+	$(stamp)
+
+$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_DEF) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fast.spef \
+        $(ECO_FINAL_DIR)/scan_chains.txt $(ECO_FINAL_DIR)/changes.txt &: $(ECO_FINAL_DIR)/inputs.sha256
+	$(call run_stage,functional_eco,SCAN_FREE=$(SCAN_FREE) BASE_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb \
+	    BASE_CHAINS=$(PLACE_DIR)/scan_chains.txt EDITS=$(ECO_CONES_DIR)/edits.tcl STAGE_DIR=$(@D) \
+	    $(PNR_RUN) flow/functional_eco.tcl)
+	@grep -E "^functional_eco" $(@D)/functional_eco.log
+
+eco-layout: $(ECO_DEF)
+
+$(ECO_FINAL_DIR)/gds.sha256: $(ECO_DEF) flow/gds.py flow/config.mk FORCE
+	$(stamp)
+
+$(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha256
+	$(call merge_gds,$(ECO_DEF))
+
+eco-gds: $(ECO_GDS)
+
+# Write the cells that the ECO may remove or add to the clock trees, and the
+# goals on its changes, into the sign-off configuration
+eco-frozen: $(ECO_CONES_DIR)/report.txt $(ECO_FINAL_DIR)/changes.txt
+	scripts/eco_frozen.py --report $(ECO_CONES_DIR)/report.txt --changes $(ECO_FINAL_DIR)/changes.txt \
+	    --config signoff/afc_eco.toml
+
+# Sign-off of the ECO, then the project's checks on its layout
+signoff-eco: $(ECO_GDS) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fast.spef
+	signoff run signoff/afc_eco.toml; echo $$? > $(ECO_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) CHECK_DIR=$(ECO_FINAL_DIR) \
+	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_CONFIG=signoff/afc_eco.toml \
+	    CHECK_WORK=$(ECO_BUILD)/checks
+	@exit $$(cat $(ECO_BUILD)/signoff.status)
+
 FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
     check-release-equivalence check-write-skip FORCE
+.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco
