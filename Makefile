@@ -167,10 +167,16 @@ CHECK_DESIGN = $(DESIGN)
 CHECK_CONFIG = signoff/afc.toml
 CHECK_WORK = build/checks
 
-signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+# Release 1.2 first, then the ECO of release 1.3 on its layout. The target
+# fails if either sign-off or any project check fails.
+signoff: signoff-base
+	$(MAKE) --no-print-directory signoff-eco; echo $$? > $(BUILD)/signoff_eco.status
+	@exit $$(( $$(cat $(BUILD)/signoff_base.status) | $$(cat $(BUILD)/signoff_eco.status) ))
+
+signoff-base: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	signoff run signoff/afc.toml; echo $$? > $(BUILD)/signoff.status
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
-	@exit $$(cat $(BUILD)/signoff.status)
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); echo $$? > $(BUILD)/checks.status
+	@echo $$(( $$(cat $(BUILD)/signoff.status) | $$(cat $(BUILD)/checks.status) )) > $(BUILD)/signoff_base.status
 
 check-utilization: $(CHECK_DEF)
 	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(CHECK_DEF) \
@@ -244,10 +250,11 @@ picture: doc/layout.png
 # The timing views are written one corner a session, from the written
 # constraints.
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_RUN = FINAL_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(FINAL_DIR) STAGE_DIR=$(HANDOFF_DIR) $(PNR_RUN) \
+HANDOFF_RUN = FINAL_DB=$(CHECK_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(CHECK_DIR) STAGE_DIR=$(HANDOFF_DIR) $(PNR_RUN) \
     flow/handoff.tcl
 
-handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef check-clocks check-stop-restart
+handoff: $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef check-clocks \
+        check-stop-restart
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in constraints slow fast; do \
 	    echo "handoff: $$view"; \
@@ -256,11 +263,11 @@ handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef c
 	    grep "^handoff:" $(HANDOFF_DIR)/handoff_$$view.log; \
 	done
 	@for corner in slow fast; do \
-	    cp $(FINAL_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; \
-	    cp $(FINAL_DIR)/clock_tree_$$corner.rpt $(HANDOFF_DIR)/clock_tree_$$corner.rpt; \
+	    cp $(CHECK_DIR)/$$corner.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; \
+	    cp $(CHECK_DIR)/clock_tree_$$corner.rpt $(HANDOFF_DIR)/clock_tree_$$corner.rpt; \
 	done
-	@cp $(FINAL_GDS) $(FINAL_V) $(HANDOFF_DIR)/
-	@cp build/checks/stop_restart/report.txt $(HANDOFF_DIR)/stop_restart.rpt
+	@cp $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(HANDOFF_DIR)/
+	@cp $(CHECK_WORK)/stop_restart/report.txt $(HANDOFF_DIR)/stop_restart.rpt
 	@rm $(HANDOFF_DIR)/func_view.sdc
 	@ls $(HANDOFF_DIR)
 
@@ -268,8 +275,14 @@ handoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef c
 # against their budgets from them, and compare with the flat timing of the
 # final layout
 check-handoff: handoff
-	scripts/check_handoff.py --views $(HANDOFF_DIR) --limits signoff/afc.limits.toml --final $(FINAL_DIR) \
+	scripts/check_handoff.py --views $(HANDOFF_DIR) --limits signoff/afc.limits.toml --final $(CHECK_DIR) \
 	    --report $(HANDOFF_DIR)/check_handoff.rpt
+
+# The same views of the ECO's layout
+handoff-eco check-handoff-eco: $(ECO_GDS) $(ECO_V)
+	$(MAKE) --no-print-directory $(@:-eco=) CHECK_DIR=$(ECO_FINAL_DIR) HANDOFF_DIR=$(ECO_BUILD)/handoff \
+	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_CONFIG=signoff/afc_eco.toml \
+	    CHECK_WORK=$(ECO_BUILD)/checks
 
 # Reference model self-test and the bench vectors
 model:
@@ -382,6 +395,6 @@ signoff-eco: $(ECO_GDS) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fas
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
+.PHONY: gating all synth floorplan place cts route eco final gds signoff signoff-base $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff handoff-eco check-handoff-eco \
     check-release-equivalence check-write-skip FORCE
 .PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco
