@@ -284,6 +284,12 @@ handoff-eco check-handoff-eco: $(ECO_GDS) $(ECO_V)
 	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_CONFIG=signoff/afc_eco.toml \
 	    CHECK_WORK=$(ECO_BUILD)/checks
 
+# Carrier table of the specification, from release 1.3's model
+carrier-table: $(ECO_RTL)
+	OMP_NUM_THREADS=1 python3 $(ECO_BUILD)/model/margin_table.py --carrier 20 --k 1 --averaging 5 6 7 \
+	    --trials 200 > eco/carrier_table.txt
+	scripts/carrier_table.py eco/carrier_table.txt > doc/carrier_table.inc
+
 # Reference model self-test and the bench vectors
 model:
 	python3 $(dir $(MODEL))selftest.py
@@ -397,4 +403,4 @@ FORCE:
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds signoff signoff-base $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff handoff-eco check-handoff-eco \
     check-release-equivalence check-write-skip FORCE
-.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco
+.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco carrier-table
