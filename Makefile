@@ -244,6 +244,11 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 
 picture: doc/layout.png
 
+# The picture of the ECO's layout, which the documents show from release 1.3 on
+picture-eco: $(ECO_DEF) scripts/layout_picture.tcl
+	PICTURE_DEF=$(ECO_DEF) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	    scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1
+
 # Hand-off views: layout, abstract, timing views and parasitics of both
 # corners, netlist, constraints of both modes, the clock and reset tree
 # reports and the stop-restart report of the final netlist.
@@ -403,4 +408,4 @@ FORCE:
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds signoff signoff-base $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff handoff-eco check-handoff-eco \
     check-release-equivalence check-write-skip FORCE
-.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco carrier-table
+.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco carrier-table picture-eco
