@@ -131,7 +131,28 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
    // Gate the window's start and the sweep's settings
    // Each gate of a register with a reset is also open in reset, because
    // simulation applies a reset that starts asserted only at a clock edge
-@@ -995,7 +1029,9 @@
+@@ -803,9 +837,17 @@
+       est_iso   <= '0;
+       est_seen  <= '0;
+     end else begin
+-      est_delay[8*band +: 8] <= peak_lag[band];
+-      est_iso[10*band +: 10] <= iso_next;
+-      est_seen[band]         <= 1'b1;
++      est_seen[band] <= 1'b1;
++      // Write each band's fields at constant positions. A variable part-select
++      // here comes out of synthesis as one that starts below bit 0 for band 1,
++      // which a simulator of that text reads wrongly.
++      if (band) begin
++        est_delay[15:8] <= peak_lag[1];
++        est_iso[19:10]  <= iso_next;
++      end else begin
++        est_delay[7:0] <= peak_lag[0];
++        est_iso[9:0]   <= iso_next;
++      end
+     end
+   end
+ 
+@@ -995,7 +1037,9 @@
            if (peak_update) begin
              peak_set[band] <= 1'b1;
            end
@@ -142,7 +163,7 @@ diff -ruN a/rtl/correlator.sv b/rtl/correlator.sv
              state <= SCALE_INIT;
            end else if (phase[3:0] == 4'd15) begin
              sweep_window[band] <= sweep_window[band] + 4'd1;
-@@ -1005,6 +1041,15 @@
+@@ -1005,6 +1049,15 @@
            end
          end
  
