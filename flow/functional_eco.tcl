@@ -49,16 +49,19 @@ remove_fillers
 set base_pins [net_pins $block]
 set base_cells {}
 foreach inst [$block getInsts] {
-    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst isDoNotTouch]]
 }
 
-# Set the release's placed cells LOCKED, so that legalization moves only
-# new cells, or PLACED again
+# Set the release's placed cells LOCKED and keep repairs off them, so that
+# legalization and repair change only new cells, or set them PLACED again
 proc lock_base {block base_cells status} {
     foreach inst [$block getInsts] {
-        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
-            $inst setPlacementStatus $status
+        set name [$inst getName]
+        if {![dict exists $base_cells $name] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+            continue
         }
+        $inst setPlacementStatus $status
+        $inst setDoNotTouch [expr {$status eq "LOCKED" || [lindex [dict get $base_cells $name] 2]}]
     }
 }
 
@@ -69,12 +72,15 @@ puts "functional_eco: [llength $eco_cells] cells and [llength $eco_registers] re
     [llength $eco_removed] registers to remove"
 
 # Place the new cells beside their connections, take out the logic that
-# the edits left driving nothing, and legalize the new cells among the
-# locked ones
+# the edits left driving nothing, and place and legalize the new cells
+# among the locked ones. Placed by wire length alone, the tracking guard's
+# cone strung 40 gates over 1.8 mm and missed setup by 1.2 ns on the
+# routed wires, so a timing-driven pass follows.
 eco_place_cells $eco_cells 4
 set swept [eco_sweep]
 lock_base $block $base_cells LOCKED
 global_placement -skip_nesterov_place -initial_place_max_iter 40
+global_placement -incremental -timing_driven -density 0.9
 detailed_placement
 lock_base $block $base_cells PLACED
 
@@ -125,15 +131,15 @@ proc unroute_changed {block before} {
 }
 
 # Repair the limits, setup and hold, legalize, and route what changed. The
-# release's cells stay LOCKED throughout, so that the repairs size and move
-# only new cells. The repairs also remove no cell and leave the clock trees
-# as they are. The first round runs on the release's parasitics, which the
-# new nets lack, and each further one on the extracted wires.
-proc repair_and_route {block base_cells before out_dir} {
+# release's cells stay locked throughout, so that the repairs size, move,
+# rebuild and buffer only new cells, and the clock trees stay as they are.
+# The first round runs on the release's parasitics, which the new nets
+# lack, and each further one on the extracted wires.
+proc repair_and_route {block base_cells before out_dir setup_margin} {
     lock_base $block $base_cells LOCKED
     repair_design
-    repair_timing -setup -skip_cell_moves -skip_last_gasp -skip_remap -skip_buffer_removal
-    repair_timing -hold -hold_margin $::eco_hold_margin -skip_cell_moves
+    repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $::eco_hold_margin
     detailed_placement
     check_placement -verbose
     lock_base $block $base_cells PLACED
@@ -158,7 +164,9 @@ proc timing_misses {} {
 # may only work on the new cells
 set_opt_config -area_per_period 20
 
-set changed [repair_and_route $block $base_cells $base_pins $out_dir]
+# Aim the first round this much past zero for the wires of the new nets
+set eco_setup_margin 0.3
+set changed [repair_and_route $block $base_cells $base_pins $out_dir $eco_setup_margin]
 set antenna_count [check_antennas -report_file $out_dir/antennas.rpt]
 puts "functional_eco: $changed nets routed again, $antenna_count antenna violations"
 extract_corners $out_dir
@@ -170,7 +178,7 @@ while {[timing_misses] && $round < 3} {
     incr round
     set before [net_pins $block]
     global_route -start_incremental
-    set changed [repair_and_route $block $base_cells $before $out_dir]
+    set changed [repair_and_route $block $base_cells $before $out_dir 0]
     set antenna_count [check_antennas -report_file $out_dir/antennas.rpt]
     puts "functional_eco: round $round, $changed nets routed again, $antenna_count antenna violations"
     extract_corners $out_dir
