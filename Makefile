@@ -306,6 +306,9 @@ ci: place check-floorplan equivalence
 	python3 $(dir $(MODEL))gen_cases.py --check
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
 	signoff run signoff/afc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	$(MAKE) --no-print-directory eco-rtl
+	python3 $(ECO_BUILD)/model/selftest.py
+	signoff run signoff/afc_eco.toml --only lock,design,bench --out $(BUILD)/ci/eco
 
 # Functional ECO of release 1.3 on the routed layout of release 1.2. The
 # patch applies to a copy of the RTL, which is synthesized as release 1.2
@@ -360,7 +363,7 @@ $(ECO_CONES_DIR)/edits.tcl $(ECO_CONES_DIR)/report.txt &: $(ECO_CONES_DIR)/input
 	@echo "eco-cones: $(DESIGN_NAME)"
 	@scripts/eco_cones.py --old $(SYNTH_DIR)/$(DESIGN_NAME).v --new $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v \
 	    --layout $(FINAL_V) --lef $(SC_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB) \
-	    --report $(@D)/report.txt --edits $(@D)/edits.tcl \
+	    --report $(@D)/report.txt --edits $(@D)/edits.tcl --no-reuse \
 	    > $(@D)/eco_cones.log 2>&1 || { tail -30 $(@D)/eco_cones.log; exit 1; }
 	@grep "^eco_cones:" $(@D)/eco_cones.log
 

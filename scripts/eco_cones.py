@@ -627,6 +627,7 @@ class Patch:
         self.new_values = new_values
         self.new_registers = new_registers
         self.old_registers = registers(old)
+        self.reuse = True
         self.reused = Counter()
         self.used = set()
         self.refs = {}
@@ -736,6 +737,8 @@ class Patch:
                 raise InputError(f"{name} has no pin {pin} in the layout")
             self.used.add(name)
             return ("inst", layout_name(name), pin)
+        if not self.reuse:
+            return None
         match = self.old_driver(self.old_by_hash.get(self.new_hash(net), ()))
         if match is not None:
             self.reused["structure"] += 1
@@ -836,6 +839,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="Liberty of the cells, for their functions")
     parser.add_argument("--report", required=True)
     parser.add_argument("--edits", required=True)
+    parser.add_argument("--reuse", action=argparse.BooleanOptionalAction, default=True,
+                        help="take gates of the layout that compute a new cone's net (default), or copy whole cones")
     args = parser.parse_args()
 
     try:
@@ -906,6 +911,7 @@ def main():
         # Bring in the changed cones and the new registers' clocks and resets
         print("eco_cones: building the changed cones from the layout's nets")
         patch = Patch(old, new, layout, old_hash, new_hash, old_values, new_values, new_registers, functions)
+        patch.reuse = args.reuse
         connections = []
         moved = []
         for key in changed:
