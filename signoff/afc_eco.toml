@@ -167,4 +167,171 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "the new registers and the clock buffers of their new leaves join the clock trees, and the removed cells are the old logic of the changed cones, which drives nothing after the ECO"
 # Begin of the lists written by make eco-frozen
+# from the patch finder's report and the layout's list of changes
+except = [
+    "u_correlator.guard_held[0]$_DFFE_PP_", "u_correlator.guard_held[1]$_DFFE_PP_", "u_correlator.guard_held[2]$_DFFE_PP_", "u_correlator.guard_hit$_DFF_P_",
+    "u_correlator.guard_primed$_DFF_P_", "u_reg_file.avg_guard_copy[0]$_DFFE_PP_", "u_reg_file.avg_guard_copy[1]$_DFFE_PP_", "u_reg_file.avg_guard_copy[2]$_DFFE_PP_",
+    "u_reg_file.avg_guard_copy[3]$_DFFE_PP_", "u_reg_file.avg_guard_copy[4]$_DFFE_PP_", "u_reg_file.avg_guard_copy[5]$_DFFE_PP_", "u_reg_file.shadow_avg_guard[0]$_DFFE_PP0P_",
+    "u_reg_file.shadow_avg_guard[1]$_DFFE_PP0P_", "u_reg_file.shadow_avg_guard[2]$_DFFE_PP0P_", "u_reg_file.shadow_avg_guard[3]$_DFFE_PP0P_", "u_reg_file.shadow_avg_guard[4]$_DFFE_PP0P_",
+    "u_reg_file.shadow_avg_guard[5]$_DFFE_PP0P_", "eco_clk_leaf1", "eco_clk_leaf2", "eco_clk_leaf3",
+    "eco_clk_leaf4", "eco_clk_leaf5", "_041296_", "_042027_",
+    "_042038_", "_043056_", "_043058_", "_043059_",
+    "_043375_", "_043376_", "_044528_", "_044529_",
+    "_045368_", "_045369_", "_045370_", "_045371_",
+    "_045372_", "_051355_", "_051356_", "_051357_",
+    "_051358_", "_051363_", "_051364_", "_051367_",
+    "_051368_", "_051369_", "_051370_", "_051371_",
+    "_051372_", "_051373_", "_051374_", "_051375_",
+    "_051376_", "_051377_", "_051378_", "_051855_",
+    "_051858_", "_051859_", "_051860_", "_051861_",
+    "_051864_", "_051865_", "_051866_", "_051867_",
+    "_051871_", "_051872_", "_051873_", "_051875_",
+    "_051876_", "_051877_", "_051878_", "_051881_",
+    "_051882_", "_051884_", "_051885_", "_051886_",
+    "_051887_", "_051888_", "_051953_", "_051954_",
+    "_051957_", "_051958_", "_051959_", "_051960_",
+    "_051961_", "_051962_", "_051963_", "_051964_",
+    "_052948_", "_052949_", "_052950_", "_052951_",
+    "_052952_", "_052953_", "_052954_", "_052955_",
+    "_052956_", "_052957_", "_052958_", "_052959_",
+    "_052960_", "_052961_", "_052962_", "_052963_",
+    "_052964_", "_052965_", "_052966_", "_052967_",
+    "_052968_", "_052969_", "_052970_", "_052971_",
+    "_053579_", "_053581_", "_053582_", "_053583_",
+    "_053584_", "_053585_", "_053586_", "_053587_",
+    "_073361_", "_073362_", "_073363_", "_073364_",
+    "_073365_", "_073366_", "_073367_", "_073368_",
+    "_073369_", "_073370_", "_073372_", "_073373_",
+    "_073374_", "_073375_", "_073376_", "_073377_",
+    "_073378_", "_073379_", "_073380_", "_073381_",
+    "_073382_", "_073383_", "_073384_", "_073385_",
+    "_073386_", "_073387_", "_073388_", "_076296_",
+    "_076297_", "_076298_", "_076299_", "_076300_",
+    "_076304_", "_076305_", "_076306_", "_076307_",
+    "_076311_", "_076312_", "_076313_", "_076315_",
+    "_076316_", "_076317_", "_076318_", "_076319_",
+    "_076320_", "_076321_", "_076322_", "_076323_",
+    "_076324_", "_076326_", "_076328_", "_076329_",
+    "_076330_", "_076331_", "_076334_", "_076335_",
+    "_076336_", "_076337_", "_076338_", "_076339_",
+    "_076340_", "_076341_", "_076343_", "_076344_",
+    "_076345_", "_076346_", "_076347_", "_076348_",
+    "_076349_", "_076350_", "_076351_", "_076352_",
+    "_076353_", "_076354_", "_076355_", "_076356_",
+    "_076357_", "_076358_", "_076359_", "_076360_",
+    "_076361_", "_076362_", "_076363_", "_076364_",
+    "_076365_", "_076366_", "_076367_", "_076368_",
+    "_076369_", "_076370_", "_076371_", "_076372_",
+    "_076373_", "_076374_", "_076375_", "_076377_",
+    "_076378_", "_076379_", "_076380_", "_076381_",
+    "_076382_", "_076383_", "_076384_", "_076385_",
+    "_076386_", "_076387_", "_076388_", "_076389_",
+    "_076390_", "_076391_", "_076392_", "_076393_",
+    "_076394_", "_076395_", "_076396_", "_076397_",
+    "_076398_", "_076399_", "_076400_", "_076401_",
+    "_076402_", "_076403_", "_076404_", "_076405_",
+    "_076406_", "_076407_", "_076410_", "_076411_",
+    "_076412_", "_076413_", "_076414_", "_076415_",
+    "_076416_", "_076417_", "_076418_", "_076419_",
+    "_076420_", "_076421_", "_076422_", "_076423_",
+    "_076424_", "_076425_", "_076426_", "_076427_",
+    "_076428_", "_076429_", "_076430_", "_076431_",
+    "_076432_", "_076433_", "_076434_", "_076435_",
+    "_076436_", "_076437_", "_076438_", "_076439_",
+    "_076440_", "_076441_", "_076442_", "_076445_",
+    "_076446_", "_076447_", "_076448_", "_076449_",
+    "_076450_", "_076451_", "_076452_", "_076453_",
+    "_076454_", "_076455_", "_076456_", "_076457_",
+    "_076458_", "_076459_", "_076460_", "_076461_",
+    "_076462_", "_076463_", "_076464_", "_076465_",
+    "_076466_", "_076467_", "_076468_", "_076469_",
+    "_076470_", "_076471_", "_076472_", "_076473_",
+    "_076474_", "_076475_", "_076476_", "_076477_",
+    "_076478_", "_076479_", "_076480_", "_076481_",
+    "_076482_", "_076484_", "_076485_", "_076493_",
+    "_076499_", "_076519_", "_076521_", "_076522_",
+    "_076523_", "_076525_", "_076526_", "_076527_",
+    "_076528_", "_076529_", "_076530_", "_076531_",
+    "_076532_", "_076533_", "_076536_", "_076537_",
+    "_076538_", "_076539_", "_076540_", "_076542_",
+    "_076543_", "_076544_", "_076545_", "_076546_",
+    "_076547_", "_076548_", "_076549_", "_076550_",
+    "_076551_", "_076552_", "_076553_", "_076554_",
+    "_076555_", "_076557_", "_076558_", "_076559_",
+    "_076560_", "_076561_", "_076562_", "_076563_",
+    "_076564_", "_076565_", "_076566_", "_076567_",
+    "_076569_", "_076570_", "_076571_", "_076572_",
+    "_076573_", "_076574_", "_076575_", "_076576_",
+    "_076577_", "_076578_", "_076581_", "_076582_",
+    "_076583_", "_076584_", "_076585_", "_076586_",
+    "_076587_", "_076588_", "_076589_", "_076590_",
+    "_076591_", "_076592_", "_076593_", "_076594_",
+    "_076595_", "_076596_", "_076597_", "_076598_",
+    "_076599_", "_076600_", "_076601_", "_076602_",
+    "_076603_", "_076605_", "_076606_", "_076607_",
+    "_076608_", "_076609_", "_076610_", "_076611_",
+    "_076612_", "_076613_", "_076615_", "_076616_",
+    "_076617_", "_076618_", "_076619_", "_076620_",
+    "_076622_", "_076623_", "_076624_", "_076625_",
+    "_076626_", "_076627_", "_076628_", "_076629_",
+    "_076630_", "_076631_", "_076632_", "_076633_",
+    "_076634_", "_076635_", "_076636_", "_076637_",
+    "_076638_", "_076639_", "_076640_", "_076641_",
+    "_076642_", "_076643_", "_076644_", "_076645_",
+    "_076646_", "_076647_", "_076648_", "_076649_",
+    "_076650_", "_076651_", "_076652_", "_076653_",
+    "_076669_", "_076670_", "_076671_", "_076672_",
+    "_076673_", "_076674_", "_076675_", "_076676_",
+    "_076677_", "_076678_", "_076680_", "_076681_",
+    "_076682_", "_076683_", "_076684_", "_076685_",
+    "_076686_", "_076687_", "_076688_", "_076689_",
+    "_076690_", "_076691_", "_076692_", "_076693_",
+    "_076694_", "_076695_", "_076696_", "_076697_",
+    "_076698_", "_076699_", "_076700_", "_076701_",
+    "_076702_", "_076703_", "_076704_", "_076705_",
+    "_076707_", "_076708_", "_076709_", "_076710_",
+    "_076711_", "_076712_", "_076713_", "_076714_",
+    "_076715_", "_076716_", "_076717_", "_076718_",
+    "_076719_", "_076720_", "_076721_", "_076722_",
+    "_076723_", "_076724_", "_076725_", "_076726_",
+    "_076727_", "_076728_", "_076729_", "_076730_",
+    "_076731_", "_076732_", "_076733_", "_076734_",
+    "_076735_", "_076736_", "_076737_", "_076738_",
+    "_076739_", "_076740_", "_076741_", "_076742_",
+    "_076743_", "_076744_", "_076745_", "_076746_",
+    "_076747_", "_076748_", "_076749_", "_076750_",
+    "fanout11293", "fanout11294", "fanout11300", "fanout13836",
+    "rebuffer4128", "rebuffer4406", "rebuffer4491", "rebuffer4492",
+    "rebuffer4493", "rebuffer4494", "rebuffer4495", "rebuffer4502",
+    "rebuffer4503", "rebuffer4504", "rebuffer4505", "rebuffer4586",
+    "rebuffer4687", "rebuffer4746", "rebuffer5334", "rebuffer5335",
+    "rebuffer5336", "rebuffer5337", "rebuffer5338", "rebuffer5339",
+    "rebuffer5340", "rebuffer5341", "rebuffer5342", "rebuffer5344",
+    "rebuffer5345", "rebuffer5349", "rebuffer5350", "rebuffer5748",
+    "rebuffer5749", "rebuffer6402", "rebuffer6403", "rebuffer6436",
+    "rebuffer6442", "rebuffer6447", "rebuffer6448", "rebuffer6453",
+    "rebuffer6458", "rebuffer6461", "rebuffer6605", "rebuffer6617",
+]
+
+# Frozen figures, from the patch finder's estimate before the layout
+[[goal]]
+figure = "cells_added"
+max = 3116
+
+[[goal]]
+figure = "cells_removed"
+max = 546
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7428
+
 # End of the lists written by make eco-frozen
