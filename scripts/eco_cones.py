@@ -615,13 +615,15 @@ def registers(netlist):
 
 class Patch:
     """The new netlist's gates that the layout lacks, and how each net of
-    the new netlist is reached in the layout."""
+    the new netlist is reached in the layout. A gate of the layout is taken
+    by its function in the layout's own netlist, since the release's repairs
+    removed inverter pairs and so changed what some gates compute."""
 
-    def __init__(self, old, new, layout, old_hash, new_hash, old_values, new_values, new_registers, functions):
-        self.old = old
+    def __init__(self, old, new, layout, new_hash, new_values, new_registers, functions):
         self.new = new
         self.layout = layout
-        self.old_hash = old_hash
+        self.layout_hash = Hasher(layout)
+        self.layout_values = Simulator(layout, self.layout_hash, functions)
         self.new_hash = new_hash
         self.functions = functions
         self.new_values = new_values
@@ -633,28 +635,26 @@ class Patch:
         self.gates = []
         self.constants = Counter()
         self.inverters = 0
-        self.old_by_hash = {}
-        self.old_by_value = {}
-        for net in list(old.driver):
-            driver = old.driver[net]
-            if driver[0] != "port" and old.kind(driver[0]) in ("gate", "inverter"):
-                self.old_by_hash.setdefault(old_hash(net), []).append(driver)
-                value = old_values(net)
+        self.by_hash = {}
+        self.by_value = {}
+        for net in list(layout.driver):
+            driver = layout.driver[net]
+            if driver[0] != "port" and layout.kind(driver[0]) in ("gate", "inverter"):
+                self.by_hash.setdefault(self.layout_hash(net), []).append(driver)
+                value = self.layout_values(net)
                 if active(value):
-                    self.old_by_value.setdefault(value, []).append(driver)
+                    self.by_value.setdefault(value, []).append(driver)
 
-    def old_driver(self, drivers, new_net=None, complement=False):
-        """The first old gate of a list that still stands in the layout and,
-        where a new net is given, is proved to compute it."""
+    def layout_driver(self, drivers, new_net=None, complement=False):
+        """The first gate of a list that, where a new net is given, is
+        proved to compute it, or with complement its inverse."""
         for instance, pin in drivers:
-            if self.in_layout(instance, pin):
-                if family(self.layout.insts[instance][0]) == family(self.old.insts[instance][0]):
-                    if new_net is None:
-                        return instance, pin
-                    old_net = self.old.insts[instance][1][pin]
-                    if exactly_equal(self.old, self.old_hash, old_net, self.new, self.new_hash, new_net,
-                                     self.functions, complement):
-                        return instance, pin
+            if new_net is None:
+                return instance, pin
+            layout_net = self.layout.insts[instance][1][pin]
+            if exactly_equal(self.layout, self.layout_hash, layout_net, self.new, self.new_hash, new_net,
+                             self.functions, complement):
+                return instance, pin
         return None
 
     def in_layout(self, instance, pin):
@@ -736,7 +736,7 @@ class Patch:
                 raise InputError(f"{name} has no pin {pin} in the layout")
             self.used.add(name)
             return ("inst", layout_name(name), pin)
-        match = self.old_driver(self.old_by_hash.get(self.new_hash(net), ()))
+        match = self.layout_driver(self.by_hash.get(self.new_hash(net), ()))
         if match is not None:
             self.reused["structure"] += 1
             self.used.add(match[0])
@@ -744,12 +744,12 @@ class Patch:
         value = self.new_values(net)
         if not active(value):
             return None
-        match = self.old_driver(self.old_by_value.get(value, ()), net)
+        match = self.layout_driver(self.by_value.get(value, ()), net)
         if match is not None:
             self.reused["function"] += 1
             self.used.add(match[0])
             return ("inst", layout_name(match[0]), match[1])
-        match = self.old_driver(self.old_by_value.get(value ^ self.new_values.mask, ()), net, True)
+        match = self.layout_driver(self.by_value.get(value ^ self.new_values.mask, ()), net, True)
         if match is not None:
             self.reused["complement"] += 1
             self.inverters += 1
@@ -759,6 +759,32 @@ class Patch:
                                gate + "_Y", match[0]))
             return ("net", gate + "_Y")
         return None
+
+
+def check_patch(patch, connections, new_points):
+    """Points whose new cone, built from the layout's nets and the gates to
+    add, differs from the new netlist on the random patterns."""
+    values = {}
+
+    def value(reference):
+        kind, name = reference[0], reference[1]
+        if kind == "const":
+            return patch.new_values.mask if name == "1" else 0
+        if kind == "port":
+            return leaf_signature("P:" + name)
+        if kind == "new":
+            return leaf_signature(f"R:{register_name(name.replace(chr(92), ''))}/{reference[2]}")
+        if kind == "net":
+            return values[name]
+        instance = name.replace(chr(92), "")
+        return patch.layout_values(patch.layout.insts[instance][1][reference[2]])
+
+    for gate, cell, inputs, output, net, _ in patch.gates:
+        names, function = patch.new_values.function(cell, output)
+        given = dict((pin, value(reference)) for pin, reference in inputs)
+        values[net] = function(*(given[pin] for pin in names)) & patch.new_values.mask
+    return [key for key, target, reference in connections
+            if value(reference) != patch.new_values(new_points[key][0])]
 
 
 def tree_source(netlist, hasher, net):
@@ -905,7 +931,7 @@ def main():
 
         # Bring in the changed cones and the new registers' clocks and resets
         print("eco_cones: building the changed cones from the layout's nets")
-        patch = Patch(old, new, layout, old_hash, new_hash, old_values, new_values, new_registers, functions)
+        patch = Patch(old, new, layout, new_hash, new_values, new_registers, functions)
         connections = []
         moved = []
         for key in changed:
@@ -947,13 +973,19 @@ def main():
                     trees[(register, pin)] = (("inst", layout_name(owner), output), inverted)
                     patch.used.add(owner)
                 else:
-                    match = patch.old_driver(patch.old_by_hash.get(source, ()))
+                    match = patch.layout_driver(patch.by_hash.get(source, ()))
                     if match is None:
-                        match = patch.old_driver(patch.old_by_value.get(new_values(net), ()), net)
+                        match = patch.layout_driver(patch.by_value.get(new_values(net), ()), net)
                     if match is None:
                         raise InputError(f"the {pin} source of {register} is not in the layout")
                     trees[(register, pin)] = (("inst", layout_name(match[0]), match[1]), inverted)
                     patch.used.add(match[0])
+
+        # Check every new cone against the new netlist before writing it
+        wrong = check_patch(patch, connections, new_points)
+        if wrong:
+            raise InputError(f"{len(wrong)} built cones differ from the new netlist: {', '.join(wrong[:5])}")
+        print(f"eco_cones: {len(connections)} built cones agree with the new netlist on {3 * PATTERNS} patterns")
 
         removed = layout_sweep(layout, moved, removed_registers.values(), patch.used)
         removed_cells = sorted(name for name in removed if name not in removed_registers.values())
