@@ -11,11 +11,20 @@ from collections import Counter
 
 TIE_LOADS = 8
 
-# Random patterns of each kind: even, mostly 0 and mostly 1
+# Random patterns of each kind: even, mostly 0, mostly 1, and twice as many
+# in which each word of leaves takes one of these three at random. The last
+# kind lets a state word take a rare code while the data stay even: on the
+# first three alone a sum behind the tracking guard's new state looked
+# unchanged in 27 bits.
 PATTERNS = 1024
+WIDTH = 5 * PATTERNS
 
 # Least count of the rarer value in a signature that may stand for a cone
 ACTIVE = 16
+
+# Patterns grown from up to SEEDS of those on which a changed cone differs
+SEEDS = 64
+SEEDED_PATTERNS = 8192
 
 # Most leaves of a pair of cones that are compared on every input value
 EXHAUSTIVE_LEAVES = 20
@@ -366,29 +375,80 @@ class Hasher:
 
 # Simulation signatures
 
+def kinds(draw, width):
+    """Random bits that are even, mostly 0 and mostly 1."""
+    even = draw.getrandbits(width)
+    low = draw.getrandbits(width) & draw.getrandbits(width) & draw.getrandbits(width)
+    high = draw.getrandbits(width) | draw.getrandbits(width) | draw.getrandbits(width)
+    return even, low, high
+
+
+def mixed_bits(key, salt, width):
+    """Random bits of a leaf in which each pattern takes, for the whole word
+    of the leaf, one of the three kinds."""
+    even, low, high = kinds(random.Random(hashlib.sha1((salt + key).encode()).digest()), width)
+    word = random.Random(hashlib.sha1((salt + re.sub(r"\[\d+\]", "", key)).encode()).digest())
+    first = word.getrandbits(width)
+    second = word.getrandbits(width)
+    all_ones = (1 << width) - 1
+    low_mask = first & second
+    high_mask = ~first & ~second & all_ones
+    return (low & low_mask) | (high & high_mask) | (even & ~(low_mask | high_mask) & all_ones)
+
+
 def leaf_signature(key):
     """The same random patterns for a leaf of the same name in any netlist."""
     if key == "C0":
         return 0
     if key == "C1":
-        return (1 << 3 * PATTERNS) - 1
-    draw = random.Random(hashlib.sha1(key.encode()).digest())
-    even = draw.getrandbits(PATTERNS)
-    low = draw.getrandbits(PATTERNS) & draw.getrandbits(PATTERNS) & draw.getrandbits(PATTERNS)
-    high = draw.getrandbits(PATTERNS) | draw.getrandbits(PATTERNS) | draw.getrandbits(PATTERNS)
-    return even | low << PATTERNS | high << 2 * PATTERNS
+        return (1 << WIDTH) - 1
+    even, low, high = kinds(random.Random(hashlib.sha1(key.encode()).digest()), PATTERNS)
+    mixed = mixed_bits(key, "", 2 * PATTERNS)
+    return even | low << PATTERNS | high << 2 * PATTERNS | mixed << 3 * PATTERNS
+
+
+class SeededLeaves(dict):
+    """Leaf values of patterns grown from those on which some changed cone
+    differs: each word of leaves keeps its value of such a pattern with a
+    chance of 3 in 4 and is drawn anew otherwise, so that a rare state that
+    reaches new logic comes back with other data."""
+
+    def __init__(self, seeds, width):
+        super().__init__()
+        self.seeds = seeds
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.positions = []
+        for index in range(len(seeds)):
+            positions = 0
+            for pattern in range(index, width, len(seeds)):
+                positions |= 1 << pattern
+            self.positions.append(positions)
+
+    def __missing__(self, key):
+        base = leaf_signature(key)
+        seeded = 0
+        for seed, positions in zip(self.seeds, self.positions):
+            if base >> seed & 1:
+                seeded |= positions
+        word = random.Random(hashlib.sha1(("keep " + re.sub(r"\[\d+\]", "", key)).encode()).digest())
+        keep = word.getrandbits(self.width) | word.getrandbits(self.width)
+        fresh = mixed_bits(key, "fresh ", self.width)
+        value = (seeded & keep) | (fresh & ~keep & self.mask)
+        self[key] = value
+        return value
 
 
 def active(signature):
     ones = bin(signature).count("1")
-    return min(ones, 3 * PATTERNS - ones) >= ACTIVE
+    return min(ones, WIDTH - ones) >= ACTIVE
 
 
 class Simulator:
     """Values of every net on the same random patterns of the leaves, or on
     given values of the leaves (integers of width bits, or diagrams)."""
 
-    def __init__(self, netlist, hasher, functions, leaves=None, width=3 * PATTERNS, one=None, zero=0):
+    def __init__(self, netlist, hasher, functions, leaves=None, width=WIDTH, one=None, zero=0):
         self.netlist = netlist
         self.hasher = hasher
         self.functions = functions
@@ -890,6 +950,7 @@ def main():
                 raise InputError(f"removed register {name} is not in the layout")
         problems = []
         changed = []
+        random_only = []
         alike = Counter()
         for key, (net, instance, pin, structural) in sorted(new_points.items()):
             owner = key.split(":", 1)[1].rsplit("/", 1)[0]
@@ -913,11 +974,31 @@ def main():
                     continue
                 if exact is None and active(new_values(net)):
                     alike["function"] += 1
+                    random_only.append(key)
                     continue
             if structural:
                 problems.append(f"the clock or reset of {key} changed")
                 continue
             changed.append(key)
+        # Try the points that only random patterns found alike again on
+        # patterns grown from those that set a changed cone apart
+        union = 0
+        for key in changed:
+            if key in old_points:
+                union |= old_values(old_points[key][0]) ^ new_values(new_points[key][0])
+        positions = [index for index in range(WIDTH) if union >> index & 1]
+        seeds = positions[::max(1, len(positions) // SEEDS)][:SEEDS]
+        if seeds and random_only:
+            leaves = SeededLeaves(seeds, SEEDED_PATTERNS)
+            old_seeded = Simulator(old, old_hash, functions, leaves, SEEDED_PATTERNS)
+            new_seeded = Simulator(new, new_hash, functions, leaves, SEEDED_PATTERNS)
+            for key in random_only:
+                if old_seeded(old_points[key][0]) != new_seeded(new_points[key][0]):
+                    alike["function"] -= 1
+                    if new_points[key][3]:
+                        problems.append(f"the clock or reset of {key} changed")
+                    else:
+                        changed.append(key)
         for key in sorted(set(old_points) - set(new_points)):
             owner = key.split(":", 1)[1].rsplit("/", 1)[0]
             if not (key.startswith("R:") and owner in removed_registers):
@@ -925,7 +1006,7 @@ def main():
         if problems:
             raise InputError("the patch changes what the layout step can't:\n  " + "\n  ".join(problems))
         print(f"eco_cones: {alike['structure']} points alike in structure, {alike['every value']} on every value "
-              f"of their leaves, {alike['function']} on {3 * PATTERNS} random patterns only")
+              f"of their leaves, {alike['function']} on {WIDTH + SEEDED_PATTERNS} random patterns only")
         print(f"eco_cones: {len(changed)} changed points, {len(new_registers)} new and "
               f"{len(removed_registers)} removed registers")
 
@@ -985,7 +1066,7 @@ def main():
         wrong = check_patch(patch, connections, new_points)
         if wrong:
             raise InputError(f"{len(wrong)} built cones differ from the new netlist: {', '.join(wrong[:5])}")
-        print(f"eco_cones: {len(connections)} built cones agree with the new netlist on {3 * PATTERNS} patterns")
+        print(f"eco_cones: {len(connections)} built cones agree with the new netlist on {WIDTH} patterns")
 
         removed = layout_sweep(layout, moved, removed_registers.values(), patch.used)
         removed_cells = sorted(name for name in removed if name not in removed_registers.values())
