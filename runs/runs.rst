@@ -163,3 +163,13 @@ the file named in the first column.
      - 0
      - 0, and 0 of the 862 with the extra rules
      - 970,983 (standard cells)
+   * - :doc:`r18_eco_flow`
+     - 6f997a5
+     - release 1.3's functional ECO on release 1.2's layout; sign-off frozen,
+       placement, routing, slack, equiv and rtl PASS
+     - +0.082
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 977,239 (standard cells)
