@@ -363,7 +363,7 @@ $(ECO_CONES_DIR)/edits.tcl $(ECO_CONES_DIR)/report.txt &: $(ECO_CONES_DIR)/input
 	@echo "eco-cones: $(DESIGN_NAME)"
 	@scripts/eco_cones.py --old $(SYNTH_DIR)/$(DESIGN_NAME).v --new $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v \
 	    --layout $(FINAL_V) --lef $(SC_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB) \
-	    --report $(@D)/report.txt --edits $(@D)/edits.tcl --no-reuse \
+	    --report $(@D)/report.txt --edits $(@D)/edits.tcl \
 	    > $(@D)/eco_cones.log 2>&1 || { tail -30 $(@D)/eco_cones.log; exit 1; }
 	@grep "^eco_cones:" $(@D)/eco_cones.log
 

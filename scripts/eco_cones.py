@@ -11,11 +11,20 @@ from collections import Counter
 
 TIE_LOADS = 8
 
-# Random patterns of each kind: even, mostly 0 and mostly 1
+# Random patterns of each kind: even, mostly 0, mostly 1, and twice as many
+# in which each word of leaves takes one of these three at random. The last
+# kind lets a state word take a rare code while the data stay even: on the
+# first three alone a sum behind the tracking guard's new state looked
+# unchanged in 27 bits.
 PATTERNS = 1024
+WIDTH = 5 * PATTERNS
 
 # Least count of the rarer value in a signature that may stand for a cone
 ACTIVE = 16
+
+# Patterns grown from up to SEEDS of those on which a changed cone differs
+SEEDS = 64
+SEEDED_PATTERNS = 8192
 
 # Most leaves of a pair of cones that are compared on every input value
 EXHAUSTIVE_LEAVES = 20
@@ -366,29 +375,80 @@ class Hasher:
 
 # Simulation signatures
 
+def kinds(draw, width):
+    """Random bits that are even, mostly 0 and mostly 1."""
+    even = draw.getrandbits(width)
+    low = draw.getrandbits(width) & draw.getrandbits(width) & draw.getrandbits(width)
+    high = draw.getrandbits(width) | draw.getrandbits(width) | draw.getrandbits(width)
+    return even, low, high
+
+
+def mixed_bits(key, salt, width):
+    """Random bits of a leaf in which each pattern takes, for the whole word
+    of the leaf, one of the three kinds."""
+    even, low, high = kinds(random.Random(hashlib.sha1((salt + key).encode()).digest()), width)
+    word = random.Random(hashlib.sha1((salt + re.sub(r"\[\d+\]", "", key)).encode()).digest())
+    first = word.getrandbits(width)
+    second = word.getrandbits(width)
+    all_ones = (1 << width) - 1
+    low_mask = first & second
+    high_mask = ~first & ~second & all_ones
+    return (low & low_mask) | (high & high_mask) | (even & ~(low_mask | high_mask) & all_ones)
+
+
 def leaf_signature(key):
     """The same random patterns for a leaf of the same name in any netlist."""
     if key == "C0":
         return 0
     if key == "C1":
-        return (1 << 3 * PATTERNS) - 1
-    draw = random.Random(hashlib.sha1(key.encode()).digest())
-    even = draw.getrandbits(PATTERNS)
-    low = draw.getrandbits(PATTERNS) & draw.getrandbits(PATTERNS) & draw.getrandbits(PATTERNS)
-    high = draw.getrandbits(PATTERNS) | draw.getrandbits(PATTERNS) | draw.getrandbits(PATTERNS)
-    return even | low << PATTERNS | high << 2 * PATTERNS
+        return (1 << WIDTH) - 1
+    even, low, high = kinds(random.Random(hashlib.sha1(key.encode()).digest()), PATTERNS)
+    mixed = mixed_bits(key, "", 2 * PATTERNS)
+    return even | low << PATTERNS | high << 2 * PATTERNS | mixed << 3 * PATTERNS
+
+
+class SeededLeaves(dict):
+    """Leaf values of patterns grown from those on which some changed cone
+    differs: each word of leaves keeps its value of such a pattern with a
+    chance of 3 in 4 and is drawn anew otherwise, so that a rare state that
+    reaches new logic comes back with other data."""
+
+    def __init__(self, seeds, width):
+        super().__init__()
+        self.seeds = seeds
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.positions = []
+        for index in range(len(seeds)):
+            positions = 0
+            for pattern in range(index, width, len(seeds)):
+                positions |= 1 << pattern
+            self.positions.append(positions)
+
+    def __missing__(self, key):
+        base = leaf_signature(key)
+        seeded = 0
+        for seed, positions in zip(self.seeds, self.positions):
+            if base >> seed & 1:
+                seeded |= positions
+        word = random.Random(hashlib.sha1(("keep " + re.sub(r"\[\d+\]", "", key)).encode()).digest())
+        keep = word.getrandbits(self.width) | word.getrandbits(self.width)
+        fresh = mixed_bits(key, "fresh ", self.width)
+        value = (seeded & keep) | (fresh & ~keep & self.mask)
+        self[key] = value
+        return value
 
 
 def active(signature):
     ones = bin(signature).count("1")
-    return min(ones, 3 * PATTERNS - ones) >= ACTIVE
+    return min(ones, WIDTH - ones) >= ACTIVE
 
 
 class Simulator:
     """Values of every net on the same random patterns of the leaves, or on
     given values of the leaves (integers of width bits, or diagrams)."""
 
-    def __init__(self, netlist, hasher, functions, leaves=None, width=3 * PATTERNS, one=None, zero=0):
+    def __init__(self, netlist, hasher, functions, leaves=None, width=WIDTH, one=None, zero=0):
         self.netlist = netlist
         self.hasher = hasher
         self.functions = functions
@@ -615,47 +675,46 @@ def registers(netlist):
 
 class Patch:
     """The new netlist's gates that the layout lacks, and how each net of
-    the new netlist is reached in the layout."""
+    the new netlist is reached in the layout. A gate of the layout is taken
+    by its function in the layout's own netlist, since the release's repairs
+    removed inverter pairs and so changed what some gates compute."""
 
-    def __init__(self, old, new, layout, old_hash, new_hash, old_values, new_values, new_registers, functions):
-        self.old = old
+    def __init__(self, old, new, layout, new_hash, new_values, new_registers, functions):
         self.new = new
         self.layout = layout
-        self.old_hash = old_hash
+        self.layout_hash = Hasher(layout)
+        self.layout_values = Simulator(layout, self.layout_hash, functions)
         self.new_hash = new_hash
         self.functions = functions
         self.new_values = new_values
         self.new_registers = new_registers
         self.old_registers = registers(old)
-        self.reuse = True
         self.reused = Counter()
         self.used = set()
         self.refs = {}
         self.gates = []
         self.constants = Counter()
         self.inverters = 0
-        self.old_by_hash = {}
-        self.old_by_value = {}
-        for net in list(old.driver):
-            driver = old.driver[net]
-            if driver[0] != "port" and old.kind(driver[0]) in ("gate", "inverter"):
-                self.old_by_hash.setdefault(old_hash(net), []).append(driver)
-                value = old_values(net)
+        self.by_hash = {}
+        self.by_value = {}
+        for net in list(layout.driver):
+            driver = layout.driver[net]
+            if driver[0] != "port" and layout.kind(driver[0]) in ("gate", "inverter"):
+                self.by_hash.setdefault(self.layout_hash(net), []).append(driver)
+                value = self.layout_values(net)
                 if active(value):
-                    self.old_by_value.setdefault(value, []).append(driver)
+                    self.by_value.setdefault(value, []).append(driver)
 
-    def old_driver(self, drivers, new_net=None, complement=False):
-        """The first old gate of a list that still stands in the layout and,
-        where a new net is given, is proved to compute it."""
+    def layout_driver(self, drivers, new_net=None, complement=False):
+        """The first gate of a list that, where a new net is given, is
+        proved to compute it, or with complement its inverse."""
         for instance, pin in drivers:
-            if self.in_layout(instance, pin):
-                if family(self.layout.insts[instance][0]) == family(self.old.insts[instance][0]):
-                    if new_net is None:
-                        return instance, pin
-                    old_net = self.old.insts[instance][1][pin]
-                    if exactly_equal(self.old, self.old_hash, old_net, self.new, self.new_hash, new_net,
-                                     self.functions, complement):
-                        return instance, pin
+            if new_net is None:
+                return instance, pin
+            layout_net = self.layout.insts[instance][1][pin]
+            if exactly_equal(self.layout, self.layout_hash, layout_net, self.new, self.new_hash, new_net,
+                             self.functions, complement):
+                return instance, pin
         return None
 
     def in_layout(self, instance, pin):
@@ -737,9 +796,7 @@ class Patch:
                 raise InputError(f"{name} has no pin {pin} in the layout")
             self.used.add(name)
             return ("inst", layout_name(name), pin)
-        if not self.reuse:
-            return None
-        match = self.old_driver(self.old_by_hash.get(self.new_hash(net), ()))
+        match = self.layout_driver(self.by_hash.get(self.new_hash(net), ()))
         if match is not None:
             self.reused["structure"] += 1
             self.used.add(match[0])
@@ -747,12 +804,12 @@ class Patch:
         value = self.new_values(net)
         if not active(value):
             return None
-        match = self.old_driver(self.old_by_value.get(value, ()), net)
+        match = self.layout_driver(self.by_value.get(value, ()), net)
         if match is not None:
             self.reused["function"] += 1
             self.used.add(match[0])
             return ("inst", layout_name(match[0]), match[1])
-        match = self.old_driver(self.old_by_value.get(value ^ self.new_values.mask, ()), net, True)
+        match = self.layout_driver(self.by_value.get(value ^ self.new_values.mask, ()), net, True)
         if match is not None:
             self.reused["complement"] += 1
             self.inverters += 1
@@ -762,6 +819,32 @@ class Patch:
                                gate + "_Y", match[0]))
             return ("net", gate + "_Y")
         return None
+
+
+def check_patch(patch, connections, new_points):
+    """Points whose new cone, built from the layout's nets and the gates to
+    add, differs from the new netlist on the random patterns."""
+    values = {}
+
+    def value(reference):
+        kind, name = reference[0], reference[1]
+        if kind == "const":
+            return patch.new_values.mask if name == "1" else 0
+        if kind == "port":
+            return leaf_signature("P:" + name)
+        if kind == "new":
+            return leaf_signature(f"R:{register_name(name.replace(chr(92), ''))}/{reference[2]}")
+        if kind == "net":
+            return values[name]
+        instance = name.replace(chr(92), "")
+        return patch.layout_values(patch.layout.insts[instance][1][reference[2]])
+
+    for gate, cell, inputs, output, net, _ in patch.gates:
+        names, function = patch.new_values.function(cell, output)
+        given = dict((pin, value(reference)) for pin, reference in inputs)
+        values[net] = function(*(given[pin] for pin in names)) & patch.new_values.mask
+    return [key for key, target, reference in connections
+            if value(reference) != patch.new_values(new_points[key][0])]
 
 
 def tree_source(netlist, hasher, net):
@@ -839,8 +922,6 @@ def main():
     parser.add_argument("--liberty", required=True, help="Liberty of the cells, for their functions")
     parser.add_argument("--report", required=True)
     parser.add_argument("--edits", required=True)
-    parser.add_argument("--reuse", action=argparse.BooleanOptionalAction, default=True,
-                        help="take gates of the layout that compute a new cone's net (default), or copy whole cones")
     args = parser.parse_args()
 
     try:
@@ -869,6 +950,7 @@ def main():
                 raise InputError(f"removed register {name} is not in the layout")
         problems = []
         changed = []
+        random_only = []
         alike = Counter()
         for key, (net, instance, pin, structural) in sorted(new_points.items()):
             owner = key.split(":", 1)[1].rsplit("/", 1)[0]
@@ -892,11 +974,31 @@ def main():
                     continue
                 if exact is None and active(new_values(net)):
                     alike["function"] += 1
+                    random_only.append(key)
                     continue
             if structural:
                 problems.append(f"the clock or reset of {key} changed")
                 continue
             changed.append(key)
+        # Try the points that only random patterns found alike again on
+        # patterns grown from those that set a changed cone apart
+        union = 0
+        for key in changed:
+            if key in old_points:
+                union |= old_values(old_points[key][0]) ^ new_values(new_points[key][0])
+        positions = [index for index in range(WIDTH) if union >> index & 1]
+        seeds = positions[::max(1, len(positions) // SEEDS)][:SEEDS]
+        if seeds and random_only:
+            leaves = SeededLeaves(seeds, SEEDED_PATTERNS)
+            old_seeded = Simulator(old, old_hash, functions, leaves, SEEDED_PATTERNS)
+            new_seeded = Simulator(new, new_hash, functions, leaves, SEEDED_PATTERNS)
+            for key in random_only:
+                if old_seeded(old_points[key][0]) != new_seeded(new_points[key][0]):
+                    alike["function"] -= 1
+                    if new_points[key][3]:
+                        problems.append(f"the clock or reset of {key} changed")
+                    else:
+                        changed.append(key)
         for key in sorted(set(old_points) - set(new_points)):
             owner = key.split(":", 1)[1].rsplit("/", 1)[0]
             if not (key.startswith("R:") and owner in removed_registers):
@@ -904,14 +1006,13 @@ def main():
         if problems:
             raise InputError("the patch changes what the layout step can't:\n  " + "\n  ".join(problems))
         print(f"eco_cones: {alike['structure']} points alike in structure, {alike['every value']} on every value "
-              f"of their leaves, {alike['function']} on {3 * PATTERNS} random patterns only")
+              f"of their leaves, {alike['function']} on {WIDTH + SEEDED_PATTERNS} random patterns only")
         print(f"eco_cones: {len(changed)} changed points, {len(new_registers)} new and "
               f"{len(removed_registers)} removed registers")
 
         # Bring in the changed cones and the new registers' clocks and resets
         print("eco_cones: building the changed cones from the layout's nets")
-        patch = Patch(old, new, layout, old_hash, new_hash, old_values, new_values, new_registers, functions)
-        patch.reuse = args.reuse
+        patch = Patch(old, new, layout, new_hash, new_values, new_registers, functions)
         connections = []
         moved = []
         for key in changed:
@@ -953,13 +1054,19 @@ def main():
                     trees[(register, pin)] = (("inst", layout_name(owner), output), inverted)
                     patch.used.add(owner)
                 else:
-                    match = patch.old_driver(patch.old_by_hash.get(source, ()))
+                    match = patch.layout_driver(patch.by_hash.get(source, ()))
                     if match is None:
-                        match = patch.old_driver(patch.old_by_value.get(new_values(net), ()), net)
+                        match = patch.layout_driver(patch.by_value.get(new_values(net), ()), net)
                     if match is None:
                         raise InputError(f"the {pin} source of {register} is not in the layout")
                     trees[(register, pin)] = (("inst", layout_name(match[0]), match[1]), inverted)
                     patch.used.add(match[0])
+
+        # Check every new cone against the new netlist before writing it
+        wrong = check_patch(patch, connections, new_points)
+        if wrong:
+            raise InputError(f"{len(wrong)} built cones differ from the new netlist: {', '.join(wrong[:5])}")
+        print(f"eco_cones: {len(connections)} built cones agree with the new netlist on {WIDTH} patterns")
 
         removed = layout_sweep(layout, moved, removed_registers.values(), patch.used)
         removed_cells = sorted(name for name in removed if name not in removed_registers.values())
