@@ -17,3 +17,16 @@ afc,setup_slack_ns,0.637997
 afc,synth_cells,46539
 afc,timed_endpoints,41595
 afc,wire_length_um,2.81968e+06
+afc_eco,bench_register_wait_cycles,11
+afc_eco,bench_restart_samples,9
+afc_eco,bench_rx_to_tx_cycles,6
+afc_eco,bench_sample_period_cycles,32
+afc_eco,cell_area_um2,975550
+afc_eco,core_area_um2,3.92358e+06
+afc_eco,die_area_um2,4.01251e+06
+afc_eco,hold_slack_ns,0.069287
+afc_eco,period_ns,8.138
+afc_eco,power_mw,90.949
+afc_eco,setup_slack_ns,0.094907
+afc_eco,synth_cells,46775
+afc_eco,wire_length_um,2.84759e+06
