@@ -163,6 +163,36 @@ the file named in the first column.
      - 0
      - 0, and 0 of the 862 with the extra rules
      - 970,983 (standard cells)
+   * - :doc:`r15_g4_proof`
+     - b8b3243
+     - review case G4: release 1.2's RTL proved from release 1.1's in eight
+       steps; write skip assertion over the bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout
+   * - :doc:`r16_g1_capture`
+     - 88f3742
+     - review case G1: scan capture with a stuck gate enable on release 1.2's
+       final netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - release 1.2's layout
+   * - :doc:`r17_survivors`
+     - 29750ab
+     - extra bench for survivors 29 and 109; sign-off mutants 28 of 30 and 18
+       of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout
    * - :doc:`r18_eco_flow`
      - 6f997a5
      - release 1.3's functional ECO on release 1.2's layout; sign-off frozen,
@@ -173,3 +203,22 @@ the file named in the first column.
      - 0
      - 0
      - 977,239 (standard cells)
+   * - :doc:`r19_guard_runs`
+     - 66a78d6
+     - guard bench runs on the patched RTL, both simulators
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout
+   * - :doc:`r20_guard_eco`
+     - e440560
+     - final patch's ECO; sign-off equiv, rtl, frozen, slack, placement,
+       routing, bench and power PASS; record
+     - +0.095
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 975,550 (standard cells)
