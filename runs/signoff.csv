@@ -24,9 +24,14 @@ afc_eco,bench_sample_period_cycles,32
 afc_eco,cell_area_um2,975550
 afc_eco,core_area_um2,3.92358e+06
 afc_eco,die_area_um2,4.01251e+06
+afc_eco,excepted_endpoints,3318
+afc_eco,exceptions,17
 afc_eco,hold_slack_ns,0.069287
+afc_eco,max_delays_ns,8.138
+afc_eco,multicycles,3
 afc_eco,period_ns,8.138
 afc_eco,power_mw,90.949
 afc_eco,setup_slack_ns,0.094907
 afc_eco,synth_cells,46775
+afc_eco,timed_endpoints,41692
 afc_eco,wire_length_um,2.84759e+06
