@@ -7,17 +7,26 @@ place it in the chip, feed its supplies and clocks, sequence its resets and
 time it. The function is in :doc:`specification`, and the ports and
 registers in :doc:`interface`.
 
-Every figure below names the run that measured it: r14 is the release run
-of version 1.2 (``runs/r14_release.rst``), r12 that of version 1.1, r10 that
-of version 1.0 and r07
-the first hand-off build (``runs/r07_handoff.rst``). When the layout changes, these are the figures to
+Every figure below names the run that measured it: r21 is the release run
+of version 1.3 (``runs/r21_release.rst``), r14 that of version 1.2, r12 that
+of version 1.1, r10 that of version 1.0 and r07 the first hand-off build
+(``runs/r07_handoff.rst``). When the layout changes, these are the figures to
 update.
+
+Version 1.3 is an ECO on version 1.2's layout. Its die, pins, pin order,
+supply stripes, keep-out and clock trees are version 1.2's (the sign-off's
+frozen check, r21), so every placement and supply figure below holds for both
+versions. What changes is inside the block: 1,300 cells added and 858
+removed in the correlator and register file, setup slack, power and drop,
+which the text gives for each version where they differ.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into
-``build/afc/handoff``, and ``make check-handoff`` then reads them back as
+``make handoff`` builds version 1.2's views from a clean checkout into
+``build/afc/handoff``, and ``make handoff-eco`` version 1.3's into
+``build/eco/handoff``. ``make check-handoff`` and ``make check-handoff-eco``
+then read them back as
 described under `Timing at the chip`_.
 
 .. list-table::
@@ -113,7 +122,8 @@ connection.
 The requirements allow a static IR drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop, fed over
 its TopMetal1 pins, is at most 0.452% of the supply (``VSS``; 0.097% on
-``VDD``) at 90.8 mW (r14). It takes about 15% of the budget, so your grid,
+``VDD``) at 90.8 mW (r14), and the same at version 1.3's 90.95 mW (r21). It
+takes about 15% of the budget, so your grid,
 package and bumps may drop 2.54% of the supply on each rail up to the
 block's pins.
 

@@ -222,3 +222,14 @@ the file named in the first column.
      - 0
      - 0
      - 975,550 (standard cells)
+   * - :doc:`r21_release`
+     - 2b9e895 (make signoff on e440560)
+     - release 1.3: make signoff (release 1.2 PASS, ECO all but record),
+       release runs of both configurations PASS, extra DRC rules on the
+       ECO's GDS, hand-off views
+     - +0.095
+     - 0
+     - +0.069
+     - 0
+     - 0, and 0 of the 862 with the extra rules
+     - 975,550 (standard cells)
