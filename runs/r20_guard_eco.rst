@@ -1,5 +1,5 @@
 r20: the tracking guard, from the model to a signed-off ECO
-==========================================================
+===========================================================
 
 Release 1.2 shares one noise-floor factor K between the bands, and a carrier
 whose correlation spans the 16-lag tracking window (review case A1, R = 4.44)
