@@ -602,7 +602,7 @@ The table holds only where that is so.
 
 Such a carrier also spreads the leakage's own peak, and lag D + k reads about
 ``|rho(k)|`` times the peak. A tracking window centred on the delay then holds
-R_G = sum over k = -8..7 with |k| > G_t of ``|rho(k)|`` times the peak in F,
+R_G = sum over k = -8..7 with ``|k| > G_t`` of ``|rho(k)|`` times the peak in F,
 with no noise in it, and the tracking test passes only while R_G K <= 4.
 Without a guard a carrier whose correlation spans the window passes only at
 K = 0, at which every window is valid and a tracking band no longer returns
