@@ -21,6 +21,7 @@
     "rtl/gain_loop.sv",
     "rtl/reg_clock.sv",
     "rtl/axi_slave.sv",
+    "rtl/rev_tie.sv",
     "rtl/reg_file.sv",
     "rtl/afc_top.sv"
   ],

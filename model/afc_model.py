@@ -407,7 +407,7 @@ class CorrelatorBand:
         self.window = dict(l0=self.next_l0(lowest), captures=captures,
                            added=0, C=None, E=0)
 
-    def add(self, words, k=1, a_search=2, a_track=2, lowest=FIRST_LAG):
+    def add(self, words, k=1, a_search=2, a_track=2, lowest=FIRST_LAG, guard=0):
         """Add one capture; return (Window, Result or None) at a window's end."""
         if self.window is None:
             self._open(a_search, a_track, lowest)
@@ -423,13 +423,13 @@ class CorrelatorBand:
         if window["added"] < window["captures"]:
             return None
 
-        # Close the window; K is read now
+        # Close the window; K and the guard are read now
         self.window = None
         l0 = window["l0"]
         mags = {l0 + j: magnitude(c) for j, c in enumerate(window["C"])}
         done = Window(l0, window["captures"], window["C"], window["E"], mags)
         if self.tracking:
-            return done, self._track(done, k)
+            return done, self._track(done, k, guard)
         self.sweep.append(done)
         self.sweep_window += 1
         if self.sweep_window < SEARCH_WINDOWS:
@@ -453,9 +453,9 @@ class CorrelatorBand:
             self.misses = 0
         return result
 
-    def _track(self, window, k):
+    def _track(self, window, k, guard=0):
         P = peak(window.mag, window.l0)
-        F = sum(window.mag.values()) - window.mag[P]
+        F = sum(mag for lag, mag in window.mag.items() if abs(lag - P) > guard)
         valid = window.mag[P] > 0 and window.mag[P] * 4 >= F * k
         result = self._finish(True, window.l0, P, F, valid,
                               isolation(window.E, window.mag[P]))

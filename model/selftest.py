@@ -678,6 +678,30 @@ def tracking_window_clamps_and_recentres():
 
 
 @test
+def guard_leaves_out_neighbours():
+    rng = np.random.default_rng(27)
+    words = leaky_capture(rng, 55, 0.3)
+    for guard in range(8):
+        band = m.CorrelatorBand()
+        band.tracking = True
+        band.delay = 50
+        window, result = band.add(words, k=1, a_track=0, guard=guard)
+        kept = sum(mag for lag, mag in window.mag.items() if abs(lag - result.P) > guard)
+        expect(result.P == 55 and result.total == kept,
+               "guard %d: F %d, expected %d" % (guard, result.total, kept))
+        if guard == 0:
+            expect(result.total == sum(window.mag.values()) - window.mag[55],
+                   "guard 0 is not the test without a guard")
+
+    # The search leaves no lag out
+    band = m.CorrelatorBand()
+    results = [band.add(words, k=1, a_search=0, guard=3) for _ in range(16)]
+    window, result = results[-1]
+    total = sum(w.mag[lag] for w, _ in results for lag in w.mag if lag >= 4)
+    expect(result.total == total, "the guard changed the search sum")
+
+
+@test
 def four_misses_return_to_search():
     rng = np.random.default_rng(25)
     noise = m.capture(to_samples(complex_stream(rng, 700, 300)),

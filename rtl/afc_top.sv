@@ -163,6 +163,7 @@ module afc_top #(
   logic [15:0] gain_step;
   logic [5:0]  avg_search;
   logic [5:0]  avg_track;
+  logic [5:0]  avg_guard;
   logic [15:0] lowest_lag;
   logic [1:0]  cmd_stop;
   logic [1:0]  cmd_restart;
@@ -473,6 +474,7 @@ module afc_top #(
     .noise_k        (noise_k),
     .avg_search     (avg_search),
     .avg_track      (avg_track),
+    .avg_guard      (avg_guard),
     .lowest_lag     (lowest_lag),
     .band_running   (band_running),
     .band_muted     (band_muted),
@@ -590,6 +592,7 @@ module afc_top #(
     .gain_step        (gain_step),
     .avg_search       (avg_search),
     .avg_track        (avg_track),
+    .avg_guard        (avg_guard),
     .lowest_lag       (lowest_lag),
     .cmd_stop         (cmd_stop),
     .cmd_restart      (cmd_restart),

@@ -11,6 +11,7 @@ module correlator (
   input  logic [3:0]  noise_k,
   input  logic [5:0]  avg_search,     // A_s
   input  logic [5:0]  avg_track,      // A_t
+  input  logic [5:0]  avg_guard,      // G_t
   input  logic [15:0] lowest_lag,     // F_l as written
   input  logic [1:0]  band_running,   // status_state == running
   input  logic [1:0]  band_muted,     // fe_mute or the detector's mute
@@ -81,7 +82,8 @@ module correlator (
     SCALE,
     CHECK,
     NORMALIZE,
-    PUBLISH
+    PUBLISH,
+    GUARD
   } state_t;
 
   state_t      state;
@@ -148,6 +150,9 @@ module correlator (
 
   // result
   logic [3:0]  k_held;
+  logic [2:0]  guard_held;
+  logic        guard_primed;
+  logic        guard_hit;
   logic [51:0] excess;
   logic        result_valid;
   logic [5:0]  exp_energy;
@@ -482,7 +487,8 @@ module correlator (
   logic [38:0] tail_i;
   logic [38:0] tail_q;
 
-  assign bank_shift = pair_lag || state == ABS || state == ORDER || state == MAGNITUDE || state == PEAK;
+  assign bank_shift = pair_lag || state == ABS || state == ORDER || state == MAGNITUDE || state == PEAK
+                      || (state == GUARD && guard_primed);
 
   always_comb begin
     tail_i = add_i_sum[38:0];
@@ -605,12 +611,30 @@ module correlator (
   logic [51:0] add_s_sum;
   logic [1:0]  scale_bit;
   logic        finish_window;
+  logic [7:0]  guard_lag;
+  logic [8:0]  peak_distance;
+  logic [7:0]  peak_offset;
+  logic        guard_next;
 
   assign pass_lag    = {1'b0, window_l0} + {5'd0, phase[3:0]};
   assign eligible    = !pass_lag[8] && pass_lag[7:0] >= lowest_held[band];
   assign peak_update = (state == PEAK) && eligible && (!peak_set[band] || magnitude_larger);
   assign scale_bit   = phase[1:0];
   assign finish_window = tracking[band] || sweep_window[band] == LAST_WINDOW;
+
+  // Leave the peak's neighbours out of the tracking sum. The guard pass
+  // spends its first cycle on the first lag's decision, and each decision is
+  // registered a cycle ahead of its subtraction, so that the peak's compare
+  // stays off the adder's path.
+  assign guard_lag     = window_l0 + (guard_primed ? {4'd0, phase[3:0] + 4'd1} : 8'd0);
+  assign peak_distance = {1'b0, guard_lag} - {1'b0, peak_lag[band]};
+  assign peak_offset   = peak_distance[8] ? 8'd0 - peak_distance[7:0] : peak_distance[7:0];
+  assign guard_next    = peak_offset != 8'd0 && peak_offset <= {5'd0, guard_held};
+
+  always_ff @(posedge clk_core) begin
+    guard_primed <= state == GUARD;
+    guard_hit    <= guard_next;
+  end
 
   always_comb begin
     add_s_a   = {5'd0, mag_sum[band]};
@@ -622,6 +646,10 @@ module correlator (
       end
       SCALE_INIT: begin
         add_s_b   = {13'd0, band_best};
+        add_s_sub = 1'b1;
+      end
+      GUARD: begin
+        add_s_b   = (guard_primed && guard_hit) ? {13'd0, head_i} : '0;
         add_s_sub = 1'b1;
       end
       SCALE: begin
@@ -672,7 +700,7 @@ module correlator (
 
   clock_gate u_gate_mag_sum (
     .clk         (clk_core),
-    .enable      (sweep_start || state == PEAK || (state == SCALE_INIT && tracking[band])),
+    .enable      (sweep_start || state == PEAK || state == GUARD || (state == SCALE_INIT && tracking[band])),
     .test_enable (scan_en),
     .gated_clk   (clk_mag_sum)
   );
@@ -748,6 +776,12 @@ module correlator (
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (state == DRAIN) begin
+      guard_held <= avg_guard[3*band +: 3];
+    end
+  end
+
   // Gate the window's start and the sweep's settings
   // Each gate of a register with a reset is also open in reset, because
   // simulation applies a reset that starts asserted only at a clock edge
@@ -803,9 +837,17 @@ module correlator (
       est_iso   <= '0;
       est_seen  <= '0;
     end else begin
-      est_delay[8*band +: 8] <= peak_lag[band];
-      est_iso[10*band +: 10] <= iso_next;
-      est_seen[band]         <= 1'b1;
+      est_seen[band] <= 1'b1;
+      // Write each band's fields at constant positions. A variable part-select
+      // here comes out of synthesis as one that starts below bit 0 for band 1,
+      // which a simulator of that text reads wrongly.
+      if (band) begin
+        est_delay[15:8] <= peak_lag[1];
+        est_iso[19:10]  <= iso_next;
+      end else begin
+        est_delay[7:0] <= peak_lag[0];
+        est_iso[9:0]   <= iso_next;
+      end
     end
   end
 
@@ -995,13 +1037,24 @@ module correlator (
           if (peak_update) begin
             peak_set[band] <= 1'b1;
           end
-          if (phase[3:0] == 4'd15 && finish_window) begin
+          if (phase[3:0] == 4'd15 && finish_window && tracking[band] && guard_held != 3'd0) begin
+            state <= GUARD;
+          end else if (phase[3:0] == 4'd15 && finish_window) begin
             state <= SCALE_INIT;
           end else if (phase[3:0] == 4'd15) begin
             sweep_window[band] <= sweep_window[band] + 4'd1;
             window_open        <= 1'b0;
             added              <= '0;
             state              <= IDLE;
+          end
+        end
+
+        GUARD: begin
+          if (guard_primed) begin
+            phase <= {1'b0, phase[3:0] + 4'd1};
+          end
+          if (guard_primed && phase[3:0] == 4'd15) begin
+            state <= SCALE_INIT;
           end
         end
 

@@ -44,6 +44,7 @@ module reg_file (
   output logic [15:0] gain_step,
   output logic [5:0]  avg_search,
   output logic [5:0]  avg_track,
+  output logic [5:0]  avg_guard,
   output logic [15:0] lowest_lag,
 
   // band commands, one-cycle pulses on clk_core
@@ -77,7 +78,17 @@ module reg_file (
   input  logic [31:0] reg_cap_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4146_4301;
+  // Identification: the block's code in the upper three bytes and the
+  // revision in the low byte. Each revision bit comes from a tie cell of its
+  // own (rev_tie), which a metal-only revision reconnects.
+  localparam logic [23:0] ID_CODE  = 24'h41_4643;
+  localparam logic [7:0]  REVISION = 8'h01;
+
+  logic [7:0] revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_rev
+    rev_tie #(.VALUE(REVISION[i])) u_rev (.z(revision[i]));
+  end
 
   // Word offsets in the global page (0x0000) and in a band page (0x0100 + 0x100*b)
   localparam logic [5:0] GLOBAL_ID          = 6'h00;
@@ -128,6 +139,7 @@ module reg_file (
   localparam logic [1:0]  DEFAULT_MUTE        = 2'b00;
   localparam logic [2:0]  DEFAULT_AVG_SEARCH  = 3'd2;
   localparam logic [2:0]  DEFAULT_AVG_TRACK   = 3'd2;
+  localparam logic [2:0]  DEFAULT_AVG_GUARD   = 3'd0;
   localparam logic [7:0]  DEFAULT_LOWEST_LAG  = 8'd4;
 
   localparam logic [7:0] DELAY_MIN = 8'd4;
@@ -174,6 +186,7 @@ module reg_file (
   logic [1:0]       shadow_mute;
   logic [1:0][2:0]  shadow_avg_search;
   logic [1:0][2:0]  shadow_avg_track;
+  logic [1:0][2:0]  shadow_avg_guard;
   logic [1:0]       trip_sticky;
 
   target_t          write_target;
@@ -245,6 +258,7 @@ module reg_file (
   logic [1:0]       mute_copy;
   logic [1:0][2:0]  avg_search_copy;
   logic [1:0][2:0]  avg_track_copy;
+  logic [1:0][2:0]  avg_guard_copy;
 
   logic [1:0][7:0]  delay_next;
   logic [1:0][3:0]  mu_next;
@@ -260,6 +274,7 @@ module reg_file (
   logic [1:0]       mute_next;
   logic [1:0][2:0]  avg_search_next;
   logic [1:0][2:0]  avg_track_next;
+  logic [1:0][2:0]  avg_guard_next;
   logic [1:0]       band_changed;
 
   logic             clk_write_value;
@@ -325,7 +340,8 @@ module reg_file (
       KIND_OSC_THRESH:  return shadow_osc_thresh[band];
       KIND_OSC_CTRL:    return {14'h0, shadow_stop_on_osc[band], shadow_det_enable[band], 4'h0, shadow_ckpt_log2[band]};
       KIND_CORR_CTRL:   return {12'h0, shadow_noise_k, 6'h0, shadow_hold, shadow_run};
-      KIND_CORR_AVG:    return {8'h0, shadow_lowest_lag[band], 1'b0, shadow_avg_track[band], 1'b0, shadow_avg_search[band]};
+      KIND_CORR_AVG:    return {5'h0, shadow_avg_guard[band], shadow_lowest_lag[band], 1'b0, shadow_avg_track[band], 1'b0,
+                                shadow_avg_search[band]};
       default:          return {22'h0, shadow_mute};
     endcase
   endfunction
@@ -368,6 +384,7 @@ module reg_file (
       shadow_mute        <= DEFAULT_MUTE;
       shadow_avg_search  <= {2{DEFAULT_AVG_SEARCH}};
       shadow_avg_track   <= {2{DEFAULT_AVG_TRACK}};
+      shadow_avg_guard   <= {2{DEFAULT_AVG_GUARD}};
     end else if (write_setting) begin
       case (write_target.kind)
         // Keep the kinds written on gated clocks out of the default arm
@@ -412,6 +429,9 @@ module reg_file (
           if (write_strb[0]) begin
             shadow_avg_search[write_target.band] <= write_bytes[2:0];
             shadow_avg_track[write_target.band]  <= write_bytes[6:4];
+          end
+          if (write_strb[2]) begin
+            shadow_avg_guard[write_target.band] <= write_bytes[18:16];
           end
         end
         default: begin
@@ -612,7 +632,7 @@ module reg_file (
       read_value = {8'h0, setting_value(read_target.kind, read_target.band)};
     end else if (read_addr[15:8] == 8'h00) begin
       case (read_addr[7:2])
-        GLOBAL_ID:     read_value = ID_VALUE;
+        GLOBAL_ID:     read_value = {ID_CODE, revision};
         GLOBAL_STATUS: read_value = {27'h0, last_band, corr_held, core_in_reset, fe_mute};
         default:       read_value = '0;
       endcase
@@ -789,6 +809,7 @@ module reg_file (
     mute_next        = mute_copy;
     avg_search_next  = avg_search_copy;
     avg_track_next   = avg_track_copy;
+    avg_guard_next   = avg_guard_copy;
 
     if (reload) begin
       delay_next       = {2{DEFAULT_DELAY}};
@@ -805,6 +826,7 @@ module reg_file (
       mute_next        = DEFAULT_MUTE;
       avg_search_next  = {2{DEFAULT_AVG_SEARCH}};
       avg_track_next   = {2{DEFAULT_AVG_TRACK}};
+      avg_guard_next   = {2{DEFAULT_AVG_GUARD}};
     end else if (commit) begin
       case (stage_kind)
         KIND_DELAY: begin
@@ -866,6 +888,9 @@ module reg_file (
             avg_search_next[stage_band] = stage_value[2:0];
             avg_track_next[stage_band]  = stage_value[6:4];
           end
+          if (stage_lanes[2]) begin
+            avg_guard_next[stage_band] = stage_value[18:16];
+          end
         end
         default: begin
           if (stage_lanes[0]) begin
@@ -890,6 +915,7 @@ module reg_file (
     mute_copy        <= mute_next;
     avg_search_copy  <= avg_search_next;
     avg_track_copy   <= avg_track_next;
+    avg_guard_copy   <= avg_guard_next;
   end
 
   // Load the gated copies, a gate for each byte lane of a band's setting.
@@ -1074,6 +1100,7 @@ module reg_file (
   assign gain_step       = gain_step_copy;
   assign avg_search      = avg_search_copy;
   assign avg_track       = avg_track_copy;
+  assign avg_guard       = avg_guard_copy;
   assign lowest_lag      = lowest_lag_copy;
 
   // Hold each trip until the next register-clock edge takes it
