@@ -43,6 +43,12 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synth: keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
+# Keep the revision field's tie cells, one for each bit, so that a metal-only
+# revision finds each bit's own cell
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+puts "synth: keeping [llength $revision_ties] revision tie cells"
+set_dont_touch $revision_ties
+
 # Write the design as read beside the netlist where a check pairs registers
 # with it (tools/synth_words.tcl)
 set words_option {}
