@@ -155,10 +155,11 @@ gds: $(FINAL_GDS)
 # Sign-off, then the project's own checks of the final layout. Every check
 # runs, and the target fails if any of them does. The sign-off run stands on
 # a line of its own, so that make -n only prints it.
-PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs
+PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs \
+    check-capture check-handoff
 
 # Layout, chains, design file, sign-off configuration and work folder of
-# those checks. The ECO's sign-off sets them to its own.
+# those checks
 CHECK_DIR = $(FINAL_DIR)
 CHECK_V = $(CHECK_DIR)/$(DESIGN_NAME).v
 CHECK_DEF = $(CHECK_DIR)/$(DESIGN_NAME).def
@@ -167,16 +168,10 @@ CHECK_DESIGN = $(DESIGN)
 CHECK_CONFIG = signoff/afc.toml
 CHECK_WORK = build/checks
 
-# Release 1.2 first, then the ECO of release 1.3 on its layout. The target
-# fails if either sign-off or any project check fails.
-signoff: signoff-base
-	$(MAKE) --no-print-directory signoff-eco; echo $$? > $(BUILD)/signoff_eco.status
-	@exit $$(( $$(cat $(BUILD)/signoff_base.status) | $$(cat $(BUILD)/signoff_eco.status) ))
-
-signoff-base: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	signoff run signoff/afc.toml; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); echo $$? > $(BUILD)/checks.status
-	@echo $$(( $$(cat $(BUILD)/signoff.status) | $$(cat $(BUILD)/checks.status) )) > $(BUILD)/signoff_base.status
+	@exit $$(( $$(cat $(BUILD)/signoff.status) | $$(cat $(BUILD)/checks.status) ))
 
 check-utilization: $(CHECK_DEF)
 	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(CHECK_DEF) \
@@ -244,11 +239,6 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 
 picture: doc/layout.png
 
-# The picture of the ECO's layout, which the documents show from release 1.3 on
-picture-eco: $(ECO_DEF) scripts/layout_picture.tcl
-	PICTURE_DEF=$(ECO_DEF) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
-	    scripts/layout_picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1
-
 # Hand-off views: layout, abstract, timing views and parasitics of both
 # corners, netlist, constraints of both modes, the clock and reset tree
 # reports and the stop-restart report of the final netlist.
@@ -283,17 +273,11 @@ check-handoff: handoff
 	scripts/check_handoff.py --views $(HANDOFF_DIR) --limits signoff/afc.limits.toml --final $(CHECK_DIR) \
 	    --report $(HANDOFF_DIR)/check_handoff.rpt
 
-# The same views of the ECO's layout
-handoff-eco check-handoff-eco: $(ECO_GDS) $(ECO_V)
-	$(MAKE) --no-print-directory $(@:-eco=) CHECK_DIR=$(ECO_FINAL_DIR) HANDOFF_DIR=$(ECO_BUILD)/handoff \
-	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_CONFIG=signoff/afc_eco.toml \
-	    CHECK_WORK=$(ECO_BUILD)/checks
-
-# Carrier table of the specification, from release 1.3's model
-carrier-table: $(ECO_RTL)
-	OMP_NUM_THREADS=1 python3 $(ECO_BUILD)/model/margin_table.py --carrier 20 --k 1 --averaging 5 6 7 \
-	    --trials 200 > eco/carrier_table.txt
-	scripts/carrier_table.py eco/carrier_table.txt > doc/carrier_table.inc
+# Carrier table of the specification, from the model
+carrier-table: model/margin_table.py model/afc_model.py scripts/carrier_table.py
+	OMP_NUM_THREADS=1 python3 model/margin_table.py --carrier 20 --k 1 --averaging 5 6 7 \
+	    --trials 200 > model/carrier_table.txt
+	scripts/carrier_table.py model/carrier_table.txt > doc/carrier_table.inc
 
 # Reference model self-test and the bench vectors
 model:
@@ -306,109 +290,10 @@ ci: place check-floorplan equivalence
 	python3 $(dir $(MODEL))gen_cases.py --check
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
 	signoff run signoff/afc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-	$(MAKE) --no-print-directory eco-rtl
-	python3 $(ECO_BUILD)/model/selftest.py
-	signoff run signoff/afc_eco.toml --only lock,design,bench --out $(BUILD)/ci/eco
-
-# Functional ECO of release 1.3 on the routed layout of release 1.2. The
-# patch applies to a copy of the RTL, which is synthesized as release 1.2
-# was. The patch finder compares the two netlists, and the layout step
-# brings the changed logic into release 1.2's final database.
-ECO_DESIGN = eco/design.json
-ECO_PATCH = eco/rtl.patch
-ECO_MODEL_PATCH = eco/model.patch
-ECO_BUILD = build/eco
-ECO_RTL := $(shell scripts/design_field.py $(ECO_DESIGN) files)
-ECO_SYNTH_DIR = $(ECO_BUILD)/synth
-ECO_CONES_DIR = $(ECO_BUILD)/cones
-ECO_FINAL_DIR = $(ECO_BUILD)/final
-ECO_V = $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
-ECO_DEF = $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
-ECO_GDS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
-
-# Patched copies of the RTL and the model
-$(ECO_BUILD)/rtl.sha256: $(RTL) $(ECO_PATCH) $(wildcard $(ECO_MODEL_PATCH)) $(wildcard model/*.py) FORCE
-	$(stamp)
-
-$(ECO_RTL) &: $(ECO_BUILD)/rtl.sha256
-	@echo "eco-rtl: $(ECO_PATCH)"
-	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/model
-	@cp -r rtl $(ECO_BUILD)/rtl
-	@patch -p1 -d $(ECO_BUILD) --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	@if [ -f $(ECO_MODEL_PATCH) ]; then \
-	    echo "eco-rtl: $(ECO_MODEL_PATCH)"; \
-	    cp -r model $(ECO_BUILD)/model && patch -p1 -d $(ECO_BUILD) --forward --no-backup-if-mismatch < $(ECO_MODEL_PATCH); \
-	fi
-	@ls $(ECO_RTL) > /dev/null
-
-eco-rtl: $(ECO_RTL)
-
-# Synthesis of the patched RTL
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl flow/config.mk tools/tools.mk FORCE
-	$(stamp)
-
-$(ECO_SYNTH_DIR)/$(DESIGN_NAME).v: $(ECO_SYNTH_DIR)/inputs.sha256
-	@rm -rf $(@D)/stages
-	$(call run_stage,synth,$(SYNTH_RUN) $(ECO_DESIGN) $(@D) $(THREADS))
-	@grep -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
-
-eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
-
-# Changed logic between the two netlists, as edits of the final database
-$(ECO_CONES_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN_NAME).v $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v $(FINAL_V) \
-        scripts/eco_cones.py FORCE
-	$(stamp)
-
-$(ECO_CONES_DIR)/edits.tcl $(ECO_CONES_DIR)/report.txt &: $(ECO_CONES_DIR)/inputs.sha256
-	@echo "eco-cones: $(DESIGN_NAME)"
-	@scripts/eco_cones.py --old $(SYNTH_DIR)/$(DESIGN_NAME).v --new $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v \
-	    --layout $(FINAL_V) --lef $(SC_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB) \
-	    --report $(@D)/report.txt --edits $(@D)/edits.tcl \
-	    > $(@D)/eco_cones.log 2>&1 || { tail -30 $(@D)/eco_cones.log; exit 1; }
-	@grep "^eco_cones:" $(@D)/eco_cones.log
-
-eco-cones: $(ECO_CONES_DIR)/edits.tcl
-
-# The edits on release 1.2's final database, placement, repair, routing,
-# fill and parasitics of each corner
-$(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/scan_chains.txt $(ECO_CONES_DIR)/edits.tcl \
-        $(SDC) $(TIMED) flow/parasitics.tcl flow/functional_eco.tcl flow/eco_edits.tcl FORCE
-	$(stamp)
-
-$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb $(ECO_DEF) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fast.spef \
-        $(ECO_FINAL_DIR)/scan_chains.txt $(ECO_FINAL_DIR)/changes.txt &: $(ECO_FINAL_DIR)/inputs.sha256
-	$(call run_stage,functional_eco,SCAN_FREE=$(SCAN_FREE) BASE_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb \
-	    BASE_CHAINS=$(PLACE_DIR)/scan_chains.txt EDITS=$(ECO_CONES_DIR)/edits.tcl STAGE_DIR=$(@D) \
-	    $(PNR_RUN) flow/functional_eco.tcl)
-	@grep -E "^functional_eco" $(@D)/functional_eco.log
-
-eco-layout: $(ECO_DEF)
-
-$(ECO_FINAL_DIR)/gds.sha256: $(ECO_DEF) flow/gds.py flow/config.mk FORCE
-	$(stamp)
-
-$(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha256
-	$(call merge_gds,$(ECO_DEF))
-
-eco-gds: $(ECO_GDS)
-
-# Write the cells that the ECO may remove or add to the clock trees, and the
-# goals on its changes, into the sign-off configuration
-eco-frozen: $(ECO_CONES_DIR)/report.txt $(ECO_FINAL_DIR)/changes.txt
-	scripts/eco_frozen.py --report $(ECO_CONES_DIR)/report.txt --changes $(ECO_FINAL_DIR)/changes.txt \
-	    --config signoff/afc_eco.toml
-
-# Sign-off of the ECO, then the project's checks on its layout
-signoff-eco: $(ECO_GDS) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fast.spef
-	signoff run signoff/afc_eco.toml; echo $$? > $(ECO_BUILD)/signoff.status
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) CHECK_DIR=$(ECO_FINAL_DIR) \
-	    CHECK_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt CHECK_DESIGN=$(ECO_DESIGN) CHECK_CONFIG=signoff/afc_eco.toml \
-	    CHECK_WORK=$(ECO_BUILD)/checks
-	@exit $$(cat $(ECO_BUILD)/signoff.status)
 
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff signoff-base $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff handoff-eco check-handoff-eco \
+.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
     check-release-equivalence check-write-skip FORCE
-.PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco carrier-table picture-eco
+.PHONY: carrier-table

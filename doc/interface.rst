@@ -194,7 +194,7 @@ field. In release 1.2 ``CORR_AVG`` [18:16] was such a bit.
      - ``ID``
      - RO
      - 0x4146_4301
-     - identification
+     - [31:8] block code 0x41_4643, [7:0] revision
    * - 0x0004
      - ``CORR_CTRL``
      - RW
@@ -215,6 +215,14 @@ field. In release 1.2 ``CORR_AVG`` [18:16] was such a bit.
        SLVERR access instead while it is); [3] correlator held: hold set or
        run clear, and no capture armed or in process; [4] band of the
        capture that the correlator added last
+
+``ID`` [7:0] is the revision of the layout. Release 1.4 reads 0x01. Each bit
+comes from a tie cell of its own beside the register file's read path, so a
+revision made in metal alone sets the field to any value: a bit is changed by
+cutting its wire from its tie cell and joining it to a free tie cell of the
+other value in the spare cluster next to the read path. Software that must
+tell layouts apart reads this field; the block code in [31:8] changes only
+with a new design.
 
 .. list-table:: Band b registers (offset from 0x0100 + 0x100*b)
    :header-rows: 1

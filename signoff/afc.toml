@@ -78,8 +78,17 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=sum_band1", "+test=stop_loss_race"]
 
-# Release 1.2 takes at least 20% out of release 1.1's 115.4 mW on the same
-# workload and corner
+# Third bench: the tracking guard
+[[extra_bench]]
+top = "afc_guard_tb"
+files = ["tb/afc_tb_pkg.sv", "tb/corr_ref.sv", "tb/guard_ref.sv", "tb/axi_master.sv",
+         "tb/band_stream.sv", "tb/guard_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=guard_track", "+test=guard_step", "+test=guard_removed", "+test=guard_zero"]
+
+# Release 1.2 took at least 20% out of release 1.1's 115.4 mW on the same
+# workload and corner, and later releases keep to it
 [[goal]]
 figure = "power_mw"
 max = 92.3
