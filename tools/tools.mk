@@ -30,20 +30,24 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Run the testbench once for each set of plusargs in the design file, then
-# the sign-off's extra bench once for each of its own. A run passes when its
-# last line is BENCH PASS and no line says BENCH FAIL.
+# each of the sign-off's two extra benches once for each of its own. A run
+# passes when its last line is BENCH PASS and no line says BENCH FAIL.
 BENCH_TOP := $(shell $(JSON_FIELD) bench top)
 BENCH_FILES := $(shell $(JSON_FIELD) bench files)
 BENCH_INC := $(shell $(JSON_FIELD) bench inc)
 BENCH_RUNS := $(shell $(JSON_FIELD) bench plusargs)
 
 EXTRA_FIELD = python3 -c 'import sys, tomllib; \
-    value = tomllib.load(open("signoff/afc.toml", "rb"))["extra_bench"][0].get(sys.argv[1], ""); \
+    value = tomllib.load(open("signoff/afc.toml", "rb"))["extra_bench"][int(sys.argv[1])].get(sys.argv[2], ""); \
     print(" ".join(entry.replace(" ", ",") for entry in value) if isinstance(value, list) else value)'
-EXTRA_TOP := $(shell $(EXTRA_FIELD) top)
-EXTRA_FILES := $(shell $(EXTRA_FIELD) files)
-EXTRA_INC := $(shell $(EXTRA_FIELD) inc)
-EXTRA_RUNS := $(shell $(EXTRA_FIELD) plusargs)
+EXTRA_TOP := $(shell $(EXTRA_FIELD) 0 top)
+EXTRA_FILES := $(shell $(EXTRA_FIELD) 0 files)
+EXTRA_INC := $(shell $(EXTRA_FIELD) 0 inc)
+EXTRA_RUNS := $(shell $(EXTRA_FIELD) 0 plusargs)
+GUARD_TOP := $(shell $(EXTRA_FIELD) 1 top)
+GUARD_FILES := $(shell $(EXTRA_FIELD) 1 files)
+GUARD_INC := $(shell $(EXTRA_FIELD) 1 inc)
+GUARD_RUNS := $(shell $(EXTRA_FIELD) 1 plusargs)
 
 # Arguments: top, include folders, files, runs
 define run_bench
@@ -60,10 +64,11 @@ define run_bench
 	done
 endef
 
-bench: $(RTL) $(BENCH_FILES) $(EXTRA_FILES)
+bench: $(RTL) $(BENCH_FILES) $(EXTRA_FILES) $(GUARD_FILES)
 	@mkdir -p $(BUILD)/bench
 	$(call run_bench,$(BENCH_TOP),$(BENCH_INC),$(BENCH_FILES),$(BENCH_RUNS))
 	$(call run_bench,$(EXTRA_TOP),$(EXTRA_INC),$(EXTRA_FILES),$(EXTRA_RUNS))
+	$(call run_bench,$(GUARD_TOP),$(GUARD_INC),$(GUARD_FILES),$(GUARD_RUNS))
 
 # Prove the placed netlist equal to the RTL, with scan_en held at 0 and the
 # scan outputs taken off both. The checker refuses linked paths and inputs in
