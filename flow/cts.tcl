@@ -17,6 +17,14 @@ source flow/reset_trees.tcl
 source flow/clock_trees.tcl
 source flow/core_tree.tcl
 
+# Hold the spare flops from here on, as the rest of their clusters. Held
+# earlier, they would stop the trees from moving their clock pins.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Read the constraints again, since the port budgets count from the mean
 # clock arrival, which the tree has just set
 set ::clock_tree_built 1

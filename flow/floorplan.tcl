@@ -23,9 +23,114 @@ set dbu [$block getDbUnitsPerMicron]
 # cell area that is placed
 source flow/scan_swap.tcl
 
+# Hold the revision field's tie cells and their nets from here on, so that no
+# repair shares, moves into or removes them
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[string match {u_reg_file.g_rev*} [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        lappend revision_ties $inst
+    }
+}
+if {[llength $revision_ties] != 8} {
+    error "floorplan: [llength $revision_ties] revision tie cells, not 8"
+}
+foreach inst $revision_ties {
+    set net [[lindex [$inst getITerms] [lsearch [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        error "floorplan: [$inst getName] drives [expr {[llength [$net getITerms]] - 1}] pins, not one"
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+puts "floorplan: [llength $revision_ties] revision tie cells held"
+
+# Tie a group of spare inputs to a new tie cell, and return the cell
+proc add_spare_tie {block name cell pins} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    if {[llength $pins]} {
+        set net [odb::dbNet_create $block ${name}_net]
+        [lindex [$tie getITerms] [lsearch [lmap iterm [$tie getITerms] {$iterm isOutputSignal}] 1]] connect $net
+        foreach iterm $pins {
+            $iterm connect $net
+        }
+    }
+    return $tie
+}
+
+# Find the net that clocks each domain's spare flops
+set spare_clock_nets {}
+foreach {clock root} $spare_clock_roots {
+    set port [$block findBTerm $root]
+    if {$port ne "NULL"} {
+        dict set spare_clock_nets $clock [$port getNet]
+    } else {
+        set gate [$block findInst $root]
+        dict set spare_clock_nets $clock [[$gate findITerm GCLK] getNet]
+    }
+}
+
+# Add the spare clusters after the scan swap and before the outline is
+# sized, which counts them. Data inputs are tied low, resets high, and the
+# flops' scan pins stay open for the chains. Outputs stay open.
+set spare_count 0
+set cluster_count 0
+foreach {unit path clock clusters} $spare_units {
+    incr cluster_count $clusters
+    for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+        set prefix spare_${unit}_$cluster
+        set members {}
+        set low_pins {}
+        set high_pins {}
+        foreach {kind cell count} $spare_mix {
+            set master [[ord::get_db] findMaster $cell]
+            for {set k 0} {$k < $count} {incr k} {
+                set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$k]
+                lappend members $inst
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || $pin in {SCD SCE}} {
+                        continue
+                    }
+                    if {$pin eq "CLK"} {
+                        $iterm connect [dict get $spare_clock_nets $clock]
+                    } elseif {$pin eq "RESET_B"} {
+                        lappend high_pins $iterm
+                    } else {
+                        lappend low_pins $iterm
+                    }
+                }
+            }
+        }
+        for {set k 0} {$k * $spare_tie_loads < [llength $low_pins]} {incr k} {
+            set first [expr {$k * $spare_tie_loads}]
+            lappend members [add_spare_tie $block ${prefix}_tielo_$k sg13g2_tielo \
+                [lrange $low_pins $first [expr {$first + $spare_tie_loads - 1}]]]
+        }
+        lappend members [add_spare_tie $block ${prefix}_tiehi_0 sg13g2_tiehi $high_pins]
+        lappend members [add_spare_tie $block ${prefix}_freehi_0 sg13g2_tiehi {}]
+        lappend members [add_spare_tie $block ${prefix}_freelo_0 sg13g2_tielo {}]
+
+        # Hold the cluster's cells and tie nets. The flops are held only
+        # after the clock trees, which move their clock pins.
+        foreach inst $members {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 1
+                }
+            }
+            if {![string match *_flop_* [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+        incr spare_count [llength $members]
+    }
+}
+puts "floorplan: $spare_count spare cells in $cluster_count clusters"
+
 # Add up the cell and macro areas
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -34,8 +139,12 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
-puts [format "floorplan: cell area %.0f um2 with the scan flops, macro area %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: cell area %.0f um2 with the scan flops and %.0f um2 of spare cells (%.2f%%), macro area %.0f um2" \
+    $cell_area $spare_area [expr {100.0 * $spare_area / ($cell_area - $spare_area)}] $macro_area]
 
 # Size the core for the starting utilization, with the part of the keep-out
 # and its guard that lies inside the core on top, and the die at the aspect

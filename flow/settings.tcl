@@ -19,6 +19,66 @@ set keepout_width 400.0
 set keepout_height 350.0
 set keepout_guard 20.0
 
+# Spare cells for metal-only revisions, added before the outline is sized
+# One cluster: kind, cell and count. The inputs share tie cells of the
+# cluster's own, low for data and high for the flops' RESET_B, at most
+# spare_tie_loads pins each because Liberty's fanout limit is 8. One free tie
+# cell of each value stays open for the revision.
+set spare_mix {
+    inv1  sg13g2_inv_1     2
+    inv4  sg13g2_inv_4     1
+    buf1  sg13g2_buf_1     1
+    buf4  sg13g2_buf_4     1
+    nand2 sg13g2_nand2_1   2
+    nor2  sg13g2_nor2_1    2
+    aoi21 sg13g2_a21oi_1   1
+    oai21 sg13g2_o21ai_1   1
+    xor2  sg13g2_xor2_1    1
+    xnor2 sg13g2_xnor2_1   1
+    mux2  sg13g2_mux2_1    1
+    flop  sg13g2_sdfrbp_1  2
+}
+set spare_tie_loads 8
+
+# The spare flops are scan flops on their unit's clock, because the
+# sign-off fails a register that no clock reaches. They join the trees and
+# the chains like every other flop.
+set spare_clock_roots {
+    clk_core  clk_core
+    clk_reg   u_reg_clock.u_gate.u_cell
+    clk_band0 u_band0.u_clkctl.u_root_gate.u_cell
+    clk_band1 u_band1.u_clkctl.u_root_gate.u_cell
+}
+
+# Clusters per unit: name, instance path, clock and count. The correlator,
+# gain loop, register file and each band's sequencer, detector and cancel
+# path take most, since a revision is most likely there. The lanes and the
+# capture read paths get a few, so that each clock keeps spare flops near
+# its registers. Two clusters sit among the revision field's tie cells.
+set spare_units {
+    correlator      u_correlator        clk_core   8
+    gain_loop       u_gain_loop         clk_core   3
+    supervisor0     u_supervisor0       clk_core   1
+    supervisor1     u_supervisor1       clk_core   1
+    capture0        u_capture0          clk_core   1
+    capture1        u_capture1          clk_core   1
+    reg_file        u_reg_file          clk_reg    3
+    revision        u_reg_file.g_rev    clk_reg    2
+    axi_slave       u_axi_slave         clk_reg    1
+    band0_seq       u_band0.u_seq       clk_band0  2
+    band0_detector  u_band0.u_detector  clk_band0  3
+    band0_cancel    u_band0.u_cancel    clk_band0  3
+    band0_capture   u_band0.u_capture   clk_band0  1
+    band0_lane0     u_band0.g_lane[0]   clk_band0  2
+    band0_lane1     u_band0.g_lane[1]   clk_band0  2
+    band1_seq       u_band1.u_seq       clk_band1  2
+    band1_detector  u_band1.u_detector  clk_band1  3
+    band1_cancel    u_band1.u_cancel    clk_band1  3
+    band1_capture   u_band1.u_capture   clk_band1  1
+    band1_lane0     u_band1.g_lane[0]   clk_band1  2
+    band1_lane1     u_band1.g_lane[1]   clk_band1  2
+}
+
 # Macro columns
 set lane_channel 200.0
 set coefficient_gap 7.56

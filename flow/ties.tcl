@@ -2,12 +2,18 @@
 
 # Repair gives every constant pin a tie cell of its own. Join up to eight
 # pins that lie close together on one tie cell instead, and hold these nets,
-# so that later repairs keep them.
+# so that later repairs keep them. The revision field's ties and the spare
+# clusters' ties are held and stay as they are.
 set dbu [$block getDbUnitsPerMicron]
 set singles {}
+set held 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    if {[$inst isDoNotTouch] || [string match {u_reg_file.g_rev*} [$inst getName]]} {
+        incr held
         continue
     }
     set output [lindex [$inst getITerms] [lsearch [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
@@ -55,4 +61,4 @@ foreach group $groups {
     }
     $kept_net setDoNotTouch 1
 }
-puts "ties: [llength $singles] tie cells joined into [llength $groups]"
+puts "ties: [llength $singles] tie cells joined into [llength $groups], $held held tie cells left alone"
