@@ -76,13 +76,13 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 
 # Placement, scan chains and tie cells
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(SDC) $(COMMON) flow/place.tcl \
-        flow/scan_stitch.tcl flow/ties.tcl flow/constrained.tcl flow/supplies.tcl FORCE
+        flow/scan_stitch.tcl flow/spares.tcl flow/ties.tcl flow/constrained.tcl flow/supplies.tcl FORCE
 	$(stamp)
 
 $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(DESIGN_NAME).v &: \
         $(PLACE_DIR)/inputs.sha256
 	$(call run_stage,place,FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(DESIGN_NAME).odb STAGE_DIR=$(@D) $(PNR_RUN) flow/place.tcl)
-	@grep -E "^(scan|ties|place):" $(@D)/place.log
+	@grep -E "^(scan|spares|ties|place):" $(@D)/place.log
 
 place: $(PLACE_DIR)/$(DESIGN_NAME).def
 

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 # Spread the cells for timing and routes
 global_placement -timing_driven -routability_driven -density $placement_density
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # Put a buffer on every port that switches, then buffer high fanout nets,
@@ -26,6 +27,63 @@ repair_design {*}$::env(REPAIR_OPTIONS)
 source flow/ties.tcl
 detailed_placement
 check_placement -verbose
+
+# Report how far each unit's cells and each clock's registers lie from the
+# nearest spare cluster and spare flop, in Manhattan distance
+set middles {}
+set spare_flops {}
+set spare_area 0.0
+dict for {key members} [cluster_cells $block] {
+    set points [lmap inst $members {inst_middle $inst}]
+    dict set middles $key [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    foreach inst $members {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master findMTerm CLK] ne "NULL"} {
+            lappend spare_flops [inst_middle $inst]
+        }
+    }
+}
+dict for {unit points} [unit_cells $block $spare_units] {
+    set reach [tcl::mathfunc::max {*}[lmap point $points {nearest {*}[lrange $point 1 2] [dict values $middles]}]]
+    puts [format "spares: %-15s %5d cells, farthest %6.1f um from a cluster" $unit [llength $points] $reach]
+}
+foreach clock {clk_core clk_reg clk_band0 clk_band1} {
+    set registers [get_cells -quiet -of_objects [all_registers -clock $clock -clock_pins] -filter "name !~ spare_*"]
+    set reach [tcl::mathfunc::max {*}[lmap register $registers {
+        nearest {*}[inst_middle [sta::sta_to_db_inst $register]] $spare_flops}]]
+    puts [format "spares: %-9s %5d registers, farthest %6.1f um from a spare flop" $clock [llength $registers] $reach]
+}
+
+# Report the revision ties, each with its load and the nearest free tie
+# cell of either value
+set free_ties {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    if {[regexp {^spare_.*_free(hi|lo)_0$} [$inst getName] - value]} {
+        lappend free_ties [list $value [$inst getName] {*}[inst_middle $inst]]
+    }
+}
+foreach inst $revision_ties {
+    set output [lindex [$inst getITerms] [lsearch [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+    set load [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
+    lassign [inst_middle $inst] x y
+    set line [format "spares: %s at (%.1f, %.1f), %.1f um from %s/%s" [$inst getName] $x $y \
+        [nearest $x $y [list [inst_middle [$load getInst]]]] [[$load getInst] getName] [[$load getMTerm] getName]]
+    foreach value {hi lo} {
+        set ties [lsort -real -index 0 [lmap tie [lsearch -all -inline -index 0 $free_ties $value] {
+            list [nearest $x $y [list [lrange $tie 2 3]]] [lindex $tie 1]}]]
+        append line [format ", %s %.1f um" [lindex $ties 0 1] [lindex $ties 0 0]]
+    }
+    puts $line
+}
+puts [format "spares: %d spare cells, %.0f um2, %.2f%% of the other standard cells" [llength $spare_cells] $spare_area \
+    [expr {100.0 * $spare_area / ($cell_area - $spare_area)}]]
 
 # Check the constraints and the supplies
 source flow/constrained.tcl
