@@ -152,6 +152,13 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 
 gds: $(FINAL_GDS)
 
+# List of the spare cells and revision ties of a final layout, for a
+# metal-only revision
+%/spares.csv: %/$(DESIGN_NAME).def scripts/spare_list.py flow/settings.tcl
+	scripts/spare_list.py $< -o $@
+
+spares: $(FINAL_DIR)/spares.csv
+
 # Sign-off, then the project's own checks of the final layout. Every check
 # runs, and the target fails if any of them does. The sign-off run stands on
 # a line of its own, so that make -n only prints it.
@@ -251,7 +258,7 @@ picture-eco: $(ECO_DEF) scripts/layout_picture.tcl
 
 # Hand-off views: layout, abstract, timing views and parasitics of both
 # corners, netlist, constraints of both modes, the clock and reset tree
-# reports and the stop-restart report of the final netlist.
+# reports, the stop-restart report of the final netlist and the spare list.
 # The timing views are written one corner a session, from the written
 # constraints.
 HANDOFF_DIR = $(BUILD)/handoff
@@ -259,7 +266,7 @@ HANDOFF_RUN = FINAL_DB=$(CHECK_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(CHECK_DIR) ST
     flow/handoff.tcl
 
 handoff: $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef check-clocks \
-        check-stop-restart
+        check-stop-restart $(CHECK_DIR)/spares.csv
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in constraints slow fast; do \
 	    echo "handoff: $$view"; \
@@ -273,6 +280,7 @@ handoff: $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(CHECK_DIR)/slow.spef $(CHE
 	done
 	@cp $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(HANDOFF_DIR)/
 	@cp $(CHECK_WORK)/stop_restart/report.txt $(HANDOFF_DIR)/stop_restart.rpt
+	@cp $(CHECK_DIR)/spares.csv $(HANDOFF_DIR)/spares.csv
 	@rm $(HANDOFF_DIR)/func_view.sdc
 	@ls $(HANDOFF_DIR)
 
@@ -409,6 +417,6 @@ signoff-eco: $(ECO_GDS) $(ECO_V) $(ECO_FINAL_DIR)/slow.spef $(ECO_FINAL_DIR)/fas
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff signoff-base $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff handoff-eco check-handoff-eco \
+.PHONY: gating all synth floorplan place cts route eco final gds spares signoff signoff-base $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff handoff-eco check-handoff-eco \
     check-release-equivalence check-write-skip FORCE
 .PHONY: eco-rtl eco-synth eco-cones eco-layout eco-gds eco-frozen signoff-eco carrier-table picture-eco
