@@ -1013,8 +1013,8 @@ on a band clock.
 Floorplan
 ---------
 
-The die is 2533.44 x 1583.82 um (aspect ratio 1.6, long side east-west) and
-the core is 2513.28 x 1561.14 um. The PLL keep-out of 400 x 350 um sits at the
+The die is 2545.44 x 1591.38 um (aspect ratio 1.6, long side east-west) and
+the core is 2525.28 x 1568.70 um. The PLL keep-out of 400 x 350 um sits at the
 northeast corner, with a 20 um guard on its west and south sides, and nothing
 is placed, routed or drawn there on any layer.
 
@@ -1038,16 +1038,245 @@ running north-south, which carry the block's supply pins. The macros' supply
 pins lie on Metal4 next to their pin edge, so the Metal5 stripes over them
 reach every one.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a later revision can change logic by
+the metal layers alone. They stand in clusters, each of the same mix:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+   * - buffer
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1, 1
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1, 1
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+   * - flop with reset
+     - ``sg13g2_sdfrbp_1``
+     - 2
+   * - tie cells holding the inputs
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+   * - free tie cells, outputs open
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 1
+
+A cluster has 23 cells and 326.6 um2. Every data input is tied low and every
+``RESET_B`` high, each by a tie cell of the cluster's own with at most eight
+pins, which is the kit's fanout limit. Every output is open. The flops are
+the design's scan flops and sit on their unit's clock, at the root of its
+tree: the sign-off fails a register that no clock reaches, so a flop with its
+clock tied is not allowed. They are therefore built into the clock trees and
+stitched into the scan chains like every other flop, and a revision that uses
+one finds it already clocked. The free tie cells give a revision its
+constants.
+
+A cluster is named ``spare_<unit>_<n>`` and each of its cells
+``spare_<unit>_<n>_<kind>_<k>`` (for example ``spare_gain_loop_1_freehi_0``).
+``flow/settings.tcl`` holds the mix and the table below.
+
+.. list-table:: Spare clusters by unit, and the farthest distance from a cell
+   of the unit to a cluster's middle after placement (Manhattan)
+   :header-rows: 1
+
+   * - Unit
+     - Instance path
+     - Clock
+     - Clusters
+     - Farthest (um)
+   * - correlator
+     - ``u_correlator``
+     - ``clk_core``
+     - 8
+     - 250
+   * - gain loop
+     - ``u_gain_loop``
+     - ``clk_core``
+     - 3
+     - 109
+   * - band supervisors
+     - ``u_supervisor0``, ``u_supervisor1``
+     - ``clk_core``
+     - 1 each
+     - 183, 123
+   * - capture read paths
+     - ``u_capture0``, ``u_capture1``
+     - ``clk_core``
+     - 1 each
+     - 649, 259
+   * - register file
+     - ``u_reg_file``
+     - ``clk_reg``
+     - 3
+     - 241
+   * - revision field
+     - ``u_reg_file.g_rev``
+     - ``clk_reg``
+     - 2
+     - 43
+   * - AXI slave
+     - ``u_axi_slave``
+     - ``clk_reg``
+     - 1
+     - 267
+   * - sequencer, band 0 and 1
+     - ``u_bandb.u_seq``
+     - ``clk_bandb``
+     - 2 each
+     - 195, 252
+   * - oscillation detector, band 0 and 1
+     - ``u_bandb.u_detector``
+     - ``clk_bandb``
+     - 3 each
+     - 116, 207
+   * - cancel path, band 0 and 1
+     - ``u_bandb.u_cancel``
+     - ``clk_bandb``
+     - 3 each
+     - 222, 220
+   * - capture writes, band 0 and 1
+     - ``u_bandb.u_capture``
+     - ``clk_bandb``
+     - 1 each
+     - 308, 109
+   * - lane 0, band 0 and 1
+     - ``u_bandb.g_lane[0]``
+     - ``clk_bandb``
+     - 2 each
+     - 554, 567
+   * - lane 1, band 0 and 1
+     - ``u_bandb.g_lane[1]``
+     - ``clk_bandb``
+     - 2 each
+     - 443, 521
+
+The clusters follow the logic that a revision is most likely to change. The
+correlator, the gain loop, the register file and each band's sequencer,
+detector and cancel path hold 33 of the 47 clusters. The correlator gets the
+most, as the largest unit of the core and the one that release 1.3 changed.
+The filter lanes and the capture paths are regular datapaths that a revision
+rarely touches, so they get only what keeps spare flops within reach of
+every clock. Because the netlist is flat, a unit is known by the names of its
+registers and kept cells, and the distances above are measured from those.
+The farthest register of each clock lies 428 um (``clk_core``), 253 um
+(``clk_reg``), 522 um (``clk_band0``) and 454 um (``clk_band1``) from a spare
+flop of that clock. Most of that is in the lane channels and along the
+capture macros, where the registers are spread thinly.
+
+The 47 clusters hold 1,081 cells and 15,350 um2, which is 1.7% of the other
+standard cells at the floorplan and 1.6% after the clock trees and repair.
+They are added in the floorplan stage before the outline is sized, so the
+starting utilization of 52% counts them. Without them the same netlist gives
+a die of 2535.84 x 1587.60 um, so they cost about 10 um of width and 4 um of
+height.
+
+After global placement, ``flow/spares.tcl`` finds each unit's cells by their
+instance path, splits them into as many groups as the unit has clusters by
+cutting across the longer side each time, and starts each cluster at the
+cell nearest the middle of its group. Legalization then gives each cluster
+a compact place, and the spares are fixed there. Every spare cell and tie net
+is held against repair, buffering, tie sharing and removal from the floorplan
+on. The flops are held only from the clock tree stage on, because the tree
+builder moves their clock pins. The placement log gives the distances above,
+and ``make spares`` writes ``spares.csv`` beside the final layout, which the
+hand-off copies. It lists every spare and revision tie with its cell, place,
+cluster and unit, and fails if a cluster is incomplete or a cell is not
+fixed.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The revision in the low byte of the identification register comes from eight
+tie cells, one a bit (``u_reg_file.g_rev[i].u_rev.g_high.u_tie`` for bit 0,
+which is 1, and ``...g_low.u_tie`` for bits 1 to 7, which are 0). Each drives
+exactly one input of the register read path. They are held from the floorplan
+on, so that no repair shares or removes them, and after global placement each
+is placed beside the input it drives and fixed. Two clusters of the register
+file sit among them.
+
+.. list-table:: Revision ties and the nearest free tie cell of the other value
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Tie cell at (um)
+     - Nearest free tie cell of the other value
+     - Distance (um)
+   * - 0
+     - 1
+     - 1325.3, 1156.7
+     - ``spare_revision_1_freelo_0``
+     - 12.3
+   * - 1
+     - 0
+     - 1331.0, 1149.1
+     - ``spare_revision_1_freehi_0``
+     - 12.4
+   * - 2
+     - 0
+     - 1312.8, 1126.4
+     - ``spare_revision_1_freehi_0``
+     - 28.5
+   * - 3
+     - 0
+     - 1313.8, 1134.0
+     - ``spare_revision_1_freehi_0``
+     - 20.0
+   * - 4
+     - 0
+     - 1210.6, 1001.7
+     - ``spare_gain_loop_1_freehi_0``
+     - 33.3
+   * - 5
+     - 0
+     - 1327.7, 1141.6
+     - ``spare_revision_1_freehi_0``
+     - 9.1
+   * - 6
+     - 0
+     - 1200.0, 1118.9
+     - ``spare_reg_file_1_freehi_0``
+     - 15.2
+   * - 7
+     - 0
+     - 1213.0, 1122.7
+     - ``spare_revision_0_freehi_0``
+     - 10.9
+
+To change bit i in a metal revision, you cut the wire from its tie cell to
+the read-path input and join that input to a free tie cell of the other
+value. The old tie cell is then left with an open output, and it can serve a
+later revision as a free tie of its own value. Each free tie cell serves one
+bit, so a revision that changes several bits takes the next nearest free
+cells from ``spares.csv``. Places are the cells' origins in the final layout.
+
 Sizes and margins
 -----------------
 
-The outline follows from the area of the netlist with its scan flops, which
-the floorplan measures on every run. The standard cells take 0.892 mm2 and
-the ten macros 1.071 mm2. At the required 52% starting utilization the core
-less the keep-out and guard needs 3.78 mm2, and adding the keep-out's share
-of the core at 1.6:1 gives the die above, 4.01 mm2 against the limit of
-4.13 mm2. The layout reads 52.0% at the start and 54.1% after clock trees,
-repair and routing.
+The outline follows from the area of the netlist with its scan flops and
+spare cells, which the floorplan measures on every run. The standard cells
+take 0.911 mm2 and the ten macros 1.071 mm2. At the required 52% starting
+utilization the core less the keep-out and guard needs 3.81 mm2, and adding
+the keep-out's share of the core at 1.6:1 gives the die above, 4.05 mm2
+against the limit of 4.13 mm2. The layout reads 52.0% at the start and 53.9%
+after clock trees, repair and routing.
 
 A 256x32 read takes 5.5 ns from the clock at the slow corner. With the read
 register at the macro pins, 5% derates, 0.25 ns of uncertainty and a 0.3 ns
