@@ -76,13 +76,13 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 
 # Placement, scan chains and tie cells
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(SDC) $(COMMON) flow/place.tcl \
-        flow/scan_stitch.tcl flow/ties.tcl flow/constrained.tcl flow/supplies.tcl FORCE
+        flow/scan_stitch.tcl flow/spares.tcl flow/ties.tcl flow/constrained.tcl flow/supplies.tcl FORCE
 	$(stamp)
 
 $(PLACE_DIR)/$(DESIGN_NAME).odb $(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(DESIGN_NAME).v &: \
         $(PLACE_DIR)/inputs.sha256
 	$(call run_stage,place,FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(DESIGN_NAME).odb STAGE_DIR=$(@D) $(PNR_RUN) flow/place.tcl)
-	@grep -E "^(scan|ties|place):" $(@D)/place.log
+	@grep -E "^(scan|spares|ties|place):" $(@D)/place.log
 
 place: $(PLACE_DIR)/$(DESIGN_NAME).def
 
@@ -151,6 +151,13 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 	$(call merge_gds,$(FINAL_DEF))
 
 gds: $(FINAL_GDS)
+
+# List of the spare cells and revision ties of a final layout, for a
+# metal-only revision
+%/spares.csv: %/$(DESIGN_NAME).def scripts/spare_list.py flow/settings.tcl
+	scripts/spare_list.py $< -o $@
+
+spares: $(FINAL_DIR)/spares.csv
 
 # Sign-off, then the project's own checks of the final layout. Every check
 # runs, and the target fails if any of them does. The sign-off run stands on
@@ -241,7 +248,7 @@ picture: doc/layout.png
 
 # Hand-off views: layout, abstract, timing views and parasitics of both
 # corners, netlist, constraints of both modes, the clock and reset tree
-# reports and the stop-restart report of the final netlist.
+# reports, the stop-restart report of the final netlist and the spare list.
 # The timing views are written one corner a session, from the written
 # constraints.
 HANDOFF_DIR = $(BUILD)/handoff
@@ -249,7 +256,7 @@ HANDOFF_RUN = FINAL_DB=$(CHECK_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(CHECK_DIR) ST
     flow/handoff.tcl
 
 handoff: $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef check-clocks \
-        check-stop-restart
+        check-stop-restart $(CHECK_DIR)/spares.csv
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in constraints slow fast; do \
 	    echo "handoff: $$view"; \
@@ -263,6 +270,7 @@ handoff: $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(CHECK_DIR)/slow.spef $(CHE
 	done
 	@cp $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(HANDOFF_DIR)/
 	@cp $(CHECK_WORK)/stop_restart/report.txt $(HANDOFF_DIR)/stop_restart.rpt
+	@cp $(CHECK_DIR)/spares.csv $(HANDOFF_DIR)/spares.csv
 	@rm $(HANDOFF_DIR)/func_view.sdc
 	@ls $(HANDOFF_DIR)
 
@@ -294,6 +302,6 @@ ci: place check-floorplan equivalence
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: gating all synth floorplan place cts route eco final gds signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
+.PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
     check-release-equivalence check-write-skip FORCE
 .PHONY: carrier-table
