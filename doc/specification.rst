@@ -30,12 +30,11 @@ sizes.
 
 The estimate made before the first synthesis put the units at about 32,200
 cells, in line with the requirements' figure of about 32,000 placed
-instances. The synthesized design of release 1.2 holds 46,549 cells (51,937
-before release 1.2 turned the enable multiplexers of the holding registers into
-clock gates), and placement, clock trees and repair bring the routed block to
-about 53,700 instances. Release 1.3's tracking guard synthesizes to 46,785
-cells, 236 more, and its ECO on release 1.2's layout adds 1,300 cells and
-removes 858 (run r21). The planned size is therefore the measured one. Two parts
+instances. The synthesized design of release 1.4, with the tracking guard,
+holds 46,800 cells (release 1.2: 46,549, and 51,937 before release 1.2 turned
+the enable multiplexers of the holding registers into clock gates), and
+placement, clock trees, repair and the spare cells bring the routed block to
+about 54,000 instances. The planned size is therefore the measured one. Two parts
 make the excess. The filter lanes and their LMS updates take about 6,900
 cells more than estimated, and the SRAM wrappers' read registers and tie
 cells, which the estimate left out, about 700. The correlator takes 10,625
