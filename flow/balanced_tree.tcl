@@ -97,10 +97,55 @@ proc split_points {points count} {
         [split_points [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+# Split points by place into groups of at most fanout, each within span
+# microns of half perimeter. Each cut runs across the longer side at the
+# widest gap near the middle of the count, so that a group does not reach
+# across a macro or string along a column.
+proc split_by_place {points fanout span} {
+    set count [llength $points]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $fanout && $width + $height <= $span} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+
+    # Look for the cut within a sixth of the count either side of the
+    # balanced one, or anywhere in a group that is only too wide
+    set groups [expr {int(ceil($count / double($fanout)))}]
+    if {$groups > 1} {
+        set middle [expr {int(round($count * double($groups / 2) / $groups))}]
+        set window [expr {max(1, $count / 6)}]
+    } else {
+        set middle [expr {$count / 2}]
+        set window $count
+    }
+    set cut $middle
+    set widest -1.0
+    for {set offset 0} {$offset <= $window} {incr offset} {
+        foreach index [list [expr {$middle - $offset}] [expr {$middle + $offset}]] {
+            if {$index < 1 || $index > $count - 1} {
+                continue
+            }
+            set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+    }
+    return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $fanout $span] \
+        [split_by_place [lrange $sorted $cut end] $fanout $span]]
+}
+
 # Split points into groups of at most fanout. Pins of macros form groups of
 # their own, of at most macro_fanout, because a macro's clock pin loads as
-# much as several registers and lies apart from them.
-proc load_groups {points fanout macro_fanout} {
+# much as several registers and lies apart from them. With a span, groups
+# are cut by place and kept within it, and otherwise by count alone.
+proc load_groups {points fanout macro_fanout {span 0}} {
     set macro_points {}
     set other_points {}
     foreach point $points {
@@ -113,7 +158,12 @@ proc load_groups {points fanout macro_fanout} {
     }
     set groups {}
     foreach {group_points size} [list $macro_points $macro_fanout $other_points $fanout] {
-        if {[llength $group_points] > 0} {
+        if {[llength $group_points] == 0} {
+            continue
+        }
+        if {$span > 0} {
+            lappend groups {*}[split_by_place $group_points $size $span]
+        } else {
             lappend groups {*}[split_points $group_points [expr {int(ceil([llength $group_points] / double($size)))}]]
         }
     }
@@ -150,9 +200,10 @@ proc size_cell {sizes group} {
 # depth levels stand. Pins in skip stay on the net. A register clock gate
 # among the loads takes the place of a buffer: it gets its own levels and a
 # driving buffer first, and its clock pin joins the net's levels one above,
-# so that gated and free registers sit behind as many cells. Returns the remaining
-# loads and the number of levels.
-proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}} {
+# so that gated and free registers sit behind as many cells. With a span,
+# the leaves are grouped by place within it, and the levels above by count.
+# Returns the remaining loads and the number of levels.
+proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}} {span 0}} {
     set skip_names [lmap pin $skip {get_full_name $pin}]
     set points {}
     set waiting {}
@@ -163,7 +214,7 @@ proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}}
         }
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell ref_name] eq $::clock_gate_cell} {
-            lappend waiting [list [build_gate_levels $cell $sizes $fanout $macro_fanout] $point]
+            lappend waiting [list [build_gate_levels $cell $sizes $fanout $macro_fanout $span] $point]
         } else {
             lappend points $point
         }
@@ -184,7 +235,7 @@ proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}}
             break
         }
         set next {}
-        foreach group [load_groups $points $fanout $macro_fanout] {
+        foreach group [load_groups $points $fanout $macro_fanout [expr {$level == 0 ? $span : 0}]] {
             set cell [size_cell $sizes $group]
             lassign [free_location {*}[middle $group]] x y
             set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap point $group {lindex $point 0}] \
@@ -200,7 +251,7 @@ proc build_levels {net sizes fanout prefix {depth 0} {macro_fanout 2} {skip {}}}
 # Build the levels behind a register clock gate, with the gate at the middle
 # of its loads, and return the level at which its clock pin joins the tree
 # above it
-proc build_gate_levels {gate sizes fanout macro_fanout} {
+proc build_gate_levels {gate sizes fanout macro_fanout span} {
     set name [get_full_name $gate]
     set output [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
     set loads [net_loads $output]
@@ -211,7 +262,7 @@ proc build_gate_levels {gate sizes fanout macro_fanout} {
     place_inst -name $name -location [list $x $y]
     incr ::tree_gate_count
     set prefix [string map {. _ / _ [ _ ] _} [regsub {\.u_cell$} $name {}]]_tree
-    lassign [build_levels $output $sizes $fanout $prefix 0 $macro_fanout] top levels
+    lassign [build_levels $output $sizes $fanout $prefix 0 $macro_fanout {} $span] top levels
 
     # Drive the top of the branch from one buffer beside the gate, because the
     # gate's own output is weak and would slow and spread the branch

@@ -44,13 +44,15 @@ foreach port [get_ports clk_band*] {
         -buffer_name ${clock}_root -net_name ${clock}_root
 
     # Build the gated levels and the trunk
-    lassign [build_levels $root_net $clock_sizes $clock_leaf_fanout ${clock}_gated] top levels
+    lassign [build_levels $root_net $clock_sizes $clock_leaf_fanout ${clock}_gated 0 2 {} \
+        $clock_leaf_span] top levels
     set trunk [build_trunk $top [list $base_x $base_y] $clock_trunk_cell $clock_trunk_spacing ${clock}_gated]
     puts "clock_trees: $clock root gate [get_full_name $root_gate], $levels levels below a trunk of $trunk cells"
 
     # Give the twin's few registers as many levels and trunk cells, so that
     # both branches arrive together
-    lassign [build_levels $twin_net $clock_sizes $clock_leaf_fanout ${clock}_twin $levels] top twin_levels
+    lassign [build_levels $twin_net $clock_sizes $clock_leaf_fanout ${clock}_twin $levels 2 {} \
+        $clock_leaf_span] top twin_levels
     set twin_trunk [build_trunk $top [list $base_x $base_y] $clock_trunk_cell $clock_trunk_spacing ${clock}_twin $trunk]
     puts "clock_trees: $clock twin gate [get_full_name $twin_gate], $twin_levels levels below a trunk of $twin_trunk cells"
 

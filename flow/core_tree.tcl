@@ -27,12 +27,14 @@ set root_buffer [insert_buffer -buffer_cell $clock_trunk_cell -net $port_net -lo
 set root_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]
 
 # Build the core's levels and trunk, with the gate left on the root net
-lassign [build_levels $root_net $clock_sizes $clock_leaf_fanout clk_core_tree 0 2 $divider_clock_pin] top levels
+lassign [build_levels $root_net $clock_sizes $clock_leaf_fanout clk_core_tree 0 2 $divider_clock_pin \
+    $clock_leaf_span] top levels
 set trunk [build_trunk $top [list $base_x $base_y] $clock_trunk_cell $clock_trunk_spacing clk_core_tree]
 puts "core_tree: clk_core $levels levels below a trunk of $trunk cells"
 
 # Give the register clock's branch as many levels and trunk cells
-lassign [build_levels $register_net $clock_sizes $clock_leaf_fanout clk_reg_tree $levels] top register_levels
+lassign [build_levels $register_net $clock_sizes $clock_leaf_fanout clk_reg_tree $levels 2 {} \
+    $clock_leaf_span] top register_levels
 set register_trunk [build_trunk $top [list $base_x $base_y] $clock_trunk_cell $clock_trunk_spacing clk_reg_tree $trunk]
 puts "core_tree: clk_reg $register_levels levels below the divider's gate and a trunk of $register_trunk cells"
 

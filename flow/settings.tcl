@@ -67,6 +67,11 @@ set tie_strip 15.12
 set clock_leaf_fanout 8
 set clock_trunk_layers Metal4-Metal5
 
+# Group each leaf's loads by place, within clock_leaf_span of half
+# perimeter, so that no leaf strings along a memory column or reaches across
+# a macro. A macro's two clock pins then share a leaf of their own.
+set clock_leaf_span 200.0
+
 # Timing repair after the tree
 set hold_margin 0.1
 
