@@ -300,3 +300,99 @@ proc build_trunk {loads start cell spacing prefix {minimum 1}} {
     }
     return $cells
 }
+
+# Size the buffers of the tree below a net from the timer, level by level
+# from the root. The clock pins aim at the arrival that a given share of
+# them reach by. Each buffer gets the smallest size that brings the middle
+# of the clock pins below it within tolerance of the nearest that any size
+# reaches. A stage that drives little load or wire then gets a small cell
+# and a heavy one a large cell, so that short branches and the twin's chain
+# keep pace with the long ones. Buffers with every clock pin below them are
+# left, since they cannot change skew.
+proc balance_tree {net sizes share tolerance} {
+    set name [get_name $net]
+
+    # Collect the tree cells level by level, with the cells and clock pins
+    # on each net
+    set level [list $net]
+    set cells {}
+    set children [dict create]
+    set ends [dict create]
+    while {[llength $level]} {
+        set next {}
+        foreach level_net $level {
+            set level_name [get_full_name $level_net]
+            dict set children $level_name {}
+            dict set ends $level_name {}
+            foreach pin [get_pins -quiet -of_objects $level_net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set ref [get_property $cell ref_name]
+                if {[string match sg13g2_buf_* $ref] || $ref eq $::clock_gate_cell} {
+                    set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                    lappend cells [list $cell [get_full_name $output]]
+                    dict lappend children $level_name $cell
+                    lappend next $output
+                } else {
+                    dict lappend ends $level_name $pin
+                }
+            }
+        }
+        set level $next
+    }
+
+    # Gather the clock pins below each cell, from the bottom up
+    foreach entry [lreverse $cells] {
+        lassign $entry cell output
+        set below [dict get $ends $output]
+        foreach child [dict get $children $output] {
+            lappend below {*}$pins_below([get_full_name $child])
+        }
+        set pins_below([get_full_name $cell]) $below
+    }
+    set clock_pins [concat {*}[dict values $ends]]
+    set arrivals [lsort -real [lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+    set target [lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]]
+    set before [format "%.3f to %.3f ns, %.0f um2" [lindex $arrivals 0] [lindex $arrivals end] [tree_area $cells]]
+
+    # Try each size on each buffer, and keep the smallest that comes near
+    # the best
+    set resized 0
+    foreach entry $cells {
+        set cell [lindex $entry 0]
+        set ref [get_property $cell ref_name]
+        set below $pins_below([get_full_name $cell])
+        if {$ref ni $sizes || [llength $below] == [llength $clock_pins]} {
+            continue
+        }
+        set errors {}
+        foreach size $sizes {
+            replace_cell $cell $size
+            set times [lmap pin $below {get_property $pin arrival_max_rise}]
+            lappend errors [expr {abs(([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 - $target)}]
+        }
+        set least [tcl::mathfunc::min {*}$errors]
+        foreach size $sizes error $errors {
+            if {$error <= $least + $tolerance} {
+                set best $size
+                break
+            }
+        }
+        replace_cell $cell $best
+        if {$best ne $ref} {
+            incr resized
+        }
+    }
+    set arrivals [lsort -real [lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+    puts [format "balance_tree: %s %d clock pins, target %.3f ns, %d of %d cells resized, arrival %s before, %.3f to %.3f ns, %.0f um2 after" \
+        $name [llength $clock_pins] $target $resized [llength $cells] $before [lindex $arrivals 0] [lindex $arrivals end] \
+        [tree_area $cells]]
+}
+
+# Cell area of tree cells
+proc tree_area {cells} {
+    set area 0.0
+    foreach entry $cells {
+        set area [expr {$area + [get_property [lindex [get_lib_cells */[get_property [lindex $entry 0] ref_name]] 0] area]}]
+    }
+    return $area
+}

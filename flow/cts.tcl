@@ -17,6 +17,18 @@ source flow/reset_trees.tcl
 source flow/clock_trees.tcl
 source flow/core_tree.tcl
 
+# Size the tree buffers against the timer, in the functional mode alone,
+# once they stand legally in the rows. Take clock wires at the values of
+# Metal4, on which most of the tree is routed.
+detailed_placement
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+foreach port [get_ports {clk_core clk_band*}] {
+    balance_tree [get_nets -of_objects $port] $clock_balance_sizes $clock_balance_share \
+        $clock_balance_tolerance
+}
+
 # Read the constraints again, since the port budgets count from the mean
 # clock arrival, which the tree has just set
 set ::clock_tree_built 1

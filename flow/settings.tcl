@@ -72,6 +72,14 @@ set clock_trunk_layers Metal4-Metal5
 # a macro. A macro's two clock pins then share a leaf of their own.
 set clock_leaf_span 200.0
 
+# Sizes the timer may give each tree buffer when it evens out arrivals,
+# smallest first. Each buffer aims its clock pins at the arrival that a
+# share of the tree's pins reach by, and takes the smallest size within the
+# tolerance of the best.
+set clock_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_balance_share 0.9
+set clock_balance_tolerance 0.03
+
 # Timing repair after the tree
 set hold_margin 0.1
 
