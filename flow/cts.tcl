@@ -18,11 +18,12 @@ source flow/clock_trees.tcl
 source flow/core_tree.tcl
 
 # Size the tree buffers against the timer, in the functional mode alone,
-# once they stand legally in the rows. Take clock wires at the values of
-# Metal4, on which most of the tree is routed.
+# once they stand legally in the rows. Leave the clock wires to the
+# extraction rules, whose arrivals follow the extracted ones to 0.016 ns
+# (standard deviation, after an offset common to each tree), where those
+# from Metal4's values follow them only to 0.024 ns.
 detailed_placement
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 foreach port [get_ports {clk_core clk_band*}] {
     balance_tree [get_nets -of_objects $port] $clock_balance_sizes $clock_balance_share \

@@ -78,7 +78,7 @@ set clock_leaf_span 200.0
 # tolerance of the best.
 set clock_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_balance_share 0.9
-set clock_balance_tolerance 0.03
+set clock_balance_tolerance 0.05
 
 # Timing repair after the tree
 set hold_margin 0.1
