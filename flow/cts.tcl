@@ -17,6 +17,19 @@ source flow/reset_trees.tcl
 source flow/clock_trees.tcl
 source flow/core_tree.tcl
 
+# Size the tree buffers against the timer, in the functional mode alone,
+# once they stand legally in the rows. Leave the clock wires to the
+# extraction rules, whose arrivals follow the extracted ones to 0.016 ns
+# (standard deviation, after an offset common to each tree), where those
+# from Metal4's values follow them only to 0.024 ns.
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach port [get_ports {clk_core clk_band*}] {
+    balance_tree [get_nets -of_objects $port] $clock_balance_sizes $clock_balance_share \
+        $clock_balance_tolerance
+}
+
 # Hold the spare flops from here on, as the rest of their clusters. Held
 # earlier, they would stop the trees from moving their clock pins.
 foreach inst [[ord::get_db_block] getInsts] {
