@@ -74,14 +74,14 @@ foreach {clock root} $spare_clock_roots {
 # flops' scan pins stay open for the chains. Outputs stay open.
 set spare_count 0
 set cluster_count 0
-foreach {unit path clock clusters} $spare_units {
+foreach {unit path clock mix clusters focus} $spare_units {
     incr cluster_count $clusters
     for {set cluster 0} {$cluster < $clusters} {incr cluster} {
         set prefix spare_${unit}_$cluster
         set members {}
         set low_pins {}
         set high_pins {}
-        foreach {kind cell count} $spare_mix {
+        foreach {kind cell count} [dict get $spare_mixes $mix] {
             set master [[ord::get_db] findMaster $cell]
             for {set k 0} {$k < $count} {incr k} {
                 set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$k]

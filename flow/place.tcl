@@ -28,8 +28,9 @@ source flow/ties.tcl
 detailed_placement
 check_placement -verbose
 
-# Report how far each unit's cells and each clock's registers lie from the
-# nearest spare cluster and spare flop, in Manhattan distance
+# Report how far each unit's cells, its control registers and each clock's
+# registers lie from the nearest spare cluster and spare flop, in Manhattan
+# distance
 set middles {}
 set spare_flops {}
 set spare_area 0.0
@@ -45,9 +46,32 @@ dict for {key members} [cluster_cells $block] {
         }
     }
 }
-dict for {unit points} [unit_cells $block $spare_units] {
+set unit_points [unit_cells $block $spare_units]
+foreach {unit path clock mix clusters focus} $spare_units {
+    set points [dict get $unit_points $unit]
     set reach [tcl::mathfunc::max {*}[lmap point $points {nearest {*}[lrange $point 1 2] [dict values $middles]}]]
-    puts [format "spares: %-15s %5d cells, farthest %6.1f um from a cluster" $unit [llength $points] $reach]
+    set line [format "spares: %-16s %5d cells, farthest %6.1f um from a cluster" $unit [llength $points] $reach]
+    set controls [focus_cells $points $path control]
+    if {[llength $controls]} {
+        set reach [tcl::mathfunc::max {*}[lmap point $controls {nearest {*}[lrange $point 1 2] [dict values $middles]}]]
+        append line [format ", %4d control registers, farthest %6.1f um" [llength $controls] $reach]
+    }
+    puts $line
+}
+
+# Report how far each unit's chosen cells lie from the unit's own clusters
+foreach {unit path clock mix clusters focus} $spare_units {
+    set own {}
+    dict for {key middle} $middles {
+        if {[lindex $key 0] eq $unit} {
+            lappend own $middle
+        }
+    }
+    set chosen [focus_cells [dict get $unit_points $unit] $path $focus]
+    set distances [lmap point $chosen {nearest {*}[lrange $point 1 2] $own}]
+    puts [format "spares: %-16s %4d cells chosen (%s), %2d %s clusters, mean %6.1f um and farthest %6.1f um from one" \
+        $unit [llength $chosen] [expr {[llength $focus] > 1 ? "named" : $focus}] $clusters $mix \
+        [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
 }
 foreach clock {clk_core clk_reg clk_band0 clk_band1} {
     set registers [get_cells -quiet -of_objects [all_registers -clock $clock -clock_pins] -filter "name !~ spare_*"]

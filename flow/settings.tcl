@@ -20,23 +20,42 @@ set keepout_height 350.0
 set keepout_guard 20.0
 
 # Spare cells for metal-only revisions, added before the outline is sized
-# One cluster: kind, cell and count. The inputs share tie cells of the
+# Cluster mixes: kind, cell and count. The inputs share tie cells of the
 # cluster's own, low for data and high for the flops' RESET_B, at most
 # spare_tie_loads pins each because Liberty's fanout limit is 8. One free tie
 # cell of each value stays open for the revision.
-set spare_mix {
-    inv1  sg13g2_inv_1     2
-    inv4  sg13g2_inv_4     1
-    buf1  sg13g2_buf_1     1
-    buf4  sg13g2_buf_4     1
-    nand2 sg13g2_nand2_1   2
-    nor2  sg13g2_nor2_1    2
-    aoi21 sg13g2_a21oi_1   1
-    oai21 sg13g2_o21ai_1   1
-    xor2  sg13g2_xor2_1    1
-    xnor2 sg13g2_xnor2_1   1
-    mux2  sg13g2_mux2_1    1
-    flop  sg13g2_sdfrbp_1  2
+# The arithmetic mix is sized by a one-lag comparison of two band-selected
+# 8-bit lags, which maps onto 13 XNOR2, 9 XOR2 and 7 MUX2 among 72 cells,
+# and by 16 new state flops, which need a MUX2 each to hold their value
+# because the spare flops run on ungated clocks. Four such clusters hold 32
+# XOR-type cells and 24 MUX2.
+set spare_mixes {
+    logic {
+        inv1  sg13g2_inv_1     2
+        inv4  sg13g2_inv_4     1
+        buf1  sg13g2_buf_1     1
+        buf4  sg13g2_buf_4     1
+        nand2 sg13g2_nand2_1   2
+        nor2  sg13g2_nor2_1    2
+        aoi21 sg13g2_a21oi_1   1
+        oai21 sg13g2_o21ai_1   1
+        xor2  sg13g2_xor2_1    1
+        xnor2 sg13g2_xnor2_1   1
+        mux2  sg13g2_mux2_1    1
+        flop  sg13g2_sdfrbp_1  2
+    }
+    arith {
+        inv1  sg13g2_inv_1     2
+        buf4  sg13g2_buf_4     1
+        nand2 sg13g2_nand2_1   2
+        nor2  sg13g2_nor2_1    2
+        aoi21 sg13g2_a21oi_1   2
+        oai21 sg13g2_o21ai_1   2
+        xor2  sg13g2_xor2_1    4
+        xnor2 sg13g2_xnor2_1   4
+        mux2  sg13g2_mux2_1    6
+        flop  sg13g2_sdfrbp_1  2
+    }
 }
 set spare_tie_loads 8
 
@@ -50,33 +69,45 @@ set spare_clock_roots {
     clk_band1 u_band1.u_clkctl.u_root_gate.u_cell
 }
 
-# Clusters per unit: name, instance path, clock and count. The correlator,
-# gain loop, register file and each band's sequencer, detector and cancel
-# path take most, since a revision is most likely there. The lanes and the
-# capture read paths get a few, so that each clock keeps spare flops near
-# its registers. Two clusters sit among the revision field's tie cells.
+# Clusters per unit: name, instance path, clock, mix, count and the cells
+# that the clusters are spread over. "control" takes the unit's flops with a
+# reset, which hold its state, outcomes and estimates, "all" every cell of
+# the unit, and a list takes the named registers under the path.
+# The correlator, gain loop, register file and each band's sequencer,
+# detector and cancel path take most, since a revision is most likely
+# there. Most of the correlator's clusters sit over its control registers
+# and its arithmetic clusters over its tracking decision, while two cover
+# its lag sums and sample registers. Each supervisor has a second cluster
+# over its mute and capture state output registers. The lanes are regular datapaths and get
+# one cluster each, which keeps spare flops of their clock near them, and
+# the capture read paths one each. Two clusters sit among the revision
+# field's tie cells.
 set spare_units {
-    correlator      u_correlator        clk_core   8
-    gain_loop       u_gain_loop         clk_core   3
-    supervisor0     u_supervisor0       clk_core   1
-    supervisor1     u_supervisor1       clk_core   1
-    capture0        u_capture0          clk_core   1
-    capture1        u_capture1          clk_core   1
-    reg_file        u_reg_file          clk_reg    3
-    revision        u_reg_file.g_rev    clk_reg    2
-    axi_slave       u_axi_slave         clk_reg    1
-    band0_seq       u_band0.u_seq       clk_band0  2
-    band0_detector  u_band0.u_detector  clk_band0  3
-    band0_cancel    u_band0.u_cancel    clk_band0  3
-    band0_capture   u_band0.u_capture   clk_band0  1
-    band0_lane0     u_band0.g_lane[0]   clk_band0  2
-    band0_lane1     u_band0.g_lane[1]   clk_band0  2
-    band1_seq       u_band1.u_seq       clk_band1  2
-    band1_detector  u_band1.u_detector  clk_band1  3
-    band1_cancel    u_band1.u_cancel    clk_band1  3
-    band1_capture   u_band1.u_capture   clk_band1  1
-    band1_lane0     u_band1.g_lane[0]   clk_band1  2
-    band1_lane1     u_band1.g_lane[1]   clk_band1  2
+    correlator        u_correlator        clk_core   logic  6  control
+    correlator_data   u_correlator        clk_core   logic  2  all
+    correlator_arith  u_correlator        clk_core   arith  4  {state tracking misses peak_lag est_delay est_seen last_valid result_valid window_open}
+    gain_loop         u_gain_loop         clk_core   logic  3  control
+    supervisor0       u_supervisor0       clk_core   logic  1  control
+    supervisor0_mute  u_supervisor0       clk_core   logic  1  {band_mute cap_state}
+    supervisor1       u_supervisor1       clk_core   logic  1  control
+    supervisor1_mute  u_supervisor1       clk_core   logic  1  {band_mute cap_state}
+    capture0          u_capture0          clk_core   logic  1  all
+    capture1          u_capture1          clk_core   logic  1  all
+    reg_file          u_reg_file          clk_reg    logic  3  control
+    revision          u_reg_file.g_rev    clk_reg    logic  2  all
+    axi_slave         u_axi_slave         clk_reg    logic  1  control
+    band0_seq         u_band0.u_seq       clk_band0  logic  2  all
+    band0_detector    u_band0.u_detector  clk_band0  logic  3  control
+    band0_cancel      u_band0.u_cancel    clk_band0  logic  3  all
+    band0_capture     u_band0.u_capture   clk_band0  logic  1  control
+    band0_lane0       u_band0.g_lane[0]   clk_band0  logic  1  all
+    band0_lane1       u_band0.g_lane[1]   clk_band0  logic  1  all
+    band1_seq         u_band1.u_seq       clk_band1  logic  2  all
+    band1_detector    u_band1.u_detector  clk_band1  logic  3  control
+    band1_cancel      u_band1.u_cancel    clk_band1  logic  3  all
+    band1_capture     u_band1.u_capture   clk_band1  logic  1  control
+    band1_lane0       u_band1.g_lane[0]   clk_band1  logic  1  all
+    band1_lane1       u_band1.g_lane[1]   clk_band1  logic  1  all
 }
 
 # Macro columns

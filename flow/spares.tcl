@@ -23,13 +23,62 @@ proc unit_cells {block units} {
             continue
         }
         set name [string map {\\ {}} [$inst getName]]
-        foreach {unit path clock clusters} $units {
+        foreach {unit path clock mix clusters focus} $units {
             if {[string first $path $name] == 0 && [string index $name [string length $path]] in {. [}} {
                 dict lappend cells $unit [list $inst {*}[inst_middle $inst]]
             }
         }
     }
     return $cells
+}
+
+# A flop has a reset when its RESET_B is reached from something other than
+# a tie cell. Flops without one have RESET_B on a buffered tie net.
+proc reset_flop {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_tie* [$master getName]]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+# Cells of a unit that its clusters are spread over: its flops with a
+# reset, every cell, or the named registers under its path
+proc focus_cells {points path focus} {
+    if {$focus eq "all"} {
+        return $points
+    }
+    set chosen {}
+    foreach point $points {
+        set inst [lindex $point 0]
+        if {$focus eq "control"} {
+            if {[reset_flop $inst]} {
+                lappend chosen $point
+            }
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        regexp {^[A-Za-z0-9_]*} [string range $name [expr {[string length $path] + 1}] end] register
+        if {$register in $focus} {
+            lappend chosen $point
+        }
+    }
+    return $chosen
 }
 
 # Spare cells of each cluster, keyed by unit and cluster number
@@ -76,17 +125,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Spread each unit's clusters over its cells. Each cluster starts in three
-# rows around the cell nearest the middle of its share of the unit.
+# Spread each unit's clusters over its chosen cells. Each cluster starts in
+# three rows around the cell nearest the middle of its share of them.
 set unit_points [unit_cells $block $spare_units]
 set clusters_found [cluster_cells $block]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-foreach {unit path clock clusters} $spare_units {
-    if {![dict exists $unit_points $unit] || [llength [dict get $unit_points $unit]] < $clusters} {
-        error "spares: too few cells under $path for $clusters clusters"
+foreach {unit path clock mix clusters focus} $spare_units {
+    if {![dict exists $unit_points $unit]} {
+        error "spares: no cells under $path"
     }
+    set chosen [focus_cells [dict get $unit_points $unit] $path $focus]
+    if {[llength $chosen] < $clusters} {
+        error "spares: [llength $chosen] cells of $path to spread $clusters clusters of $unit over"
+    }
+    puts "spares: $unit, $clusters $mix clusters over [llength $chosen] of [llength [dict get $unit_points $unit]] cells"
     set cluster 0
-    foreach group [split_region [dict get $unit_points $unit] $clusters] {
+    foreach group [split_region $chosen $clusters] {
         set mean_x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
         set mean_y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
         set start [lindex [lsort -real -index 0 [lmap point $group {
