@@ -1012,8 +1012,8 @@ on a band clock.
 Floorplan
 ---------
 
-The die is 2545.44 x 1591.38 um (aspect ratio 1.6, long side east-west) and
-the core is 2525.28 x 1568.70 um. The PLL keep-out of 400 x 350 um sits at the
+The die is 2546.40 x 1591.38 um (aspect ratio 1.6, long side east-west) and
+the core is 2526.24 x 1568.70 um. The PLL keep-out of 400 x 350 um sits at the
 northeast corner, with a 20 um guard on its west and south sides, and nothing
 is placed, routed or drawn there on any layer.
 
@@ -1041,163 +1041,287 @@ Spare cells
 ~~~~~~~~~~~
 
 The layout carries spare cells, so that a later revision can change logic by
-the metal layers alone. They stand in clusters, each of the same mix:
+the metal layers alone. They stand in clusters of two mixes. A logic cluster
+holds a few gates of every kind. An arithmetic cluster holds the XOR, XNOR
+and MUX2 cells that a comparison or a held register needs, which a logic
+cluster has only one of each.
 
-.. list-table:: One spare cluster
+.. list-table:: The two cluster mixes
    :header-rows: 1
 
    * - Kind
      - Cell
-     - Count
+     - Logic
+     - Arithmetic
    * - inverter
      - ``sg13g2_inv_1``, ``sg13g2_inv_4``
      - 2, 1
+     - 2, 0
    * - buffer
      - ``sg13g2_buf_1``, ``sg13g2_buf_4``
      - 1, 1
+     - 0, 1
    * - NAND2, NOR2
      - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
      - 2, 2
    * - AOI21, OAI21
      - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 1, 1
+     - 2, 2
    * - XOR2, XNOR2
      - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
      - 1, 1
+     - 4, 4
    * - MUX2
      - ``sg13g2_mux2_1``
      - 1
+     - 6
    * - flop with reset
      - ``sg13g2_sdfrbp_1``
+     - 2
      - 2
    * - tie cells holding the inputs
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 4, 1
+     - 8, 1
    * - free tie cells, outputs open
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1, 1
+     - 1, 1
+   * - cells, area
+     -
+     - 23, 326.6 um2
+     - 38, 533.3 um2
 
-A cluster has 23 cells and 326.6 um2. Every data input is tied low and every
-``RESET_B`` high, each by a tie cell of the cluster's own with at most eight
-pins, which is the kit's fanout limit. Every output is open. The flops are
-the design's scan flops and sit on their unit's clock, at the root of its
-tree: the sign-off fails a register that no clock reaches, so a flop with its
-clock tied is not allowed. They are therefore built into the clock trees and
-stitched into the scan chains like every other flop, and a revision that uses
-one finds it already clocked. The free tie cells give a revision its
-constants.
+Every data input is tied low and every ``RESET_B`` high, each by a tie cell
+of the cluster's own with at most eight pins, which is the kit's fanout
+limit. Every output is open. The flops are the design's scan flops and sit
+on their unit's clock, at the root of its tree: the sign-off fails a
+register that no clock reaches, so a flop with its clock tied is not
+allowed. They are therefore built into the clock trees and stitched into the
+scan chains like every other flop, and a revision that uses one finds it
+already clocked. The free tie cells give a revision its constants.
+
+The arithmetic mix is sized by a worked case, a one-lag confirmation in the
+correlator's tracking test. It compares the band-selected 8-bit peak lag
+with the last published estimate and needs 72 cells when it reuses the
+band selects of the netlist: 13 XNOR2, 9 XOR2, 7 MUX2, 12 NAND2, 9 NOR2, 8
+AOI21, 4 OAI21 and 10 inverters. If such a revision must also keep the
+previous window's lag of each band, it adds 16 flops. A spare flop runs on
+the ungated clock of its domain, so every bit that must keep its value
+between loads needs a MUX2 from its Q back to its D. That makes 23 MUX2, and
+the four arithmetic clusters over the tracking decision hold 24, with 32
+XOR-type cells and 8 flops. The correlator's six control clusters add 12
+flops and 6 MUX2 among its control registers.
 
 A cluster is named ``spare_<unit>_<n>`` and each of its cells
-``spare_<unit>_<n>_<kind>_<k>`` (for example ``spare_gain_loop_1_freehi_0``).
-``flow/settings.tcl`` holds the mix and the table below.
+``spare_<unit>_<n>_<kind>_<k>`` (for example
+``spare_correlator_arith_2_xor2_0``). ``flow/settings.tcl`` holds both mixes
+and the table below.
 
-.. list-table:: Spare clusters by unit, and the farthest distance from a cell
-   of the unit to a cluster's middle after placement (Manhattan)
+.. list-table:: Spare clusters by unit, what they are spread over, and the
+   farthest distance after placement from a cell of the unit and from one of
+   its control registers to a cluster's middle (Manhattan)
    :header-rows: 1
 
    * - Unit
      - Instance path
      - Clock
      - Clusters
-     - Farthest (um)
+     - Spread over
+     - Farthest cell (um)
+     - Farthest control register (um)
    * - correlator
      - ``u_correlator``
      - ``clk_core``
-     - 8
-     - 250
+     - 6 logic, 2 logic, 4 arithmetic
+     - its 186 control registers, all its cells, its decision registers
+     - 351
+     - 125
    * - gain loop
      - ``u_gain_loop``
      - ``clk_core``
      - 3
-     - 109
+     - control registers
+     - 126
+     - 96
    * - band supervisors
      - ``u_supervisor0``, ``u_supervisor1``
      - ``clk_core``
-     - 1 each
-     - 183, 123
+     - 1 and 1 each
+     - control registers, mute and capture state registers
+     - 230, 207
+     - 117, 105
    * - capture read paths
      - ``u_capture0``, ``u_capture1``
      - ``clk_core``
      - 1 each
-     - 649, 259
+     - all cells
+     - 448, 238
+     -
    * - register file
      - ``u_reg_file``
      - ``clk_reg``
      - 3
-     - 241
+     - control registers
+     - 237
+     - 185
    * - revision field
      - ``u_reg_file.g_rev``
      - ``clk_reg``
      - 2
-     - 43
+     - its tie cells
+     - 33
+     -
    * - AXI slave
      - ``u_axi_slave``
      - ``clk_reg``
      - 1
-     - 267
+     - control registers
+     - 249
+     - 167
    * - sequencer, band 0 and 1
      - ``u_bandb.u_seq``
      - ``clk_bandb``
      - 2 each
-     - 195, 252
+     - all cells
+     - 323, 361
+     - 323, 361
    * - oscillation detector, band 0 and 1
      - ``u_bandb.u_detector``
      - ``clk_bandb``
      - 3 each
-     - 116, 207
+     - control registers
+     - 221, 215
+     - 76, 87
    * - cancel path, band 0 and 1
      - ``u_bandb.u_cancel``
      - ``clk_bandb``
      - 3 each
-     - 222, 220
+     - all cells
+     - 219, 187
+     - 219, 187
    * - capture writes, band 0 and 1
      - ``u_bandb.u_capture``
      - ``clk_bandb``
      - 1 each
-     - 308, 109
+     - control registers
+     - 326, 207
+     - 326, 72
    * - lane 0, band 0 and 1
      - ``u_bandb.g_lane[0]``
      - ``clk_bandb``
-     - 2 each
-     - 554, 567
+     - 1 each
+     - all cells
+     - 742, 726
+     - 334, 300
    * - lane 1, band 0 and 1
      - ``u_bandb.g_lane[1]``
      - ``clk_bandb``
-     - 2 each
-     - 443, 521
+     - 1 each
+     - all cells
+     - 592, 727
+     - 335, 328
 
-The clusters follow the logic that a revision is most likely to change. The
-correlator, the gain loop, the register file and each band's sequencer,
-detector and cancel path hold 33 of the 47 clusters. The correlator gets the
-most, as the largest unit of the core and the one that release 1.3 changed.
-The filter lanes and the capture paths are regular datapaths that a revision
-rarely touches, so they get only what keeps spare flops within reach of
-every clock. Because the netlist is flat, a unit is known by the names of its
-registers and kept cells, and the distances above are measured from those.
-The farthest register of each clock lies 428 um (``clk_core``), 253 um
-(``clk_reg``), 522 um (``clk_band0``) and 454 um (``clk_band1``) from a spare
-flop of that clock. Most of that is in the lane channels and along the
-capture macros, where the registers are spread thinly.
+The clusters follow the logic that a revision is most likely to change, and
+within a unit they follow its control registers: the flops with a reset,
+which hold its states, outcomes and estimates. The correlator, the gain
+loop, the register file and each band's sequencer, detector and cancel path
+hold 34 of the 49 clusters. The correlator gets the most, as the largest
+unit of the core and the one that release 1.3 changed. Six of its logic
+clusters are spread over its control registers and two over all its cells,
+which keeps its lag sums and sample registers within 351 um. The four
+arithmetic clusters sit over the registers of the tracking decision
+(``state``, ``tracking``, ``misses``, ``peak_lag``, ``est_delay``,
+``est_seen``, ``last_valid``, ``result_valid`` and ``window_open``), whose
+cells lie 42 um on average and at most 164 um from one of them, and at most
+94 um from a cluster of either mix. Each supervisor has a second cluster
+over its ``band_mute`` and ``cap_state`` registers, so that a change of its
+mute logic does not take the cells that the register file and the
+correlator need. The sequencers, cancel paths, capture read paths and lanes
+spread their clusters over all their cells. The lanes are regular datapaths
+that a revision rarely touches and keep one cluster each, which holds the
+total under 2% and keeps spare flops of each band clock in every lane.
+Because the netlist is flat, a unit is known by the names of its registers
+and kept cells, and the distances above are measured from those. The
+farthest register of each clock lies 332 um (``clk_core``), 223 um
+(``clk_reg``), 690 um (``clk_band0``) and 627 um (``clk_band1``) from a
+spare flop of that clock, the band figures in the lane channels.
 
-The 47 clusters hold 1,081 cells and 15,350 um2, which is 1.7% of the other
-standard cells at the floorplan and 1.6% after the clock trees and repair.
-They are added in the floorplan stage before the outline is sized, so the
-starting utilization of 52% counts them. Without them the same netlist gives
-a die of 2535.84 x 1587.60 um, so they cost about 10 um of width and 4 um of
-height.
+The 49 clusters (45 logic, 4 arithmetic) hold 1,187 cells and 16,830 um2,
+which is 1.88% of the other standard cells at the floorplan and 1.82% after
+the clock trees and repair. They are added in the floorplan stage before the
+outline is sized, so the starting utilization of 52% counts them. Without
+them the same netlist gives a die of 2535.84 x 1587.60 um, so they cost
+about 11 um of width and 4 um of height.
 
 After global placement, ``flow/spares.tcl`` finds each unit's cells by their
-instance path, splits them into as many groups as the unit has clusters by
-cutting across the longer side each time, and starts each cluster at the
-cell nearest the middle of its group. Legalization then gives each cluster
-a compact place, and the spares are fixed there. Every spare cell and tie net
-is held against repair, buffering, tie sharing and removal from the floorplan
-on. The flops are held only from the clock tree stage on, because the tree
-builder moves their clock pins. The placement log gives the distances above,
-and ``make spares`` writes ``spares.csv`` beside the final layout, which the
-hand-off copies. It lists every spare and revision tie with its cell, place,
-cluster and unit, and fails if a cluster is incomplete or a cell is not
-fixed.
+instance path and picks those its clusters are spread over. A flop counts
+as a control register when its ``RESET_B`` is reached from something other
+than a tie cell. The script splits the picked cells into as many groups as
+the unit has clusters by cutting across the longer side each time, and
+starts each cluster at the cell nearest the middle of its group.
+Legalization then gives each cluster a compact place, and the spares are
+fixed there. Every spare cell and tie net is held against repair,
+buffering, tie sharing and removal from the floorplan on. The flops are held
+only from the clock tree stage on, because the tree builder moves their
+clock pins. The placement log gives the distances above.
+
+Planning a revision
+~~~~~~~~~~~~~~~~~~~
+
+``make spares`` writes ``spares.csv`` beside the final layout, which the
+hand-off copies. It fails if a cluster differs from its mix, a cell is not
+fixed, or a spare flop is off its unit's clock or its cluster's tie.
+
+.. list-table:: Columns of ``spares.csv``
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``, ``master``, ``kind``
+     - the cell, its kit cell and its kind in the mix
+   * - ``x_um``, ``y_um``, ``orientation``
+     - the placed origin and orientation
+   * - ``cluster``, ``unit``, ``mix``, ``clock``
+     - the cluster number, the unit, the mix and the unit's clock
+   * - ``clock_net``, ``reset_net``
+     - for a spare flop, the clock tree net on its ``CLK`` and the tie net
+       on its ``RESET_B``
+   * - ``domain_reset_net``, ``domain_reset_um``
+     - the net of the clock's reset tree nearest the cluster's middle, and
+       the distance to its nearest pin
+
+The reset trees that ``domain_reset_net`` names are those of the domains'
+synchronizers, ``u_core_reset``, ``u_reg_reset`` and
+``u_bandb.u_clkctl.u_band_reset``, each found as the tree that reaches most
+of its clock's flops. The supervisors' crossing resets are other trees on
+``clk_core``.
+
+A revision with several fixes must be planned as one. Take the cells for all
+of them from ``spares.csv`` in one pass, smallest fix first, so that no two
+fixes count on the same cell, and time the fixes together. A fix of a few
+gates takes the cells of its own unit's cluster and leaves the arithmetic
+clusters to a comparison.
+
+To change the reset value of a register, you store it inverted rather than
+add a flop. Join its D to the complement of the present D, which an
+existing inverting gate before the D often gives at no cost, and move the
+register's functional loads from Q to the unused Q_N. The scan data in
+``SCD`` of the next flop stays on Q. A flop that resets to 0 then reads as
+1 after reset. A register field whose core copy is loaded with its default
+on ``reload`` lives in two flops, the shadow register on ``clk_reg`` with a
+reset and the copy on ``clk_core`` without one, and both must change: the
+shadow by the inversion above and the copy by its reload constant, for
+example a NAND2 of the inverted next value and ``~reload``.
+
+A spare flop resets to 0 only, and its ``RESET_B`` is tied high by its
+cluster. To use it as a register with a reset, you cut ``RESET_B`` from the
+tie net in ``reset_net`` and join it to ``domain_reset_net``, then check the
+new load for recovery at the slow corner and removal at the fast corner
+like the other control flops. A reset value of 1 takes an inverter before D
+and after Q, or the inverted storage above.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -1220,44 +1344,44 @@ file sit among them.
      - Distance (um)
    * - 0
      - 1
-     - 1325.3, 1156.7
+     - 1408.32, 1092.42
      - ``spare_revision_1_freelo_0``
-     - 12.3
+     - 20.0
    * - 1
      - 0
-     - 1331.0, 1149.1
+     - 1418.40, 1084.86
      - ``spare_revision_1_freehi_0``
-     - 12.4
+     - 39.6
    * - 2
      - 0
-     - 1312.8, 1126.4
+     - 1381.92, 1088.64
      - ``spare_revision_1_freehi_0``
-     - 28.5
+     - 23.3
    * - 3
      - 0
-     - 1313.8, 1134.0
+     - 1380.00, 1088.64
      - ``spare_revision_1_freehi_0``
-     - 20.0
+     - 25.3
    * - 4
      - 0
-     - 1210.6, 1001.7
-     - ``spare_gain_loop_1_freehi_0``
-     - 33.3
+     - 1379.04, 1020.60
+     - ``spare_supervisor1_mute_0_freehi_0``
+     - 38.5
    * - 5
      - 0
-     - 1327.7, 1141.6
-     - ``spare_revision_1_freehi_0``
-     - 9.1
+     - 1380.48, 1077.30
+     - ``spare_revision_0_freehi_0``
+     - 19.4
    * - 6
      - 0
-     - 1200.0, 1118.9
-     - ``spare_reg_file_1_freehi_0``
-     - 15.2
+     - 1389.60, 1054.62
+     - ``spare_revision_0_freehi_0``
+     - 12.4
    * - 7
      - 0
-     - 1213.0, 1122.7
+     - 1378.08, 1043.28
      - ``spare_revision_0_freehi_0``
-     - 10.9
+     - 18.0
 
 To change bit i in a metal revision, you cut the wire from its tie cell to
 the read-path input and join that input to a free tie cell of the other
@@ -1271,8 +1395,8 @@ Sizes and margins
 
 The outline follows from the area of the netlist with its scan flops and
 spare cells, which the floorplan measures on every run. The standard cells
-take 0.911 mm2 and the ten macros 1.071 mm2. At the required 52% starting
-utilization the core less the keep-out and guard needs 3.81 mm2, and adding
+take 0.913 mm2 and the ten macros 1.071 mm2. At the required 52% starting
+utilization the core less the keep-out and guard needs 3.82 mm2, and adding
 the keep-out's share of the core at 1.6:1 gives the die above, 4.05 mm2
 against the limit of 4.13 mm2. The layout reads 52.0% at the start and 53.9%
 after clock trees, repair and routing.
