@@ -441,3 +441,78 @@ the guard were written.
      - low
      - Rewritten.
      - none
+
+The spare-cell plan of release 1.4 was reviewed against the requirements,
+the specification and the plan as first built, by working three late fixes
+through the first layout that carried it: a one-lag confirmation rule in the
+correlator's tracking test, reset value 1 for bit 0 of band 0's A_t in
+``CORR_AVG``, and band 0's mute qualified by its detector's mute. Each fix
+was connected to the real spare cells in a scratch session of the router's
+timer and timed at the slow corner. Run r23 gives the figures before and
+after the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The one-lag rule needs 22 XOR or XNOR cells and 7 MUX2, and a cluster
+       held one of each, so the fix spread over 13 clusters with 23,769 um
+       of new wire and missed setup by 5.362 ns.
+     - high
+     - A second cluster kind rich in arithmetic cells (4 XOR2, 4 XNOR2, 6
+       MUX2 and others, 38 cells), four of them over the correlator's
+       tracking decision registers.
+     - run r23: the same fix on the new layout uses 10 clusters and 8,581
+       um of wire and meets setup with +1.361 ns
+   * - S2
+     - A unit's clusters were spread evenly over all its cells, so the
+       correlator's sat over its lag sums, 247 um and more from the
+       decision registers, and the farthest-cell figure hid it.
+     - high
+     - Clusters are spread over each unit's control registers (flops whose
+       reset is driven), the correlator's arithmetic ones over its decision
+       registers, and reach is reported from both.
+     - run r23 (decision registers 94 um from a cluster, 164 um from an
+       arithmetic one)
+   * - S3
+     - A revision that stores the previous window's lag needs 16 new flops,
+       each with a hold multiplexer because the spare flops sit on ungated
+       clocks, and the correlator's clusters had 8 MUX2.
+     - medium
+     - The arithmetic clusters hold 24 MUX2, enough for the term's 7 and 16
+       hold multiplexers.
+     - run r23 (count after fix 1: 20 MUX2 and 8 flops left in them)
+   * - S4
+     - A register's reset value lives in its flop and, for the settings, in
+       the core copy loaded on reload, and the plan said how to change
+       neither. A spare flop resets only to 0, with its reset tied off.
+     - medium
+     - The specification gives the method (inverted storage through Q_N,
+       and the copy's reload value changed with it), and the spare list
+       gives each cluster's nearest reset net of its domain. A new
+       register that resets to 1 still needs its reset joined by a cut and
+       an inverter on each side of the flop; listed in the README.
+     - run r23 (fix 2 on the new layout: one NAND2, +3.152 ns on the copy)
+   * - S5
+     - Each supervisor's one cluster sat by its synchronizers, 215 um from
+       the mute logic, so fix 3 borrowed the register file's cluster, which
+       fix 1 and fix 2 also want.
+     - low
+     - A second cluster for each supervisor over its mute and state
+       outputs. The specification says to plan a revision's fixes together.
+     - run r23 (fix 3 from ``supervisor0_mute_0``, 28 and 23 um; the three
+       fixes together use 75 cells of 12 clusters with the same slacks)
+   * - S6
+     - The spare list did not give each flop's clock and reset net, which a
+       revision needs (one capture cluster's flops are on a gated clock).
+     - low
+     - ``spares.csv`` gives each spare flop's clock and reset net and each
+       cluster's nearest domain reset net.
+     - ``make spares`` (fails on a layout with a spare flop's reset
+       disconnected)
