@@ -309,7 +309,7 @@ proc build_trunk {loads start cell spacing prefix {minimum 1}} {
 # and a heavy one a large cell, so that short branches and the twin's chain
 # keep pace with the long ones. Buffers with every clock pin below them are
 # left, since they cannot change skew.
-proc balance_tree {net sizes share tolerance} {
+proc balance_tree {net sizes share tolerance max_slew} {
     set name [get_name $net]
 
     # Collect the tree cells level by level, with the cells and clock pins
@@ -364,14 +364,30 @@ proc balance_tree {net sizes share tolerance} {
         if {$ref ni $sizes || [llength $below] == [llength $clock_pins]} {
             continue
         }
+        set loads [get_pins -of_objects [get_nets [lindex $entry 1]] -filter "direction == input"]
         set errors {}
+        set slews {}
         foreach size $sizes {
             replace_cell $cell $size
             set times [lmap pin $below {get_property $pin arrival_max_rise}]
             lappend errors [expr {abs(([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 - $target)}]
+            lappend slews [tcl::mathfunc::max {*}[lmap pin $loads {
+                expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}}]]
         }
-        set least [tcl::mathfunc::min {*}$errors]
-        foreach size $sizes error $errors {
+
+        # Leave out sizes whose slew at the slow corner would take the clock
+        # pins over the sign-off's limit at the typical corner
+        set allowed {}
+        foreach size $sizes error $errors slew $slews {
+            if {$slew <= $max_slew} {
+                lappend allowed $size $error
+            }
+        }
+        if {![llength $allowed]} {
+            set allowed [list [lindex $sizes end] [lindex $errors end]]
+        }
+        set least [tcl::mathfunc::min {*}[dict values $allowed]]
+        foreach {size error} $allowed {
             if {$error <= $least + $tolerance} {
                 set best $size
                 break

@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach port [get_ports {clk_core clk_band*}] {
     balance_tree [get_nets -of_objects $port] $clock_balance_sizes $clock_balance_share \
-        $clock_balance_tolerance
+        $clock_balance_tolerance $clock_balance_max_slew
 }
 
 # Hold the spare flops from here on, as the rest of their clusters. Held

@@ -171,6 +171,12 @@ set clock_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg1
 set clock_balance_share 0.9
 set clock_balance_tolerance 0.05
 
+# Largest clock slew that the sizing allows at the slow corner. The typical
+# corner's slew is about 0.63 of it on these trees (0.242 ns against 0.153 ns
+# at one leaf), so 0.20 ns keeps the clock pins near 0.13 ns there, inside
+# the sign-off's 0.15 ns.
+set clock_balance_max_slew 0.20
+
 # Timing repair after the tree
 set hold_margin 0.1
 
