@@ -7,26 +7,25 @@ place it in the chip, feed its supplies and clocks, sequence its resets and
 time it. The function is in :doc:`specification`, and the ports and
 registers in :doc:`interface`.
 
-Every figure below names the run that measured it: r21 is the release run
-of version 1.3 (``runs/r21_release.rst``), r14 that of version 1.2, r12 that
-of version 1.1, r10 that of version 1.0 and r07 the first hand-off build
+Every figure below names the run that measured it: r24 is the release run
+of version 1.4 (``runs/r24_release.rst``), r21, r14, r12 and r10 those of
+versions 1.3, 1.2, 1.1 and 1.0, and r07 the first hand-off build
 (``runs/r07_handoff.rst``). When the layout changes, these are the figures to
 update.
 
-Version 1.3 is an ECO on version 1.2's layout. Its die, pins, pin order,
-supply stripes, keep-out and clock trees are version 1.2's (the sign-off's
-frozen check, r21), so every placement and supply figure below holds for both
-versions. What changes is inside the block: 1,300 cells added and 858
-removed in the correlator and register file, setup slack, power and drop,
-which the text gives for each version where they differ.
+Version 1.4 is a layout of its own on every layer. Its RTL holds version
+1.3's tracking guard, and its die, pins, supply stripes and clock trees all
+differ from those of versions 1.2 and 1.3, so take the views and the figures
+below afresh. It also carries spare cells for a later metal-only revision,
+and the revision field of ``ID`` comes from one tie cell per bit
+(:doc:`interface`). Versions 1.3 and 1.2 are rebuilt from their own commits,
+``2b9e895`` and ``8f7bded``.
 
 Hand-off views
 --------------
 
-``make handoff`` builds version 1.2's views from a clean checkout into
-``build/afc/handoff``, and ``make handoff-eco`` version 1.3's into
-``build/eco/handoff``. ``make check-handoff`` and ``make check-handoff-eco``
-then read them back as
+``make handoff`` builds the views from a clean checkout into
+``build/afc/handoff``, and ``make check-handoff`` then reads them back as
 described under `Timing at the chip`_.
 
 .. list-table::
@@ -48,6 +47,10 @@ described under `Timing at the chip`_.
      - ``func.sdc``, ``shift.sdc``
    * - Clock and reset tree reports
      - ``clock_tree_slow.rpt``, ``clock_tree_fast.rpt``
+   * - Stop-restart report of the final netlist
+     - ``stop_restart.rpt``
+   * - Spare cells and revision ties
+     - ``spares.csv``
    * - Read-back of the abstract and timing views
      - ``check_handoff.rpt``
 
@@ -61,13 +64,22 @@ Each timing view is written in a session that holds only its own corner,
 from ``func.sdc`` without the port drivers, so that your own drivers are
 timed against the view's input pins.
 
+The spare list is written from the final layout by ``scripts/spare_list.py``.
+It gives every spare cell of the 49 clusters with its kit cell, place,
+orientation, cluster, unit and clock, and every tie cell of the revision
+field with its bit and place. For a spare flop it adds the clock and reset
+nets, and for each cluster the nearest net of its domain's reset tree. A
+metal-only revision can therefore choose its cells and plan its new wires
+from the list alone, without the layout database. How to plan such a
+revision is in :doc:`specification`.
+
 Placing the block
 -----------------
 
-The die is 2533.44 x 1583.82 um, with its long side east-west (r14). The
+The die is 2546.40 x 1591.38 um, with its long side east-west (r24). The
 PLL sits in a cut-out at the northeast corner: 400 x 350 um of keep-out and
-a 20 um guard on its west and south sides, which together span x 2113.44 to
-2533.44 um and y 1213.82 to 1583.82 um (r14). The block draws nothing there
+a 20 um guard on its west and south sides, which together span x 2126.40 to
+2546.40 um and y 1221.38 to 1591.38 um (r24). The block draws nothing there
 on any layer. In the abstract the layer ``OVERLAP`` and every blocked layer
 cover the die less that corner, so your placer can put the PLL in it.
 
@@ -75,7 +87,7 @@ The abstract blocks Metal1 to TopMetal1 over the rest of the die and leaves
 TopMetal2 to you. Route nothing of the chip across the block below
 TopMetal2.
 
-.. list-table:: Pins, in um from the block's southwest corner (r14)
+.. list-table:: Pins, in um from the block's southwest corner (r24)
    :header-rows: 1
 
    * - Ports
@@ -85,46 +97,48 @@ TopMetal2.
    * - ``band0_*``, ``clk_band0``, ``band0_rst_n``
      - south
      - Metal2
-     - x 785 to 1033
+     - x 853 to 1032
    * - ``band1_*``, ``clk_band1``, ``band1_rst_n``
      - south
      - Metal2
-     - x 1501 to 1789
+     - x 1513 to 1684
    * - ``s_axi_*``, ``reg_phase``, ``reg_rst_n``, ``fe_*``, ``core_rst_n``
      - north
      - Metal2
-     - x 1421 to 1743
+     - x 1421 to 2086
    * - ``clk_core``
      - north
      - Metal2
-     - x 2093.3, 20 um west of the guard
+     - x 2106.2, 20 um west of the guard
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - west
      - Metal3
-     - y 987 to 1320
+     - y 987 to 1337
 
-The exact pin shapes are in the abstract. Drive every input with a cell no
-weaker than ``sg13g2_buf_4`` and load every output with at most 10 fF plus
-the wire, because the port budgets were met with that driver and load.
+The north ports lie within x 1421 to 1723, except the unread address bits
+``s_axi_awaddr[0]`` and ``s_axi_araddr[1:0]`` at x 2077 to 2086. The exact
+pin shapes are in the abstract. Drive every input with a cell no weaker than
+``sg13g2_buf_4`` and load every output with at most 10 fF plus the wire,
+because the port budgets were met with that driver and load.
 
 Supplies
 --------
 
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes: 2.2 um
-wide, running north-south from y 11 um to y 1573 um (to y 1212 um below the
-keep-out), alternating ``VSS`` and ``VDD`` every 37.8 um, so each net repeats
-at a 75.6 um pitch (r14). There are 33 ``VDD`` and 33 ``VSS`` stripes. Run your
-TopMetal2 straps east-west across the block and drop TopVia2 onto every
-stripe that they cross. Below the stripes the block has Metal5 straps at
-most 40 um apart over every macro and Metal1 rails, so you need no other
-connection.
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 2.2 um
+wide and running north-south from y 11 um to y 1580 um (to y 1220 um below
+the keep-out). They alternate ``VSS`` and ``VDD`` every 37.8 um from a
+``VSS`` stripe centered at x 29.0 um to another at x 2523.8 um, so each net
+repeats at a 75.6 um pitch (r24). There are 33 ``VDD`` and 34 ``VSS``
+stripes. Run your TopMetal2 straps east-west across the block and drop
+TopVia2 onto every stripe that they cross. Below the stripes the block has
+Metal5 straps at most 40 um apart over every macro and Metal1 rails, so you
+need no other connection.
 
 The requirements allow a static IR drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop, fed over
-its TopMetal1 pins, is at most 0.452% of the supply (``VSS``; 0.097% on
-``VDD``) at 90.8 mW (r14), and the same at version 1.3's 90.95 mW (r21). It
-takes about 15% of the budget, so your grid,
-package and bumps may drop 2.54% of the supply on each rail up to the
+its TopMetal1 pins, is at most 0.103% of the supply on ``VSS`` and 0.074% on
+``VDD`` at 89.99 mW (r24). It takes about 3.4% of the budget, so your grid,
+package and bumps may drop 2.89% of the supply on each rail up to the
 block's pins.
 
 Clocks
@@ -165,24 +179,24 @@ The block has no clock multiplexers. Its insertion delays from each clock
 port to the registers are in the clock tree reports, and the views carry
 their range.
 
-.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r14)
+.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r24)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 1.405 to 1.614
-     - 0.591 to 0.686
+     - 1.639 to 1.801
+     - 0.655 to 0.729
    * - ``clk_reg``
-     - 1.564 to 1.630
-     - 0.667 to 0.692
+     - 1.733 to 1.862
+     - 0.696 to 0.747
    * - ``clk_band0``
-     - 1.413 to 1.980
-     - 0.608 to 0.927
+     - 1.783 to 1.980
+     - 0.691 to 0.821
    * - ``clk_band1``
-     - 1.425 to 1.702
-     - 0.613 to 0.715
+     - 1.645 to 1.886
+     - 0.651 to 0.774
 
 Register port and ``reg_phase``
 -------------------------------
@@ -252,9 +266,9 @@ so the views lose nothing at the ports.
 ``make check-handoff`` reads the abstract and both timing views into a top
 that only wires them out, times every budgeted port from them, and compares
 each slack with the flat timing of the final layout at the same insertion
-delays. The two agreed within 0.005 ns on every port at both corners, and
-every port met its budget (r07, r10, r12, and r14 on the release layout
-within 0.004 ns).
+delays, and it fails a port whose two slacks differ by more than 0.05 ns.
+On version 1.4's layout the two agreed within 0.004 ns on every port at both
+corners, and every port met its budget (r24, as in r07, r10, r12 and r14).
 
 Timing, reset and clock exceptions
 ----------------------------------
@@ -380,7 +394,7 @@ what it covers and why.
      - the kit's extra DRC rules
      - they take about 40 minutes; they run once on each release's GDS in a
        run of their own
-     - r10; r12; r14
+     - r10, r12, r14 and r21
 
 Test
 ----
@@ -395,7 +409,7 @@ with 10 ns budgets on the scan ports. Hold the four resets high while you
 shift, because they reach every register's reset pin directly in test mode.
 No chain crosses a clock domain.
 
-.. list-table:: Scan chains (r14)
+.. list-table:: Scan chains (r24)
    :header-rows: 1
 
    * - Chain
@@ -403,13 +417,13 @@ No chain crosses a clock domain.
      - Flops
    * - 0, 1, 2, 3
      - core and register
-     - 895, 895, 895, 894
+     - 913, 912, 913, 912
    * - 4, 5
      - band 0
-     - 998, 998
+     - 1,009, 1,009
    * - 6, 7
      - band 1
-     - 998, 998
+     - 1,009, 1,009
 
 The ten SRAM macros have no test access at the block's ports. Their BIST
 inputs are tied inside the memory wrappers, as below, and the scan chains do

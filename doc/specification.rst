@@ -100,14 +100,20 @@ Each band clock tree is built from the floorplan. A root buffer, the root gate
 and its twin sit at the band's converter pins on the south edge. Each gate
 drives a trunk of strong buffers at most 500 um apart up the band to the middle
 of its registers, and three balanced levels of at most eight loads fan out
-from there, with each macro's clock pins on a leaf of their own. The twin's
-few registers get as many trunk cells and levels, so both branches arrive
-within the skew target.
+from there. The leaves group their loads by place, at most eight within 200
+um of half perimeter, so no leaf strings along a memory column or joins the
+clock pins of two macros. The twin's few registers get as many trunk cells
+and levels, so both branches arrive within the skew target. Once the trees
+stand in the rows, each tree buffer below the root takes the smallest size
+that brings the middle arrival of the clock pins below it within 0.05 ns of
+the best that any size gives, against the arrival that 90% of the tree's
+pins reach, so that stages of unequal load and wire arrive together.
 
 The core clock tree is built the same way from the ``clk_core`` pin on the
 north edge beside the guard. A root buffer and the divider's clock gate sit
 at the pin, a trunk of four cells runs to the middle of the core's
-registers, and three balanced levels fan out from there. The register clock's
+registers, and three balanced levels fan out from there, grouped and sized as
+in the band trees. The register clock's
 branch below the gate copies those levels and trunk cells, so ``clk_reg``
 and ``clk_core`` arrive together at the register file's crossings.
 
@@ -1398,7 +1404,7 @@ spare cells, which the floorplan measures on every run. The standard cells
 take 0.913 mm2 and the ten macros 1.071 mm2. At the required 52% starting
 utilization the core less the keep-out and guard needs 3.82 mm2, and adding
 the keep-out's share of the core at 1.6:1 gives the die above, 4.05 mm2
-against the limit of 4.13 mm2. The layout reads 52.0% at the start and 53.9%
+against the limit of 4.13 mm2. The layout reads 52.0% at the start and 53.7%
 after clock trees, repair and routing.
 
 A 256x32 read takes 5.5 ns from the clock at the slow corner. With the read

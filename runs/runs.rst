@@ -233,3 +233,23 @@ the file named in the first column.
      - 0
      - 0, and 0 of the 862 with the extra rules
      - 975,550 (standard cells)
+   * - :doc:`r22_band_tree`
+     - 81012ac
+     - clock trees to final: leaves grouped by place, then buffers sized by
+       the timer; tree report at both corners
+     - +1.117 (flow)
+     - 0
+     - +0.118 (flow)
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`r23_spares`
+     - 627f4fd
+     - spare plan's second step to final; the review's three fixes timed on
+       the spares in memory
+     - +1.092 (flow)
+     - 0
+     - +0.114 (flow)
+     - 0
+     - 0
+     - not recorded
