@@ -201,18 +201,44 @@ and equivalence pass with them in.
 Verdicts
 --------
 
+Release 1.4 is commit ``eb26cc2``.
+
+* ``make signoff`` from a clean clone of ``eb26cc2`` (empty ``build``, 8
+  threads, 49 minutes): SIGNOFF PASS, 30 checks passed, the record among
+  them; not applicable: frozen, rebuilt, levels, faults. Every project check
+  then passed, and the target ended with status 0.
+* ``signoff run signoff/afc.toml --release`` on the same build with its own
+  ``--out`` (26 minutes): SIGNOFF PASS, 30 checks passed. At a release only
+  the main bench counts: coverage 98.5% of lines and 92.8% of branches,
+  mutants 26 of 30 and 18 of 20, survivors 7, 15, 18 and 30 and 91 and 92;
+  the extra benches' runs ``guard_zero`` and ``sum_band1`` catch 7 and 30 in
+  the full run, as in release 1.3.
+* The kit's extra DRC rules ran once, in a run of their own (``--only drc``
+  from a copy of ``signoff/afc.toml`` with ``extra_rules = true``, kept
+  outside the repository): 862 rules, 0 violations, 2,150 s. They ran on the
+  GDS of the record run's build of ``1b77c2a``, whose final DEF is the clean
+  clone's byte for byte; the two GDS files differ only in the cells' date
+  fields.
 * Record run on the layout of ``1b77c2a`` (8 threads, ``signoff run
   signoff/afc.toml --record``): SIGNOFF PASS, 29 checks passed, the figures
   written to ``runs/signoff.csv`` in ``eb26cc2``.
-* Project checks on the same layout: utilization (51.99%, die 4,052,290
+* Project checks, in the clean clone: utilization (51.99%, die 4,052,290
   um2), scan shift through the eight chains (913, 912, 913, 912 and four of
   1,009 flops), four-state, clock and reset trees at both corners,
   stop-restart on the final netlist (16 stops), the extra benches' six runs
-  on the final netlist, the scan-capture check, the spare list and the
-  hand-off read-back, each PASS.
+  on the final netlist, the scan-capture check, the spare list, and the
+  hand-off views written one corner a session and read back within 0.004 ns
+  of the flat timing at every port, each PASS.
 * Coverage 99.3% of lines and 95.1% of branches (98.5% and 92.8% by the
   main bench alone); mutants 28 of 30 and 18 of 20 (26 by the main bench
   alone), survivors 15, 18, 91 and 92 as in release 1.3.
+
+.. code-block:: text
+
+   SIGNOFF PASS afc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... power_mw=89.988 period_ns=8.138 setup_slack_ns=1.1727 hold_slack_ns=0.087144 timed_endpoints=41986 ...
+   check_handoff: PASS
+   PASS  drc          3 of 3 items passed, 2150 s      (862 rules, extra rules on)
 
 Not run or open
 ---------------
