@@ -253,3 +253,13 @@ the file named in the first column.
      - 0
      - 0
      - not recorded
+   * - :doc:`r24_release`
+     - eb26cc2 (make signoff on a clean clone)
+     - release 1.4: make signoff and the release run PASS, extra DRC rules
+       on the same layout, hand-off views
+     - +1.173
+     - 0
+     - +0.087
+     - 0
+     - 0, and 0 of the 862 with the extra rules
+     - 976,013 (standard cells)
