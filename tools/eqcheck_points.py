@@ -32,14 +32,27 @@ def main():
         if undecided:
             sys.exit(f"eqcheck_points: {undecided} points are not decided")
         failing = diagnosis.get("failing", [])
-        if len(failing) != differing:
-            sys.exit(f"eqcheck_points: the report lists {len(failing)} of {differing} differing points")
         for point in failing:
             golden, pin = point["golden"].rsplit(":", 1)
             candidate, _ = point["candidate"].rsplit(":", 1)
             if register_name(golden) != register_name(candidate):
                 sys.exit(f"eqcheck_points: {golden} is paired with {candidate}")
             lines.append(f"differs {register_name(candidate)} {pin}")
+
+        # The diagnosis can name fewer points than the sweep found, so take
+        # the list of the verdict's reason where it names them all
+        if len(failing) != differing:
+            listed = [reason.get("objects", []) for reason in report.get("reasons", [])
+                      if reason.get("code") == "points-left" and reason.get("objects_count") == differing]
+            if not listed or len(listed[0]) != differing:
+                sys.exit(f"eqcheck_points: the report lists {len(failing)} of {differing} differing points")
+            lines = []
+            for entry in listed[0]:
+                kind, point = entry.split(" ", 1)
+                name, pin = point.rsplit(":", 1)
+                if kind != "differs":
+                    sys.exit(f"eqcheck_points: cannot read the point {entry}")
+                lines.append(f"differs {register_name(name)} {pin}")
     else:
         sys.exit(f"eqcheck_points: no point list in a report that ends {verdict}: {why}")
 

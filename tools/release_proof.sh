@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of this checkout's RTL with an older release, step by step
+# Equivalence of release source trees, step by step
 
 set -uo pipefail
 
@@ -9,27 +9,24 @@ fail() {
 }
 
 steps=$(realpath -m "${1:-}")
-netlist=$(realpath -m "${2:-}")
-out=$(realpath -m "${3:-}")
-threads=${4:-4}
-budget=${5:-1800}
-[[ $# -ge 3 ]] || fail "usage: release_proof.sh STEPS NETLIST OUT [THREADS] [BUDGET_S]"
+out=$(realpath -m "${2:-}")
+threads=${3:-4}
+budget=${4:-1800}
+[[ $# -ge 2 ]] || fail "usage: release_proof.sh STEPS OUT [THREADS] [BUDGET_S]"
 tools=$(cd "$(dirname "$0")" && pwd -P)
 [[ -d $steps/00_base ]] || fail "no step 00_base in $steps"
-[[ -r $netlist && -d $(dirname "$netlist")/stages ]] || fail "no netlist with stages at $netlist"
 for name in SLOW_LIB MACRO_SLOW_LIBS TECH_LEF SC_LEF MACRO_LEFS; do
   [[ -n ${!name:-} ]] || fail "$name is not set (flow/config.mk exports it)"
 done
 libraries=$(printf "'%s', " $SLOW_LIB $MACRO_SLOW_LIBS)
 libraries="[${libraries%, }]"
-lib_options=$(printf -- '--lib %s ' $SLOW_LIB $MACRO_SLOW_LIBS)
 
 # The checker refuses linked paths and inputs in its own folder, so each job
 # runs in the real folder with its inputs one below.
 rm -rf "$out" && mkdir -p "$out"
 out=$(cd "$out" && pwd -P)
 names=$(cd "$steps" && ls -d [0-9][0-9]_* | sort)
-last=$(echo "$names" | tail -1)
+[[ $(echo "$names" | wc -l) -ge 2 ]] || fail "fewer than two steps in $steps"
 
 # Synthesize every step, writing its netlist and the design as read in words
 for step in $names; do
@@ -40,34 +37,15 @@ for step in $names; do
   echo "release_proof: synthesized $step ($(grep -E '^registers' "$out/synth/$step/results.txt"))"
 done
 
-# Write the reference of a step's RTL, for the jobs with free registers
-reference() {
-  local step=$1 target=$2
-  (cd "$steps/$step" && gatesyn ref --ignore-assertions --threads "$threads" --top afc_top $lib_options \
-    -o "$target" $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
-    > "$target.log" 2>&1 || { tail -20 "$target.log"; fail "reference of $step"; }
-}
-
-# Write a job and run it; the second word tells how registers are compared
+# Write a job that pairs the registers of two steps, and run it
 run_job() {
-  local job=$1 kind=$2
+  local job=$1
   local folder=$out/jobs/$job
   {
-    if [[ $kind == paired ]]; then
-      echo "input_paths: ['in/reference.v', 'in/candidate.v']"
-      echo "registers: paired"
-      echo "search: points"
-      echo "coarse_cells: words"
-    else
-      echo "input_paths:"
-      echo "  - ['in/reference.v', 'in/reference.v.boxes']"
-      echo "  - ['in/candidate.v', 'in/reference.v.boxes']"
-      echo "mode: replace"
-      echo "race: hold"
-      echo "coarse_cells: true"
-      echo "clock_gates: as_enables"
-    fi
-    [[ -d $folder/in/stages ]] && echo "hints: ['in/stages']"
+    echo "input_paths: ['in/reference.v', 'in/candidate.v']"
+    echo "registers: paired"
+    echo "search: points"
+    echo "coarse_cells: words"
     echo "verilog_design1_top: 'afc_top'"
     echo "verilog_design2_top: 'afc_top'"
     echo "liberty_files: $libraries"
@@ -100,7 +78,7 @@ for step in $names; do
     mkdir -p "$out/jobs/$step/in"
     cp "$out/synth/$previous/words.v" "$out/jobs/$step/in/reference.v"
     cp "$out/synth/$step/afc_top.v" "$out/jobs/$step/in/candidate.v"
-    run_job "$step" paired
+    run_job "$step"
     python3 "$tools/eqcheck_points.py" "$out/jobs/$step/report.json" "$out/points/$step.txt" \
       || fail "the points of $step cannot be read"
     comm -13 <(registers "$previous") <(registers "$step") | sed 's/^/added /' >> "$out/points/$step.txt"
@@ -109,10 +87,4 @@ for step in $names; do
   previous=$step
 done
 
-# Prove this checkout's netlist equal to the last step
-mkdir -p "$out/jobs/release/in"
-reference "$last" "$out/jobs/release/in/reference.v"
-cp "$netlist" "$out/jobs/release/in/candidate.v"
-cp -r "$(dirname "$netlist")/stages" "$out/jobs/release/in/stages"
-run_job release free || fail "the netlist of this checkout differs from step $last"
-echo "release_proof: every step read, and the netlist proved equal to $last"
+echo "release_proof: every step paired with the step before it"
