@@ -153,9 +153,11 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 gds: $(FINAL_GDS)
 
 # List of the spare cells and revision ties of a final layout, for a
-# metal-only revision
-%/spares.csv: %/$(DESIGN_NAME).def scripts/spare_list.py flow/settings.tcl
-	scripts/spare_list.py $< -o $@
+# metal-only revision, with the cells that a revision used and those left in
+# each cluster
+%/spares.csv %/spares_left.csv: %/$(DESIGN_NAME).def scripts/spare_list.py flow/settings.tcl
+	scripts/spare_list.py $< -o $*/spares.csv --left $*/spares_left.csv > $*/spares.log; \
+	    status=$$?; cat $*/spares.log; exit $$status
 
 spares: $(FINAL_DIR)/spares.csv
 
@@ -175,10 +177,16 @@ CHECK_DESIGN = $(DESIGN)
 CHECK_CONFIG = signoff/afc.toml
 CHECK_WORK = build/checks
 
-signoff: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
+# Release 1.4 first, then the metal-only revision of release 1.5 on its
+# layout. The target fails if either sign-off or any project check fails.
+signoff: signoff-base
+	$(MAKE) --no-print-directory signoff-rev; echo $$? > $(BUILD)/signoff_rev.status
+	@exit $$(( $$(cat $(BUILD)/signoff_base.status) | $$(cat $(BUILD)/signoff_rev.status) ))
+
+signoff-base: $(FINAL_GDS) $(FINAL_V) $(FINAL_DIR)/slow.spef $(FINAL_DIR)/fast.spef
 	signoff run signoff/afc.toml; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); echo $$? > $(BUILD)/checks.status
-	@exit $$(( $$(cat $(BUILD)/signoff.status) | $$(cat $(BUILD)/checks.status) ))
+	@echo $$(( $$(cat $(BUILD)/signoff.status) | $$(cat $(BUILD)/checks.status) )) > $(BUILD)/signoff_base.status
 
 check-utilization: $(CHECK_DEF)
 	scripts/utilization.py --start $(FLOORPLAN_DIR)/$(DESIGN_NAME).def --final $(CHECK_DEF) \
@@ -189,8 +197,8 @@ check-scan: $(CHECK_V) $(CHECK_CHAINS)
 
 # Scan capture with one register clock gate's enable tied to 0, against the
 # good netlist from the same random states
-check-capture: $(FINAL_V)
-	scripts/capture_stuck_enable $(FINAL_V) $(PLACE_DIR)/scan_chains.txt
+check-capture: $(CHECK_V)
+	scripts/capture_stuck_enable $(CHECK_V) $(CHECK_CHAINS)
 
 check-xcheck: $(CHECK_V)
 	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh rtl $(CHECK_DESIGN)
@@ -216,17 +224,21 @@ check-stop-restart: $(CHECK_V)
 check-extra-runs: $(CHECK_V)
 	scripts/extra_runs_netlist $(CHECK_CONFIG) $(CHECK_V) --work $(CHECK_WORK)/extra_runs
 
-# Prove the RTL against release 1.1 (commit 251fb72). Its RTL is taken from
-# the history and brought to this checkout's in the steps of
-# scripts/release_steps, each step's differing registers are held against the
-# list there, and the synthesized netlist is proved equal to the last step.
-RELEASE_BASE = 251fb72
+# Prove this checkout's RTL (release 1.4) against release 1.3, commit
+# 2b9e895 with its own RTL patch, and the revision of eco/rtl.patch
+# (release 1.5) against this checkout. Each step's registers are paired with
+# those of the step before it, and the points that differ must be exactly
+# those of scripts/release_differences.txt. No netlist is proved here, since
+# the equivalence target proves the placed netlist against the RTL. Release
+# 1.2 is proved against release 1.1 by this target in a checkout of 2b9e895.
+RELEASE_BASE = 2b9e895
+RELEASE_REVISION = eco/rtl.patch
 RELEASE_DIR = $(BUILD)/release
 
-check-release-equivalence: $(SYNTH_DIR)/$(DESIGN_NAME).v
-	scripts/release_steps.sh $(RELEASE_BASE) $(RELEASE_DIR)/steps
-	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $< $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
-	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_steps/differences.txt
+check-release-equivalence: $(RTL) $(RELEASE_REVISION) scripts/release_differences.txt
+	scripts/release_steps.sh $(RELEASE_BASE) $(RELEASE_REVISION) $(RELEASE_DIR)/steps
+	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
+	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_differences.txt
 
 # Check in every run of the bench that each coefficient write left out would
 # have stored the word already held
@@ -256,7 +268,7 @@ HANDOFF_RUN = FINAL_DB=$(CHECK_DIR)/$(DESIGN_NAME).odb FINAL_DIR=$(CHECK_DIR) ST
     flow/handoff.tcl
 
 handoff: $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef check-clocks \
-        check-stop-restart $(CHECK_DIR)/spares.csv
+        check-stop-restart $(CHECK_DIR)/spares.csv $(HANDOFF_MASKS)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in constraints slow fast; do \
 	    echo "handoff: $$view"; \
@@ -270,7 +282,8 @@ handoff: $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(CHECK_DIR)/slow.spef $(CHE
 	done
 	@cp $(CHECK_DIR)/$(DESIGN_NAME).gds $(CHECK_V) $(HANDOFF_DIR)/
 	@cp $(CHECK_WORK)/stop_restart/report.txt $(HANDOFF_DIR)/stop_restart.rpt
-	@cp $(CHECK_DIR)/spares.csv $(HANDOFF_DIR)/spares.csv
+	@cp $(CHECK_DIR)/spares.csv $(CHECK_DIR)/spares_left.csv $(HANDOFF_DIR)/
+	@if [ -n "$(HANDOFF_MASKS)" ]; then cp $(HANDOFF_MASKS) $(HANDOFF_DIR)/masks.txt; fi
 	@rm $(HANDOFF_DIR)/func_view.sdc
 	@ls $(HANDOFF_DIR)
 
@@ -299,9 +312,152 @@ ci: place check-floorplan equivalence
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
 	signoff run signoff/afc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
+# Release 1.5, a metal-only revision of release 1.4's routed layout. The
+# patches in eco/ apply to copies of the RTL, the model and the bench.
+REV_DESIGN = eco/design.json
+REV_BUILD = build/rev
+REV_RTL := $(shell scripts/design_field.py $(REV_DESIGN) files)
+REV_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+
+$(REV_BUILD)/sources.sha256: $(RTL) $(REV_PATCHES) $(wildcard model/*.py) $(wildcard tb/*) FORCE
+	$(stamp)
+
+$(REV_RTL) &: $(REV_BUILD)/sources.sha256
+	@echo "rev-sources: $(REV_PATCHES)"
+	@rm -rf $(REV_BUILD)/rtl $(REV_BUILD)/model $(REV_BUILD)/tb
+	@cp -r rtl model tb $(REV_BUILD)/
+	@for part in rtl model tb; do \
+	    if [ -f eco/$$part.patch ]; then \
+	        patch -p1 -d $(REV_BUILD) --forward --no-backup-if-mismatch --quiet < eco/$$part.patch || exit 1; \
+	    fi; \
+	done
+	@ls $(REV_RTL) > /dev/null
+
+rev-sources: $(REV_RTL)
+
+# Synthesis of the revised RTL, against which the revised layout is proved
+REV_SYNTH_DIR = $(REV_BUILD)/synth
+
+$(REV_SYNTH_DIR)/inputs.sha256: $(REV_DESIGN) $(REV_RTL) $(SDC) tools/synth.tcl flow/config.mk tools/tools.mk FORCE
+	$(stamp)
+
+$(REV_SYNTH_DIR)/$(DESIGN_NAME).v: $(REV_SYNTH_DIR)/inputs.sha256
+	@rm -rf $(@D)/stages
+	$(call run_stage,synth,$(SYNTH_RUN) $(REV_DESIGN) $(@D) $(THREADS))
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
+
+rev-synth: $(REV_SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Plan of the revision's spare cells on release 1.4's final layout
+REV_PLAN_DIR = $(REV_BUILD)/plan
+REV_GATES = eco/lag_rule.gates
+REV_EXCLUDED = eco/excluded_spares.txt
+
+$(REV_PLAN_DIR)/inputs.sha256: $(REV_GATES) $(REV_EXCLUDED) $(FINAL_DEF) $(FINAL_DIR)/spares.csv scripts/rev_plan.py \
+        signoff/afc_rev.toml FORCE
+	$(stamp)
+
+$(REV_PLAN_DIR)/edits.tcl $(REV_PLAN_DIR)/nets.txt $(REV_PLAN_DIR)/plan.txt &: $(REV_PLAN_DIR)/inputs.sha256
+	scripts/rev_plan.py $(REV_GATES) --layout $(FINAL_DEF) --spares $(FINAL_DIR)/spares.csv --lef $(SC_LEF) \
+	    --exclude $(REV_EXCLUDED) --edits $(@D)/edits.tcl --nets $(@D)/nets.txt --report $(@D)/plan.txt
+	@count=$$(grep -vc "^#" $(@D)/nets.txt); \
+	goal=$$(grep -A1 'figure = "nets_rerouted"' signoff/afc_rev.toml | sed -n 's/^max = //p'); \
+	if [ "$$count" != "$$goal" ]; then \
+	    echo "rev_plan: the plan joins or cuts $$count nets, and signoff/afc_rev.toml allows $$goal"; exit 1; fi
+
+rev-plan: $(REV_PLAN_DIR)/edits.tcl
+
+# The edits on release 1.4's final layout. The changed nets are routed on
+# Metal1 to Metal4 with every other net held, and their routes are spliced
+# into the patched layout, so that every other wire stays as it was.
+REV_ROUTE_DIR = $(REV_BUILD)/route
+
+$(REV_ROUTE_DIR)/inputs.sha256: $(FINAL_DEF) $(REV_PLAN_DIR)/edits.tcl $(REV_PLAN_DIR)/nets.txt $(COMMON) \
+        flow/metal_eco.tcl scripts/def_splice.py FORCE
+	$(stamp)
+
+$(REV_ROUTE_DIR)/$(DESIGN_NAME).def: $(REV_ROUTE_DIR)/inputs.sha256
+	$(call run_stage,metal_eco,BASE_DEF=$(FINAL_DEF) EDITS=$(REV_PLAN_DIR)/edits.tcl \
+	    CHANGED_NETS=$(REV_PLAN_DIR)/nets.txt STAGE_DIR=$(@D) $(PNR_RUN) flow/metal_eco.tcl)
+	@grep -E "^metal_eco" $(@D)/metal_eco.log
+	@if grep -q "violation type" $(@D)/route_drc.rpt; then \
+	    echo "metal_eco: router violations left, see $(@D)/route_drc.rpt"; exit 1; fi
+	scripts/def_splice.py $(@D)/patched.def $(@D)/routed.def --nets $(REV_PLAN_DIR)/nets.txt -o $@
+
+rev-route: $(REV_ROUTE_DIR)/$(DESIGN_NAME).def
+
+# Final netlist, checks and parasitics of each corner of the revision
+REV_FINAL_DIR = $(REV_BUILD)/final
+REV_DEF = $(REV_FINAL_DIR)/$(DESIGN_NAME).def
+REV_V = $(REV_FINAL_DIR)/$(DESIGN_NAME).v
+REV_GDS = $(REV_FINAL_DIR)/$(DESIGN_NAME).gds
+
+$(REV_FINAL_DIR)/inputs.sha256: $(REV_ROUTE_DIR)/$(DESIGN_NAME).def $(SDC) $(TIMED) flow/parasitics.tcl \
+        flow/rev_final.tcl FORCE
+	$(stamp)
+
+$(REV_FINAL_DIR)/$(DESIGN_NAME).odb $(REV_DEF) $(REV_V) $(REV_FINAL_DIR)/slow.spef $(REV_FINAL_DIR)/fast.spef &: \
+        $(REV_FINAL_DIR)/inputs.sha256
+	$(call run_stage,rev_final,SCAN_FREE=$(SCAN_FREE) REV_DEF=$(REV_ROUTE_DIR)/$(DESIGN_NAME).def STAGE_DIR=$(@D) \
+	    $(PNR_RUN) flow/rev_final.tcl)
+	@grep -E "^rev_final" $(@D)/rev_final.log
+
+rev-final: $(REV_DEF)
+
+$(REV_FINAL_DIR)/gds.sha256: $(REV_DEF) flow/gds.py flow/config.mk FORCE
+	$(stamp)
+
+$(REV_GDS): $(REV_FINAL_DIR)/gds.sha256
+	$(call merge_gds,$(REV_DEF))
+
+rev-gds: $(REV_GDS)
+
+# Masks of the revision that differ from release 1.4's, from both GDS files,
+# read by a Python that has the klayout module
+PYTHON_EXE ?= python3
+
+$(REV_FINAL_DIR)/masks.txt: $(FINAL_GDS) $(REV_GDS) scripts/mask_changes.py
+	$(PYTHON_EXE) scripts/mask_changes.py $(FINAL_GDS) $(REV_GDS) --map $(LAYER_MAP) -o $@ > $(@D)/masks.log 2>&1 \
+	    || { tail -5 $(@D)/masks.log; exit 1; }
+	@grep "changed:" $@
+
+rev-masks: $(REV_FINAL_DIR)/masks.txt
+
+# Sign-off of the revision, then the project's checks on its layout. The scan
+# chains are release 1.4's, since the revision moves no flop.
+REV_CHECKS = CHECK_DIR=$(REV_FINAL_DIR) CHECK_DESIGN=$(REV_DESIGN) CHECK_CONFIG=signoff/afc_rev.toml \
+    CHECK_WORK=$(REV_BUILD)/checks HANDOFF_DIR=$(REV_BUILD)/handoff HANDOFF_MASKS=$(REV_FINAL_DIR)/masks.txt
+
+signoff-rev: $(REV_GDS) $(REV_V) $(REV_FINAL_DIR)/slow.spef $(REV_FINAL_DIR)/fast.spef $(REV_SYNTH_DIR)/$(DESIGN_NAME).v
+	signoff run signoff/afc_rev.toml; echo $$? > $(REV_BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) $(REV_CHECKS); echo $$? > $(REV_BUILD)/checks.status
+	@exit $$(( $$(cat $(REV_BUILD)/signoff.status) | $$(cat $(REV_BUILD)/checks.status) ))
+
+# Spare list and hand-off views of the revision
+rev-spares: $(REV_FINAL_DIR)/spares.csv
+
+rev-handoff check-rev-handoff: $(REV_GDS) $(REV_V) $(REV_FINAL_DIR)/masks.txt
+	$(MAKE) --no-print-directory $(if $(filter check-%,$@),check-handoff,handoff) $(REV_CHECKS)
+
+# Revised model: self-test, and the bench vectors, which must not change
+rev-model: rev-sources
+	OMP_NUM_THREADS=1 python3 $(REV_BUILD)/model/selftest.py
+	OMP_NUM_THREADS=1 python3 $(REV_BUILD)/model/gen_cases.py --check --out tests/cases
+
+# Tracking of the A1 carrier under release 1.4's model and the revised one
+LAG_RULE_PROCESSES ?= 4
+
+lag-rule-table: rev-sources scripts/lag_rule_table.py
+	OMP_NUM_THREADS=1 python3 $(REV_BUILD)/model/margin_table.py --carrier 20 --k 1 --guards 2 \
+	    --averaging 5 6 7 --trials 200 --removals 2000 --processes $(LAG_RULE_PROCESSES) \
+	    --lag-rule 1.4=model/afc_model.py 1.5=$(REV_BUILD)/model/afc_model.py > eco/lag_rule_table.txt.new
+	mv eco/lag_rule_table.txt.new eco/lag_rule_table.txt
+	scripts/lag_rule_table.py eco/lag_rule_table.txt > doc/lag_rule_table.inc
+
 FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
     check-release-equivalence check-write-skip FORCE
-.PHONY: carrier-table
+.PHONY: carrier-table rev-sources rev-synth rev-plan rev-route rev-final rev-gds rev-masks signoff-base signoff-rev rev-spares \
+    rev-handoff check-rev-handoff rev-model lag-rule-table

@@ -516,3 +516,84 @@ after the fixes below.
        cluster's nearest domain reset net.
      - ``make spares`` (fails on a layout with a spare flop's reset
        disconnected)
+
+The one-lag rule of release 1.5 was worked through the changed
+specification, the RTL patch and the reference model's tracking of the A1
+carrier (``make lag-rule-table``) before its bench runs were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Case T3 of release 1.3. At G_t = 2 chance windows without leakage
+       moved the estimate anywhere in the window, and after the first
+       window two in a row at one lag confirmed a false iso once in 265 to
+       536 windows at A_t = 5 to 7.
+     - medium
+     - The one-lag rule. Later windows confirm at most once in 1,600, and
+       the band returns to search after 4.3 windows on average instead of
+       6.1 to 6.2.
+     - ``make lag-rule-table``; bench run ``lag_removed`` (planned)
+   * - L2
+     - The first window after the leakage goes follows a valid window at
+       D_e, so a chance peak at D_e is still confirmed, in about 1% of
+       removals (21 or 22 of 2,000), as in release 1.4.
+     - medium
+     - None in a metal revision. Stated, with a small ``gain_step`` and
+       the detector as the remedy.
+     - ``make lag-rule-table``; bench run ``lag_removed`` (planned)
+   * - L3
+     - A delay that moves two lags or more between valid windows is lost.
+       A step of two, which release 1.4 followed in one window, returns the
+       band to search after four windows in 132 to 191 of 200 trials, and
+       the band must be acquired again.
+     - medium
+     - Stated, with the figures for steps of 1, 2 and 16 lags and the
+       acquisition procedure. A band with G_t = 0 is not affected.
+     - bench runs ``lag_step2`` and ``lag_step16`` (planned);
+       ``make lag-rule-table``
+   * - L4
+     - An estimate one lag off the delay passes the rule, so the band can
+       stay on it and publish iso up to 3 codes high (case T1). A window
+       at the delay is also within one lag and corrects it.
+     - low
+     - Stated by the 3 codes added to the margin for such a carrier.
+     - bench run ``lag_off_one`` (planned)
+   * - L5
+     - With the leakage held, an estimate that has moved one lag off
+       rejects a peak on the other side of the delay, so the share of
+       windows valid within one lag falls from 0.817 to 0.789 at A_t = 5,
+       where 5 of 200 trials returned to search within 16 windows.
+     - low
+     - Stated. At A_t = 7, the setting for A1 at 20 dB, the share falls
+       from 1.000 to 0.999.
+     - ``make lag-rule-table``
+   * - L6
+     - An 8-bit difference of P and D_e would wrap, and at D_e = 255 it
+       would accept lag 0.
+     - low
+     - The RTL takes a 9-bit difference and the model plain integers, so
+       P = 254 and 255 pass at D_e = 255 and 253 does not.
+     - bench run ``lag_boundary`` (planned); model self-test
+       ``guard_keeps_the_peak_near_the_estimate``
+   * - L7
+     - The correlator serves both bands from one datapath, so the rule
+       must follow the served band's own G_t and state, or a white band
+       beside a guarded one changes its results.
+     - medium
+     - The rule takes the band's G_t as held with the window's last
+       capture, its tracking state and its own D_e.
+     - bench run ``lag_white`` (planned)
+   * - L8
+     - Software cannot tell release 1.5 from 1.4 by probing G_t, which
+       both have.
+     - low
+     - ``ID`` reads 0x4146_4302, from two revision ties moved to free tie
+       cells.
+     - the bench's identification reads (revised bench)

@@ -193,7 +193,7 @@ field. In release 1.2 ``CORR_AVG`` [18:16] was such a bit.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4146_4301
+     - 0x4146_4302
      - [31:8] block code 0x41_4643, [7:0] revision
    * - 0x0004
      - ``CORR_CTRL``
@@ -216,13 +216,13 @@ field. In release 1.2 ``CORR_AVG`` [18:16] was such a bit.
        run clear, and no capture armed or in process; [4] band of the
        capture that the correlator added last
 
-``ID`` [7:0] is the revision of the layout. Release 1.4 reads 0x01. Each bit
-comes from a tie cell of its own beside the register file's read path, so a
-revision made in metal alone sets the field to any value: a bit is changed by
-cutting its wire from its tie cell and joining it to a free tie cell of the
-other value in the spare cluster next to the read path. Software that must
-tell layouts apart reads this field; the block code in [31:8] changes only
-with a new design.
+``ID`` [7:0] is the revision of the layout. Release 1.4 reads 0x01 and
+release 1.5 reads 0x02. Each bit comes from a tie cell of its own beside the
+register file's read path, so a revision made in metal alone sets the field
+to any value: a bit is changed by cutting its wire from its tie cell and
+joining it to a tie cell of the other value in the spare cluster next to the
+read path. Release 1.5 moves the connections of bits 0 and 1 in this way. Software that must tell layouts apart reads this field; the block code
+in [31:8] changes only with a new design.
 
 .. list-table:: Band b registers (offset from 0x0100 + 0x100*b)
    :header-rows: 1
@@ -295,7 +295,9 @@ with a new design.
      - [2:0] A_s, a search window sums 2^A_s captures; [6:4] A_t, a
        tracking window sums 2^A_t captures; [15:8] F_l, the lowest lag that
        search and tracking take (below 4 acts as 4, above 240 as 240, and
-       reads back as written); [18:16] G_t, the tracking guard (release 1.3)
+       reads back as written); [18:16] G_t, the tracking guard (release 1.3),
+       which when not 0 also holds a tracking window's peak within one lag
+       of the delay estimate (release 1.5)
    * - 0x2C
      - ``CORR_STATUS``
      - RO

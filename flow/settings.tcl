@@ -204,3 +204,8 @@ set capacitance_scale {slow 1.12 fast 0.88}
 
 # ECO on the routed design
 set eco_hold_margin 0.08
+
+# Metal-only revision
+# The revision routes its nets on Metal1 to Metal4, so that Metal5 and the
+# top metals keep their masks.
+set revision_layers Metal1-Metal4
