@@ -311,6 +311,8 @@ ci: place check-floorplan equivalence
 	python3 $(dir $(MODEL))gen_cases.py --check
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
 	signoff run signoff/afc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	$(MAKE) --no-print-directory rev-model
+	signoff run signoff/afc_rev.toml --only lock,design,bench --out $(BUILD)/ci/revision
 
 # Release 1.5, a metal-only revision of release 1.4's routed layout. The
 # patches in eco/ apply to copies of the RTL, the model and the bench.
@@ -430,8 +432,13 @@ REV_CHECKS = CHECK_DIR=$(REV_FINAL_DIR) CHECK_DESIGN=$(REV_DESIGN) CHECK_CONFIG=
 
 signoff-rev: $(REV_GDS) $(REV_V) $(REV_FINAL_DIR)/slow.spef $(REV_FINAL_DIR)/fast.spef $(REV_SYNTH_DIR)/$(DESIGN_NAME).v
 	signoff run signoff/afc_rev.toml; echo $$? > $(REV_BUILD)/signoff.status
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) $(REV_CHECKS); echo $$? > $(REV_BUILD)/checks.status
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) check-lag-mutant $(REV_CHECKS); echo $$? > $(REV_BUILD)/checks.status
 	@exit $$(( $$(cat $(REV_BUILD)/signoff.status) | $$(cat $(REV_BUILD)/checks.status) ))
+
+# A mutant of the one-lag compare, which accepts a peak two lags from the
+# estimate, must fail a run of the lag bench
+check-lag-mutant: rev-sources
+	scripts/lag_mutant.sh --work $(REV_BUILD)/checks/lag_mutant
 
 # Spare list and hand-off views of the revision
 rev-spares: $(REV_FINAL_DIR)/spares.csv
@@ -460,4 +467,4 @@ FORCE:
 .PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
     check-release-equivalence check-write-skip FORCE
 .PHONY: carrier-table rev-sources rev-synth rev-plan rev-route rev-final rev-gds rev-masks signoff-base signoff-rev rev-spares \
-    rev-handoff check-rev-handoff rev-model lag-rule-table
+    rev-handoff check-rev-handoff rev-model lag-rule-table check-lag-mutant
