@@ -418,12 +418,18 @@ rev-gds: $(REV_GDS)
 # read by a Python that has the klayout module
 PYTHON_EXE ?= python3
 
-$(REV_FINAL_DIR)/masks.txt: $(FINAL_GDS) $(REV_GDS) scripts/mask_changes.py
-	$(PYTHON_EXE) scripts/mask_changes.py $(FINAL_GDS) $(REV_GDS) --map $(LAYER_MAP) -o $@ > $(@D)/masks.log 2>&1 \
-	    || { tail -5 $(@D)/masks.log; exit 1; }
-	@grep "changed:" $@
+$(REV_FINAL_DIR)/masks.txt $(REV_FINAL_DIR)/changes.png &: $(FINAL_GDS) $(REV_GDS) scripts/mask_changes.py
+	$(PYTHON_EXE) scripts/mask_changes.py $(FINAL_GDS) $(REV_GDS) --map $(LAYER_MAP) -o $(@D)/masks.txt \
+	    --picture $(@D)/changes.png > $(@D)/masks.log 2>&1 || { tail -5 $(@D)/masks.log; exit 1; }
+	@grep "changed:" $(@D)/masks.txt
 
 rev-masks: $(REV_FINAL_DIR)/masks.txt
+
+# Picture of the revision's added and removed wiring for the documents
+doc/revision.png: $(REV_FINAL_DIR)/changes.png
+	cp $< $@
+
+rev-picture: doc/revision.png
 
 # Sign-off of the revision, then the project's checks on its layout. The scan
 # chains are release 1.4's, since the revision moves no flop.
@@ -467,4 +473,4 @@ FORCE:
 .PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
     check-release-equivalence check-write-skip FORCE
 .PHONY: carrier-table rev-sources rev-synth rev-plan rev-route rev-final rev-gds rev-masks signoff-base signoff-rev rev-spares \
-    rev-handoff check-rev-handoff rev-model lag-rule-table check-lag-mutant
+    rev-handoff check-rev-handoff rev-model lag-rule-table check-lag-mutant rev-picture

@@ -539,7 +539,8 @@ carrier (``make lag-rule-table``) before its bench runs were written.
      - The one-lag rule. Later windows confirm at most once in 1,600, and
        the band returns to search after 4.3 windows on average instead of
        6.1 to 6.2.
-     - ``make lag-rule-table``; bench run ``lag_removed`` (planned)
+     - ``make lag-rule-table``; lag bench run ``lag_removed``, in which two
+       chance windows away from D_e are refused by the rule alone
    * - L2
      - The first window after the leakage goes follows a valid window at
        D_e, so a chance peak at D_e is still confirmed, in about 1% of
@@ -547,7 +548,7 @@ carrier (``make lag-rule-table``) before its bench runs were written.
      - medium
      - None in a metal revision. Stated, with a small ``gain_step`` and
        the detector as the remedy.
-     - ``make lag-rule-table``; bench run ``lag_removed`` (planned)
+     - ``make lag-rule-table``
    * - L3
      - A delay that moves two lags or more between valid windows is lost.
        A step of two, which release 1.4 followed in one window, returns the
@@ -556,7 +557,8 @@ carrier (``make lag-rule-table``) before its bench runs were written.
      - medium
      - Stated, with the figures for steps of 1, 2 and 16 lags and the
        acquisition procedure. A band with G_t = 0 is not affected.
-     - bench runs ``lag_step2`` and ``lag_step16`` (planned);
+     - lag bench runs ``lag_step2`` (four misses, search, acquired again)
+       and ``lag_step16``;
        ``make lag-rule-table``
    * - L4
      - An estimate one lag off the delay passes the rule, so the band can
@@ -564,7 +566,8 @@ carrier (``make lag-rule-table``) before its bench runs were written.
        at the delay is also within one lag and corrects it.
      - low
      - Stated by the 3 codes added to the margin for such a carrier.
-     - bench run ``lag_off_one`` (planned)
+     - lag bench run ``lag_off_one`` (seven of seven windows valid, gain
+       within its bounds)
    * - L5
      - With the leakage held, an estimate that has moved one lag off
        rejects a peak on the other side of the delay, so the share of
@@ -580,7 +583,7 @@ carrier (``make lag-rule-table``) before its bench runs were written.
      - low
      - The RTL takes a 9-bit difference and the model plain integers, so
        P = 254 and 255 pass at D_e = 255 and 253 does not.
-     - bench run ``lag_boundary`` (planned); model self-test
+     - lag bench run ``lag_boundary`` (at lags 253 to 255); model self-test
        ``guard_keeps_the_peak_near_the_estimate``
    * - L7
      - The correlator serves both bands from one datapath, so the rule
@@ -589,11 +592,39 @@ carrier (``make lag-rule-table``) before its bench runs were written.
      - medium
      - The rule takes the band's G_t as held with the window's last
        capture, its tracking state and its own D_e.
-     - bench run ``lag_white`` (planned)
+     - lag bench run ``lag_white`` (band 1 at G_t = 0 follows steps of two
+       lags and equals release 1.4's reference, band 0 refuses them)
    * - L8
      - Software cannot tell release 1.5 from 1.4 by probing G_t, which
        both have.
      - low
-     - ``ID`` reads 0x4146_4302, from two revision ties moved to free tie
-       cells.
-     - the bench's identification reads (revised bench)
+     - ``ID`` reads 0x4146_4302, from the connections of revision bits 0
+       and 1 moved to shared tie cells of the other value.
+     - the identification reads of every bench, with the bench patch below
+   * - L9
+     - The locked bench expects ``ID`` 0x4146_4301.
+     - low
+     - Bench patch hunk 1 (``eco/tb.patch``, ``tb/afc_tb_pkg.sv``):
+       ``ID_VALUE`` 0x4146_4302, since every bench reads ``ID`` at bring-up.
+     - every run of the revision's benches
+   * - L10
+     - The guard bench's reference (``tb/guard_ref.sv``) has release 1.4's
+       test, and in run ``guard_step`` window 5 after the step (band 0,
+       window at lag 32, P = 43 against D_e = 40, G_t = 2) it expects a valid
+       window that the revision refuses.
+     - medium
+     - Bench patch hunk 2: with G_t other than 0, a window whose peak lies
+       more than one lag from the published estimate is invalid. The band
+       then returns to search after 5 windows instead of 9 and is acquired
+       again. G_t = 0 and the search are unchanged, and no other locked run
+       changes.
+     - guard bench run ``guard_step``; every other locked run gives the
+       same output as on release 1.4
+   * - L11
+     - A compare that accepted two lags, or took the other band's estimate,
+       or applied the rule at G_t = 0, would pass the locked runs.
+     - medium
+     - The lag bench catches each: the two-lag mutant fails four of its six
+       runs (``lag_boundary``, ``lag_step2``, ``lag_step16``,
+       ``lag_white``), the other two fail ``lag_white``.
+     - ``make check-lag-mutant`` (the two-lag mutant, scripted)

@@ -8,10 +8,19 @@ time it. The function is in :doc:`specification`, and the ports and
 registers in :doc:`interface`.
 
 Every figure below names the run that measured it: r24 is the release run
-of version 1.4 (``runs/r24_release.rst``), r21, r14, r12 and r10 those of
-versions 1.3, 1.2, 1.1 and 1.0, and r07 the first hand-off build
+of version 1.4 (``runs/r24_release.rst``), r26 that of version 1.5, and
+r21, r14, r12 and r10 those of versions 1.3, 1.2, 1.1 and 1.0, and r07 the first hand-off build
 (``runs/r07_handoff.rst``). When the layout changes, these are the figures to
 update.
+
+Version 1.5 is a metal-only revision of version 1.4 (run r26). It changes
+Metal1 to Metal4 and Via1 to Via3 alone, so the die, pins, cells, clock
+trees, supply stripes and every figure below that comes from r24 hold for it
+too, and the views differ from version 1.4's in the wiring and the netlist.
+``make rev-handoff`` writes its views into ``build/rev/handoff``, and ``make
+check-rev-handoff`` reads them back. They add ``masks.txt``, the layers whose
+masks differ from version 1.4's, and the spare list marks the cells that the
+revision used.
 
 Version 1.4 is a layout of its own on every layer. Its RTL holds version
 1.3's tracking guard, and its die, pins, supply stripes and clock trees all
@@ -49,8 +58,10 @@ described under `Timing at the chip`_.
      - ``clock_tree_slow.rpt``, ``clock_tree_fast.rpt``
    * - Stop-restart report of the final netlist
      - ``stop_restart.rpt``
-   * - Spare cells and revision ties
-     - ``spares.csv``
+   * - Spare cells and revision ties, and the cells left by cluster
+     - ``spares.csv``, ``spares_left.csv``
+   * - Masks that differ from version 1.4's (version 1.5 only)
+     - ``masks.txt``
    * - Read-back of the abstract and timing views
      - ``check_handoff.rpt``
 

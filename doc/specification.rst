@@ -1181,6 +1181,12 @@ the four arithmetic clusters over the tracking decision hold 24, with 32
 XOR-type cells and 8 flops. The correlator's six control clusters add 12
 flops and 6 MUX2 among its control registers.
 
+Release 1.5 built that compare, the one-lag rule, in 46 cells: 13 MUX2, 12
+NAND2, 11 NOR2, 7 inverters, 2 AOI21 and an OAI21. It runs from the top bit
+down with the equal prefix and the two one-apart relations, so it takes no
+XOR-type cell, and it reuses the bit compares of the netlist's ``confirmed``
+logic (run r26).
+
 A cluster is named ``spare_<unit>_<n>`` and each of its cells
 ``spare_<unit>_<n>_<kind>_<k>`` (for example
 ``spare_correlator_arith_2_xor2_0``). ``flow/settings.tcl`` holds both mixes

@@ -5,6 +5,11 @@ import argparse
 import sys
 
 import klayout.db as db
+import klayout.lay as lay
+
+# Colours of the wiring layers in the picture of the changes
+COLOURS = {"Metal1": 0x4060ff, "Metal2": 0xe04040, "Metal3": 0x30b030, "Metal4": 0xd0a000,
+           "Via1": 0x202080, "Via2": 0x802020, "Via3": 0x206020}
 
 
 def read_map(path):
@@ -42,12 +47,51 @@ def top_contents(path):
     return shapes, cells, instances, layout
 
 
+def draw(old_shapes, new_shapes, names, path):
+    """Draw the wiring that the revision adds, by layer, and what it removes
+    in grey, over the area of the changes"""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("changes")
+    view = lay.LayoutView()
+    removed_layer = layout.layer(1000, 0)
+    box = db.Box()
+    for key in sorted(set(old_shapes) | set(new_shapes)):
+        name = names.get(key)
+        if name not in COLOURS or key[1] != 0:
+            continue
+        added = new_shapes.get(key, db.Region()) - old_shapes.get(key, db.Region())
+        removed = old_shapes.get(key, db.Region()) - new_shapes.get(key, db.Region())
+        top.shapes(layout.layer(key[0], 0)).insert(added)
+        top.shapes(removed_layer).insert(removed)
+        box += added.bbox() + removed.bbox()
+    view.show_layout(layout, False)
+    for key, name in sorted(names.items()):
+        if name in COLOURS and key[1] == 0:
+            node = lay.LayerPropertiesNode()
+            node.source = f"{key[0]}/0@1"
+            node.fill_color = node.frame_color = COLOURS[name]
+            node.dither_pattern = 0
+            view.insert_layer(view.end_layers(), node)
+    node = lay.LayerPropertiesNode()
+    node.source = "1000/0@1"
+    node.fill_color = node.frame_color = 0xb0b0b0
+    node.dither_pattern = 2
+    view.insert_layer(view.end_layers(), node)
+    view.set_config("background-color", "#ffffff")
+    view.max_hier()
+    view.zoom_box(db.DBox(box.left * layout.dbu - 10, box.bottom * layout.dbu - 10,
+                          box.right * layout.dbu + 10, box.top * layout.dbu + 10))
+    view.save_image(path, 900, int(900 * box.height() / max(box.width(), 1)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the GDS layers on which a revision differs from its base")
     parser.add_argument("base", help="GDS of the base layout")
     parser.add_argument("revision", help="GDS of the revision")
     parser.add_argument("--map", required=True, help="layer map of the kit")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--picture", help="PNG of the added and removed wiring")
     args = parser.parse_args()
 
     names = read_map(args.map)
@@ -85,6 +129,8 @@ def main():
             changed.append(f"{name} ({key[0]}/{key[1]})")
         lines.append(f"{key[0]:4d} {key[1]:3d} {name:10} {'yes' if differs else 'no':3} {added:10.3f} {removed:10.3f}")
     lines.append(f"# changed: {', '.join(changed) if changed else 'none'}")
+    if args.picture:
+        draw(base[0], revision[0], names, args.picture)
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for line in lines[2:]:

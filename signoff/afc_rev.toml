@@ -191,8 +191,7 @@ reason = "the heartbeat, acknowledge, trip and capture-done toggles, the Gray-co
 # Decks
 # The kit's extra DRC rules take about 40 minutes on this die. Each release
 # runs them once on its final GDS, in a run of its own from a copy of this
-# file with extra_rules = true (release 1.0: runs/r10_release.rst, release
-# 1.1: runs/r12_release.rst, 862 rules and no violation each; release 1.2:
-# runs/r14_release.rst). The sign-off runs leave them out.
+# file with extra_rules = true (release 1.5: runs/r26_release.rst). The
+# sign-off runs leave them out.
 [decks]
 extra_rules = false
