@@ -217,7 +217,7 @@ gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
 	scripts/gating_table.py $< > doc/gating.inc
 
 check-stop-restart: $(CHECK_V)
-	scripts/stop_restart_netlist $(CHECK_V) --work $(CHECK_WORK)/stop_restart
+	scripts/stop_restart_netlist $(CHECK_V) --design $(CHECK_DESIGN) --work $(CHECK_WORK)/stop_restart
 
 # Runs of the extra benches on the final netlist, which the sign-off runs on
 # the RTL only
