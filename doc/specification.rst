@@ -703,10 +703,10 @@ and 191 of 200 at A_t = 5, 6 and 7), and the rest follow it through a window
 whose peak falls on the lag between. A step of 16 lags leaves the window.
 Release 1.4 walked to the new delay on chance windows in 11 to 31 of 200
 trials and otherwise returned to search after 5.4 to 5.7 windows on average,
-and release 1.5 returns after 4.3 or 4.4 windows (12 at most). In every trial that returned, the first
-sweep acquired the new delay. A band whose delay moves by two lags or more
-between valid windows must therefore be acquired again, as the next
-paragraph describes.
+and release 1.5 returns after 4.3 or 4.4 windows (12 at most). In every
+trial that returned, the first sweep acquired the new delay. A band whose
+delay moves by two lags or more between valid windows must therefore be
+acquired again, as the next paragraph describes.
 
 A search of A1 at 20 dB needs A_s = 7 (16 windows of 128 captures, about 250
 ms with one band served). To acquire the band, and to acquire it again after
