@@ -617,7 +617,8 @@ carrier (``make lag-rule-table``) before its bench runs were written.
        more than one lag from the published estimate is invalid. The band
        then returns to search after 5 windows instead of 9 and is acquired
        again. G_t = 0 and the search are unchanged, and no other locked run
-       changes.
+       changes what it computed before (hunk 3, case L12, adds checks after
+       the end of run ``carrier``).
      - guard bench run ``guard_step``; every other locked run gives the
        same output as on release 1.4
    * - L11
@@ -628,3 +629,18 @@ carrier (``make lag-rule-table``) before its bench runs were written.
        runs (``lag_boundary``, ``lag_step2``, ``lag_step16``,
        ``lag_white``), the other two fail ``lag_white``.
      - ``make check-lag-mutant`` (the two-lag mutant, scripted)
+   * - L12
+     - No locked run of the main bench turns the guard on, so a compare
+       that accepts every lag (the sign-off's mutant 32, ``est_gap == 0``
+       stuck at 1 in ``near_estimate``) passes the main bench. At a release
+       only the main bench counts, and the release run of ``32371cf``
+       failed with 25 of 30 mutants caught (85% needed).
+     - medium
+     - Bench patch hunk 3 (``tb/open_runs.svh``): after run ``carrier``'s
+       own checks, band 0 turns the guard on (G_t = 2, A_t = 2, K = 0) and
+       the leakage moves from lag 40 to 46; the first whole window after
+       that must be invalid and the estimate must stay at 40. The run's
+       watchdog goes from 12 to 16 ms, since the run now lasts 12.9 ms.
+       The run's earlier checks are unchanged.
+     - main bench run ``carrier`` on the RTL and both netlists; the mutant
+       fails it (a valid window, estimate 42; run r26)

@@ -88,7 +88,7 @@ Bench
 -----
 
 The revised design's bench is the locked bench with one patch,
-``eco/tb.patch``, of two hunks. Hunk 1 sets ``ID_VALUE`` to 0x4146_4302.
+``eco/tb.patch``, of three hunks (the third is below). Hunk 1 sets ``ID_VALUE`` to 0x4146_4302.
 Hunk 2 gives the guard bench's reference (``tb/guard_ref.sv``) the rule:
 with G_t other than 0, a window whose peak lies more than one lag from the
 published estimate is invalid. Every run of the main bench gives the same
@@ -117,6 +117,16 @@ The run still passes, and the band is acquired again. Run on release 1.4's
 netlist with the patched reference, it fails at that window, so hunk 2 is
 needed. The figure of 135,556 in the ``afc-guard-automatic-gain`` row of
 ``tb/pending`` is release 1.4's; on the revision it is 131,754.
+
+Hunk 3 (``tb/open_runs.svh``) came after this run, from the release run of
+run r26 (review case L12): no locked run of the main bench turns the guard
+on, so a compare that accepts every lag passed the main bench. After run
+``carrier``'s own checks, band 0 turns the guard on (G_t = 2, A_t = 2, K =
+0) and the leakage moves from lag 40 to 46; the first whole window after
+that must be invalid and the estimate must stay at 40. The run then lasts
+12.9 ms of simulated time instead of 8.7 ms (watchdog 12 to 16 ms). On the
+revised RTL it passes (a window invalid, P = 40), and with ``est_gap == 0``
+forced true in ``near_estimate`` it fails (a valid window, P = 42).
 
 A new bench, ``tb/lag_rule_tb.sv`` with ``tb/lag_ref.sv`` (top
 ``afc_lag_tb``), is the revision's third extra bench. Each band acquires on
