@@ -88,14 +88,16 @@ Bench
 -----
 
 The revised design's bench is the locked bench with one patch,
-``eco/tb.patch``, of three hunks (the third is below). Hunk 1 sets ``ID_VALUE`` to 0x4146_4302.
-Hunk 2 gives the guard bench's reference (``tb/guard_ref.sv``) the rule:
-with G_t other than 0, a window whose peak lies more than one lag from the
-published estimate is invalid. Every run of the main bench gives the same
-log line for line as on release 1.4, and so do the survivor bench's runs and
-the guard bench's ``guard_track``, ``guard_removed`` and ``guard_zero``. One
-locked run changes, ``guard_step``, at window 5 after the step (band 0,
-tracking window at lag 32, P = 43 against D_e = 40, G_t = 2):
+``eco/tb.patch``, of three hunks (the third is below). Hunk 1 sets
+``ID_VALUE`` to 0x4146_4302. Hunk 2 gives the guard bench's reference
+(``tb/guard_ref.sv``) the rule: with G_t other than 0, a window whose peak
+lies more than one lag from the published estimate is invalid. Every run of
+the main bench gives the same log line for line as on release 1.4 (run
+``carrier`` up to the checks that hunk 3 adds at its end), and so do the
+survivor bench's runs and the guard bench's ``guard_track``,
+``guard_removed`` and ``guard_zero``. One locked run changes,
+``guard_step``, at window 5 after the step (band 0, tracking window at lag
+32, P = 43 against D_e = 40, G_t = 2):
 
 .. list-table:: Run ``guard_step``, release 1.4 and the revision
    :header-rows: 1

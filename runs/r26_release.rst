@@ -6,7 +6,10 @@ Release 1.5 puts the one-lag rule of run r25 and revision 0x02 into release
 moved. The revision joins 46 spare gates of eight clusters to the
 correlator's nets, and moves the connections of two revision bits, on
 Metal1 to Metal4 and Via1 to Via3. Metal5, the top metals and the power grid
-keep their masks.
+keep their masks. Release 1.5 is commit ``686b9ac``: ``make signoff`` ran
+from a clean clone of ``32371cf``, and the release run on that build at
+``686b9ac``, whose only change that a build reads is the bench patch's third
+hunk (see "Verdicts").
 
 Plan
 ----
@@ -33,7 +36,11 @@ of MUX2 rather than as a subtractor. Nine spares are left out
 (``eco/excluded_spares.txt``): in the routing of the first plans the router
 could reach no pin of them past the held wiring without a short or spacing
 fault, and each plan after that was routed clean but for new such cells.
-The revision bits take shared ties, for the reason below.
+The revision bits take shared ties, for the reason below. The plan was not
+timed in memory before routing, as run r23 did; routing takes 30 s here,
+so each plan was timed on its routed and extracted layout instead (new
+paths +0.889 ns in the flow, +0.958 ns at sign-off, against +1.361 ns for
+run r23's estimate of 72 cells).
 
 .. list-table:: Cells by cluster
    :header-rows: 1
@@ -157,3 +164,204 @@ rev-plan`` fails if the plan's list and the goal differ.
    spare_revision_1_tielo_1_net spare_revision_1_tielo_2_net
    spare_revision_1_tielo_3_net spare_supervisor0_mute_0_tielo_0_net
    spare_supervisor0_mute_0_tielo_1_net
+
+Timing, power and drop
+----------------------
+
+Sign-off's worst slack in each mode and corner, release 1.4 against release
+1.5, in ns, both from ``make signoff`` on a clean clone of ``32371cf`` (see
+"Verdicts"; release 1.4's equal run r24's). Only the functional setup at the
+slow corner moves: its worst path is now the revision's, from
+``u_correlator.band`` through the band select, bit 7's compare and the
+equal-prefix chain to ``result_valid``. The revision's new paths all pass
+its last gate (``rev_valid``): setup +0.889 ns at the slow corner and hold
++0.385 ns at the fast corner in the flow's final report, and no hold fix was
+needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, 1.4
+     - Setup, 1.5
+     - Hold, 1.4
+     - Hold, 1.5
+   * - ``func``, slow
+     - +1.173
+     - +0.958
+     - +0.300
+     - +0.300
+   * - ``func``, typical
+     - +2.451
+     - +2.451
+     - +0.188
+     - +0.188
+   * - ``func``, fast
+     - +2.856
+     - +2.856
+     - +0.087
+     - +0.087
+   * - ``shift``, slow
+     - +1.552
+     - +1.552
+     - +0.300
+     - +0.300
+   * - ``shift``, typical
+     - +4.088
+     - +4.088
+     - +0.179
+     - +0.179
+   * - ``shift``, fast
+     - +5.554
+     - +5.554
+     - +0.087
+     - +0.087
+
+Recovery is +6.055 ns or more and removal +0.225 ns or more in both, and the
+clock gates' enables keep +1.794 and +0.300 ns (``func``) and +4.043 and
++0.224 ns (``shift``) in the flow's report. The clock trees are release
+1.4's (frozen), with the same insertion and skew in the tree report at both
+corners. Power on the workload is 89.989 mW against release 1.4's 89.988,
+and the static drop 0.103% on ``VSS`` and 0.074% on ``VDD``, as before.
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed
+   PASS  goals        12 of 12 items passed
+           pass cells_added: 0 (at most 0)
+           pass cells_removed: 0 (at most 0)
+           pass cells_resized: 0 (at most 0)
+           pass cells_moved: 0 (at most 0)
+           pass nets_rerouted: 102 (at most 102)
+           pass power_mw: 89.989 (at most 92.3)
+   slack setup/func/slow_1p08V_125C pass 0.95835 ns, u_correlator.band$_DFFE_PP0P_/Q to
+         u_correlator.result_valid$_DFFE_PP0P_/D
+
+Frozen items and figures
+------------------------
+
+``[frozen]`` of ``signoff/afc_rev.toml`` starts from release 1.4's final
+DEF and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree``, each with 0 changes. Its ``layers`` are held
+unchanged by the check, so the table names the masks that stay, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, each with 0 changes. The
+changed masks, Metal1 to Metal4 and Via1 to Via3, are those of
+``masks.txt`` above. A first try named the changed masks there, and the
+check failed each of them with the revision's own wires.
+
+Equivalence
+-----------
+
+The sign-off proves the final netlist equal to the resynthesized patched
+RTL (``build/rev/synth``, 46,701 cells), register by register (``equiv``,
+6 of 6), and matches it to the patched RTL (``rtl``, 7 of 7, with 926 of
+25,964 compare points of the filter lanes' partial products on random
+cycles, as in release 1.4). ``make check-release-equivalence`` proves the
+patched RTL equal to release 1.4's but for ``u_correlator.result_valid`` and
+the read data bits 0 and 1 of the identification register.
+
+Project checks on the revision
+------------------------------
+
+Scan shift through the eight chains (768 bits, no spare flop used), the
+four-state runs of the RTL and the netlist, the clock and reset trees at
+both corners, stop-restart on the final netlist (16 stops, 6 cycles
+receive to transmit, 12 restart samples), the 12 runs of the survivor,
+guard and lag benches on the final netlist, the G1 capture check, the
+utilization (53.66%), the spare list and the hand-off read-back (views
+within 0.004 ns of flat timing) all pass. A first run of the stop-restart
+check failed on the revision's netlist, because it ran release 1.4's bench,
+which expects ``ID`` 0x4146_4301. It now runs the bench of the design file
+that it checks.
+
+``make spares`` on the revision marks 48 of the 1,187 spare cells used, in 8
+of the 49 clusters: the 46 gates and the two shared ties that now drive
+revision bits 0 and 1. ``spares_left.csv`` gives what is left of each
+cluster by kind.
+
+Verdicts
+--------
+
+``make signoff`` ran on a clean clone of ``32371cf`` with an empty ``build``
+at 8 threads, in 127 minutes, and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS afc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS afc_rev: 31 passed; not applicable: rebuilt, levels, faults
+   lag_mutant: PASS (the mutant fails 4 of 6 runs)
+
+It rebuilt release 1.4 from ``rtl/`` and signed it off (45 minutes), ran the
+project checks on its layout (11 minutes, all PASS), built the revision on
+that layout and signed it off (55 minutes), and ran the project checks on
+the revision (15 minutes, all PASS). The revision's sign-off took 3,192 s
+for its mutants, 1,882 s for the netlist simulation and 1,416 s for LVS,
+each started as soon as its inputs were ready. Its figures are those of the
+tables above: 28 of 30 and 18 of 20 mutants caught, lines 99.4% and branches
+95.2% with the extra benches, ``record`` 20 of 20 against
+``runs/signoff.csv``.
+
+The release run of the revised configuration on the same build, with its
+own ``--out`` (``signoff run signoff/afc_rev.toml --release --out
+build/rev/so-release``), failed one check:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2073 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved
+                equivalent, 1 set aside)
+           note: survivor 32 (all): correlator.sv:694: 'est_gap == 9'd0' stuck
+                at 1 in 'est_gap == 9'd0 || est_gap == 9'd1', in the logic of
+                u_correlator.near_estimate
+   SIGNOFF FAIL afc_rev (not signed off): 30 passed; failed: mutants
+
+At a release only the main bench counts for mutants, and no main-bench run
+turned the guard on, so a compare that accepts every lag passed it; the
+lag bench, an extra bench, catches it (review case L12). ``686b9ac`` adds
+hunk 3 to ``eco/tb.patch``, a guarded window at the end of run
+``carrier``, as run r25 describes; the design, the layout and every other
+input of the revision's sign-off are unchanged. On the same build, after
+``make rev-sources`` had applied the new patch, the stop-restart check
+(the one project check that compiles the changed file) passed again, and
+the release run with its own ``--out`` (``build/rev/so-release2``) gave:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 171 s
+   PASS  coverage     3 of 3 items passed, 346 s
+   PASS  frozen       12 of 12 items passed, 347 s
+   PASS  mutants      2 of 2 items passed, 1683 s
+           all: 86.667 % (at least 85), 26 of 30 caught
+           control: 90 % (at least 70), 18 of 20 caught
+   PASS  gatesim      24 of 24 items passed, 2459 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS afc_rev: 31 passed; not applicable: rebuilt, levels, faults
+
+The main bench now catches 26 of 30 mutants, and the survivors are release
+1.4's (7, 15, 18 and 30); its coverage is lines 99.1% and branches 94.1%
+(98.5% and 92.8% before). Its 12 runs take 168 s of simulation on the RTL
+against 148 s before, and run ``carrier`` takes 1,544 to 1,559 s on the
+final netlist from each of its four start states (1,046 s before), each
+ending with the guarded window invalid and P = 40. Timing, power, drop,
+frozen items and goals are those of the tables above.
+
+The kit's extra DRC rules ran once on the clean clone's revised GDS, in a
+run of their own (``--only drc`` from a copy of ``signoff/afc_rev.toml``
+with ``extra_rules = true``, kept outside the repository, own ``--out``),
+beside the release run: 862 rules, 0 violations, 2,939 s. The memories are
+black boxes to it, and density was not checked, as in every DRC run here.
+An earlier run of the same rules on the working build of ``2fe1808``, whose
+revised DEF and netlist are the clean clone's byte for byte, had also found
+0 violations (2,510 s).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2939 s
+           pass deck: ran 862 KLayout rules
+
+Not checked
+-----------
+
+The three fixes' plan of run r23 is not repeated: fixes 2 and 3 stay on
+paper.

@@ -263,3 +263,25 @@ the file named in the first column.
      - 0
      - 0, and 0 of the 862 with the extra rules
      - 976,013 (standard cells)
+   * - :doc:`r25_lag_rule`
+     - 2fe1808
+     - release 1.5's one-lag rule: model table before and after, bench
+       patch and lag bench on the RTL, compare mutant
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - :doc:`r26_release`
+     - 32371cf (make signoff on a clean clone), 686b9ac (release run)
+     - release 1.5: metal-only revision of release 1.4's layout, make
+       signoff of both releases PASS; the revision's release run failed on
+       mutants at 32371cf and passed at 686b9ac with a guarded window in the
+       bench patch; extra DRC rules on the revision's GDS, hand-off views
+     - +0.958
+     - 0
+     - +0.087
+     - 0
+     - 0, and 0 of the 862 with the extra rules
+     - 976,013 (standard cells)
