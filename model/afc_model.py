@@ -457,6 +457,10 @@ class CorrelatorBand:
         P = peak(window.mag, window.l0)
         F = sum(mag for lag, mag in window.mag.items() if abs(lag - P) > guard)
         valid = window.mag[P] > 0 and window.mag[P] * 4 >= F * k
+
+        # With the guard on, accept only a peak within one lag of the estimate
+        if guard:
+            valid = valid and abs(P - self.delay) <= 1
         result = self._finish(True, window.l0, P, F, valid,
                               isolation(window.E, window.mag[P]))
         if valid:

@@ -702,6 +702,44 @@ def guard_leaves_out_neighbours():
 
 
 @test
+def guard_keeps_the_peak_near_the_estimate():
+    rng = np.random.default_rng(31)
+    for delay, guard in ((100, 0), (100, 1), (100, 2), (100, 7), (255, 2), (254, 3)):
+        for offset in (-3, -2, -1, 0, 1, 2, 3):
+            peak = delay + offset
+            if not 4 <= peak <= 255:
+                continue
+            words = leaky_capture(rng, peak, 0.3)
+            band = m.CorrelatorBand()
+            band.tracking = True
+            band.delay = delay
+            window, result = band.add(words, k=1, a_track=0, guard=guard)
+            near = guard == 0 or abs(offset) <= 1
+            expect(result.P == peak and result.valid == near,
+                   "D_e %d, G_t %d, peak %d: P %d, valid %d"
+                   % (delay, guard, peak, result.P, result.valid))
+            expect(band.delay == (peak if near else delay), "published %d" % band.delay)
+
+    # A search publishes any lag whatever the guard
+    words = leaky_capture(rng, 150, 0.3)
+    band = m.CorrelatorBand()
+    band.delay = 40
+    _, result = run_search(band, [words] * 16, k=1, guard=2)
+    expect(result.valid and band.tracking and band.delay == 150, "search with the guard")
+
+    # Follow a drift of one lag a window, and lose a step of two
+    for lag in range(151, 155):
+        _, result = band.add(leaky_capture(rng, lag, 0.3), k=1, a_track=0, guard=2)
+        expect(result.valid and band.delay == lag, "drift to %d lost" % lag)
+    stepped = leaky_capture(rng, 156, 0.3)
+    for miss in range(1, 5):
+        _, result = band.add(stepped, k=1, a_track=0, guard=2)
+        expect(result.P == 156 and not result.valid and band.delay == 154,
+               "step of two, window %d" % miss)
+    expect(not band.tracking, "a step of two did not return to search")
+
+
+@test
 def four_misses_return_to_search():
     rng = np.random.default_rng(25)
     noise = m.capture(to_samples(complex_stream(rng, 700, 300)),

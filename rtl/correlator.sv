@@ -683,6 +683,17 @@ module correlator (
   assign iso_next             = log_difference[10] ? 10'd0 : log_difference[9:0];
   assign confirmed            = result_valid && chain[band] && peak_lag[band] == est_delay[8*band +: 8];
 
+  // Release 1.5, one-lag rule: with the tracking guard on, a tracking window
+  // is valid only when its peak lies within one lag of the band's published
+  // estimate. A band with the guard off, or in search, is not affected.
+  logic [8:0] est_gap;
+  logic       near_estimate;
+  logic       lag_rule;
+
+  assign est_gap       = {1'b0, peak_lag[band]} - {1'b0, est_delay[8*band +: 8]};
+  assign near_estimate = est_gap == 9'd0 || est_gap == 9'd1 || est_gap == 9'h1FF;
+  assign lag_rule      = tracking[band] && guard_held != 3'd0;
+
   // Open a window, and with it a search sweep or a tracking window
   logic window_start;
   logic sweep_start;
@@ -1071,7 +1082,8 @@ module correlator (
         end
 
         CHECK: begin
-          result_valid  <= peak_set[band] && band_best != '0 && !excess[51];
+          result_valid  <= peak_set[band] && band_best != '0 && !excess[51]
+                           && (!lag_rule || near_estimate);
           exp_energy    <= ENERGY_TOP;
           exp_magnitude <= MAGNITUDE_TOP;
           state         <= NORMALIZE;

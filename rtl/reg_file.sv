@@ -82,7 +82,7 @@ module reg_file (
   // revision in the low byte. Each revision bit comes from a tie cell of its
   // own (rev_tie), which a metal-only revision reconnects.
   localparam logic [23:0] ID_CODE  = 24'h41_4643;
-  localparam logic [7:0]  REVISION = 8'h01;
+  localparam logic [7:0]  REVISION = 8'h02;
 
   logic [7:0] revision;
 

@@ -28,7 +28,7 @@ package afc_tb_pkg;
   localparam logic [31:0] CMD_ARM = 32'h8;
 
   // Reset values
-  localparam logic [31:0] ID_VALUE = 32'h4146_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4146_4302;
   localparam logic [31:0] CORR_CTRL_RESET = 32'h0000_0101;
   localparam logic [31:0] DELAY_RESET = 32'h0000_0020;
   localparam logic [31:0] ADAPT_RESET = 32'h0000_010A;

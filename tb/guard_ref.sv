@@ -54,6 +54,10 @@ package guard_ref_pkg;
         if (j - peak > guard_value || peak - j > guard_value)
           floor_sum += mag[j];
       peak_lag = l0 + peak;
+
+      // With the guard on, the peak must also lie within one lag of the published estimate
+      if (guard_value != 0 && (peak_lag > delay + 1 || peak_lag < delay - 1))
+        return 0;
       return mag[peak] > 0 && mag[peak] * 4 >= floor_sum * k;
     endfunction
 
