@@ -40,14 +40,9 @@ BENCH_RUNS := $(shell $(JSON_FIELD) bench plusargs)
 EXTRA_FIELD = python3 -c 'import sys, tomllib; \
     value = tomllib.load(open("signoff/afc.toml", "rb"))["extra_bench"][int(sys.argv[1])].get(sys.argv[2], ""); \
     print(" ".join(entry.replace(" ", ",") for entry in value) if isinstance(value, list) else value)'
-EXTRA_TOP := $(shell $(EXTRA_FIELD) 0 top)
-EXTRA_FILES := $(shell $(EXTRA_FIELD) 0 files)
-EXTRA_INC := $(shell $(EXTRA_FIELD) 0 inc)
-EXTRA_RUNS := $(shell $(EXTRA_FIELD) 0 plusargs)
-GUARD_TOP := $(shell $(EXTRA_FIELD) 1 top)
-GUARD_FILES := $(shell $(EXTRA_FIELD) 1 files)
-GUARD_INC := $(shell $(EXTRA_FIELD) 1 inc)
-GUARD_RUNS := $(shell $(EXTRA_FIELD) 1 plusargs)
+EXTRA_COUNT := $(shell python3 -c 'import tomllib; print(len(tomllib.load(open("signoff/afc.toml", "rb"))["extra_bench"]))')
+EXTRA_INDEXES := $(shell seq 0 $$(( $(EXTRA_COUNT) - 1 )))
+EXTRA_ALL_FILES := $(sort $(foreach i,$(EXTRA_INDEXES),$(shell $(EXTRA_FIELD) $(i) files)))
 
 # Arguments: top, include folders, files, runs
 define run_bench
@@ -64,11 +59,18 @@ define run_bench
 	done
 endef
 
-bench: $(RTL) $(BENCH_FILES) $(EXTRA_FILES) $(GUARD_FILES)
+# Arguments: index of an extra bench in signoff/afc.toml
+extra_bench = $(call run_bench,$(shell $(EXTRA_FIELD) $(1) top),$(shell $(EXTRA_FIELD) $(1) inc),$(shell $(EXTRA_FIELD) $(1) files),$(shell $(EXTRA_FIELD) $(1) plusargs))
+
+define newline
+
+
+endef
+
+bench: $(RTL) $(BENCH_FILES) $(EXTRA_ALL_FILES)
 	@mkdir -p $(BUILD)/bench
 	$(call run_bench,$(BENCH_TOP),$(BENCH_INC),$(BENCH_FILES),$(BENCH_RUNS))
-	$(call run_bench,$(EXTRA_TOP),$(EXTRA_INC),$(EXTRA_FILES),$(EXTRA_RUNS))
-	$(call run_bench,$(GUARD_TOP),$(GUARD_INC),$(GUARD_FILES),$(GUARD_RUNS))
+	$(foreach i,$(EXTRA_INDEXES),$(call extra_bench,$(i))$(newline))
 
 # Prove the placed netlist equal to the RTL, with scan_en held at 0 and the
 # scan outputs taken off both. The checker refuses linked paths and inputs in
