@@ -1,4 +1,4 @@
-# Albiorix-AFC release 1.5 sign-off, a metal-only revision of release 1.4
+# Albiorix-AFC release 1.5 sign-off, a metal-only revision of release 1.4 (runs at commit 686b9ac as signoff/afc_rev.toml)
 
 include = "signoff/afc.limits.toml"
 design = "eco/design.json"

@@ -25,23 +25,23 @@ cd "$(dirname "$0")/.." || fail "no project folder"
 [[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
 bench=$(python3 -c '
 import json, tomllib
-design = json.load(open("eco/design.json"))
-config = tomllib.load(open("signoff/afc_rev.toml", "rb"))
+design = json.load(open("design.json"))
+config = tomllib.load(open("signoff/afc.toml", "rb"))
 lag = [entry for entry in config.get("extra_bench", []) if entry["top"] == "afc_lag_tb"]
 for folder in lag[0].get("inc", []):
     print("+incdir+" + folder)
 for name in design["files"] + lag[0]["files"]:
     print(name)
 print("runs", " ".join(word.split("=", 1)[1] for word in lag[0]["plusargs"]))
-') || fail "cannot read the lag bench from eco/design.json and signoff/afc_rev.toml"
+') || fail "cannot read the lag bench from design.json and signoff/afc.toml"
 sources=$(grep -v '^runs ' <<< "$bench")
 [[ ${#runs[@]} -gt 0 ]] || read -r -a runs <<< "$(sed -n 's/^runs //p' <<< "$bench")"
 [[ ${#runs[@]} -gt 0 ]] || fail "the lag bench has no runs"
 for name in $sources; do
-  [[ $name == +incdir+* || -r $name ]] || fail "cannot read $name (make rev-sources writes build/rev)"
+  [[ $name == +incdir+* || -r $name ]] || fail "cannot read $name"
 done
 correlator=$(grep '/correlator\.sv$' <<< "$sources")
-[[ -n $correlator ]] || fail "the revised design has no correlator.sv"
+[[ -n $correlator ]] || fail "the design has no correlator.sv"
 
 # Widen the compare to accept a peak two lags from the estimate
 mkdir -p "$work/mutant"
@@ -56,7 +56,7 @@ open(sys.argv[2], "w").write(text.replace(compare, mutant))
 EOF
 echo "lag_mutant: mutant of $correlator accepts |P - D| <= 2"
 
-# List the sources of the revised design and of its mutant
+# List the sources of the design and of its mutant
 printf '%s\n' "-f tb/kit_models.f" $sources > "$work/good.f"
 printf '%s\n' "-f tb/kit_models.f" $sources | sed "s#^$correlator\$#$work/mutant/correlator.sv#" > "$work/mutant.f"
 grep -q "^$work/mutant/correlator.sv\$" "$work/mutant.f" || fail "the mutant is not in the source list"
@@ -80,7 +80,7 @@ status=0
 for run in "${runs[@]}"; do
   run_one good "$run" || status=1
 done
-[[ $status -eq 0 ]] || fail "the bench does not pass on the revised design"
+[[ $status -eq 0 ]] || fail "the bench does not pass on the design"
 
 caught=0
 for run in "${runs[@]}"; do

@@ -87,6 +87,16 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=guard_track", "+test=guard_step", "+test=guard_removed", "+test=guard_zero"]
 
+# Fourth bench: the one-lag rule
+[[extra_bench]]
+top = "afc_lag_tb"
+files = ["tb/afc_tb_pkg.sv", "tb/corr_ref.sv", "tb/guard_ref.sv", "tb/lag_ref.sv", "tb/axi_master.sv",
+         "tb/band_stream.sv", "tb/lag_rule_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lag_removed", "+test=lag_off_one", "+test=lag_boundary", "+test=lag_step2", "+test=lag_step16",
+            "+test=lag_white"]
+
 # Release 1.2 took at least 20% out of release 1.1's 115.4 mW on the same
 # workload and corner, and later releases keep to it
 [[goal]]
