@@ -243,7 +243,10 @@ in [31:8] changes only with a new design.
      - RO
      - 
      - [2:0] state: 0 reset, 1 initializing, 2 running, 3 stopping,
-       4 stopped, 5 lost; [3] muted by the detector; [4] base bit;
+       4 stopped, 5 lost (when a stop command reaches the band during its
+       initialization, 2 and 3 last one band cycle each, so at most one
+       read shows either);
+       [3] muted by the detector; [4] base bit;
        [5] last start was cold; [7:6] capture: 0 empty, 1 armed, 2 done;
        [8] detector tripped since last read of this register (clears on read)
    * - 0x08

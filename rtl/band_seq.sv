@@ -123,6 +123,7 @@ module band_seq #(
   logic                  checkpoint_pending;
   logic                  take_checkpoint;
   logic                  stop_pending;
+  logic                  stop_ready;
   logic                  sample_open;
   logic [DRAIN_BITS-1:0] drain_count;
 
@@ -188,7 +189,10 @@ module band_seq #(
   assign arm_pulse  = arm_sync ^ arm_seen;
 
   // Accept samples while running
-  assign sample_start    = rx_valid_q & (phase == PHASE_RUN);
+  // Hold a sample back once a stop can take effect, so that a stop pending
+  // through initialization wins over a sample in the first running cycle.
+  assign stop_ready      = stop_pending & ~restore_pending & ~sample_open;
+  assign sample_start    = rx_valid_q & (phase == PHASE_RUN) & ~stop_ready;
   assign estimate_select = ~sample_index[0];
 
   // Phase outputs to the twin branch
@@ -238,7 +242,7 @@ module band_seq #(
           end
         end
         PHASE_RUN: begin
-          if (stop_pending && !restore_pending && !sample_open && !sample_start) begin
+          if (stop_ready) begin
             phase <= PHASE_STOPPING;
           end
         end
