@@ -244,19 +244,32 @@ module correlator (
     end
   end
 
-  // Abandon a band's window when it can't be served. The band in process is
-  // spared a mute while its capture is in flight, because that capture is
-  // dropped instead, and while its result is made.
+  // Abandon a band's window when it can't be served, or when a capture that
+  // it holds is armed again or emptied. The band in process is spared a mute
+  // while its capture is in flight, because that capture is dropped instead,
+  // and while its result is made. A capture armed again or emptied during the
+  // result is still not done when the window closes, so it acts then.
   logic [1:0] abandon;
+  logic       capture_kept;
+  logic       finish_window;
+  logic       window_end;
+
+  assign capture_kept  = band_cap_state == CAP_DONE;
+  assign finish_window = tracking[band] || sweep_window[band] == LAST_WINDOW;
+  assign window_end    = (state == PUBLISH) || (state == PEAK && phase[3:0] == 4'd15 && !finish_window);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (band != b[0] || state == IDLE) begin
+      if (band != b[0]) begin
         abandon[b] = !servable[b];
+      end else if (state == IDLE) begin
+        abandon[b] = !servable[b] || (window_open && !capture_kept);
       end else if (state == ARMING) begin
         abandon[b] = !capture_done && capture_failed;
       end else if (processing) begin
-        abandon[b] = !servable[b] || band_cap_state != CAP_DONE;
+        abandon[b] = !servable[b] || !capture_kept;
+      end else if (window_end) begin
+        abandon[b] = !capture_kept;
       end else begin
         abandon[b] = 1'b0;
       end
@@ -610,7 +623,6 @@ module correlator (
   logic        add_s_sub;
   logic [51:0] add_s_sum;
   logic [1:0]  scale_bit;
-  logic        finish_window;
   logic [7:0]  guard_lag;
   logic [8:0]  peak_distance;
   logic [7:0]  peak_offset;
@@ -620,7 +632,6 @@ module correlator (
   assign eligible    = !pass_lag[8] && pass_lag[7:0] >= lowest_held[band];
   assign peak_update = (state == PEAK) && eligible && (!peak_set[band] || magnitude_larger);
   assign scale_bit   = phase[1:0];
-  assign finish_window = tracking[band] || sweep_window[band] == LAST_WINDOW;
 
   // Leave the peak's neighbours out of the tracking sum. The guard pass
   // spends its first cycle on the first lag's decision, and each decision is
