@@ -87,6 +87,17 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=guard_track", "+test=guard_step", "+test=guard_removed", "+test=guard_zero"]
 
+# Bench of a stop command during initialization, a BAND_CMD arm between
+# the captures of a window, and a core reset in mid-access
+[[extra_bench]]
+top = "afc_stop_arm_reset_tb"
+files = ["tb/afc_tb_pkg.sv", "tb/corr_ref.sv", "tb/axi_master.sv", "tb/band_stream.sv",
+         "tb/stop_arm_reset_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop_in_init", "+test=arm_in_search", "+test=arm_in_tracking",
+            "+test=core_reset_access"]
+
 # Release 1.2 took at least 20% out of release 1.1's 115.4 mW on the same
 # workload and corner, and later releases keep to it
 [[goal]]
