@@ -97,6 +97,17 @@ timescale = "1ns/1ps"
 plusargs = ["+test=lag_removed", "+test=lag_off_one", "+test=lag_boundary", "+test=lag_step2", "+test=lag_step16",
             "+test=lag_white"]
 
+# Fifth bench: a stop command during initialization, a BAND_CMD arm
+# between the captures of a window, and a core reset in mid-access
+[[extra_bench]]
+top = "afc_stop_arm_reset_tb"
+files = ["tb/afc_tb_pkg.sv", "tb/corr_ref.sv", "tb/axi_master.sv", "tb/band_stream.sv",
+         "tb/stop_arm_reset_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop_in_init", "+test=arm_in_search", "+test=arm_in_tracking",
+            "+test=core_reset_access"]
+
 # Release 1.2 took at least 20% out of release 1.1's 115.4 mW on the same
 # workload and corner, and later releases keep to it
 [[goal]]
