@@ -67,6 +67,8 @@ module afc_top #(
   localparam logic [2:0] STATE_RUNNING = 3'd2;
 
   logic        core_rst_sync_n;
+  logic        core_in_reset;
+  logic        core_caught_n;
   logic        reg_rst_sync_n;
   logic        clk_reg;
   logic        fe_mute_req_sync;
@@ -139,6 +141,7 @@ module afc_top #(
   logic [1:0]  cap_done_pulse;
   logic [1:0]  band_in_reset;
   logic [1:0]  band_mute;
+  logic [1:0]  mute_status;
   logic [1:0]  band_running;
   logic [1:0]  mute_in;
 
@@ -211,6 +214,20 @@ module afc_top #(
     .test_mode (test_mode),
     .rst_n     (core_rst_sync_n)
   );
+
+  // Catch the core reset on clk_core for every core register that the
+  // register domain, the band crossings or registers with other resets read.
+  // Such a register then changes only on a core edge when the core reset
+  // asserts, on the edge at which register reads of core status start to end
+  // with SLVERR. Only the mutes take the core reset at once.
+  reset_catch u_core_catch (
+    .clk       (clk_core),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .in_reset  (core_in_reset)
+  );
+
+  assign core_caught_n = !core_in_reset;
 
   reg_clock u_reg_clock (
     .clk_core  (clk_core),
@@ -286,6 +303,7 @@ module afc_top #(
   band_supervisor u_supervisor0 (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_sync_n),
+    .core_caught_n    (core_caught_n),
     .band_port_rst_n  (band0_rst_n),
     .test_mode        (test_mode),
     .soft_rst         (soft_rst0),
@@ -396,6 +414,7 @@ module afc_top #(
   band_supervisor u_supervisor1 (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_sync_n),
+    .core_caught_n    (core_caught_n),
     .band_port_rst_n  (band1_rst_n),
     .test_mode        (test_mode),
     .soft_rst         (soft_rst1),
@@ -463,11 +482,11 @@ module afc_top #(
   // Correlator and gain loop
   assign band_running[0] = status_state[2:0] == STATE_RUNNING;
   assign band_running[1] = status_state[5:3] == STATE_RUNNING;
-  assign band_muted      = fe_mute | status_det_muted;
+  assign band_muted      = mute_status | status_det_muted;
 
   correlator u_correlator (
     .clk_core       (clk_core),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (core_caught_n),
     .scan_en        (scan_en),
     .corr_run       (corr_run),
     .corr_hold      (corr_hold),
@@ -502,7 +521,8 @@ module afc_top #(
 
   gain_loop u_gain_loop (
     .clk_core    (clk_core),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_caught_n),
+    .front_rst_n (core_rst_sync_n),
     .scan_en     (scan_en),
     .auto_mode   (auto_mode),
     .manual_gain (manual_gain),
@@ -515,6 +535,7 @@ module afc_top #(
     .gain_code   (gain_code),
     .gain_update (gain_update),
     .band_mute   (band_mute),
+    .mute_status (mute_status),
     .fe_gain0    (fe_gain0),
     .fe_gain1    (fe_gain1),
     .fe_mute     (fe_mute)
@@ -567,7 +588,7 @@ module afc_top #(
     .read_data        (read_data),
     .read_error       (read_error),
     .clk_core         (clk_core),
-    .core_rst_n       (core_rst_n),
+    .core_in_reset    (core_in_reset),
     .reg_rst_n        (reg_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
@@ -605,7 +626,7 @@ module afc_top #(
     .cap_state        (cap_state),
     .osc_trip_pulse   (osc_trip_pulse),
     .band_in_reset    (band_in_reset),
-    .fe_mute          (fe_mute),
+    .mute_status      (mute_status),
     .gain_code        (gain_code),
     .est_delay        (est_delay),
     .est_iso          (est_iso),

@@ -3,6 +3,7 @@
 module band_supervisor (
   input  logic        clk_core,
   input  logic        core_rst_n,     // synchronized core reset
+  input  logic        core_caught_n,  // core reset caught on clk_core
   input  logic        band_port_rst_n,// raw band port reset, asynchronous
   input  logic        test_mode,
 
@@ -308,10 +309,14 @@ module band_supervisor (
   assign osc_trip_pulse = trip_event;
 
   // Send settings when the last transfer is acknowledged
+  // The send and the capture state take the caught core reset, so that a core
+  // reset changes them only on a core edge. The send decides both the request
+  // toggle and the load of the held settings, and the register port decodes
+  // capture reads from the capture state, so neither may change between edges.
   assign send = send_pending && send_enable && band_accepts && set_req == ack_sync;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_caught_n) begin
+    if (!core_caught_n) begin
       send_enable  <= 1'b0;
       send_pending <= 1'b1;
     end else begin
@@ -353,8 +358,8 @@ module band_supervisor (
   end
 
   // Track the capture
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_caught_n) begin
+    if (!core_caught_n) begin
       cap_state      <= CAPTURE_EMPTY;
       cap_done_pulse <= 1'b0;
     end else begin
@@ -394,7 +399,7 @@ module band_supervisor (
   assign status_base      = band_held ? start_base : base_sync;
   assign status_cold      = start_cold;
 
-  // Drive the mute outputs
+  // Drive the mute outputs, which the core reset sets at once
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mute_req  <= 1'b1;

@@ -2,7 +2,7 @@
 
 module correlator (
   input  logic        clk_core,
-  input  logic        rst_n,          // synchronized core reset
+  input  logic        rst_n,          // core reset caught on clk_core
   input  logic        scan_en,
 
   // schedule and settings, band b in bits [w*b +: w]

@@ -2,7 +2,8 @@
 
 module gain_loop (
   input  logic        clk_core,
-  input  logic        rst_n,          // synchronized core reset
+  input  logic        rst_n,          // core reset caught on clk_core
+  input  logic        front_rst_n,    // synchronized core reset, for the front-end outputs
   input  logic        scan_en,
 
   // per band settings, 8 bits per band unless stated
@@ -23,6 +24,7 @@ module gain_loop (
 
   // front end
   input  logic [1:0]  band_mute,      // from the supervisors
+  output logic [1:0]  mute_status,    // fe_mute as the core and the register file see it
   output logic [7:0]  fe_gain0,
   output logic [7:0]  fe_gain1,
   output logic [1:0]  fe_mute
@@ -71,6 +73,20 @@ module gain_loop (
 
   assign restart = in_reset_delayed && !in_reset;
 
+  // The front-end codes have registers of their own, which load gain_min
+  // from the first core edge of a core reset. The codes that the bands and
+  // the register file read follow the caught reset above.
+  logic        front_in_reset;
+  logic [15:0] front_code;
+
+  always_ff @(posedge clk_core or negedge front_rst_n) begin
+    if (!front_rst_n) begin
+      front_in_reset <= 1'b1;
+    end else begin
+      front_in_reset <= 1'b0;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_band
     logic [7:0]         manual;
     logic [7:0]         low;
@@ -86,6 +102,8 @@ module gain_loop (
     logic signed [11:0] clamp_in;
     logic [7:0]         code_next;
     logic [7:0]         restart_code;
+    logic [7:0]         code_load;
+    logic [7:0]         front;
 
     assign manual      = manual_gain[8*b +: 8];
     assign low         = gain_min[8*b +: 8];
@@ -159,15 +177,25 @@ module gain_loop (
 
     assign restart_code = clamp_code($signed({4'd0, manual}), low, high);
 
-    always_ff @(posedge clk_core) begin
+    always_comb begin
       if (in_reset) begin
-        code <= low;
+        code_load = low;
       end else if (restart) begin
-        code <= restart_code;
+        code_load = restart_code;
       end else begin
-        code <= code_next;
+        code_load = code_next;
       end
     end
+
+    always_ff @(posedge clk_core) begin
+      code <= code_load;
+    end
+
+    always_ff @(posedge clk_core) begin
+      front <= front_in_reset ? low : code_load;
+    end
+
+    assign front_code[8*b +: 8] = front;
 
     // Report a change, and every code once after a core reset
     always_ff @(posedge clk_core or negedge rst_n) begin
@@ -181,15 +209,25 @@ module gain_loop (
     assign gain_code[8*b +: 8] = code;
   end
 
-  assign fe_gain0 = gain_code[7:0];
-  assign fe_gain1 = gain_code[15:8];
+  assign fe_gain0 = front_code[7:0];
+  assign fe_gain1 = front_code[15:8];
 
-  // Mute both bands at the front end while the core is in reset
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  // Mute both bands at the front end at once when the core reset asserts
+  always_ff @(posedge clk_core or negedge front_rst_n) begin
+    if (!front_rst_n) begin
       fe_mute <= 2'b11;
     end else begin
       fe_mute <= band_mute;
+    end
+  end
+
+  // Keep a copy of the mute on the caught reset for the correlator and the
+  // status register
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      mute_status <= 2'b11;
+    end else begin
+      mute_status <= band_mute;
     end
   end
 

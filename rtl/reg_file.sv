@@ -15,9 +15,9 @@ module reg_file (
   output logic [31:0] read_data,
   output logic        read_error,
 
-  // core clock and raw resets
+  // core clock and resets
   input  logic        clk_core,
-  input  logic        core_rst_n,     // raw core reset, asynchronous
+  input  logic        core_in_reset,  // core reset caught on clk_core
   input  logic        reg_rst_n,      // raw register reset, asynchronous
   input  logic        test_mode,
   input  logic        scan_en,
@@ -61,7 +61,7 @@ module reg_file (
   input  logic [3:0]  cap_state,
   input  logic [1:0]  osc_trip_pulse,
   input  logic [1:0]  band_in_reset,
-  input  logic [1:0]  fe_mute,
+  input  logic [1:0]  mute_status,
   input  logic [15:0] gain_code,
   input  logic [15:0] est_delay,
   input  logic [19:0] est_iso,
@@ -214,7 +214,6 @@ module reg_file (
 
   // Core side
   logic             reg_in_reset;
-  logic             core_in_reset;
   logic             core_side_rst_n;
   logic             settings_sync;
   logic [1:0][3:0]  command_sync;
@@ -633,7 +632,7 @@ module reg_file (
     end else if (read_addr[15:8] == 8'h00) begin
       case (read_addr[7:2])
         GLOBAL_ID:     read_value = {ID_CODE, revision};
-        GLOBAL_STATUS: read_value = {27'h0, last_band, corr_held, core_in_reset, fe_mute};
+        GLOBAL_STATUS: read_value = {27'h0, last_band, corr_held, core_in_reset, mute_status};
         default:       read_value = '0;
       endcase
     end else if (read_band_status) begin
@@ -709,19 +708,12 @@ module reg_file (
     end
   end
 
-  // Catch the register and core resets on clk_core
+  // Catch the register reset on clk_core
   reset_catch u_reg_reset (
     .clk       (clk_core),
     .arst_n    (reg_rst_n),
     .test_mode (test_mode),
     .in_reset  (reg_in_reset)
-  );
-
-  reset_catch u_core_reset (
-    .clk       (clk_core),
-    .arst_n    (core_rst_n),
-    .test_mode (test_mode),
-    .in_reset  (core_in_reset)
   );
 
   assign core_side_rst_n = !reg_in_reset;
