@@ -61,6 +61,7 @@ module afc_band #(
 
   logic                          clk;
   logic                          rst_n;
+  logic                          write_rst_n;
   logic                          seq_running;
   logic                          seq_stopping;
   logic                          seq_drained;
@@ -127,6 +128,7 @@ module afc_band #(
     .seq_drained  (seq_drained),
     .clk_gated    (clk),
     .rst_n        (rst_n),
+    .write_rst_n  (write_rst_n),
     .heartbeat    (heartbeat),
     .state        (state)
   );
@@ -204,6 +206,7 @@ module afc_band #(
     ) u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
+      .write_rst_n     (write_rst_n),
       .scan_en         (scan_en),
       .read_valid      (read_valid),
       .read_tap        (read_tap),
@@ -296,6 +299,7 @@ module afc_band #(
   capture_ctl u_capture (
     .clk          (clk),
     .rst_n        (rst_n),
+    .write_rst_n  (write_rst_n),
     .scan_en      (scan_en),
     .arm_pulse    (arm_pulse),
     .sample_start (sample_start),

@@ -13,6 +13,7 @@ module band_clkctl (
 
   output logic       clk_gated,
   output logic       rst_n,
+  output logic       write_rst_n,
   output logic       heartbeat,
   output logic [1:0] state
 );
@@ -24,6 +25,7 @@ module band_clkctl (
 
   logic       clk_twin;
   logic       band_arst_n;
+  logic       write_in_reset;
   logic       twin_rst_n;
   logic       port_twin_rst_n;
   logic       gate_enable;
@@ -55,6 +57,18 @@ module band_clkctl (
     .test_mode (test_mode),
     .rst_n     (rst_n)
   );
+
+  // Band reset caught on the gated clock, for the memories' write enables, so
+  // that a reset that asserts while the band clock runs changes them only on
+  // a clock edge
+  reset_catch u_write_reset (
+    .clk       (clk_gated),
+    .arst_n    (band_arst_n),
+    .test_mode (test_mode),
+    .in_reset  (write_in_reset)
+  );
+
+  assign write_rst_n = !write_in_reset;
 
   // Band reset on the twin clock
   reset_sync u_twin_reset (

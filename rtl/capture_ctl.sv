@@ -3,6 +3,7 @@
 module capture_ctl (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               write_rst_n,   // band reset caught on clk
   input  logic               scan_en,
 
   // arm toggle seen and sample boundary
@@ -29,6 +30,7 @@ module capture_ctl (
 
   logic       armed;
   logic       active;
+  logic       word_write;
   logic       receive_write;
   logic       finished;
   logic [8:0] count;
@@ -42,10 +44,8 @@ module capture_ctl (
       receive_write <= 1'b0;
       finished      <= 1'b0;
       count         <= '0;
-      cap_we        <= 1'b0;
       cap_done      <= 1'b0;
     end else begin
-      cap_we   <= 1'b0;
       finished <= 1'b0;
 
       if (arm_pulse && !armed && !active) begin
@@ -59,7 +59,6 @@ module capture_ctl (
       end
 
       if (active && x_valid) begin
-        cap_we <= 1'b1;
         if (count >= RECEIVE_FIRST) begin
           receive_write <= 1'b1;
         end else begin
@@ -68,7 +67,6 @@ module capture_ctl (
       end
 
       if (receive_write) begin
-        cap_we        <= 1'b1;
         receive_write <= 1'b0;
         if (count == LAST_WORD) begin
           active   <= 1'b0;
@@ -85,11 +83,23 @@ module capture_ctl (
     end
   end
 
+  // Drive the macro's write enable from the caught reset, so that it changes
+  // only on a clock edge
+  assign word_write = (active & x_valid) | receive_write;
+
+  always_ff @(posedge clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      cap_we <= 1'b0;
+    end else begin
+      cap_we <= word_write;
+    end
+  end
+
   // Word address and data
   // They load only with a write, which is the only cycle the macro takes them.
   clock_gate u_gate_word (
     .clk         (clk),
-    .enable      ((active & x_valid) | receive_write),
+    .enable      (word_write),
     .test_enable (scan_en),
     .gated_clk   (clk_word)
   );

@@ -9,6 +9,7 @@ module fir_lane #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       write_rst_n,   // band reset caught on clk
   input  logic                       scan_en,
 
   // filter reads
@@ -142,9 +143,12 @@ module fir_lane #(
   );
 
   // Write the transmitted samples, or clear after reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hist_write_en <= 1'b0;
+  // The enable takes the caught reset, so that the macro's enable changes only
+  // on a clock edge. It resets to 1, the value that clearing gives it, so the
+  // clear starts at word 0 although the caught reset can end after rst_n.
+  always_ff @(posedge clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      hist_write_en <= 1'b1;
     end else begin
       hist_write_en <= clearing | x_valid;
     end
@@ -289,6 +293,7 @@ module fir_lane #(
   ) u_update (
     .clk           (clk),
     .rst_n         (rst_n),
+    .write_rst_n   (write_rst_n),
     .update_valid  (update_valid),
     .update_tap    (update_tap),
     .update_half   (update_half),

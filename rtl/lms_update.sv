@@ -7,6 +7,7 @@ module lms_update #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 write_rst_n,   // band reset caught on clk
 
   // update command
   input  logic                 update_valid,
@@ -48,6 +49,9 @@ module lms_update #(
   logic signed [15:0]   rounding;
   logic signed [15:0]   gradient_i;
   logic signed [15:0]   gradient_q;
+  logic                 clear_valid;
+  logic                 clear_select;
+  logic [COEF_BITS-1:0] clear_word;
 
   logic signed [15:0] step_i;
   logic signed [15:0] step_q;
@@ -107,21 +111,41 @@ module lms_update #(
     end
   end
 
-  // Write back, or clear on a cold start. A pass that writes the half it
-  // read skips a word that the update leaves as it is, because the memory
-  // already holds it.
+  // Register the clear beside the gradient. A copy without reset selects the
+  // word, so that a reset between edges can cancel a write but not change it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_en <= 1'b0;
+      clear_valid <= 1'b0;
     end else begin
-      write_en <= (stage_valid && !(stage_in_place && new_i == stage_coef_i && new_q == stage_coef_q))
-                  || coef_clearing;
+      clear_valid <= coef_clearing;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (coef_clearing) begin
-      write_addr <= clear_addr;
+    clear_select <= coef_clearing;
+    clear_word   <= clear_addr;
+  end
+
+  // Write back, or clear on a cold start. A pass that writes the half it
+  // read skips a word that the update leaves as it is, because the memory
+  // already holds it.
+  // The enable takes the caught reset, so the write port changes only on
+  // clock edges. A reset between edges reaches the enable's input only
+  // through stage_valid and clear_valid, whose drop cancels the write, and
+  // the address and data come from registers without reset, so the write on
+  // the reset's first edge is made whole or not at all.
+  always_ff @(posedge clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_en <= 1'b0;
+    end else begin
+      write_en <= (stage_valid && !(stage_in_place && new_i == stage_coef_i && new_q == stage_coef_q))
+                  || clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_select) begin
+      write_addr <= clear_word;
       write_data <= 32'h0;
     end else begin
       write_addr <= stage_addr;
