@@ -241,7 +241,9 @@ Resets
 The four resets ``core_rst_n``, ``reg_rst_n``, ``band0_rst_n`` and
 ``band1_rst_n`` are asynchronous and active low. Each takes effect at once
 and is released inside through a synchronizer on its own domain's clock, so
-you need not align any edge to a clock. Hold a reset low for at least two
+you need not align any edge to a clock. A core reset sets ``fe_mute`` at once
+and ``fe_gain0`` and ``fe_gain1`` from the next core edge, and reaches the rest
+of the core on the second or third core edge. Hold a reset low for at least two
 cycles of its domain's clock, with that clock running, to be sure that every
 register of the domain has seen it. A band reset is also taken while the
 band's clock is stopped, and is released once the clock runs.
@@ -353,14 +355,30 @@ what it covers and why.
      - paths between the AXI master and the register port
      - the master launches and samples only on register edges
      - the master's ``reg_phase`` enables
-   * - ``[[crossing]]`` reset, four port resets (func)
-     - reset entry into every domain
-     - each asserts at once and is released by ``reset_sync`` or
-       ``reset_catch`` on the clock of every domain that it enters
-     - sign-off crossings check, reset runs of the testbench
+   * - ``[[crossing]]`` reset, ``core_rst_n`` (func)
+     - core reset
+     - released by ``reset_sync`` and ``reset_catch`` on ``clk_core``; it
+       asserts at once only in the mutes, and every other core register that
+       another domain or another reset reads takes a copy caught on
+       ``clk_core``, which changes only on core edges
+     - sign-off crossings check, core reset run of the testbench
+   * - ``[[crossing]]`` reset, ``reg_rst_n`` (func)
+     - register reset
+     - released by ``reset_sync`` on ``clk_reg``, and by ``reset_sync`` and
+       ``reset_catch`` on ``clk_core``; the core reads the register domain
+       only through synchronized strobes and the values that they qualify
+     - sign-off crossings check, register reset run of the testbench
+   * - ``[[crossing]]`` reset, band port resets (func)
+     - band resets
+     - released by ``reset_sync`` on the band clock and ``reset_catch`` on
+       ``clk_core``; the core reads the band through synchronizers that the
+       caught reset holds, and the memories' write enables take a copy caught
+       on the band clock
+     - sign-off crossings check, band reset runs of the testbench
    * - ``[[crossing]]`` reset, supervisors' ``soft_rst``
      - the soft reset of each band
-     - it joins the band's port reset ahead of the band's synchronizers
+     - it joins the band's port reset ahead of the band's synchronizers, and
+       reaches the memories' write enables only through the caught copy
      - sign-off crossings check, stop-restart run
    * - ``[[crossing]]`` other, four port resets (shift)
      - reset ports in test mode

@@ -342,9 +342,11 @@ Where requests meet
    * - stop command and a detector stop
      - one stop; the band reports it once and is stopped
    * - restart command during a stop in progress
-     - the restart wins: the band is reset and starts warm
+     - the restart wins: the band is reset and starts warm; a coefficient
+       write-back that the reset cuts lands whole or not at all
    * - restart command while running
-     - the band is reset and starts warm
+     - the band is reset and starts warm; a coefficient write-back that the
+       reset cuts lands whole or not at all
    * - clock loss declared in the core cycle in which a stop report arrives
      - the band reads lost, then stopped once its clock has run for 64 core
        cycles, with ``BAND_STATUS`` [5] at 1; the restart command starts it

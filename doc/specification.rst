@@ -891,6 +891,30 @@ reset at once and is released through a two-flop synchronizer on that
 domain's clock. Datapath registers take no reset. In test mode each
 synchronizer is bypassed by its port.
 
+A register that another domain reads, or that drives a memory's write port,
+must not change between two edges of its clock when a reset asserts, because
+the register or memory that takes it samples it at a time unrelated to the
+reset. Such registers take a copy of the reset caught by
+``reset_catch``, which asserts on the second or third edge of their clock
+after the reset and is released up to two edges after the domain's own
+reset:
+
+* In the core, the copy on ``clk_core`` resets the correlator, the gain loop's
+  codes and state, each supervisor's capture state and settings send, and the
+  copy of the front-end mute that the correlator and ``STATUS`` read. It
+  asserts on the edge on which ``STATUS`` [2] rises, so a read of core status
+  returns either the value from before the reset or SLVERR. Of the core's
+  outputs, only the mute requests to the bands and ``fe_mute`` take
+  ``core_rst_n`` at once, and ``fe_gain0`` and ``fe_gain1`` load their minimum
+  codes from the first core edge.
+* In each band, the copy on the gated band clock resets the write enables of
+  the history, coefficient and capture memories. The reset reaches a
+  coefficient write-back only through single registers whose drop cancels the
+  write, and the write's address and data come from registers without reset,
+  so a write-back in flight when a soft or port reset asserts lands whole or
+  not at all. The history's write enable resets to 1, the value that the
+  history clear gives it.
+
 Band initialization
 ~~~~~~~~~~~~~~~~~~~
 
@@ -976,9 +1000,10 @@ A graceful stop lets the last sample's pass write all its taps, so a reference
 model that has taken every sample the band sent holds the band's halves and
 base bit, and the testbench compares a warm start with it for the rest of the
 run. A cold start clears whatever an abrupt stop left. A restart command while
-the band runs or is stopping is different: its soft reset cuts the pass in flight,
-and which of the 32 write-backs of each lane have landed depends on the band
-cycle at which the reset arrives, so no reference can know the live half.
+the band runs or is stopping is different: its soft reset cuts the pass in flight.
+Each write-back lands whole or not at all, but which of the 32 write-backs of
+each lane have landed depends on the band cycle at which the reset arrives, so
+no reference can know the live half.
 The testbench therefore gives that command only with adaptation off, where a
 write-back leaves its tap unchanged. The sample at which a new gain code, the
 core's mute or the register defaults reach a band is known only to within a

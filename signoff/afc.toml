@@ -96,15 +96,27 @@ max = 92.3
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reg_rst_n", "band0_rst_n", "band1_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "each port reset asserts at once and is released by reset_sync or reset_catch on the clock of every domain that it enters"
+reason = "core_rst_n is released by reset_sync and reset_catch on clk_core. It asserts at once only in u_core_reset, which resets the mutes: a level that each band takes through a two-flop synchronizer, and the fe_mute and fe_gain outputs. Every other core register that the register domain, the band crossings or registers of other resets read takes the copy caught by u_core_catch, which changes only on clk_core edges, asserts on the edge at which reads of core status start to end with SLVERR, and whose registers see the reset between edges only through the mute level"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "reg_rst_n is released by reset_sync on clk_reg and by reset_catch and the divider's reset_sync on clk_core. It asserts at once in the register domain, which the core reads only through three-flop synchronizers of its strobes and capture request, the capture address held with that request, and written bytes that the core commits three core cycles after their strobe unless the caught copy of reg_rst_n has asserted meanwhile. The divider's enable, which it clears at once, stops clk_reg and otherwise reaches only the hold of a detector trip, which the caught copy clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["band0_rst_n", "band1_rst_n"]
+modes = ["func"]
+reason = "a band port reset is released by reset_sync on the band clock and by the supervisor's reset_catch on clk_core. It asserts at once in its band, whose registers the core reads through two-flop synchronizers that the caught port reset holds in reset from the second or third core edge. Until then the Gray-coded state can pass one neighbouring code on its way to initializing, and the trip and capture-done toggles are registered once more so that a toggle that the reset clears is never taken. The write enables of the band's memories take a copy caught on the band clock by u_write_reset and change only on band clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_supervisor0.soft_rst", "u_supervisor1.soft_rst"]
 modes = ["func"]
-reason = "the supervisor's soft reset joins the band's port reset ahead of the band's reset synchronizers, which release it on the band clock"
+reason = "the supervisor's soft reset joins the band's port reset ahead of the band's reset synchronizers, which release it on the band clock. The core edge that raises it also holds the core end of every crossing of that band in reset, and it reaches the band's memory write enables only through the copy caught on the band clock by u_write_reset, so a coefficient write-back in flight lands whole or not at all"
 
 [[crossing]]
 scheme = "other"
