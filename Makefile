@@ -200,6 +200,22 @@ check-xcheck: $(CHECK_V)
 	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh rtl $(CHECK_DESIGN)
 	CHECKS_DIR=$(CHECK_WORK) scripts/xcheck.sh $(CHECK_V)
 
+# Asynchronous reset assertions that reach registers of another clock,
+# registers that the same assertion leaves running, or a memory's write port.
+# The check reads the synthesized netlist, or the final one with its slow
+# parasitics when CHECK_DIR is given, and first runs its own two cases.
+ifneq ($(filter command line environment,$(origin CHECK_DIR)),)
+RESET_REACH_V = $(CHECK_V)
+RESET_REACH_SPEF = $(wildcard $(CHECK_DIR)/slow.spef)
+else
+RESET_REACH_V = $(SYNTH_DIR)/$(DESIGN_NAME).v
+endif
+
+check-reset-reach: $(RESET_REACH_V) scripts/reset_reach_rules.txt
+	tests/reset_reach/run $(CHECK_WORK)/reset_reach_test
+	scripts/reset_reach $(RESET_REACH_V) $(if $(RESET_REACH_SPEF),--spef $(RESET_REACH_SPEF)) \
+	    --design $(CHECK_DESIGN) --work $(CHECK_WORK)/reset_reach --report $(CHECK_WORK)/reset_reach.rpt
+
 check-clocks: $(CHECK_DEF) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef
 	@status=0; \
 	for corner in slow fast; do \
@@ -317,5 +333,5 @@ FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
-    check-release-equivalence check-write-skip FORCE
+    check-release-equivalence check-write-skip check-reset-reach FORCE
 .PHONY: carrier-table check-lag-mutant

@@ -1,0 +1,27 @@
+module reach_top(clk_a, clk_b, rst_n, test_mode, d, q);
+  input clk_a;
+  input clk_b;
+  input rst_n;
+  input test_mode;
+  input d;
+  output q;
+  wire high;
+  wire caught_n;
+  wire \u_catch.caught ;
+  wire \u_catch.stage2 ;
+  wire \u_catch.stage3 ;
+  wire port_in_reset;
+  wire in_reset;
+  wire status_rst_n;
+  wire status;
+  sg13g2_tiehi tie (.L_HI(high));
+  sg13g2_dfrbpq_1 \u_catch.caught$_DFF_PN1_  (.CLK(clk_a), .D(high), .RESET_B(rst_n), .Q(caught_n));
+  sg13g2_inv_1 caught_inv (.A(caught_n), .Y(\u_catch.caught ));
+  sg13g2_dfrbpq_1 \u_catch.stage2$_DFF_P_  (.CLK(clk_a), .D(\u_catch.caught ), .RESET_B(high), .Q(\u_catch.stage2 ));
+  sg13g2_dfrbpq_1 \u_catch.stage3$_DFF_P_  (.CLK(clk_a), .D(\u_catch.stage2 ), .RESET_B(high), .Q(\u_catch.stage3 ));
+  sg13g2_inv_1 port_inv (.A(rst_n), .Y(port_in_reset));
+  sg13g2_mux2_1 test_mux (.A0(\u_catch.stage3 ), .A1(port_in_reset), .S(test_mode), .X(in_reset));
+  sg13g2_inv_1 reset_inv (.A(in_reset), .Y(status_rst_n));
+  sg13g2_dfrbpq_1 \status$_DFF_PP0_  (.CLK(clk_a), .D(d), .RESET_B(status_rst_n), .Q(status));
+  sg13g2_dfrbpq_1 \q$_DFF_P_  (.CLK(clk_b), .D(status), .RESET_B(high), .Q(q));
+endmodule
