@@ -165,7 +165,7 @@ spares: $(FINAL_DIR)/spares.csv
 # runs, and the target fails if any of them does. The sign-off run stands on
 # a line of its own, so that make -n only prints it.
 PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs \
-    check-capture check-handoff check-lag-mutant
+    check-capture check-handoff check-lag-mutant check-reset-reach
 
 # Layout, chains, design file, sign-off configuration and work folder of
 # those checks
@@ -202,16 +202,12 @@ check-xcheck: $(CHECK_V)
 
 # Asynchronous reset assertions that reach registers of another clock,
 # registers that the same assertion leaves running, or a memory's write port.
-# The check reads the synthesized netlist, or the final one with its slow
-# parasitics when CHECK_DIR is given, and first runs its own two cases.
-ifneq ($(filter command line environment,$(origin CHECK_DIR)),)
+# The check reads the final netlist with its slow parasitics, or another
+# netlist given as RESET_REACH_V, and first runs its own two cases.
 RESET_REACH_V = $(CHECK_V)
-RESET_REACH_SPEF = $(wildcard $(CHECK_DIR)/slow.spef)
-else
-RESET_REACH_V = $(SYNTH_DIR)/$(DESIGN_NAME).v
-endif
+RESET_REACH_SPEF = $(if $(filter $(CHECK_V),$(RESET_REACH_V)),$(CHECK_DIR)/slow.spef)
 
-check-reset-reach: $(RESET_REACH_V) scripts/reset_reach_rules.txt
+check-reset-reach: $(RESET_REACH_V) $(RESET_REACH_SPEF) scripts/reset_reach_rules.txt
 	tests/reset_reach/run $(CHECK_WORK)/reset_reach_test
 	scripts/reset_reach $(RESET_REACH_V) $(if $(RESET_REACH_SPEF),--spef $(RESET_REACH_SPEF)) \
 	    --design $(CHECK_DESIGN) --work $(CHECK_WORK)/reset_reach --report $(CHECK_WORK)/reset_reach.rpt
@@ -324,6 +320,7 @@ model:
 
 # Checks of every landing
 ci: place check-floorplan equivalence
+	$(MAKE) --no-print-directory check-reset-reach RESET_REACH_V=$(SYNTH_DIR)/$(DESIGN_NAME).v CHECK_WORK=$(BUILD)/ci/checks
 	python3 $(dir $(MODEL))selftest.py
 	python3 $(dir $(MODEL))gen_cases.py --check
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
