@@ -58,7 +58,8 @@ Ports
      - 1, 12, 12
      - ``clk_bandb``
      - south
-     - transmitted sample, 6 cycles after its received sample
+     - transmitted sample, valid high at the sixth edge after the edge that
+       takes its received sample
    * - ``s_axi_*``
      - 
      - 
@@ -161,6 +162,8 @@ register cycle; when both name one register, the read returns the value from
 before the write. ``bresp`` and ``rresp`` are OKAY (00) or SLVERR (10). An
 address that maps to nothing reads 0 and takes writes without effect, with
 OKAY. Every access completes within 32 register cycles of its valid.
+Latencies from a write count from its response, the ``clk_reg`` edge on which
+``bvalid`` rises, which is also the edge that writes the register.
 
 An access completes at once with SLVERR and without effect when its target is
 in reset: band b's command register while band b is in reset, lost or in a
@@ -171,8 +174,32 @@ capture state reading empty.
 
 ``fe_mute[b]`` is 1 while band b's software mute is set, the front end
 requests a mute, the core is in reset, or band b is neither running nor
-stopping. The detector's mute acts on the band's transmit samples, which are
-then zero, and shows in ``BAND_STATUS``.
+stopping. Each source reaches ``fe_mute`` after a latency of its own.
+
+.. list-table:: Mute sources
+   :header-rows: 1
+
+   * - Source
+     - When ``fe_mute[b]`` follows it
+   * - ``MUTE_CTRL`` [b]
+     - on the ninth core edge after the write's response
+   * - ``fe_mute_req``
+     - on the fourth core edge after it changes, or on the fifth where its
+       two-flop synchronizer takes the change one edge late
+   * - core reset
+     - at once when ``core_rst_n`` falls. After it rises, the other sources
+       show again from the sixth core edge, or from the seventh where its
+       synchronizer takes the release one edge late.
+   * - state of band b
+     - on the second core edge after ``BAND_STATUS`` [2:0] changes
+
+When one source releases the mute as another sets it, ``fe_mute`` can read 0
+for the difference of their latencies. To hand the mute from ``fe_mute_req``
+to ``MUTE_CTRL`` without a gap, let the write's response come more than 5 core
+cycles (41 ns) before the request falls.
+
+The detector's mute acts on the band's transmit samples, which are then zero,
+and shows in ``BAND_STATUS``.
 
 Registers
 ---------
@@ -244,7 +271,10 @@ in [31:8] changes only with a new design.
      - 
      - [2:0] state: 0 reset, 1 initializing, 2 running, 3 stopping,
        4 stopped, 5 lost; [3] muted by the detector; [4] base bit;
-       [5] last start was cold; [7:6] capture: 0 empty, 1 armed, 2 done;
+       [5] start type held for the band, 1 for cold (a port reset, and a
+       clock loss of a band that had not stopped cleanly, set it to 1, and a
+       restart command sets it to the type of the start that it gives);
+       [7:6] capture: 0 empty, 1 armed, 2 done;
        [8] detector tripped since last read of this register (clears on read)
    * - 0x08
      - ``DELAY``

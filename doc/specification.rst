@@ -213,10 +213,11 @@ Sample timing
 
 A received sample r[n] is taken on a band-clock edge where ``bandb_rx_valid``
 is 1. Received samples must be at least 32 band cycles apart. The transmitted
-sample x[n] leaves on ``bandb_tx_valid`` exactly 6 band cycles after r[n] was
-taken: input register, subtraction, two gain stages, rounding with saturation
-and mute, output register. Sample n counts from 0 at the first received sample
-that the band accepts after its initialization.
+sample x[n] passes six registers (input register, subtraction, two gain
+stages, rounding with saturation and mute, output register), so
+``bandb_tx_valid`` is high at the sixth rising edge after the edge that takes
+r[n]. Sample n counts from 0 at the first received sample that the band
+accepts after its initialization.
 
 The estimate y[n] is made by filter pass n, which starts when r[n-2] is taken.
 A pass reads one tap per lane per cycle for 32 cycles and leaves the estimate
@@ -364,8 +365,11 @@ Everything that changes how a band computes takes effect at a sample
 boundary, defined by the received sample at which it is first seen:
 
 * New settings, an unmute command and a mute request that arrive before r[n]
-  is taken apply to sample n and to pass n+2, which starts at r[n]. The bit-exact
-  runs hold them constant.
+  is taken apply to sample n and to pass n+2, which starts at r[n]. The
+  bit-exact runs hold them constant. A setting written over the register port
+  is in use by the second sample that the band takes at least 24 core cycles
+  after the write's response, because the supervisor holds it while a
+  transfer in flight awaits its acknowledge.
 * The detector's power average and trip use u[n]. A trip on sample n mutes
   from x[n+1] on.
 * A checkpoint request is raised at sample n when (n+1) is a multiple of 2^C
@@ -515,12 +519,16 @@ manual mode G is the programmed code. G always lies within ``gain_min`` and
 ``gain_max``, which clamp it as soon as they are written, and when
 ``gain_min`` exceeds ``gain_max``, ``gain_min`` wins. After a core reset each
 gain code restarts from the manual code, clamped to the limits, in either
-mode, and is sent to its band again. A switch to automatic mode keeps the code
-in use, so that the manual code is where the loop starts. To acquire a band,
-you program a manual code whose margin the search can see at its A_s (see the
-table below), and then set automatic mode. The new code is on ``fe_gain``
-three core cycles after the estimate, and the band applies it at a sample
-boundary once its settings transfer has crossed.
+mode, and is sent to its band again. The first transfer after the reset can
+leave while the code still holds ``gain_min``, so a band may take one sample
+at ``gain_min`` before the manual code reaches it. A switch to automatic mode
+keeps the code in use, so that the manual code is where the loop starts. A
+write that sets automatic mode and a new manual code together also keeps the
+code in use, and the new manual code applies only in manual mode or after a
+core reset. To acquire a band, you program a manual code whose margin the
+search can see at its A_s (see the table below), and then set automatic mode.
+The new code is on ``fe_gain`` three core cycles after the estimate, and the
+band applies it at a sample boundary once its settings transfer has crossed.
 
 The loop holds the gain when the detector trips. The detector's mute and
 restore protect the band, and the trip may come from the filter rather than
@@ -735,15 +743,16 @@ Scheduling
 
 The correlator serves one band for one window at a time. It arms the band,
 adds the done capture into the window sums, and repeats until N captures are
-summed. It then makes the window's result and turns to the other band if
-that band can be served, else it goes on with the same band. After a core
-reset, and after a spell with no band to serve, it starts with band 0 if band
-0 can be served. A band can be served while it is running and neither muted
-(``fe_mute``) nor muted by its detector. The capture state that the
-correlator watches is the one in ``BAND_STATUS`` [7:6]. It skips a band whose
-capture does not show armed within 15 core cycles of the arm request, and
-gives up a capture that is not done within 32,768 core cycles of the request
-(2.7 times the nominal fill).
+summed. A window, and a sweep with its first window, starts when the
+correlator arms its first capture. It then makes the window's result and turns
+to the other band if that band can be served, else it goes on with the same
+band. After a core reset, and after a spell with no band to serve, it starts
+with band 0 if band 0 can be served. A band can be served while it is running
+and neither muted (``fe_mute``) nor muted by its detector. The capture state
+that the correlator watches is the one in ``BAND_STATUS`` [7:6]. It skips a
+band whose capture does not show armed within 15 core cycles of the arm
+request, and gives up a capture that is not done within 32,768 core cycles of
+the request (2.7 times the nominal fill).
 
 A capture is dropped, not added, when the band's gain code changes or the
 band is muted between the arm request and the done report. The window then
@@ -921,7 +930,9 @@ The stop waits for the detector's check of the current sample. When a
 restore is pending, the band takes one more sample so that its pass runs the
 restore, and then stops. A capture in progress, a pending checkpoint and a
 settings transfer not yet applied are dropped at the stop, and the supervisor
-ends them when it sees the stop report. The root gate closes about 50 cycles
+ends them when it sees the stop report, so an armed capture then reads empty.
+A done capture stays readable until the band restarts, has a port reset or
+loses its clock, or the core is reset. The root gate closes about 50 cycles
 after the last sample. A stop command during initialization takes effect when
 initialization ends. Note that a request reaching the band in the last two or
 three cycles before the gate closes is never seen by it, because the band
@@ -948,19 +959,22 @@ declares the band lost after 32 core cycles without a heartbeat change, and
 takes the clock as running again after 64 core cycles with a change in every
 window of 8.
 
-The supervisor passes a stop command on only while the band is initializing
-or running, and a capture arm only while it is running and not armed. A
-restart command gives a soft reset of 15 core cycles. The start after it is
-warm if the band has reached running since its last cold start, so a restart
-during a cold initialization stays cold. A clock loss of a band that had
-stopped cleanly keeps its coefficients, so the restart command that ends it
-gives a warm start. The supervisor counts a band as stopped cleanly from the
-core cycle after its stop report arrives. When it declares a clock loss in the
-very cycle in which the report arrives, the band still stays stopped once its
-clock returns, but the restart command gives a cold start, also after further
-clock losses. In that cycle the supervisor cannot tell whether the clock
-stopped before or after the drain ended, and the coefficients of a band whose
-clock was lost while it drained are not known to be complete.
+The supervisor passes a stop command on only while the band is initializing or
+running, and a capture arm only while it is running and not armed. A restart
+command gives a soft reset of 15 core cycles. The start after it is warm if
+the band has reached running since its last cold start, so a restart during a
+cold initialization stays cold. A band stopped by a command given during its
+initialization has reached running, so its next restart is warm. After a cold
+initialization that start finds the coefficients cleared, as a cold start
+would. A clock loss of a band that had stopped cleanly keeps its coefficients,
+so the restart command that ends it gives a warm start. The supervisor counts
+a band as stopped cleanly from the core cycle after its stop report arrives.
+When it declares a clock loss in the very cycle in which the report arrives,
+the band still stays stopped once its clock returns, but the restart command
+gives a cold start, also after further clock losses. In that cycle the
+supervisor cannot tell whether the clock stopped before or after the drain
+ended, and the coefficients of a band whose clock was lost while it drained
+are not known to be complete.
 
 The band samples ``start_cold`` and ``start_base`` in its first cycle after
 the reset's release. It reports a new base bit only after the pass that flips
@@ -1002,10 +1016,12 @@ What each reset does
      - correlator, gain loop, mute control, capture read path, core status
      - both bands, their supervisors' loss detectors and crossing ends, the
        register file
-     - ``fe_mute`` = 11, ``fe_gain0`` and ``fe_gain1`` at their minimum
-       codes; register accesses to core status and captures end with SLVERR
+     - ``fe_mute`` = 11, ``fe_gainb`` at band b's ``gain_min`` from the first
+       core edge of the reset; register accesses to core status and captures
+       end with SLVERR
      - gain codes restart from the programmed manual codes, clamped to the
-       limits, in either mode; the correlator starts a search of each band;
+       limits, in either mode; settings written during the reset reach the
+       bands after it ends; the correlator starts a search of each band;
        captures restart from empty
    * - ``reg_rst_n``
      - register file, AXI slave, ``clk_reg`` (stopped)
@@ -1066,7 +1082,9 @@ of reset, so an asynchronous register reset never tears a setting that the
 core is loading. When the register reset ends, the core loads every setting
 again. A write that completed in the last core cycles before a short register
 reset can still reach the core's copies before the synchronized reset does,
-and is then replaced by the defaults when the reset ends.
+and is then replaced by the defaults when the reset ends. A ``BAND_CMD`` write
+whose response comes within 3 core cycles before a register reset may be
+lost, because the reset clears the command on its way into the core.
 
 While a band is in reset or lost, its supervisor holds the core end of every
 crossing in reset and drops any status or capture that the band reported
