@@ -30,19 +30,19 @@ sizes.
 
 The estimate made before the first synthesis put the units at about 32,200
 cells, in line with the requirements' figure of about 32,000 placed
-instances. The synthesized design of release 1.4, with the tracking guard,
-holds 46,800 cells (release 1.2: 46,549, and 51,937 before release 1.2 turned
-the enable multiplexers of the holding registers into clock gates), and
-placement, clock trees, repair and the spare cells bring the routed block to
-about 54,800 instances (run r24). The planned size is therefore the measured
-one. Two parts make the excess. The filter lanes and their LMS updates take
-about 6,900 cells more than estimated, and the SRAM wrappers' read registers and tie
-cells, which the estimate left out, about 700. The correlator takes 10,768
-cells against 3,500, because its averaging keeps the complex sums of 16 lags,
-a 16-word shift register of transmitted samples and each band's search state
-in flops (2,507 registers in all), so that no memory macro is added.
+instances. The synthesized design holds 46,911 cells (release 1.2: 46,549,
+and 51,937 before release 1.2 turned the enable multiplexers of the holding
+registers into clock gates), and placement, clock trees, repair and the spare
+cells bring the routed block to 55,140 instances (run r28). The planned size
+is therefore the measured one. Two parts make the excess. The filter lanes and
+their LMS updates take about 6,900 cells more than estimated, and the SRAM
+wrappers' read registers and tie cells, which the estimate left out, about
+700. The correlator takes 10,698 cells against 3,500, because its averaging
+keeps the complex sums of 16 lags, a 16-word shift register of transmitted
+samples and each band's search state in flops (2,507 registers in all), so
+that no memory macro is added.
 
-At ``LANES = 1`` the design synthesizes to 34,063 cells, 12,737 fewer. That
+At ``LANES = 1`` the design synthesizes to 34,179 cells, 12,732 fewer. That
 would bring the block nearer the requirements' figure, but only by halving
 the filter that the requirements ask for, so ``LANES = 2`` stays and the
 count is taken as it is.
