@@ -237,22 +237,6 @@ check-stop-restart: $(CHECK_V)
 check-extra-runs: $(CHECK_V)
 	scripts/extra_runs_netlist $(CHECK_CONFIG) $(CHECK_V) --work $(CHECK_WORK)/extra_runs
 
-# Prove this checkout's RTL (release 1.4) against release 1.3, commit
-# 2b9e895 with its own RTL patch, and the revision of eco/rtl.patch
-# (release 1.5) against this checkout. Each step's registers are paired with
-# those of the step before it, and the points that differ must be exactly
-# those of scripts/release_differences.txt. No netlist is proved here, since
-# the equivalence target proves the placed netlist against the RTL. Release
-# 1.2 is proved against release 1.1 by this target in a checkout of 2b9e895.
-RELEASE_BASE = 2b9e895
-RELEASE_REVISION = eco/rtl.patch
-RELEASE_DIR = $(BUILD)/release
-
-check-release-equivalence: $(RTL) $(RELEASE_REVISION) scripts/release_differences.txt
-	scripts/release_steps.sh $(RELEASE_BASE) $(RELEASE_REVISION) $(RELEASE_DIR)/steps
-	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
-	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_differences.txt
-
 # Check in every run of the bench that each coefficient write left out would
 # have stored the word already held
 WRITE_SKIP_RUNS = $(patsubst +test=%,%,$(BENCH_RUNS))
@@ -330,5 +314,5 @@ FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
-    check-release-equivalence check-write-skip check-reset-reach FORCE
+    check-write-skip check-reset-reach FORCE
 .PHONY: carrier-table check-lag-mutant

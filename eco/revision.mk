@@ -6,7 +6,8 @@
 # routed layout. They run from the Makefile of commit 686b9ac, whose rtl/ is
 # release 1.4's and which reads eco/afc_rev.toml as signoff/afc_rev.toml.
 # Later commits carry release 1.5's RTL in rtl/ and lay it out anew, so the
-# build includes none of this.
+# build includes none of this. The proof of the release steps at the end ran
+# there too (make check-release-equivalence).
 
 # Release 1.5, a metal-only revision of release 1.4's routed layout. The
 # patches in eco/ apply to copies of the RTL, the model and the bench.
@@ -161,3 +162,18 @@ lag-rule-table: rev-sources scripts/lag_rule_table.py
 	mv eco/lag_rule_table.txt.new eco/lag_rule_table.txt
 	scripts/lag_rule_table.py eco/lag_rule_table.txt > doc/lag_rule_table.inc
 
+# Prove this checkout's RTL (release 1.4) against release 1.3, commit
+# 2b9e895 with its own RTL patch, and the revision of eco/rtl.patch
+# (release 1.5) against this checkout. Each step's registers are paired with
+# those of the step before it, and the points that differ must be exactly
+# those of scripts/release_differences.txt. No netlist is proved here, since
+# the equivalence target proves the placed netlist against the RTL. Release
+# 1.2 is proved against release 1.1 by this target in a checkout of 2b9e895.
+RELEASE_BASE = 2b9e895
+RELEASE_REVISION = eco/rtl.patch
+RELEASE_DIR = $(BUILD)/release
+
+check-release-equivalence: $(RTL) $(RELEASE_REVISION) scripts/release_differences.txt
+	scripts/release_steps.sh $(RELEASE_BASE) $(RELEASE_REVISION) $(RELEASE_DIR)/steps
+	$(RELEASE_PROOF) $(RELEASE_DIR)/steps $(RELEASE_DIR)/proof $(THREADS) $(EQUIV_BUDGET_S)
+	scripts/release_compare.py $(RELEASE_DIR)/proof/points scripts/release_differences.txt
