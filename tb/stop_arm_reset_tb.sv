@@ -781,8 +781,10 @@ module afc_stop_arm_reset_tb;
     watchdog_ns = 1.2e6;
     corr_setup(32'h011, band_code | (START_MARGIN << 8), GAIN_LIMITS_RESET, CHECK_PASS);
 
-    // Reset the core, so that the search starts with these settings
+    // Reset the core, so that the search starts with these settings. The band can take a
+    // sample at gain_min before the manual code reaches it again.
     mute_allowed[0] = 1;
+    pass_alt[0] = '{int'(GAIN_LIMITS_RESET[7:0]), -1};
     random_phase();
     core_rst_n = 0;
     wait_core(20);
@@ -791,6 +793,7 @@ module afc_stop_arm_reset_tb;
     corr_model[0].core_reset();
     wait_samples(8);
     mute_allowed[0] = 0;
+    pass_alt[0] = '{-1, -1};
     corr_compare("after the core reset");
 
     // One capture of window 0
