@@ -16,14 +16,17 @@ NONINVERTING = re.compile(r"^sg13g2_(buf|dlygate)")
 GATE = re.compile(r"^sg13g2_s?lgcp_")
 TIES = ("tielo", "tiehi", "freelo", "freehi")
 
-# Reset synchronizer of each clock domain. The tree builder names the
+# Reset synchronizer of each clock domain, its last stage, and whether the
+# domain's registers take its output inverted. Most core registers take the
+# core reset caught on clk_core (u_core_catch, active high, then one
+# inverter), so that tree is the core domain's. The tree builder names the
 # register domain's tree clk_core_reset_*, because it builds it while it
 # visits clk_core, whose registers include those on clk_reg.
 SYNCHRONIZERS = {
-    "clk_core": "u_core_reset",
-    "clk_reg": "u_reg_reset",
-    "clk_band0": "u_band0.u_clkctl.u_band_reset",
-    "clk_band1": "u_band1.u_clkctl.u_band_reset",
+    "clk_core": ("u_core_catch", "stage3", True),
+    "clk_reg": ("u_reg_reset", "stage2", False),
+    "clk_band0": ("u_band0.u_clkctl.u_band_reset", "stage2", False),
+    "clk_band1": ("u_band1.u_clkctl.u_band_reset", "stage2", False),
 }
 
 
@@ -138,10 +141,11 @@ def driver_of(components, nets, net):
     return drivers[0] if len(drivers) == 1 else (None, None)
 
 
-def synchronizer_output(components, nets, pin_nets, synchronizer):
+def synchronizer_output(components, nets, pin_nets, synchronizer, last_stage, inverted):
     """Net driven by a reset synchronizer: the test-mode bypass that its
-    last stage feeds, reached through buffers"""
-    stages = [name for name in components if name.startswith(synchronizer + ".stage2")]
+    last stage feeds, reached through buffers, and past one inverter where
+    the domain takes it inverted"""
+    stages = [name for name in components if name.startswith(f"{synchronizer}.{last_stage}$")]
     if len(stages) != 1 or (stages[0], "Q") not in pin_nets:
         raise InputError(f"no last stage of the synchronizer {synchronizer}")
     outputs = set()
@@ -158,7 +162,14 @@ def synchronizer_output(components, nets, pin_nets, synchronizer):
                 outputs.update(output)
     if len(outputs) != 1:
         raise InputError(f"the synchronizer {synchronizer} drives {len(outputs)} nets past its buffers, not one")
-    return outputs.pop()
+    output = outputs.pop()
+    if not inverted:
+        return output
+    inverters = [pin_nets[(inst, "Y")] for inst, pin in nets.get(output, [])
+                 if pin == "A" and components.get(inst, ("",))[0].startswith("sg13g2_inv_") and (inst, "Y") in pin_nets]
+    if len(inverters) != 1:
+        raise InputError(f"the output {output} of {synchronizer} drives {len(inverters)} inverters, not one")
+    return inverters[0]
 
 
 def reset_trees(components, nets, pin_nets, domain_of):
@@ -166,8 +177,8 @@ def reset_trees(components, nets, pin_nets, domain_of):
     buffers: the nets, the places of their pins, and the domain's flops on
     the tree and off it"""
     trees = {}
-    for clock, synchronizer in SYNCHRONIZERS.items():
-        start = synchronizer_output(components, nets, pin_nets, synchronizer)
+    for clock, (synchronizer, last_stage, inverted) in SYNCHRONIZERS.items():
+        start = synchronizer_output(components, nets, pin_nets, synchronizer, last_stage, inverted)
         tree = set()
         queue = [start]
         while queue:
