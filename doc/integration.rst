@@ -239,21 +239,28 @@ Resets
 ------
 
 The four resets ``core_rst_n``, ``reg_rst_n``, ``band0_rst_n`` and
-``band1_rst_n`` are asynchronous and active low. Each takes effect at once
-and is released inside through a synchronizer on its own domain's clock, so
-you need not align any edge to a clock. A core reset sets ``fe_mute`` at once
-and ``fe_gain0`` and ``fe_gain1`` from the next core edge, and reaches the rest
-of the core on the second or third core edge. Hold a reset low for at least two
+``band1_rst_n`` are asynchronous and active low. Each is released inside
+through a synchronizer on its own domain's clock, so you need not align any
+edge to a clock, and asserts at once in the registers behind that
+synchronizer. Where a reset reaches registers on another clock, or registers
+that another domain or a memory's write port reads, these take a copy caught
+on their own clock, which asserts on the second or third edge of that clock.
+A core reset thus clears ``u_core_reset`` and the mutes at once, so
+``fe_mute`` rises at once and ``fe_gain0`` and ``fe_gain1`` load ``gain_min``
+on the next core edge. The correlator, the gain codes and loop state, the
+supervisors' capture state and settings send, and the core status that the
+register port reads take the caught copy ``u_core_catch``. A band reset clears
+the band at once, and the band's memory write enables and the core's end of
+its crossings follow on their caught copies. Hold a reset low for at least two
 cycles of its domain's clock, with that clock running, to be sure that every
 register of the domain has seen it. A band reset is also taken while the
 band's clock is stopped, and is released once the clock runs.
 
 At power-up, hold all four low until ``clk_core`` is locked. Release them in
 any order, and later assert and release each alone or with others at any
-time. What each reset does alone is in :doc:`specification`. The core sees
-the end of a register reset 3 to 4 core cycles late. A released band gives
-its first valid transmit sample within 10 samples (the requirements allow
-64).
+time. What each reset does alone, and when its effects show at the ports,
+is in :doc:`specification`. A released band gives its first valid transmit
+sample within 10 samples (the requirements allow 64).
 
 ``fe_mute_req`` is asynchronous and passes a two-flop synchronizer on
 ``clk_core``.
@@ -358,9 +365,10 @@ what it covers and why.
    * - ``[[crossing]]`` reset, ``core_rst_n`` (func)
      - core reset
      - released by ``reset_sync`` and ``reset_catch`` on ``clk_core``; it
-       asserts at once only in the mutes, and every other core register that
-       another domain or another reset reads takes a copy caught on
-       ``clk_core``, which changes only on core edges
+       asserts at once only in the mutes and in the flag that loads
+       ``gain_min`` into the front-end gain codes, and every other core
+       register that another domain or another reset reads takes a copy
+       caught on ``clk_core``, which changes only on core edges
      - sign-off crossings check, core reset run of the testbench
    * - ``[[crossing]]`` reset, ``reg_rst_n`` (func)
      - register reset

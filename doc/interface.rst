@@ -170,7 +170,12 @@ in reset: band b's command register while band b is in reset, lost or in a
 restart, ``STATUS``, ``GAIN``, ``ESTIMATE`` and ``CORR_STATUS`` during a core reset, and a
 capture window during a core reset or while its capture is not done. Such a
 read returns 0. ``BAND_STATUS`` stays readable during a core reset, with the
-capture state reading empty.
+capture state reading empty. An access answered on a ``clk_reg`` edge from the
+third core edge after ``core_rst_n`` falls up to the third after it rises
+counts as during a core reset. Band b's command register ends with SLVERR from
+the third core edge after ``bandb_rst_n`` falls up to the fourth after it
+rises. Each of these edges comes one later where the reset's catch flop takes
+the change late.
 
 ``fe_mute[b]`` is 1 while band b's software mute is set, the front end
 requests a mute, the core is in reset, or band b is neither running nor

@@ -367,9 +367,11 @@ boundary, defined by the received sample at which it is first seen:
 * New settings, an unmute command and a mute request that arrive before r[n]
   is taken apply to sample n and to pass n+2, which starts at r[n]. The
   bit-exact runs hold them constant. A setting written over the register port
-  is in use by the second sample that the band takes at least 24 core cycles
-  after the write's response, because the supervisor holds it while a
-  transfer in flight awaits its acknowledge.
+  is in use by the second sample that the band takes 10 or more core cycles
+  after the write's response. The first such sample can still run on the old
+  values, because a transfer that leaves as late as the eighth core edge
+  after the response can still carry them, and the supervisor sends the new
+  values only once that transfer is acknowledged.
 * The detector's power average and trip use u[n]. A trip on sample n mutes
   from x[n+1] on.
 * A checkpoint request is raised at sample n when (n+1) is a multiple of 2^C
@@ -741,18 +743,18 @@ leakage tap, so a leakage spread over several taps can leave up to
 Scheduling
 ~~~~~~~~~~
 
-The correlator serves one band for one window at a time. It arms the band,
-adds the done capture into the window sums, and repeats until N captures are
-summed. A window, and a sweep with its first window, starts when the
-correlator arms its first capture. It then makes the window's result and turns
-to the other band if that band can be served, else it goes on with the same
-band. After a core reset, and after a spell with no band to serve, it starts
-with band 0 if band 0 can be served. A band can be served while it is running
-and neither muted (``fe_mute``) nor muted by its detector. The capture state
-that the correlator watches is the one in ``BAND_STATUS`` [7:6]. It skips a
-band whose capture does not show armed within 15 core cycles of the arm
-request, and gives up a capture that is not done within 32,768 core cycles of
-the request (2.7 times the nominal fill).
+The correlator serves one band for one window at a time. A window, and a
+sweep with its first window, starts when the correlator arms the window's
+first capture. The correlator adds each done capture into the window sums and
+arms the band again until N captures are summed. It then makes the window's
+result and turns to the other band if that band can be served, else it goes
+on with the same band. After a core reset, and after a spell with no band to
+serve, it starts with band 0 if band 0 can be served. A band can be served
+while it is running and neither muted (``fe_mute``) nor muted by its detector.
+The capture state that the correlator watches is the one in ``BAND_STATUS``
+[7:6]. It skips a band whose capture does not show armed within 15 core cycles
+of the arm request, and gives up a capture that is not done within 32,768 core
+cycles of the request (2.7 times the nominal fill).
 
 A capture is dropped, not added, when the band's gain code changes or the
 band is muted between the arm request and the done report. The window then
@@ -912,10 +914,11 @@ reset:
   codes and state, each supervisor's capture state and settings send, and the
   copy of the front-end mute that the correlator and ``STATUS`` read. It
   asserts on the edge on which ``STATUS`` [2] rises, so a read of core status
-  returns either the value from before the reset or SLVERR. Of the core's
-  outputs, only the mute requests to the bands and ``fe_mute`` take
-  ``core_rst_n`` at once, and ``fe_gain0`` and ``fe_gain1`` load their minimum
-  codes from the first core edge.
+  returns either the value from before the reset or SLVERR. Only the
+  registers reset by ``u_core_reset`` take ``core_rst_n`` at once: the mute
+  requests to the bands, ``fe_mute``, the front-end request's synchronizer and
+  the flag that makes ``fe_gain0`` and ``fe_gain1`` load ``gain_min`` from the
+  first core edge.
 * In each band, the copy on the gated band clock resets the write enables of
   the history, coefficient and capture memories. The reset reaches a
   coefficient write-back only through single registers whose drop cancels the
@@ -1045,21 +1048,24 @@ What each reset does
        core edge of the reset; register accesses to core status and captures
        end with SLVERR
      - gain codes restart from the programmed manual codes, clamped to the
-       limits, in either mode; settings written during the reset reach the
-       bands after it ends; the correlator starts a search of each band;
-       captures restart from empty
+       limits, in either mode, and reach ``fe_gainb`` on the fifth or sixth
+       core edge after ``core_rst_n`` rises; settings written during the reset
+       reach the bands after it ends; the correlator starts a search of each
+       band; captures restart from empty
    * - ``reg_rst_n``
      - register file, AXI slave, ``clk_reg`` (stopped)
      - the core, both bands and the settings in use
      - the register port accepts nothing (``*ready`` and ``*valid`` low)
      - registers read their defaults, and an access in that register cycle
-       completes normally; the core applies the defaults 3 to 4 core cycles
-       later, because it sees the register reset through a synchronizer
+       completes normally; the core loads the defaults on the fourth or fifth
+       core edge after ``reg_rst_n`` rises, before the register domain leaves
+       reset on the sixth or seventh
    * - ``bandb_rst_n``
      - band b, the core end of its crossings, its capture state
      - the other band, the core, the register file
-     - ``bandb_tx_valid`` = 0, ``fe_mute[b]`` = 1; band b commands end with
-       SLVERR, its capture reads end with SLVERR
+     - ``bandb_tx_valid`` = 0 at once; band b commands and capture reads end
+       with SLVERR; ``fe_mute[b]`` = 1 from the fourth or fifth core edge
+       after ``bandb_rst_n`` falls
      - band b clears its memories (cold start), then accepts samples; settings
        are sent again
 
