@@ -248,13 +248,15 @@ field. In release 1.2 ``CORR_AVG`` [18:16] was such a bit.
        run clear, and no capture armed or in process; [4] band of the
        capture that the correlator added last
 
-``ID`` [7:0] is the revision of the layout. Release 1.4 reads 0x01 and
-release 1.5 reads 0x02. Each bit comes from a tie cell of its own beside the
-register file's read path, so a revision made in metal alone sets the field
-to any value: a bit is changed by cutting its wire from its tie cell and
-joining it to a tie cell of the other value in the spare cluster next to the
-read path. Release 1.5 moves the connections of bits 0 and 1 in this way. Software that must tell layouts apart reads this field; the block code
-in [31:8] changes only with a new design.
+``ID`` [7:0] is the revision of the layout. Release 1.4 reads 0x01, and
+releases 1.5 and 1.6 read 0x02, so software cannot tell those two apart by
+this field. Each bit comes from a tie cell of its own beside the register
+file's read path, so a revision made in metal alone sets the field to any
+value: a bit is changed by cutting its wire from its tie cell and joining it
+to a tie cell of the other value in the spare cluster next to the read path.
+Release 1.5 moved the connections of bits 0 and 1 in this way, and release
+1.6 ties them so from the start. The block code in [31:8] changes only with
+a new design.
 
 .. list-table:: Band b registers (offset from 0x0100 + 0x100*b)
    :header-rows: 1
