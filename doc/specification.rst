@@ -1423,20 +1423,25 @@ its domain's synchronizer.
        drives, or an output to a load
 
 The reset trees that ``domain_reset_net`` names are those of the domains'
-synchronizers, ``u_core_reset``, ``u_reg_reset`` and
+synchronizers, ``u_core_catch``, ``u_reg_reset`` and
 ``u_bandb.u_clkctl.u_band_reset``, each traced from the synchronizer's
-output through buffers, without the inverted branches. The flops on
-``clk_reg``, and with them the spare flops of the register file, revision
-and register port clusters, are reset by ``u_reg_reset``, which releases
-``reg_rst_n`` on ``clk_reg``. Its tree's nets are named ``clk_core_reset_*``,
-because the tree builder builds that tree while it visits ``clk_core``,
-whose register list also holds the flops on ``clk_reg``. The core domain's
-own tree from ``u_core_reset`` is ``clk_core_reset3_*``. The supervisors'
-crossing resets are other trees on ``clk_core``.
+output through buffers. The core domain's tree is that of the caught core
+reset ``u_core_catch``, which resets most core registers; its output is high
+in reset, so the tree starts past the one inverter that follows it
+(``clk_core_reset3_inverted``). The flops on ``clk_reg``, and with them the
+spare flops of the register file, revision and register port clusters, are
+reset by ``u_reg_reset``, which releases ``reg_rst_n`` on ``clk_reg``. Its
+tree's nets are named ``clk_core_reset_*``, because the tree builder builds
+that tree while it visits ``clk_core``, whose register list also holds the
+flops on ``clk_reg``. The tree of ``u_core_reset``, which keeps the
+registers that take the core reset at once, and the supervisors' crossing
+resets are other trees on ``clk_core``.
 
-A revision is built on the routed database as ``make signoff`` rebuilds
-it. Its gates are written as a list of spare kinds, pins and nets
-(``eco/lag_rule.gates`` for release 1.5), in which each release 1.4 net that
+A revision is built on the routed database. The rules that built release
+1.5 on release 1.4's layout stand in ``eco/revision.mk`` and run at commit
+``686b9ac``; a later revision takes them as its pattern. Its gates are
+written as a list of spare kinds, pins and nets (``eco/lag_rule.gates`` for
+release 1.5), in which each base net that
 it joins is named with its driver, so that the plan fails on any other
 layout. ``make rev-plan`` maps the gates onto free spares of their kinds to
 the least half-perimeter wire and writes the edits and the list of nets that
