@@ -7,28 +7,18 @@ place it in the chip, feed its supplies and clocks, sequence its resets and
 time it. The function is in :doc:`specification`, and the ports and
 registers in :doc:`interface`.
 
-Every figure below names the run that measured it: r24 is the release run
-of version 1.4 (``runs/r24_release.rst``), r26 that of version 1.5, and
-r21, r14, r12 and r10 those of versions 1.3, 1.2, 1.1 and 1.0, and r07 the first hand-off build
-(``runs/r07_handoff.rst``). When the layout changes, these are the figures to
-update.
-
-Version 1.5 is a metal-only revision of version 1.4 (run r26). It changes
-Metal1 to Metal4 and Via1 to Via3 alone, so the die, pins, cells, clock
-trees, supply stripes and every figure below that comes from r24 hold for it
-too, and the views differ from version 1.4's in the wiring and the netlist.
-``make rev-handoff`` writes its views into ``build/rev/handoff``, and ``make
-check-rev-handoff`` reads them back. They add ``masks.txt``, the layers whose
-masks differ from version 1.4's, and the spare list marks the cells that the
-revision used.
-
-Version 1.4 is a layout of its own on every layer. Its RTL holds version
-1.3's tracking guard, and its die, pins, supply stripes and clock trees all
-differ from those of versions 1.2 and 1.3, so take the views and the figures
-below afresh. It also carries spare cells for a later metal-only revision,
-and the revision field of ``ID`` comes from one tie cell per bit
-(:doc:`interface`). Versions 1.3 and 1.2 are rebuilt from their own commits,
-``2b9e895`` and ``8f7bded``.
+This guide covers version 1.6, a new layout on every layer of version 1.5's
+RTL with four mends from run r27: a stop during initialization, a ``BAND_CMD``
+arm between the captures of a window, and the assertion of the core reset and
+of the soft and port resets into other domains' logic and into the memories'
+write enables. Its die, pins, clock trees and scan chains, and the length of
+its supply stripes, differ from those of versions 1.4 and 1.5, so take the
+views and the figures below afresh. Every layout figure below comes from run r28, the release run of
+version 1.6 (``runs/r28_release.rst``). The layout carries spare cells for a
+later metal-only revision, and the revision field of ``ID`` comes from one
+tie cell per bit (:doc:`interface`). The rules that built version 1.5 and
+its views as a metal-only revision of version 1.4 (``eco/revision.mk``) run at
+commit ``686b9ac`` only.
 
 Hand-off views
 --------------
@@ -60,8 +50,6 @@ described under `Timing at the chip`_.
      - ``stop_restart.rpt``
    * - Spare cells and revision ties, and the cells left by cluster
      - ``spares.csv``, ``spares_left.csv``
-   * - Masks that differ from version 1.4's (version 1.5 only)
-     - ``masks.txt``
    * - Read-back of the abstract and timing views
      - ``check_handoff.rpt``
 
@@ -87,10 +75,10 @@ revision is in :doc:`specification`.
 Placing the block
 -----------------
 
-The die is 2546.40 x 1591.38 um, with its long side east-west (r24). The
+The die is 2548.80 x 1595.16 um, with its long side east-west (r28). The
 PLL sits in a cut-out at the northeast corner: 400 x 350 um of keep-out and
-a 20 um guard on its west and south sides, which together span x 2126.40 to
-2546.40 um and y 1221.38 to 1591.38 um (r24). The block draws nothing there
+a 20 um guard on its west and south sides, which together span x 2128.80 to
+2548.80 um and y 1225.16 to 1595.16 um (r28). The block draws nothing there
 on any layer. In the abstract the layer ``OVERLAP`` and every blocked layer
 cover the die less that corner, so your placer can put the PLL in it.
 
@@ -98,7 +86,7 @@ The abstract blocks Metal1 to TopMetal1 over the rest of the die and leaves
 TopMetal2 to you. Route nothing of the chip across the block below
 TopMetal2.
 
-.. list-table:: Pins, in um from the block's southwest corner (r24)
+.. list-table:: Pins, in um from the block's southwest corner (r28)
    :header-rows: 1
 
    * - Ports
@@ -108,38 +96,38 @@ TopMetal2.
    * - ``band0_*``, ``clk_band0``, ``band0_rst_n``
      - south
      - Metal2
-     - x 853 to 1032
+     - x 743 to 1032
    * - ``band1_*``, ``clk_band1``, ``band1_rst_n``
      - south
      - Metal2
-     - x 1513 to 1684
+     - x 1516 to 1709
    * - ``s_axi_*``, ``reg_phase``, ``reg_rst_n``, ``fe_*``, ``core_rst_n``
      - north
      - Metal2
-     - x 1421 to 2086
+     - x 1421 to 2078
    * - ``clk_core``
      - north
      - Metal2
-     - x 2106.2, 20 um west of the guard
+     - x 2108.6, 20 um west of the guard
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - west
      - Metal3
-     - y 987 to 1337
+     - y 987 to 1340
 
-The north ports lie within x 1421 to 1723, except the unread address bits
-``s_axi_awaddr[0]`` and ``s_axi_araddr[1:0]`` at x 2077 to 2086. The exact
-pin shapes are in the abstract. Drive every input with a cell no weaker than
-``sg13g2_buf_4`` and load every output with at most 10 fF plus the wire,
-because the port budgets were met with that driver and load.
+The north ports lie within x 1421 to 1706, except the unread bits
+``s_axi_wdata[24]``, ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` at x 2074
+to 2078. The exact pin shapes are in the abstract. Drive every input with a
+cell no weaker than ``sg13g2_buf_4`` and load every output with at most 10 fF
+plus the wire, because the port budgets were met with that driver and load.
 
 Supplies
 --------
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 2.2 um
-wide and running north-south from y 11 um to y 1580 um (to y 1220 um below
+wide and running north-south from y 11 um to y 1584 um (to y 1224 um below
 the keep-out). They alternate ``VSS`` and ``VDD`` every 37.8 um from a
 ``VSS`` stripe centered at x 29.0 um to another at x 2523.8 um, so each net
-repeats at a 75.6 um pitch (r24). There are 33 ``VDD`` and 34 ``VSS``
+repeats at a 75.6 um pitch (r28). There are 33 ``VDD`` and 34 ``VSS``
 stripes. Run your TopMetal2 straps east-west across the block and drop
 TopVia2 onto every stripe that they cross. Below the stripes the block has
 Metal5 straps at most 40 um apart over every macro and Metal1 rails, so you
@@ -147,8 +135,8 @@ need no other connection.
 
 The requirements allow a static IR drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop, fed over
-its TopMetal1 pins, is at most 0.103% of the supply on ``VSS`` and 0.074% on
-``VDD`` at 89.99 mW (r24). It takes about 3.4% of the budget, so your grid,
+its TopMetal1 pins, is at most 0.101% of the supply on ``VSS`` and 0.085% on
+``VDD`` at 90.74 mW (r28). It takes about 3.4% of the budget, so your grid,
 package and bumps may drop 2.89% of the supply on each rail up to the
 block's pins.
 
@@ -190,34 +178,33 @@ The block has no clock multiplexers. Its insertion delays from each clock
 port to the registers are in the clock tree reports, and the views carry
 their range.
 
-.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r24)
+.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r28)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 1.639 to 1.801
-     - 0.655 to 0.729
+     - 1.656 to 1.837
+     - 0.665 to 0.732
    * - ``clk_reg``
-     - 1.733 to 1.862
-     - 0.696 to 0.747
+     - 1.599 to 1.720
+     - 0.653 to 0.699
    * - ``clk_band0``
-     - 1.783 to 1.980
-     - 0.691 to 0.821
+     - 1.668 to 1.874
+     - 0.653 to 0.765
    * - ``clk_band1``
-     - 1.645 to 1.886
-     - 0.651 to 0.774
+     - 1.638 to 1.788
+     - 0.643 to 0.715
 
 Register port and ``reg_phase``
 -------------------------------
 
 The register clock ``clk_reg`` is made inside the block: a clock gate passes
 every second rising edge of ``clk_core``. Each ``clk_reg`` edge is therefore
-a ``clk_core`` edge, and its registers are clocked within the arrival range
-of the core's own registers (table above). ``reg_phase`` is 1 in the core
-cycle that ends on a ``clk_reg`` edge, and it is a core-clock output with a
-4.4 ns budget.
+a ``clk_core`` edge, and the table above gives the arrival at its registers
+from the ``clk_core`` port. ``reg_phase`` is 1 in the core cycle that ends on
+a ``clk_reg`` edge, and it is a core-clock output with a 4.4 ns budget.
 
 Run the AXI master on ``clk_core`` and use ``reg_phase`` as the enable of
 every register that drives or samples the ``s_axi_*`` ports: the master
@@ -287,8 +274,8 @@ so the views lose nothing at the ports.
 that only wires them out, times every budgeted port from them, and compares
 each slack with the flat timing of the final layout at the same insertion
 delays, and it fails a port whose two slacks differ by more than 0.05 ns.
-On version 1.4's layout the two agreed within 0.004 ns on every port at both
-corners, and every port met its budget (r24, as in r07, r10, r12 and r14).
+On version 1.6's layout the two agreed within 0.004 ns on every port at both
+corners, and every port met its budget (r28).
 
 Timing, reset and clock exceptions
 ----------------------------------
@@ -431,7 +418,7 @@ what it covers and why.
      - the kit's extra DRC rules
      - they take about 40 minutes; they run once on each release's GDS in a
        run of their own
-     - r10, r12, r14 and r21
+     - r10, r12, r14, r21 and r24
 
 Test
 ----
@@ -444,9 +431,9 @@ clock gates take ``scan_en`` as their test enable, so they are open while
 shift while ``scan_en`` is 1, on the 25 MHz scan clock
 with 10 ns budgets on the scan ports. Hold the four resets high while you
 shift, because they reach every register's reset pin directly in test mode.
-No chain crosses a clock domain.
+No chain crosses a band's boundary.
 
-.. list-table:: Scan chains (r24)
+.. list-table:: Scan chains (r28)
    :header-rows: 1
 
    * - Chain
@@ -454,13 +441,13 @@ No chain crosses a clock domain.
      - Flops
    * - 0, 1, 2, 3
      - core and register
-     - 913, 912, 913, 912
+     - 917, 918, 917, 917
    * - 4, 5
      - band 0
-     - 1,009, 1,009
+     - 1,019, 1,018
    * - 6, 7
      - band 1
-     - 1,009, 1,009
+     - 1,019, 1,018
 
 The ten SRAM macros have no test access at the block's ports. Their BIST
 inputs are tied inside the memory wrappers, as below, and the scan chains do

@@ -1126,8 +1126,8 @@ on a band clock.
 Floorplan
 ---------
 
-The die is 2546.40 x 1591.38 um (aspect ratio 1.6, long side east-west) and
-the core is 2526.24 x 1568.70 um. The PLL keep-out of 400 x 350 um sits at the
+The die is 2548.80 x 1595.16 um (aspect ratio 1.6, long side east-west) and
+the core is 2528.64 x 1572.48 um. The PLL keep-out of 400 x 350 um sits at the
 northeast corner, with a 20 um guard on its west and south sides, and nothing
 is placed, routed or drawn there on any layer.
 
