@@ -1550,10 +1550,10 @@ Sizes and margins
 
 The outline follows from the area of the netlist with its scan flops and
 spare cells, which the floorplan measures on every run. The standard cells
-take 0.913 mm2 and the ten macros 1.071 mm2. At the required 52% starting
+take 0.917 mm2 and the ten macros 1.071 mm2. At the required 52% starting
 utilization the core less the keep-out and guard needs 3.82 mm2, and adding
-the keep-out's share of the core at 1.6:1 gives the die above, 4.05 mm2
-against the limit of 4.13 mm2. The layout reads 52.0% at the start and 53.7%
+the keep-out's share of the core at 1.6:1 gives the die above, 4.07 mm2
+against the limit of 4.13 mm2. The layout reads 51.9% at the start and 53.8%
 after clock trees, repair and routing.
 
 A 256x32 read takes 5.5 ns from the clock at the slow corner. With the read
