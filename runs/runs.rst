@@ -285,3 +285,23 @@ the file named in the first column.
      - 0
      - 0, and 0 of the 862 with the extra rules
      - 976,013 (standard cells)
+   * - :doc:`r27_defects`
+     - 2ef45e4
+     - four defects of release 1.5 mended in the RTL: tests before and after
+       (extra bench runs, reset reach check on both synthesized netlists)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - :doc:`r28_release`
+     - 9e9ea1b (recorded sign-off; make signoff on a clean clone)
+     - release 1.6: new layout of the mended RTL, SIGNOFF PASS, every
+       project check passing
+     - +1.081
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 987,101 (standard cells)
