@@ -165,7 +165,7 @@ spares: $(FINAL_DIR)/spares.csv
 # runs, and the target fails if any of them does. The sign-off run stands on
 # a line of its own, so that make -n only prints it.
 PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs \
-    check-capture check-handoff check-lag-mutant check-reset-reach
+    check-capture check-handoff check-lag-mutant check-reset-reach check-reset-gain
 
 # Layout, chains, design file, sign-off configuration and work folder of
 # those checks
@@ -228,6 +228,13 @@ check-lag-mutant:
 # Table of register clock gates for the specification
 gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
 	scripts/gating_table.py $< > doc/gating.inc
+
+# Core resets with each band's settings synchronizer one band edge late, on
+# release 1.6's supervisor (which must fail), the RTL and a netlist
+RESET_GAIN_V = $(CHECK_V)
+
+check-reset-gain: $(RESET_GAIN_V) $(RTL) tb/core_reset_gain_tb.sv tb/set_sync_late.sv
+	scripts/reset_gain.sh --work $(CHECK_WORK)/reset_gain $(if $(RESET_GAIN_V),--netlist $(RESET_GAIN_V))
 
 check-stop-restart: $(CHECK_V)
 	scripts/stop_restart_netlist $(CHECK_V) --design $(CHECK_DESIGN) --work $(CHECK_WORK)/stop_restart
@@ -305,6 +312,7 @@ model:
 # Checks of every landing
 ci: place check-floorplan equivalence
 	$(MAKE) --no-print-directory check-reset-reach RESET_REACH_V=$(SYNTH_DIR)/$(DESIGN_NAME).v CHECK_WORK=$(BUILD)/ci/checks
+	$(MAKE) --no-print-directory check-reset-gain RESET_GAIN_V=$(SYNTH_DIR)/$(DESIGN_NAME).v CHECK_WORK=$(BUILD)/ci/checks
 	python3 $(dir $(MODEL))selftest.py
 	python3 $(dir $(MODEL))gen_cases.py --check
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
@@ -314,5 +322,5 @@ FORCE:
 
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
-    check-write-skip check-reset-reach FORCE
+    check-write-skip check-reset-reach check-reset-gain FORCE
 .PHONY: carrier-table check-lag-mutant

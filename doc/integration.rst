@@ -234,7 +234,9 @@ that another domain or a memory's write port reads, these take a copy caught
 on their own clock, which asserts on the second or third edge of that clock.
 A core reset thus clears ``u_core_reset`` and the mutes at once, so
 ``fe_mute`` rises at once and ``fe_gain0`` and ``fe_gain1`` load ``gain_min``
-on the next core edge. The correlator, the gain codes and loop state, the
+on the next core edge. Each band then transmits zeros until it has acknowledged the
+first settings transfer after the reset, so its first unmuted sample carries
+the restarted gain code. The correlator, the gain codes and loop state, the
 supervisors' capture state and settings send, and the core status that the
 register port reads take the caught copy ``u_core_catch``. A band reset clears
 the band at once, and the band's memory write enables and the core's end of

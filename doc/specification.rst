@@ -252,7 +252,9 @@ G = 128 and spans -48 dB to +47.9 dB in steps of about 1/16 octave. u is the
 unmuted output, which the oscillation detector watches. x is what is
 transmitted and what enters the transmit history. The software mute, the
 front end's request and a core reset force x to 0 just as the detector's mute
-does, so the history then takes zeros and checkpoints go on.
+does, so the history then takes zeros and checkpoints go on. The core reset's
+mute lasts until the band has acknowledged the first settings transfer after
+the reset.
 
 Filter
 ~~~~~~
@@ -521,9 +523,11 @@ manual mode G is the programmed code. G always lies within ``gain_min`` and
 ``gain_max``, which clamp it as soon as they are written, and when
 ``gain_min`` exceeds ``gain_max``, ``gain_min`` wins. After a core reset each
 gain code restarts from the manual code, clamped to the limits, in either
-mode, and is sent to its band again. The first transfer after the reset can
-leave while the code still holds ``gain_min``, so a band may take one sample
-at ``gain_min`` before the manual code reaches it. A switch to automatic mode
+mode, and is sent to its band again. The first transfer after the reset
+leaves while the code still holds ``gain_min``. The band stays muted until it
+has acknowledged that transfer, and the next one, with the manual code, leaves
+a core edge ahead of the mute's release, so the band's first unmuted sample
+runs at the manual code. A switch to automatic mode
 keeps the code in use, so that the manual code is where the loop starts. A
 write that sets automatic mode and a new manual code together also keeps the
 code in use, and the new manual code applies only in manual mode or after a
@@ -916,7 +920,8 @@ reset:
   asserts on the edge on which ``STATUS`` [2] rises, so a read of core status
   returns either the value from before the reset or SLVERR. Only the
   registers reset by ``u_core_reset`` take ``core_rst_n`` at once: the mute
-  requests to the bands, ``fe_mute``, the front-end request's synchronizer and
+  requests to the bands and the flags that hold them after the reset,
+  ``fe_mute``, the front-end request's synchronizer and
   the flag that makes ``fe_gain0`` and ``fe_gain1`` load ``gain_min`` from the
   first core edge.
 * In each band, the copy on the gated band clock resets the write enables of
@@ -1050,7 +1055,8 @@ What each reset does
      - gain codes restart from the programmed manual codes, clamped to the
        limits, in either mode, and reach ``fe_gainb`` on the fifth or sixth
        core edge after ``core_rst_n`` rises; settings written during the reset
-       reach the bands after it ends; the correlator starts a search of each
+       reach the bands after it ends; each band transmits zeros until it has
+       acknowledged the first settings transfer after the reset; the correlator starts a search of each
        band; captures restart from empty
    * - ``reg_rst_n``
      - register file, AXI slave, ``clk_reg`` (stopped)
@@ -1078,7 +1084,14 @@ Every crossing to or from a band ends on the core side on ``clk_core``, in
 that band's supervisor. The core end of each handshake is reset by that band's
 synchronized port reset and by its soft reset, not by ``core_rst_n``, so both
 ends restart together. After a core reset alone the supervisor sends only when
-its request equals the synchronized acknowledge.
+its request equals the synchronized acknowledge, and holds the band's mute
+request until the acknowledge of the first transfer after the reset has come
+back. The mute's release and that transfer would otherwise leave on one core
+edge through two synchronizers that may take them on different band edges, and
+the band could send one unmuted sample with the settings from before the
+reset. A band held in reset ends the hold, because the band then takes its
+first transfer during its initialization, 256 band cycles before its first
+sample.
 
 .. list-table::
    :header-rows: 1

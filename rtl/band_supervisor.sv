@@ -140,6 +140,8 @@ module band_supervisor (
   logic       send_enable;
   logic       send_pending;
   logic       send;
+  logic       reset_sent;
+  logic       reset_hold;
   logic       stop_accept;
   logic       unmute_accept;
   logic       arm_accept;
@@ -399,13 +401,36 @@ module band_supervisor (
   assign status_base      = band_held ? start_base : base_sync;
   assign status_cold      = start_cold;
 
+  // Hold the band's mute after a core reset until the band acknowledges the
+  // first transfer sent after it. The release and that transfer would
+  // otherwise leave on one edge through unrelated synchronizers, and the band
+  // could take an unmuted sample with the settings from before the reset. A
+  // band held in reset clears the hold: it takes its first transfer during
+  // its initialization, 256 band cycles ahead of its first sample.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_sent <= 1'b0;
+      reset_hold <= 1'b1;
+    end else if (band_held) begin
+      reset_sent <= 1'b0;
+      reset_hold <= 1'b0;
+    end else begin
+      if (send) begin
+        reset_sent <= 1'b1;
+      end
+      if (reset_sent && set_req == ack_sync) begin
+        reset_hold <= 1'b0;
+      end
+    end
+  end
+
   // Drive the mute outputs, which the core reset sets at once
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mute_req  <= 1'b1;
       band_mute <= 1'b1;
     end else begin
-      mute_req  <= mute_in;
+      mute_req  <= mute_in || reset_hold;
       band_mute <= mute_in || !(status_state == STATE_RUNNING || status_state == STATE_STOPPING);
     end
   end

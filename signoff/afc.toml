@@ -108,6 +108,18 @@ timescale = "1ns/1ps"
 plusargs = ["+test=stop_in_init", "+test=arm_in_search", "+test=arm_in_tracking",
             "+test=core_reset_access"]
 
+# Sixth bench: every sample after 32 core resets, released at each band cycle
+# of a sample period, runs muted or at the manual code and never at the code
+# from before the reset. make check-reset-gain runs it again with each band's
+# settings synchronizer one band edge late, which needs names inside the
+# design and so stays out of the sign-off.
+[[extra_bench]]
+top = "afc_core_reset_gain_tb"
+files = ["tb/afc_tb_pkg.sv", "tb/axi_master.sv", "tb/band_stream.sv", "tb/core_reset_gain_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=core_reset_gain"]
+
 # Release 1.2 took at least 20% out of release 1.1's 115.4 mW on the same
 # workload and corner, and later releases keep to it
 [[goal]]
