@@ -3,20 +3,20 @@ afc,bench_register_wait_cycles,11
 afc,bench_restart_samples,9
 afc,bench_rx_to_tx_cycles,6
 afc,bench_sample_period_cycles,32
-afc,cell_area_um2,987101
+afc,cell_area_um2,982675
 afc,core_area_um2,3.97624e+06
 afc,die_area_um2,4.06574e+06
-afc,excepted_endpoints,3348
+afc,excepted_endpoints,3356
 afc,exceptions,17
-afc,hold_slack_ns,0.074936
+afc,hold_slack_ns,0.074556
 afc,max_delays_ns,8.138
 afc,multicycles,3
 afc,period_ns,8.138
-afc,power_mw,90.7421
-afc,setup_slack_ns,1.08121
-afc,synth_cells,46901
-afc,timed_endpoints,42285
-afc,wire_length_um,2.85751e+06
+afc,power_mw,90.0396
+afc,setup_slack_ns,1.06127
+afc,synth_cells,46806
+afc,timed_endpoints,42313
+afc,wire_length_um,2.91129e+06
 afc_rev,bench_register_wait_cycles,11
 afc_rev,bench_restart_samples,9
 afc_rev,bench_rx_to_tx_cycles,6
