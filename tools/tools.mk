@@ -30,7 +30,7 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Run the testbench once for each set of plusargs in the design file, then
-# each of the sign-off's two extra benches once for each of its own. A run
+# each of the sign-off's extra benches once for each of its own. A run
 # passes when its last line is BENCH PASS and no line says BENCH FAIL.
 BENCH_TOP := $(shell $(JSON_FIELD) bench top)
 BENCH_FILES := $(shell $(JSON_FIELD) bench files)
