@@ -7,14 +7,13 @@ place it in the chip, feed its supplies and clocks, sequence its resets and
 time it. The function is in :doc:`specification`, and the ports and
 registers in :doc:`interface`.
 
-This guide covers version 1.6, a new layout on every layer of version 1.5's
-RTL with four mends from run r27: a stop during initialization, a ``BAND_CMD``
-arm between the captures of a window, and the assertion of the core reset and
-of the soft and port resets into other domains' logic and into the memories'
-write enables. Its die, pins, clock trees and scan chains, and the length of
-its supply stripes, differ from those of versions 1.4 and 1.5, so take the
-views and the figures below afresh. Every layout figure below comes from run r28, the release run of
-version 1.6 (``runs/r28_release.rst``). The layout carries spare cells for a
+This guide covers version 1.7, a new layout on every layer of version 1.6's
+RTL with the mend of run r29: after a core reset each band stays muted until
+it has acknowledged the first settings transfer after the reset. Its die,
+keep-out and supply stripes are version 1.6's, but its pins, clock trees and
+scan chains differ, so take the views and the figures below afresh. Every
+layout figure below comes from run r30, the release run of version 1.7
+(``runs/r30_release.rst``). The layout carries spare cells for a
 later metal-only revision, and the revision field of ``ID`` comes from one
 tie cell per bit (:doc:`interface`). The rules that built version 1.5 and
 its views as a metal-only revision of version 1.4 (``eco/revision.mk``) run at
@@ -75,10 +74,10 @@ revision is in :doc:`specification`.
 Placing the block
 -----------------
 
-The die is 2548.80 x 1595.16 um, with its long side east-west (r28). The
+The die is 2548.80 x 1595.16 um, with its long side east-west (r30). The
 PLL sits in a cut-out at the northeast corner: 400 x 350 um of keep-out and
 a 20 um guard on its west and south sides, which together span x 2128.80 to
-2548.80 um and y 1225.16 to 1595.16 um (r28). The block draws nothing there
+2548.80 um and y 1225.16 to 1595.16 um (r30). The block draws nothing there
 on any layer. In the abstract the layer ``OVERLAP`` and every blocked layer
 cover the die less that corner, so your placer can put the PLL in it.
 
@@ -86,7 +85,7 @@ The abstract blocks Metal1 to TopMetal1 over the rest of the die and leaves
 TopMetal2 to you. Route nothing of the chip across the block below
 TopMetal2.
 
-.. list-table:: Pins, in um from the block's southwest corner (r28)
+.. list-table:: Pins, in um from the block's southwest corner (r30)
    :header-rows: 1
 
    * - Ports
@@ -96,15 +95,15 @@ TopMetal2.
    * - ``band0_*``, ``clk_band0``, ``band0_rst_n``
      - south
      - Metal2
-     - x 743 to 1032
+     - x 744 to 1033
    * - ``band1_*``, ``clk_band1``, ``band1_rst_n``
      - south
      - Metal2
-     - x 1516 to 1709
+     - x 1516 to 1573
    * - ``s_axi_*``, ``reg_phase``, ``reg_rst_n``, ``fe_*``, ``core_rst_n``
      - north
      - Metal2
-     - x 1421 to 2078
+     - x 1421 to 2086
    * - ``clk_core``
      - north
      - Metal2
@@ -114,9 +113,9 @@ TopMetal2.
      - Metal3
      - y 987 to 1340
 
-The north ports lie within x 1421 to 1706, except the unread bits
-``s_axi_wdata[24]``, ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` at x 2074
-to 2078. The exact pin shapes are in the abstract. Drive every input with a
+The north ports lie within x 1421 to 1539, except the unread bits
+``s_axi_wstrb[3]``, ``s_axi_wdata[31:24]``, ``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]`` at x 2074 to 2086. The exact pin shapes are in the abstract. Drive every input with a
 cell no weaker than ``sg13g2_buf_4`` and load every output with at most 10 fF
 plus the wire, because the port budgets were met with that driver and load.
 
@@ -127,7 +126,7 @@ The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes, 2.2 um
 wide and running north-south from y 11 um to y 1584 um (to y 1224 um below
 the keep-out). They alternate ``VSS`` and ``VDD`` every 37.8 um from a
 ``VSS`` stripe centered at x 29.0 um to another at x 2523.8 um, so each net
-repeats at a 75.6 um pitch (r28). There are 33 ``VDD`` and 34 ``VSS``
+repeats at a 75.6 um pitch (r30). There are 33 ``VDD`` and 34 ``VSS``
 stripes. Run your TopMetal2 straps east-west across the block and drop
 TopVia2 onto every stripe that they cross. Below the stripes the block has
 Metal5 straps at most 40 um apart over every macro and Metal1 rails, so you
@@ -135,9 +134,9 @@ need no other connection.
 
 The requirements allow a static IR drop of 3% of the supply on each rail,
 and the drops of the block and the chip add. The block's own drop, fed over
-its TopMetal1 pins, is at most 0.101% of the supply on ``VSS`` and 0.085% on
-``VDD`` at 90.74 mW (r28). It takes about 3.4% of the budget, so your grid,
-package and bumps may drop 2.89% of the supply on each rail up to the
+its TopMetal1 pins, is at most 0.111% of the supply on ``VSS`` and 0.081% on
+``VDD`` at 90.04 mW (r30). It takes about 3.7% of the budget, so your grid,
+package and bumps may drop 2.88% of the supply on each rail up to the
 block's pins.
 
 Clocks
@@ -178,24 +177,24 @@ The block has no clock multiplexers. Its insertion delays from each clock
 port to the registers are in the clock tree reports, and the views carry
 their range.
 
-.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r28)
+.. list-table:: Insertion delay from the port, earliest to latest register, in ns (r30)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk_core``
-     - 1.656 to 1.837
-     - 0.665 to 0.732
+     - 1.627 to 1.871
+     - 0.646 to 0.742
    * - ``clk_reg``
-     - 1.599 to 1.720
-     - 0.653 to 0.699
+     - 1.781 to 1.893
+     - 0.711 to 0.754
    * - ``clk_band0``
-     - 1.668 to 1.874
-     - 0.653 to 0.765
+     - 1.714 to 1.850
+     - 0.675 to 0.762
    * - ``clk_band1``
-     - 1.638 to 1.788
-     - 0.643 to 0.715
+     - 1.594 to 1.860
+     - 0.636 to 0.774
 
 Register port and ``reg_phase``
 -------------------------------
@@ -276,8 +275,8 @@ so the views lose nothing at the ports.
 that only wires them out, times every budgeted port from them, and compares
 each slack with the flat timing of the final layout at the same insertion
 delays, and it fails a port whose two slacks differ by more than 0.05 ns.
-On version 1.6's layout the two agreed within 0.004 ns on every port at both
-corners, and every port met its budget (r28).
+On version 1.7's layout the two agreed within 0.004 ns on every port at both
+corners, and every port met its budget (r30).
 
 Timing, reset and clock exceptions
 ----------------------------------
@@ -435,7 +434,7 @@ with 10 ns budgets on the scan ports. Hold the four resets high while you
 shift, because they reach every register's reset pin directly in test mode.
 No chain crosses a band's boundary.
 
-.. list-table:: Scan chains (r28)
+.. list-table:: Scan chains (r30)
    :header-rows: 1
 
    * - Chain
@@ -443,7 +442,7 @@ No chain crosses a band's boundary.
      - Flops
    * - 0, 1, 2, 3
      - core and register
-     - 917, 918, 917, 917
+     - 918, 919, 918, 918
    * - 4, 5
      - band 0
      - 1,019, 1,018

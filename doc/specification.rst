@@ -30,26 +30,26 @@ sizes.
 
 The estimate made before the first synthesis put the units at about 32,200
 cells, in line with the requirements' figure of about 32,000 placed
-instances. The synthesized design holds 46,911 cells (release 1.2: 46,549,
+instances. The synthesized design holds 46,816 cells (release 1.2: 46,549,
 and 51,937 before release 1.2 turned the enable multiplexers of the holding
 registers into clock gates), and placement, clock trees, repair and the spare
-cells bring the routed block to 55,140 instances (run r28). The planned size
+cells bring the routed block to 55,133 instances (run r30). The planned size
 is therefore the measured one. Two parts make the excess. The filter lanes and
 their LMS updates take about 6,900 cells more than estimated, and the SRAM
 wrappers' read registers and tie cells, which the estimate left out, about
-700. The correlator takes 10,698 cells against 3,500, because its averaging
+700. The correlator takes 10,718 cells against 3,500, because its averaging
 keeps the complex sums of 16 lags, a 16-word shift register of transmitted
 samples and each band's search state in flops (2,507 registers in all), so
 that no memory macro is added.
 
-At ``LANES = 1`` the design synthesizes to 34,179 cells, 12,732 fewer. That
+At ``LANES = 1`` the design synthesizes to 34,305 cells, 12,511 fewer. That
 would bring the block nearer the requirements' figure, but only by halving
 the filter that the requirements ask for, so ``LANES = 2`` stays and the
 count is taken as it is.
 
 The table gives the cells of each unit beside its estimate. Each unit is
 counted in a synthesis that keeps every instance apart, which comes to about
-1% more cells than the flat synthesis of the build, with the same registers.
+0.3% more cells than the flat synthesis of the build, with the same registers.
 Band units are counted over both bands. To make the table again after a
 change of the RTL, run ``make units``, which synthesizes the design at both
 lane counts and writes ``doc/unit_cells.inc``.
@@ -1563,11 +1563,11 @@ Sizes and margins
 
 The outline follows from the area of the netlist with its scan flops and
 spare cells, which the floorplan measures on every run. The standard cells
-take 0.917 mm2 and the ten macros 1.071 mm2. At the required 52% starting
+take 0.916 mm2 and the ten macros 1.071 mm2. At the required 52% starting
 utilization the core less the keep-out and guard needs 3.82 mm2, and adding
 the keep-out's share of the core at 1.6:1 gives the die above, 4.07 mm2
-against the limit of 4.13 mm2. The layout reads 51.9% at the start and 53.8%
-after clock trees, repair and routing.
+against the limit of 4.13 mm2. The layout reads 51.9% at the start and 53.6%
+after clock trees, repair and routing (run r30).
 
 A 256x32 read takes 5.5 ns from the clock at the slow corner. With the read
 register at the macro pins, 5% derates, 0.25 ns of uncertainty and a 0.3 ns

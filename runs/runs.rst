@@ -305,3 +305,25 @@ the file named in the first column.
      - 0
      - 0
      - 987,101 (standard cells)
+   * - :doc:`r29_mute_hold`
+     - e952ef5
+     - the core reset's mute release of release 1.6 held until the band
+       acknowledges the first transfer: tests before and after (extra bench
+       run ``core_reset_gain``, ``make check-reset-gain`` with the settings
+       synchronizer one band edge late, on the RTL and both final netlists)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - :doc:`r30_release`
+     - a627cbe (make signoff on a clean clone)
+     - release 1.7: new layout of the mended RTL, SIGNOFF PASS, every
+       project check passing
+     - +1.061
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 982,675 (standard cells)
