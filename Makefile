@@ -165,7 +165,7 @@ spares: $(FINAL_DIR)/spares.csv
 # runs, and the target fails if any of them does. The sign-off run stands on
 # a line of its own, so that make -n only prints it.
 PROJECT_CHECKS = check-utilization check-scan check-xcheck check-clocks check-stop-restart check-extra-runs \
-    check-capture check-handoff check-lag-mutant check-reset-reach check-reset-gain
+    check-capture check-handoff check-lag-mutant check-zero-peak-mutant check-reset-reach check-reset-gain
 
 # Layout, chains, design file, sign-off configuration and work folder of
 # those checks
@@ -220,10 +220,18 @@ check-clocks: $(CHECK_DEF) $(CHECK_DIR)/slow.spef $(CHECK_DIR)/fast.spef
 	done; \
 	exit $$status
 
-# A mutant of the one-lag compare, which accepts a peak two lags from the
-# estimate, must fail a run of the lag bench
-check-lag-mutant:
-	scripts/lag_mutant.sh --work $(CHECK_WORK)/lag_mutant
+# One-line faults of the RTL that benches must catch, in
+# scripts/bench_mutants.toml: a mutant of the one-lag compare, which accepts
+# a peak two lags from the estimate, must fail a run of the lag bench, and
+# mutants that take a window with a zero peak as valid, in search and
+# tracking or in tracking alone, must fail run zero_peak of the zero peak bench
+MUTANT_RUN = scripts/bench_mutant.sh --table scripts/bench_mutants.toml
+
+check-lag-mutant: scripts/bench_mutants.toml $(RTL)
+	$(MUTANT_RUN) --work $(CHECK_WORK)/lag_mutant lag_two
+
+check-zero-peak-mutant: scripts/bench_mutants.toml $(RTL)
+	$(MUTANT_RUN) --work $(CHECK_WORK)/zero_peak_mutant zero_peak zero_peak_tracking
 
 # Table of register clock gates for the specification
 gating: $(SYNTH_DIR)/$(DESIGN_NAME).v scripts/gating_table.py
@@ -313,6 +321,7 @@ model:
 ci: place check-floorplan equivalence
 	$(MAKE) --no-print-directory check-reset-reach RESET_REACH_V=$(SYNTH_DIR)/$(DESIGN_NAME).v CHECK_WORK=$(BUILD)/ci/checks
 	$(MAKE) --no-print-directory check-reset-gain RESET_GAIN_V=$(SYNTH_DIR)/$(DESIGN_NAME).v CHECK_WORK=$(BUILD)/ci/checks
+	$(MAKE) --no-print-directory check-zero-peak-mutant CHECK_WORK=$(BUILD)/ci/checks
 	python3 $(dir $(MODEL))selftest.py
 	python3 $(dir $(MODEL))gen_cases.py --check
 	signoff run signoff/afc.toml --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(BUILD)/ci/early
@@ -323,4 +332,4 @@ FORCE:
 .DELETE_ON_ERROR:
 .PHONY: gating all synth floorplan place cts route eco final gds spares signoff $(PROJECT_CHECKS) check-capture check-floorplan picture model ci handoff check-handoff \
     check-write-skip check-reset-reach check-reset-gain FORCE
-.PHONY: carrier-table check-lag-mutant
+.PHONY: carrier-table check-lag-mutant check-zero-peak-mutant

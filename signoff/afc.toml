@@ -120,6 +120,16 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=core_reset_gain"]
 
+# Seventh bench: search and tracking windows of a silent band, whose every lag
+# sums to 0 and whose peak magnitude is therefore 0, must be invalid
+[[extra_bench]]
+top = "afc_zero_peak_tb"
+files = ["tb/afc_tb_pkg.sv", "tb/corr_ref.sv", "tb/axi_master.sv", "tb/band_stream.sv",
+         "tb/zero_peak_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=zero_peak"]
+
 # Release 1.2 took at least 20% out of release 1.1's 115.4 mW on the same
 # workload and corner, and later releases keep to it
 [[goal]]
