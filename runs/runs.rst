@@ -327,3 +327,14 @@ the file named in the first column.
      - 0
      - 0
      - 982,675 (standard cells)
+   * - :doc:`r31_zero_peak`
+     - 8e315a9 (make signoff on a clean clone)
+     - bench ``afc_zero_peak_tb`` (windows with a zero peak) and the
+       zero-peak mutants; release 1.7's layout rebuilt unchanged, SIGNOFF
+       PASS, every project check passing
+     - +1.061
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 982,675 (standard cells)
