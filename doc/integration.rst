@@ -235,8 +235,8 @@ A core reset thus clears ``u_core_reset`` and the mutes at once, so
 ``fe_mute`` rises at once and ``fe_gain0`` and ``fe_gain1`` load ``gain_min``
 on the next core edge. Each band then transmits zeros until it has acknowledged the
 first settings transfer after the reset, so its first unmuted sample carries
-the restarted gain code. The correlator, the gain codes and loop state, the
-supervisors' capture state and settings send, and the core status that the
+a gain code sent after the reset. The correlator, the gain codes and loop
+state, the supervisors' capture state and settings send, and the core status that the
 register port reads take the caught copy ``u_core_catch``. A band reset clears
 the band at once, and the band's memory write enables and the core's end of
 its crossings follow on their caught copies. Hold a reset low for at least two

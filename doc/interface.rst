@@ -206,9 +206,8 @@ cycles (41 ns) before the request falls.
 The detector's mute acts on the band's transmit samples, which are then zero,
 and shows in ``BAND_STATUS``. After a core reset each band's transmit samples stay zero
 until the band has acknowledged the first settings transfer after the reset,
-which in the testbench's core reset runs was by the third sample after
-``core_rst_n`` rose. ``fe_mute`` does not show this hold and can read 0 before
-it ends.
+which is by the band's third sample after ``core_rst_n`` rises. ``fe_mute``
+does not show this hold and can read 0 before it ends.
 
 Registers
 ---------
