@@ -528,11 +528,12 @@ leaves while the code still holds ``gain_min``. The band stays muted until it
 has acknowledged that transfer, and the next one, with the manual code, leaves
 a core edge ahead of the mute's release, so the band's first unmuted sample
 runs at the manual code. A band whose own port reset ends within three core
-cycles of ``core_rst_n`` rising can run its first sample at ``gain_min`` (see
-Crossings). A switch to automatic mode keeps the code in use, so that the
-manual code is where the loop starts. A write that sets automatic mode and a
-new manual code together also keeps the code in use, and the new manual code
-applies only in manual mode or after a core reset. To acquire a band, you
+cycles of ``core_rst_n`` rising, or whose soft reset ends within two core
+cycles after it, can run its first sample at ``gain_min`` (see Crossings). A
+switch to automatic mode keeps the code in use, so that the manual code is
+where the loop starts. A write that sets automatic mode and a new manual code
+together also keeps the code in use, and the new manual code applies only in
+manual mode or after a core reset. To acquire a band, you
 program a manual code whose margin the search can see at its A_s (see the
 table below), and then set automatic mode.
 The new code is on ``fe_gain`` three core cycles after the estimate, and the
@@ -1091,9 +1092,9 @@ request until the acknowledge of the first transfer after the reset has come
 back. The mute's release and that transfer would otherwise leave on one core
 edge through two synchronizers that may take them on different band edges, and
 the band could send one unmuted sample with the settings from before the
-reset. A band held in reset ends the hold, because its own reset restarts
-its end of the crossing, and it applies the first transfer after that reset at
-its first sample.
+reset. A band held in its port reset or its soft reset ends the hold, because
+that reset restarts its end of the crossing, and it applies the first transfer
+after that reset at its first sample.
 
 .. list-table::
    :header-rows: 1

@@ -405,8 +405,8 @@ module band_supervisor (
   // first transfer sent after it. The release and that transfer would
   // otherwise leave on one edge through unrelated synchronizers, and the band
   // could take an unmuted sample with the settings from before the reset. A
-  // band held in reset clears the hold: its reset restarts its end of the
-  // crossing, and it applies the first transfer after it at its first sample.
+  // band held in its port or soft reset clears the hold: that reset restarts
+  // its end of the crossing; the band's first sample takes the next transfer.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reset_sent <= 1'b0;
